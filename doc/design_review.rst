@@ -1,0 +1,250 @@
+Design review
+=============
+
+The plan was reviewed before design work began, against the requirements
+and the plan alone. Each finding below was shown with a failing case, and
+the plan was changed to remove it. The covering runs are testbench runs
+selected with ``+test=NAME``, the two Murphi models run by ``make model``,
+and sign-off.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A 16-beat INCR of 16-byte beats, or a 4-beat INCR that starts at
+       offset 0x20, spans more than one 64-byte line, but the burst had one
+       OT entry, one tag and one line address. Beats past the first line got
+       no data or shared a tag.
+     - high
+     - ``axi_if`` splits every burst into line requests, each with its own
+       OT entry and tag and ordered as a same-ID line. Only the last line
+       sets ``axi_rlast`` or returns B, with the worst status.
+     - ``bursts``, ``backpressure``
+   * - DR-2
+     - Entry 5 is head and tail of ID 0x21 and retires in the cycle in which
+       a new AR of ID 0x21 compares against it. The new entry records 5 as
+       its predecessor after the only compare against retiring index 5, so it
+       never becomes head and the port hangs.
+     - high
+     - The four OT bypasses (Enkianthus-SMLC specification, Outstanding
+       table).
+     - pipeline model, ``order``
+   * - DR-3
+     - Writes W1 (ID 3, QoS 0) and W2 (ID 3, QoS 12) go to one address.
+       Strict priority sends W2 first, so the line keeps W1's data although
+       both B responses return in order.
+     - high
+     - A line whose same-ID predecessor of the same kind is not yet picked
+       enters the class queue of that predecessor.
+     - ``order``
+   * - DR-4
+     - With ROB lines reserved at send time, four IDs at a 300 ns round trip
+       allow about 64 reads in flight, which gives 6.3 cycles a line against
+       the goal of 5.0.
+     - medium
+     - Read requests carry the chained flag and the predecessor tag, the die
+       returns a chained response after its predecessor's, and the ROB is
+       allocated on arrival.
+     - pipeline model, ``few_ids``, ``workload``
+   * - DR-5
+     - At full read rate every inbound flit belongs to a read response, so
+       each status of the die costs a control flit. That gives 5.02 cycles a
+       line, and credit refreshed that rarely gives about 8.3.
+     - medium
+     - Headers carry two symbols, and packet-accepted, packet-retry and
+       status carry the buffer count. A status still leaves at least every
+       256 flits.
+     - ``workload``
+   * - DR-6
+     - A sustained write stream fills every outbound flit with write headers,
+       which have no symbol field, and data. No packet-accepted for the
+       die's write responses leaves, and after 31 of them B stops.
+     - high
+     - The symbol-due gate puts a control flit between packets.
+     - ``writes``
+   * - DR-7
+     - A bit error clears the type bit of a write header. The receiver then
+       takes the four data flits as control flits, and a field that passes
+       the CRC-5 (1 in 32) forges a packet-accepted that loses a response.
+     - high
+     - One-flit packets are checked at once, control flits carry a CRC-16,
+       and after any CRC failure only control flits that pass it are acted
+       on until recovery completes. A ROB line is bound to its tag only when
+       the CRC-16 passes.
+     - link model, ``link_errors``
+   * - DR-8
+     - ``link_rst_n`` pulses while reads are at the die. The ackIDs and tags
+       of ``smlc`` restart at 0 but the die's do not, so a stale response for
+       the old tag 0 completes a new read with wrong data, or the ackIDs
+       never meet again.
+     - high
+     - After a link reset the link sends link-request (reset) and
+       synchronizes the ackIDs before any AXI ready rises.
+     - ``link_reset``
+   * - DR-9
+     - After an odd number of configuration writes both toggles are 1.
+       ``apb_rst_n`` alone returns the APB toggle to 0, and the link sees a
+       false request and loads reset values or not, depending on parity.
+     - high
+     - Each side synchronizes the other's reset and ignores the crossings
+       while it is in reset, the history flops load their synchronizer
+       outputs on release, and the link captures the whole configuration
+       after either reset.
+     - ``link_reset``, ``apb_reset``
+   * - DR-10
+     - Two CRC errors 5 ``link_clk`` cycles apart flip a pulse toggle twice
+       within one ``apb_clk`` period. No error is counted and ``irq`` stays
+       low.
+     - medium
+     - Sticky bits and saturating counters are kept on ``link_clk`` and
+       cross as multi-bit status. ``irq`` comes from the synchronized
+       sticky bits.
+     - ``registers``
+   * - DR-11
+     - With ``axi_rready`` registered before use, the R output register
+       cannot tell at an edge whether its beat was taken. It repeats a beat
+       or drops ``axi_rvalid`` every other cycle, which gives 8 cycles a
+       line.
+     - high
+     - The handshake inputs drive the load enables of their skid registers
+       through a buffer tree within the 370 ps budget.
+     - ``workload``, ``backpressure``, sign-off port timing
+   * - DR-12
+     - The packer computes the CRC-16 before ``tx`` adds an acknowledgement
+       to the header, so every read request that carries one fails its
+       CRC-16 at the die.
+     - medium
+     - The CRC-16 takes the symbol fields as zero, and each symbol keeps its
+       own CRC-5.
+     - ``link_errors``
+
+Further cases
+-------------
+
+A second reading of the fixed plan found six more cases, which were fixed
+in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - A copy engine sends writes to this port whose W data comes from its
+       own reads through the same port. Writes waiting for data take every
+       OT entry, the reads are never admitted, and the copy deadlocks.
+     - high
+     - Reads and writes may each hold at most ``OT_ENTRIES`` - 1 entries,
+       and AR and AW are admitted independently.
+     - ``copy``
+   * - SR-2
+     - The idle count runs while the AXI side is quiet but a response is
+       still at the die. The link enters standby, and the response arrives
+       with the receiver clock stopped.
+     - high
+     - Idle cycles count only while everything is empty, and the AXI port
+       registers stay clocked in standby and sleep.
+     - ``power``
+   * - SR-3
+     - Two writes of one ID to one line reach the die in order, but the die
+       performs them in the other order and the line keeps the older data.
+     - high
+     - The die performs writes to one line in the order it accepts them
+       (link rule 12).
+     - ``order``
+   * - SR-4
+     - Read B is chained to read A (tag 5). A returns, entry 5 retires and
+       is reused by read C, which is chained to B. A die that looked up tag
+       5 only when returning B would find C, so B and C would wait for each
+       other.
+     - high
+     - The die resolves the predecessor tag when the request arrives (link
+       rule 12).
+     - ``order``, ``workload``
+   * - SR-5
+     - A link reset falls while a write burst still has W beats to send.
+       The source sends them after the reset, and they become the data of
+       the next write.
+     - high
+     - ``link_rst_n`` must also reset the attached AXI source, which is an
+       integration requirement.
+     - ``link_reset``
+   * - SR-6
+     - During error recovery, a data flit of a read response that has the
+       form of a link-response with a good CRC-16 is taken as one, and the
+       sender resends from a wrong ackID.
+     - high
+     - link-request and link-response are sent five times and acted on only
+       after five identical copies.
+     - link model, ``link_errors``
+
+Runs
+----
+
+The testbench runs and the models have not been run against the design yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Run
+     - Covers
+     - Result
+   * - link model
+     - DR-7, SR-6
+     - not run yet
+   * - pipeline model
+     - DR-2, DR-4
+     - not run yet
+   * - ``workload``
+     - DR-4, DR-5, DR-11, SR-4
+     - not run yet
+   * - ``few_ids``
+     - DR-4
+     - not run yet
+   * - ``bursts``
+     - DR-1
+     - not run yet
+   * - ``backpressure``
+     - DR-1, DR-11
+     - not run yet
+   * - ``order``
+     - DR-2, DR-3, SR-3, SR-4
+     - not run yet
+   * - ``writes``
+     - DR-6
+     - not run yet
+   * - ``link_errors``
+     - DR-7, DR-12, SR-6
+     - not run yet
+   * - ``power``
+     - SR-2
+     - not run yet
+   * - ``link_reset``
+     - DR-8, DR-9, SR-5
+     - not run yet
+   * - ``apb_reset``
+     - DR-9
+     - not run yet
+   * - ``copy``
+     - SR-1
+     - not run yet
+   * - ``registers``
+     - DR-10
+     - not run yet
+   * - sign-off port timing
+     - DR-11
+     - not run yet

@@ -1,0 +1,803 @@
+Interface specification
+=======================
+
+``smlc`` is an AXI4 slave with 128-bit data, 40-bit addresses and 8-bit IDs,
+a 128-bit link port in each direction towards the PHY, and an APB register
+port. The AXI and PHY ports are synchronous to ``link_clk``, and the APB
+port and ``irq`` to ``apb_clk``. Every data and control input is captured by
+a flop with no logic in front of it, and every output is driven by a flop.
+The AXI handshake inputs are the only exception (Enkianthus-SMLC
+specification, Port budgets).
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 12 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``link_clk``
+     - in
+     - 1
+     -
+     - link clock, 1.35 GHz from the PHY PLL
+   * - ``link_rst_n``
+     - in
+     - 1
+     - async
+     - reset of the ``link_clk`` domain, active low
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - register clock, 100 MHz, asynchronous to ``link_clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - reset of the ``apb_clk`` domain, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test, where it bypasses the reset synchronizers and
+       enables ``scan_out``
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift, and test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 8
+     - chain
+     - chain inputs, chain 7 on ``apb_clk`` and chains 0 to 6 on
+       ``link_clk``
+   * - ``scan_out``
+     - out
+     - 8
+     - chain
+     - chain outputs, 0 while ``test_mode`` is 0
+
+AXI
+~~~
+
+Every AXI port is on ``link_clk`` and has the meaning given by AXI4. The AR
+channel has the same ports as the AW channel, with ``axi_ar`` in place of
+``axi_aw``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``axi_awid``
+     - in
+     - 8
+     - write ID
+   * - ``axi_awaddr``
+     - in
+     - 40
+     - byte address of the first beat
+   * - ``axi_awlen``
+     - in
+     - 8
+     - beats less one (1 to 256 beats)
+   * - ``axi_awsize``
+     - in
+     - 3
+     - bytes per beat, 1 to 16
+   * - ``axi_awburst``
+     - in
+     - 2
+     - 01 INCR, 10 WRAP, and 00 FIXED and 11 handled as INCR
+   * - ``axi_awqos``
+     - in
+     - 4
+     - bits [3:2] give the class, 3 being the highest
+   * - ``axi_awvalid``, ``axi_awready``
+     - in, out
+     - 1, 1
+     - AW handshake
+   * - ``axi_wdata``
+     - in
+     - 128
+     - write data, byte j on bits [8j+7:8j]
+   * - ``axi_wstrb``
+     - in
+     - 16
+     - byte strobes
+   * - ``axi_wlast``
+     - in
+     - 1
+     - last beat of the burst
+   * - ``axi_wvalid``, ``axi_wready``
+     - in, out
+     - 1, 1
+     - W handshake
+   * - ``axi_bid``
+     - out
+     - 8
+     - ID of the write response
+   * - ``axi_bresp``
+     - out
+     - 2
+     - worst status of the lines of the burst
+   * - ``axi_bvalid``, ``axi_bready``
+     - out, in
+     - 1, 1
+     - B handshake
+   * - ``axi_rid``
+     - out
+     - 8
+     - ID of the read beat
+   * - ``axi_rdata``
+     - out
+     - 128
+     - the 16 bytes of the line that hold the beat's address
+   * - ``axi_rresp``
+     - out
+     - 2
+     - status of the line that holds the beat
+   * - ``axi_rlast``
+     - out
+     - 1
+     - last beat of the burst
+   * - ``axi_rvalid``, ``axi_rready``
+     - out, in
+     - 1, 1
+     - R handshake
+
+PHY
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``phy_tx_data``
+     - out
+     - 128
+     - outbound flit, one each cycle, lane n on bits [32n+31:32n]
+   * - ``phy_rx_data``
+     - in
+     - 128
+     - inbound flit, one each cycle, same lane order
+   * - ``phy_pwr_req``
+     - out
+     - 2
+     - requested power state: 00 active, 01 standby, 10 sleep
+   * - ``phy_pwr_ack``
+     - in
+     - 2
+     - power state the PHY is in, same code
+
+APB and interrupt
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - byte address of a 32-bit register
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - end of the access phase
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - error, for an unmapped address
+   * - ``irq``
+     - out
+     - 1
+     - interrupt, active high, driven by an ``apb_clk`` flop
+
+AXI behaviour
+-------------
+
+Bursts
+~~~~~~
+
+INCR bursts of 1 to 256 beats, WRAP bursts of 2, 4, 8 and 16 beats, and beat
+sizes of 1 to 16 bytes are supported. FIXED and the reserved code 11 are
+handled as INCR, so their beats go to consecutive addresses. The master
+keeps the AXI4 rules for addresses, sizes and strobes. A W beat is taken
+only after the AW of its burst.
+
+Each burst is split into line requests, where a line request is a maximal
+run of consecutive beats that fall in one 64-byte line. A WRAP burst whose
+container is wider than a line and that starts inside a line returns to
+that line at its end, so that line is sent as two line requests. Line
+requests are not visible at the AXI ports except through order and
+response status, but each is a separate packet on the link.
+
+Reads
+~~~~~
+
+R beats are returned in burst order at up to one beat a cycle. Each beat's
+``axi_rdata`` carries the whole 16-byte chunk of the line that holds the
+beat's address, so for a narrow beat the other byte lanes carry the rest of
+that chunk. ``axi_rresp`` of each beat is the status the die returned for
+its line, so beats of one burst can have different status. ``axi_rlast`` is
+set on the last beat of the last line of the burst.
+
+Writes
+~~~~~~
+
+The byte mask of a line is the union of the strobes of its beats, each beat
+placed at its 16-byte chunk. The die writes only the bytes whose mask bit is
+1, and ``smlc`` sends zero in the other bytes. A line whose mask is all zero
+is still sent. One B response is returned for each burst, after all lines of
+the burst have their responses from the die, with the worst status of those
+lines (DECERR 11 over SLVERR 10 over OKAY 00). The die returns a write
+response only after the write is done, so a read issued after B sees the
+written data.
+
+Order
+~~~~~
+
+- Responses with one ID return in issue order, separately for reads and for
+  writes.
+- Responses with different IDs can return in any order. R beats of bursts
+  with different IDs can interleave at line boundaries, but the beats of one
+  line request are never interleaved with another burst.
+- Lines with one ID and one kind reach the die in issue order whatever
+  their QoS, and the die performs writes to one line in the order it
+  accepts them. Writes with one ID to one address therefore take effect in
+  issue order.
+- Two writes to one address with different IDs take effect in either order.
+- A read and a write to one address are not ordered, whatever their IDs,
+  because the read and write channels are independent. A master that needs
+  the order must wait for the response (B before the read, or the last R
+  beat before the write).
+
+Registers
+---------
+
+The registers are 32 bits wide on ``apb_clk``. An access has one wait
+state, so ``apb_pready`` is 0 in the first cycle of the access phase and 1
+in the second. An access to an address not in the table, or with
+``apb_paddr[1:0]`` other than 0, completes with ``apb_pslverr`` = 1, and a
+read of it returns 0. A write to a read-only register is ignored without
+error, a read of ``COUNT_CLEAR`` returns 0, and bits not listed read 0 and
+ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 8 13 54
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x534D4C43
+     -
+   * - 0x004
+     - ``VERSION``
+     - RO
+     - 0x00010000
+     -
+   * - 0x008
+     - ``OT_SIZE``
+     - RO
+     - ``OT_ENTRIES``
+     - number of OT entries (0x80 by default)
+   * - 0x010
+     - ``STANDBY_IDLE``
+     - RW
+     - 0x00000400
+     - [15:0] idle cycles before standby, 0 for never
+   * - 0x014
+     - ``SLEEP_IDLE``
+     - RW
+     - 0x00004000
+     - [15:0] further idle cycles in standby before sleep, 0 for never
+   * - 0x018
+     - ``TIMEOUT``
+     - RW
+     - 0x00000800
+     - [15:0] packet timeout in ``link_clk`` cycles, values below 64 used as
+       64
+   * - 0x020
+     - ``LINK_STATUS``
+     - RO
+     - 0x00000010
+     - [1:0] link state (0 reset or initialisation, 1 up, 2 recovery),
+       [3:2] power state (0 active, 1 standby, 2 sleep, 3 in transition),
+       [4] link domain in reset
+   * - 0x024
+     - ``EVENTS``
+     - W1C
+     - 0
+     - sticky: [0] inbound CRC error, [1] packet-retry received, [2]
+       packet-not-accepted received, [3] timeout, [4] link initialised
+   * - 0x028
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [4:0] enables for the ``EVENTS`` bits
+   * - 0x030
+     - ``CRC_ERRORS``
+     - RO
+     - 0
+     - [15:0] inbound CRC errors, saturating
+   * - 0x034
+     - ``RETRIES``
+     - RO
+     - 0
+     - [15:0] packet-retry symbols received, saturating
+   * - 0x038
+     - ``NOT_ACCEPTED``
+     - RO
+     - 0
+     - [15:0] packet-not-accepted symbols received, saturating
+   * - 0x03C
+     - ``TIMEOUTS``
+     - RO
+     - 0
+     - [15:0] timeouts, saturating
+   * - 0x040
+     - ``COUNT_CLEAR``
+     - WO
+     -
+     - writing 1 to [0] clears the four counters
+
+``ID``, ``VERSION``, ``OT_SIZE``, ``STANDBY_IDLE``, ``SLEEP_IDLE``,
+``TIMEOUT`` and ``IRQ_ENABLE`` are held on ``apb_clk`` and reset by
+``apb_rst_n``. ``LINK_STATUS``, ``EVENTS`` and the four counters are held on
+``link_clk``, reset by ``link_rst_n``, and read through a copy on
+``apb_clk``. The reset value of ``LINK_STATUS`` is the value read while the
+link domain is in reset.
+
+A configuration write, an ``EVENTS`` clear and a ``COUNT_CLEAR`` reach the
+link through a handshake, and the link status returns through another that
+repeats continuously. A configuration write takes effect in the link, and a
+change in the link becomes visible to reads, within 16 ``apb_clk`` cycles.
+Bits cleared in ``EVENTS``, and the counters after ``COUNT_CLEAR``, read 0
+from the cycle after the write. The link applies a clear about two
+``apb_clk`` cycles after the write. An event in the cycle the clear is
+applied sets its bit again, and an event before that is cleared with it but
+still counted. Events a few cycles apart are each counted.
+
+Link
+----
+
+Flits
+~~~~~
+
+One 128-bit flit leaves on ``phy_tx_data`` and one arrives on
+``phy_rx_data`` in every cycle while the power state is active. Bit 127 is
+the most significant, and the CRC-16 is always in bits [15:0]. A side with
+no packet flit to send sends a control flit, and the idle flit is a control
+flit whose four symbol slots are empty (24 zero bits each). Its value is
+0x4000_0000_0000_0000_0000_0000_0000_82D5.
+
+The link layer follows the RapidIO LP-Serial physical layer (sections
+RioTransmitter and RioReceiver) in its control symbols, ackID window and
+link maintenance, with the formats and rules below.
+
+Outbound flits
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Flit
+     - Fields
+   * - write request
+     - [127] = 1, [126:122] ackID, [121:114] tag, [113:80] line address
+       (``addr[39:6]``), [79:16] byte mask (bit i for byte i of the line),
+       [15:0] CRC-16, followed by four data flits
+   * - read request
+     - [127:126] = 00, [125:121] ackID, [120:113] tag, [112:79] line
+       address, [78] chained, [77:70] predecessor tag, [69:64] zero, [63:40]
+       symbol A, [39:16] symbol B, [15:0] CRC-16
+   * - control
+     - [127:126] = 01, [125:112] zero, [111:88] symbol 0, [87:64] symbol 1,
+       [63:40] symbol 2, [39:16] symbol 3, [15:0] CRC-16
+   * - data
+     - data flit k (k = 0 to 3) holds bytes 16k to 16k+15 of the line, byte
+       j of the flit on bits [8j+7:8j]
+
+Inbound flits
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Flit
+     - Fields
+   * - read response
+     - [127:126] = 00, [125:121] ackID, [120:113] tag, [112:111] status,
+       [110:64] zero, [63:40] symbol A, [39:16] symbol B, [15:0] CRC-16,
+       followed by four data flits in the outbound data format
+   * - write response
+     - [127:126] = 10, [125:121] ackID, [120:113] tag, [112:111] status,
+       [110:64] zero, [63:40] symbol A, [39:16] symbol B, [15:0] CRC-16
+   * - control
+     - as outbound
+   * - type 11
+     - invalid, handled as a CRC failure
+
+The status is an AXI response code: 00 OKAY, 10 SLVERR or 11 DECERR. The die
+does not use 01.
+
+CRC-16
+~~~~~~
+
+The CRC-16 is CCITT (CRC-16/CCITT-FALSE): polynomial x\ :sup:`16` +
+x\ :sup:`12` + x\ :sup:`5` + 1, seed 0xFFFF, no reflection, no final XOR,
+most significant bit first. The packet CRC covers header bits [127:16]
+followed by each data flit in order, 112 bits for a one-flit packet and 624
+bits for a five-flit packet. In a read request, a read response and a write
+response, bits [63:16] (symbols A and B) are taken as zero. A write request
+header is taken as sent. The CRC of a control flit covers bits [127:16] as
+sent, symbols included.
+
+Control symbols
+~~~~~~~~~~~~~~~
+
+A symbol is 24 bits: [23:21] stype0, [20:16] param0, [15:11] param1, [10:8]
+stype1, [7:5] cmd and [4:0] CRC-5. The CRC-5 is that of the RapidIO
+LP-Serial physical layer (section Crc5ITU), with polynomial x\ :sup:`5` +
+x\ :sup:`4` + x\ :sup:`2` + 1 and seed 11111, over bits [23:5] most
+significant first. An empty slot (24 zero bits) always fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stype0
+     - Name
+     - param0
+     - param1
+   * - 000
+     - packet-accepted
+     - ackID, acknowledging it and every earlier one
+     - buffer count
+   * - 001
+     - packet-retry
+     - ackID to resend from
+     - buffer count
+   * - 010
+     - packet-not-accepted
+     - expected ackID
+     - cause: 1 CRC, 2 ackID, 3 framing
+   * - 100
+     - status
+     - next expected ackID
+     - buffer count
+   * - 110
+     - link-response
+     - next expected ackID
+     - buffer count
+
+.. list-table::
+   :header-rows: 1
+
+   * - stype1
+     - cmd
+     - Name
+   * - 111
+     - 000
+     - NOP
+   * - 100
+     - 011
+     - link-request (reset)
+   * - 100
+     - 100
+     - link-request (input-status)
+
+A symbol with another stype0 value is dropped as bad. Other stype1 and cmd
+values are never sent and are ignored. A symbol always carries an stype0, and a
+symbol sent only for its stype1 has stype0 = status. The buffer count is the
+number of free receive buffers, limited to 31, and for ``smlc`` it is the
+number of free ROB lines. Every symbol with stype0 = status counts for the
+status interval.
+
+Link rules
+~~~~~~~~~~
+
+Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
+``smlc``.
+
+1. **Window.** ackIDs are 5 bits, and at most 31 packets are sent and not
+   acknowledged. ``smlc`` stores packet n in replay slot n.
+2. **Acceptance.** A receiver accepts only the packet whose ackID is the one
+   it expects and whose CRC-16 passes, and then sends packet-accepted with
+   that ackID at the first symbol slot. A sender frees every slot up to and
+   including the ackID accepted.
+3. **Credit.** A sender starts a packet only while the buffer count of the
+   newest symbol that carries one, less the packets sent and not
+   acknowledged, is above zero. After initialisation the count comes from
+   the link-response.
+4. **Retry.** A receiver with no buffer for a packet (``smlc``: no free ROB
+   line for a read response) sends packet-retry with its ackID, and then
+   discards every packet until that ackID arrives again. A sender that
+   receives packet-retry(n) frees the slots before n and resends from n.
+5. **Error.** A CRC-16 failure of a packet or a control flit, an ackID other
+   than the expected one, or a type-11 flit makes the receiver drop the
+   packet, send packet-not-accepted with the expected ackID and a cause, and
+   enter error-stopped. An unexpected ackID while the receiver waits after a
+   retry is discarded without error. In error-stopped the receiver acts only
+   on link-request and link-response (rule 6). It answers link-request
+   (input-status) with link-response (expected ackID, buffer count) and
+   leaves error-stopped. A sender that receives packet-not-accepted sends
+   link-request (input-status), and on link-response(n) frees the slots
+   before n and resends from n.
+6. **Five copies.** link-request and link-response are each sent in five
+   consecutive identical control flits, in symbol slot 0 with the other
+   slots empty. A receiver acts on them, in any state, only after five
+   consecutive identical copies that each pass the CRC-16.
+7. **Framing.** A header without data (read request, write response) is
+   checked when it arrives. The four flits after a header with data are data
+   flits, whatever they hold.
+8. **Symbols.** A control flit is acted on only if its CRC-16 passes, and
+   then each of its symbols with a good CRC-5 is acted on in slot order 0 to
+   3. The symbols in a header (A, then B) are covered only by their own
+   CRC-5. Each one with a good CRC-5 is acted on when the header arrives,
+   unless the receiver is in error-stopped or the flit has type 11.
+9. **Timeout.** Each packet has a send time. When the oldest unacknowledged
+   packet is older than ``TIMEOUT`` cycles, the sender sends link-request
+   (input-status) and continues as in rule 5. If no link-response arrives
+   within ``TIMEOUT`` cycles, it sends link-request again. Each timeout is
+   counted.
+10. **Status.** Each side sends a status symbol at least every 256 flits.
+    ``smlc`` puts a control flit between packets when the flits since the
+    last status reach 250, when a packet-not-accepted, packet-retry or
+    link-response waits, or when four or more acceptances are queued (only
+    the newest is sent).
+11. **Link reset.** While ``link_rst_n`` is asserted ``smlc`` sends idle
+    flits. After it, ``smlc`` sends link-request (reset) five times, upon
+    which the die drops its replay buffer and its responses in flight and
+    sets both its ackIDs to 0. ``smlc`` then sends link-request
+    (input-status) five times and waits for link-response (0, buffer count).
+    When it arrives the link is up, and both directions start at ackID 0.
+    Until then ``smlc`` discards every packet it receives. If it does not
+    arrive within ``TIMEOUT`` cycles, the pair is sent again. The die never
+    sends link-request (reset).
+12. **Die.** The die performs writes to one line in the order it accepts
+    them. It resolves the predecessor tag of a chained read when the request
+    arrives. If a request with that tag is outstanding at the die, the read
+    is bound to it, and otherwise it is handled as unchained. It returns a
+    chained read response only after the response of its predecessor, and a
+    write response only after the write is done. It may reorder everything
+    else.
+13. **Chaining.** ``smlc`` sets chained = 1 in a read request when another
+    read line of the same ID was in the OT when the line was allocated, and
+    the predecessor tag is the tag of the newest such line.
+
+Latencies and throughput
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Path
+     - Cycles of ``link_clk``
+   * - flit with packet-retry on ``phy_rx_data`` to the first resent flit
+       on ``phy_tx_data``
+     - at most 8, when no write packet is partly sent
+   * - sustained reads, 64-byte lines, ``axi_rready`` held high
+     - at most 5.0 a line
+   * - AR or AW handshake to its request on ``phy_tx_data``
+     - not fixed
+   * - response header on ``phy_rx_data`` to the first R beat or to B
+     - not fixed
+   * - AR or AW handshake in standby or sleep to ``phy_pwr_req`` = 00
+     - not fixed, a few cycles
+
+A partly sent write packet is completed before the resend, which adds at
+most four cycles. A testbench must not depend on the latencies marked not
+fixed.
+
+Power interface
+---------------
+
+``phy_pwr_req`` and ``phy_pwr_ack`` use one code: 00 active, 01 standby, 10
+sleep. The port is idle as defined in the Enkianthus-SMLC specification,
+Power states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Step
+     - ``phy_pwr_req``
+     - Condition and effect
+   * - active
+     - 00
+     - normal traffic
+   * - standby request
+     - 01
+     - after ``STANDBY_IDLE`` consecutive idle cycles
+   * - standby
+     - 01
+     - entered at ``phy_pwr_ack`` = 01, when the datapath clocks stop and
+       ``phy_tx_data`` holds its last flit
+   * - sleep request
+     - 10
+     - after ``SLEEP_IDLE`` further idle cycles in standby, until
+       ``phy_pwr_ack`` = 10
+   * - exit
+     - 00
+     - an AW or AR handshake, or any other activity, in any of the states
+       above. After ``phy_pwr_ack`` = 00 the first flit is a control flit
+       with a status symbol.
+
+While the power state is not active (from a standby request until the PHY
+reports 00 again), ``phy_rx_data`` is ignored and no packet is sent. The
+PHY must follow the newest request, which can change before the previous
+one is acknowledged. The same holds after a link reset until the PHY
+reports 00, and whenever the PHY reports a state other than 00 while active.
+A register value of 0 disables its step. The die sends no packet while
+``phy_pwr_ack`` is not 00. ``LINK_STATUS`` [3:2] reads 3 while the PHY has
+not yet reached the requested state.
+
+Reset behaviour
+---------------
+
+A reset must be held for at least four cycles of its clock, with the clock
+running, because the flops have synchronous resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - During reset
+     - After release
+   * - ``link_rst_n``
+     - AXI readies and valids 0, ``phy_tx_data`` idle flits,
+       ``phy_pwr_req`` = 00. APB answers, ``LINK_STATUS`` reads 0x10,
+       ``EVENTS`` and the counters read 0.
+     - AXI readies and valids stay 0 until the link is up (rule 11), then
+       ``EVENTS`` [4] is set. The configuration registers are captured
+       again.
+   * - ``apb_rst_n``
+     - ``apb_pready`` 0, ``irq`` 0. AXI and the link keep running with the
+       configuration last captured.
+     - Registers at their reset values, and the link captures the whole
+       configuration. ``EVENTS`` and the counters read 0 until the first
+       status transfer, and then read the values the link holds.
+
+A transfer is never accepted while the logic behind its port is in reset.
+The internal reset is released two cycles after the port. An APB access that
+starts in the first cycle after ``apb_rst_n`` rises completes after the
+internal release, and may then have more than one wait state. An AW, W or
+AR held valid in the first cycle after ``link_rst_n`` rises is taken once
+the link is up.
+
+A link reset discards the outstanding AXI transactions, the W beats not yet
+taken and the responses not yet returned. The AXI source attached to the
+port must therefore be reset together with ``link_rst_n``, or leftover W
+beats would become the data of the next write.
+
+Interrupt
+---------
+
+``irq`` is a level output on ``apb_clk``, equal to the OR of ``EVENTS`` AND
+``IRQ_ENABLE``. It falls within two ``apb_clk`` cycles after the access
+that clears the last enabled bit.
+
+Shared resources and limits
+---------------------------
+
+Where requests meet on one resource, the outcome is as follows. No request
+is ever dropped or answered with an error because a resource is full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - same ID, same kind
+     - responses in issue order, and writes to one address take effect in
+       issue order
+   * - one address, different IDs, or a read and a write
+     - order free, and the master must wait for the response
+   * - OT full for reads (``OT_ENTRIES`` - 1 read lines, or no free entry)
+     - the AR split waits, and ``axi_arready`` falls once the AR skid
+       register is full. Writes continue while an entry is free for them.
+   * - OT full for writes
+     - the same on AW, and reads continue. A copy whose writes wait for
+       data from its own reads therefore progresses.
+   * - write buffer full (128 lines)
+     - the AW split waits until a packet has taken a line's data into the
+       replay buffer. Reads are not affected.
+   * - class queue full (64 entries, two for each write line)
+     - lines for that class wait, and AW or AR admission stalls behind them
+   * - ROB full
+     - only when the die sends beyond its credit. The read response is
+       refused with packet-retry and resent by the die, so only latency
+       grows.
+   * - replay window full (31 packets) or credit at zero
+     - no new packet starts until an acceptance or a buffer count allows
+       it, and control flits continue. AXI admission continues until the OT
+       or a queue is full.
+   * - ``axi_rready`` or ``axi_bready`` held low
+     - responses wait in the ROB and the OT, the credit falls with the free
+       ROB lines, and admission stops when the OT is full
+   * - AW or AR in standby, in sleep or in a transition
+     - accepted, and the handshake starts the return to active
+   * - APB access during a link reset
+     - answered, with the link status read as in reset
+   * - reset of one domain alone
+     - the other domain keeps running (Reset behaviour)
+
+Link errors
+-----------
+
+The link recovers from errors by itself. An AXI transaction sees only
+added latency, and the status the die returns for its line. If the die stops
+answering, transactions stay outstanding until a link reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Error
+     - Action of ``smlc``
+     - Counted in
+   * - inbound CRC-16 failure or type-11 flit
+     - packet-not-accepted (cause 1 or 3), error-stopped until the die's
+       link-request
+     - ``CRC_ERRORS``, ``EVENTS`` [0]
+   * - inbound unexpected ackID
+     - packet-not-accepted (cause 2), error-stopped
+     - none
+   * - symbol with a bad CRC-5 or a reserved stype0
+     - the symbol is dropped
+     - none
+   * - packet-retry received
+     - resend from the named ackID (Latencies and throughput)
+     - ``RETRIES``, ``EVENTS`` [1]
+   * - packet-not-accepted received
+     - link-request (input-status), resend from the ackID of the
+       link-response
+     - ``NOT_ACCEPTED``, ``EVENTS`` [2]
+   * - timeout
+     - as for packet-not-accepted, repeated after each further timeout
+     - ``TIMEOUTS``, ``EVENTS`` [3]

@@ -1,0 +1,653 @@
+Enkianthus-SMLC specification
+=============================
+
+Enkianthus-SMLC (top module ``smlc``) is one port of the serial memory link
+of a mobile application processor. The processor has four such ports, and
+each drives a low-power DRAM buffer die through its own PHY over a link of
+four lanes. The block is an AXI4 slave with 128-bit data, 40-bit addresses
+and 8-bit IDs. It turns each read and write into packets on the link, keeps
+every packet until the die acknowledges it, and returns read data and write
+responses in AXI order. The link carries one 128-bit flit each way in every
+cycle of ``link_clk``. A read response is a header and four data flits, so
+at full rate the port returns one 64-byte line every five cycles, which is
+17.3 GB/s at 1.35 GHz.
+
+The block is one flat level in ASAP7 with about 80,000 standard cells and 20
+SRAM macros. The ports, registers, link format and link rules are defined in
+the Interface specification. Chip-level requirements are collected in the
+Integration notes, and the floorplan, power grid and clock tree are derived
+in Floorplan and power grid.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period in ``func``
+     - Period in ``shift``
+     - Logic
+   * - ``link_clk``
+     - PHY PLL, south edge next to the keep-out
+     - 740.7 ps (1.35 GHz)
+     - 10 ns
+     - AXI, PHY and all core logic
+   * - ``apb_clk``
+     - fabric, west edge
+     - 10 ns (100 MHz)
+     - 10 ns
+     - register file and ``irq``
+
+The two clocks are asynchronous to each other. The SDC clock names equal the
+port names in both modes. Timing is signed off at SS, 0.63 V and 100 C, and
+hold also at FF, with 22 ps setup and 8 ps hold uncertainty on both clocks
+and 5% OCV on cells and nets. The SRAM Liberty is a typical view only, so the
+macros take a 10% derate and timing through an SRAM is an estimate.
+
+There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
+``shift``, both are 1 and both clocks run at 10 ns.
+
+``link_rst_n`` and ``apb_rst_n`` are active low. Each is asserted
+asynchronously and released through a reset synchronizer (``reset_sync``,
+two flops) in its own domain. Inside each domain the synchronizer output is
+used as a synchronous reset, because no ASAP7 scan flop has an asynchronous
+reset. In ``test_mode`` the synchronizer output follows the reset port
+directly.
+
+Each domain can be reset alone while the other keeps running. No APB access
+waits on ``link_clk`` logic, so neither reset can hang the other side. Each
+side synchronizes the reset state of the other and ignores the crossings
+while the other side is in reset. On release, the history flops of the
+toggle crossings load their synchronizer outputs, so no false edge appears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Held in reset
+     - Keeps running
+     - After release
+   * - ``link_rst_n`` alone
+     - the ``link_clk`` logic, the event bits and the counters
+     - the register file, which answers APB accesses with
+       ``LINK_STATUS`` reading as in reset
+     - the link captures the whole configuration, resets the die's link
+       state and comes up, and only then do the AXI readies rise
+   * - ``apb_rst_n`` alone
+     - the register file and ``irq``
+     - AXI traffic and the link, with the configuration last captured
+     - the registers hold their reset values, and the link captures the
+       whole configuration again
+
+The die is not reset by any port of this block. A link reset discards the
+outstanding AXI transactions and the W beats not yet taken, so the AXI
+source attached to the port must be reset with ``link_rst_n`` (Integration
+notes, Clocks and resets). The outcome of each reset at the ports is given
+in the Interface specification, Reset behaviour.
+
+Units
+-----
+
+The units are placed along the data flow, from the AXI port on the north
+edge to the PHY on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Unit
+     - Contents
+     - Place
+   * - ``axi_if``
+     - skid registers on the five channels, AW and AR admission, split of
+       each burst into line requests
+     - north strip
+   * - ``ot``
+     - outstanding table of ``OT_ENTRIES`` entries in flops (default 128,
+       range 48 to 160), same-ID order, the chain result
+     - centre
+   * - ``wbuf``
+     - write buffer, 128 lines of 64 bytes in 8 ``fakeregfile_128x64``
+       (macro pair b holds beat b of each line), free-line list
+     - north band, west and centre
+   * - ``cmdq``
+     - four class queues of 64 entries in 4 ``fakeregfile_64x64``, with
+       the next two entries of each class in flops
+     - north band, east
+   * - ``sched``
+     - the pick, one cycle
+     - between the ``cmdq`` macros
+   * - ``packer``
+     - header build, write buffer read at one beat a cycle, CRC-16, write
+       into the replay buffer
+     - centre, on the north-south path
+   * - ``replay``
+     - replay buffer of 32 slots of 8 flits in 4 ``fakeregfile_128x64``,
+       ackID window, send timestamps, timeout, retransmission
+     - south band, centre
+   * - ``tx``
+     - flit multiplexer, control symbols with CRC-5, symbols carried in
+       headers, status cadence, PHY output flops
+     - south strip
+   * - ``rx``
+     - PHY input flops, framing, CRC-5 and CRC-16 checks, ackID check,
+       dispatch
+     - south strip
+   * - ``link_ctrl``
+     - link initialisation, error recovery, link-request and link-response
+     - south strip
+   * - ``rob``
+     - reorder buffer of 64 lines in 4 ``fakeregfile_128x64``, allocated
+       on arrival
+     - south band, west
+   * - ``resp``
+     - release selection, R beats from the ROB in INCR or WRAP order, B
+       responses, the R and B output registers
+     - centre to north
+   * - ``pwr``
+     - active, standby and sleep on programmable idle counts
+     - south strip
+   * - ``regs``, ``cdc``
+     - APB register file on ``apb_clk``, toggle handshakes for
+       configuration and status
+     - west
+
+SRAMs, clock gates and synchronizers are instantiated through the wrappers
+``sram_2p``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``. Each macro has
+one read and one write port, both clocked by the unit clock, and a read
+returns its data one cycle after the address. A word is never read in the
+cycle it is written.
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+   :widths: 12 22 8 58
+
+   * - Unit
+     - Macro
+     - Count
+     - Organisation
+   * - ``wbuf``
+     - ``fakeregfile_128x64``
+     - 8
+     - pair b (low and high 64 bits) holds beat b of each of the 128 lines
+   * - ``cmdq``
+     - ``fakeregfile_64x64``
+     - 4
+     - one per class, 64 entries of 64 bits
+   * - ``replay``
+     - ``fakeregfile_128x64``
+     - 4
+     - pair k holds the slots with ackID[4] = k, word address {ackID[3:0],
+       flit[2:0]}
+   * - ``rob``
+     - ``fakeregfile_128x64``
+     - 4
+     - pair k holds the lines with line[5] = k, word address {line[4:0],
+       beat[1:0]}
+
+Outbound path
+~~~~~~~~~~~~~
+
+``axi_if`` splits each burst into line requests. A line request is a maximal
+run of consecutive beats that fall in one 64-byte line. Each line takes an
+OT entry, whose index is its tag. A read line enters its class queue at once.
+A write line also takes a write buffer line at split time, and enters its
+class queue after its last W beat as two queue entries, the command and then
+its byte mask. The class is ``AxQOS[3:2]``, with 3 the top class. A line
+whose predecessor of the same ID and kind has not yet been picked enters the
+class queue of that predecessor instead of its own, so lines of one ID reach
+the die in issue order whatever their QoS.
+
+``sched`` picks one class head a cycle. ``packer`` builds the header, reads
+the four beats of a write line from the write buffer, computes the CRC-16
+over the header and data, and writes the packet into the replay slot whose
+number is its ackID. The write buffer line is freed once the packet is in
+the replay buffer. ``tx`` sends packets only from the replay buffer, so a
+first send and a resend take the same path. A packet leaves the window when
+a packet-accepted covering its ackID arrives.
+
+Inbound path
+~~~~~~~~~~~~
+
+``rx`` checks each flit. For a read response header it takes a free ROB line
+and writes the four data flits into it. When the packet CRC-16 passes, the
+ROB line is bound to the tag, the OT entry is marked arrived and ``tx`` is
+asked for a packet-accepted. When it fails, the ROB line returns to the free
+list and the packet is refused. Control symbols go to ``replay``
+(acceptances, retries and link-response) and to ``sched`` (the die's buffer
+count, which is the credit). ``resp`` picks, among the entries that have
+arrived and are the oldest of their ID, one for R or B.
+
+Outstanding table
+~~~~~~~~~~~~~~~~~
+
+Each entry holds valid, kind, AXI ID, the beat description (offset, size,
+beat count, wrap mask, last line of burst), state, class, a picked flag, the
+ROB line, the response status, and a predecessor pointer with head and tail
+flags that record same-ID order. Every cycle each entry makes three
+compares:
+
+- its {kind, ID} with the line being allocated, to find the tail that the
+  new line follows
+- its predecessor pointer with the retiring index, to become head
+- its tag with the tag of the arriving response, to become arrived
+
+Each compare is registered before its one-hot result is encoded or fanned
+out, and the retiring index and response tag are registered in copies near
+the entries. A match is therefore written two cycles after its compare, and
+the OT covers the gap with four bypasses:
+
+1. A tail match is masked with the retiring indices of the last two cycles.
+2. A line whose only match is retiring becomes head at once.
+3. A line with the same {kind, ID} as the line allocated in the previous
+   cycle takes that line as its tail directly.
+4. A tail flag clears in the cycle its compare hits.
+
+Reads may hold at most ``OT_ENTRIES`` - 1 entries and writes at most
+``OT_ENTRIES`` - 1 entries, and AR and AW are admitted independently. Writes
+waiting for W data can therefore never take the whole table, and a read that
+produces their data can always be admitted. The number of cycles from an
+allocation to its chain result (two or three) is left to the implementation
+of ``ot``.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+The ROB has 64 lines for up to ``OT_ENTRIES`` reads in flight, so it is
+allocated when a response arrives rather than when the read is sent. A read
+request that is not the oldest of its ID carries the chained flag and the tag
+of its predecessor, and the die returns a chained response only after the
+response of its predecessor (Interface specification, Link rules). Within one
+ID the responses therefore arrive in order, and every line in the ROB holds
+a response whose predecessors have arrived or retired. Every ROB line can
+then drain to R, so a read response refused for a full ROB never waits on a
+packet behind it, and the ROB cannot deadlock whatever the number of IDs.
+
+A response writes only a free ROB line. The line is bound to its tag when
+the packet CRC-16 passes and returns to the free list when it fails. When no
+line is free for a read response header, ``rx`` sends packet-retry and the
+die resends from that packet.
+
+Pick
+~~~~
+
+``sched`` evaluates the four class heads and its gates in one cycle and
+registers the pick. The pick goes to the highest class with a head, while
+``pick_allow`` and ``packer_ready`` are both 1. ``pick_allow`` is registered
+and is 1 only when the window has room for two more packets, the credit
+covers two more packets beyond those picked and not yet sent, no symbol is
+due, the link is up and the power state is active. The margin of two covers
+the pick that may be in flight while the gate updates.
+
+Retry path
+~~~~~~~~~~
+
+From packet-retry at ``phy_rx_data`` to the first resent flit at
+``phy_tx_data`` the pipeline has six stages. Edge 0 is the edge that
+captures the flit carrying the symbol.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Step
+   * - 0
+     - ``rx`` input flop captures the flit
+   * - 1
+     - the CRC-16 of a control flit and the CRC-5 of each symbol are
+       checked, and the symbol is decoded and registered
+   * - 2
+     - ``replay`` sets its read pointer to the retried ackID and registers
+       the SRAM read address
+   * - 3
+     - the SRAM reads the header of that slot
+   * - 4
+     - the read data is registered
+   * - 5
+     - the ``tx`` output flop loads the header, which is on ``phy_tx_data``
+       in the following cycle
+
+If the flit carrying packet-retry is on ``phy_rx_data`` in cycle 0, the
+resent header is on ``phy_tx_data`` in cycle 6. The bound given in the
+Interface specification (Latencies and throughput) leaves two more cycles,
+so the floorplan can add a stage where a path needs one. A write packet
+whose header has already left is completed before the resend, because the
+die takes the four flits after such a header as data.
+
+Link layer
+----------
+
+The link layer follows the RapidIO LP-Serial physical layer (sections
+RioTransmitter and RioReceiver) in its control symbols, ackID window,
+timeouts, link-request and link-response, with the flit formats and rules
+given in the Interface specification, Link. Its decisions are listed here
+with their reasons, and the link model checks them.
+
+.. list-table:: Header bit budget
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Flit
+     - Fields
+     - Bits used
+   * - read request
+     - type 2, ackID 5, tag 8, line address 34, chained 1, predecessor
+       tag 8, two symbols 48, CRC-16
+     - 122 of 128
+   * - write request
+     - type 1, ackID 5, tag 8, line address 34, byte mask 64, CRC-16
+     - 128 of 128
+   * - read or write response
+     - type 2, ackID 5, tag 8, status 2, two symbols 48, CRC-16
+     - 81 of 128
+   * - control
+     - type 2, four symbols 96, CRC-16
+     - 114 of 128
+
+- **Symbols in headers.** At full read rate every inbound flit belongs to a
+  read response, so the die's acceptances and status travel in the headers,
+  two symbols each. The write request header is full, so its type is one
+  bit and it carries no symbol.
+- **CRC-16 without the symbols.** The packet CRC-16 takes the symbol fields
+  as zero, because ``tx`` adds the symbols when the header leaves, after the
+  packet has been stored. Each symbol is covered by its own CRC-5, and a
+  resent header may carry different symbols from its first send.
+- **Window of 31.** ackIDs are 5 bits, but at most 31 packets are sent and
+  unacknowledged. With 32 outstanding, a link-response naming the oldest
+  ackID would mean either that none or that all had arrived.
+- **Cumulative acceptance.** A packet-accepted acknowledges its ackID and
+  every one before it. A lost acceptance is covered by the next one, and
+  ``tx`` only ever needs to send the newest.
+- **Credit.** A packet may start only while the buffer count of the newest
+  symbol carrying one, less the packets sent and not acknowledged, is above
+  zero. The count ``smlc`` sends is the number of free ROB lines, limited to
+  31.
+- **Go-back-N retry.** A receiver without a buffer sends packet-retry and
+  discards packets until the retried ackID arrives again. No restart symbol
+  is used.
+- **Five copies.** link-request and link-response are each sent in five
+  consecutive identical control flits and acted on only after five copies
+  have arrived. A packet has at most four data flits, so data can never
+  forge them, whatever state the receiver is in.
+- **Symbol-due gate.** A sustained write stream leaves no room for symbols
+  in outbound headers, so ``tx`` puts a control flit between packets when a
+  status would otherwise fall due within the next packet, when a
+  not-accepted, retry or link-response waits, or when four acceptances are
+  queued.
+- **Link reset.** The die keeps its state across a reset of this block, so
+  after ``link_rst_n`` the link resets the die's link state with
+  link-request (reset) and synchronizes the ackIDs with link-request
+  (input-status) before any AXI ready rises.
+
+Power states
+------------
+
+``pwr`` moves the port between active, standby and sleep. The port is idle
+only when everything is empty: the OT, the command queues and the replay
+window (every packet acknowledged) are empty, no acceptance or other symbol
+waits to be sent, the R and B output registers are empty, no AW or AR waits
+in a skid register, and the link is up. Idle cycles are counted only while
+the port is idle, and any activity clears the count. A response still
+outstanding at the die therefore keeps the port active.
+
+After ``STANDBY_IDLE`` idle cycles ``pwr`` requests standby from the PHY, and
+once the PHY acknowledges it the clocks of the datapath units stop
+(``packer``, ``replay``, ``tx``, ``rx``, ``rob``, ``cmdq`` with ``sched``).
+After ``SLEEP_IDLE`` further idle cycles it requests sleep. Every other unit
+stays clocked, among them the AXI port registers, the OT valid and state
+bits, ``pwr`` and the register file, so an AW or AR is accepted in any power
+state. Its handshake, or any other activity, returns the request to active
+and restarts the unit clocks at once. The link sends a status symbol and
+resumes when the PHY reports active. The unit clocks must run again before
+the new line reaches its class queue. The register values and the PHY
+handshake are given in the Interface specification (Registers, Power
+interface).
+
+Test
+----
+
+The block has full scan. Every flop except the two stages of each
+synchronizer becomes an ASAP7 ``SDFH`` scan flop, and the SRAM contents are
+not scanned. ``SDFH`` has only the inverted output, so each stage of a chain
+inverts, and a bit leaves a chain of n flops complemented when n is odd.
+
+There are eight chains, stitched by placement. Chains 0 to 6 hold the
+``link_clk`` flops and chain 7 holds the ``apb_clk`` flops, so no chain
+crosses a clock domain. The RTL ties ``scan_out`` to 0. The flow stitches
+the chains and gates each ``scan_out`` bit with ``test_mode``, so the
+outputs are 0 in ``func``. Every clock gate has its test enable on
+``scan_en``, so all flops are clocked during shift. In ``test_mode`` the reset
+synchronizers are bypassed.
+
+Two simulations of the netlist check the test structure. A shift simulation
+passes a pattern through each chain, and a four-state simulation shows that
+no control output is unknown after reset.
+
+Sizes and margins
+-----------------
+
+Area and first outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is a 3:2 rectangle with a square keep-out of one fifth of the
+width in the southeast corner, sized so that standard cells (after scan
+insertion) and macros fill 63% of the core less the keep-out. With height
+H, the core less the keep-out is 1.5 H\ :sup:`2` - (0.3 H)\ :sup:`2` =
+1.41 H\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Area
+   * - 16 ``fakeregfile_128x64`` of 8.36 x 33.6 um
+     - 4,494 um\ :sup:`2`
+   * - 4 ``fakeregfile_64x64`` of 8.36 x 28.0 um
+     - 936 um\ :sup:`2`
+   * - 20 macros
+     - 5,430 um\ :sup:`2`
+   * - about 80,000 cells at about 0.11 um\ :sup:`2`
+     - about 8,800 um\ :sup:`2`
+   * - macros and cells
+     - about 14,230 um\ :sup:`2`
+   * - core less keep-out at 63%
+     - about 22,590 um\ :sup:`2`
+   * - height H = (22,590 / 1.41)\ :sup:`1/2`
+     - about 127 um
+   * - first outline, width 1.5 x 127 um rounded up
+     - about 191 x 127 um, keep-out about 38 um square
+
+At 191 x 127 um the core less the keep-out is about 22,800 um\ :sup:`2`, so
+the fill is about 62%. These are estimates until the first synthesis gives
+the cell count and area. The outline is fixed at RTL freeze from that
+synthesis, and its final figures are given in Floorplan and power grid.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each port budget is the share of the period taken outside the block. The
+rest, less the setup uncertainty, is left for the path from the pin to the
+first flop or from the last flop to the pin. Budgets count from the mean
+clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Period
+     - Uncertainty
+     - Outside the block
+     - Inside the block
+   * - ``phy_*``
+     - 740.7 ps
+     - 22 ps
+     - 260 ps
+     - 458.7 ps
+   * - ``axi_*``
+     - 740.7 ps
+     - 22 ps
+     - 370 ps
+     - 348.7 ps
+   * - ``apb_*``, ``irq``
+     - 10 ns
+     - 22 ps
+     - 4 ns
+     - 5,978 ps
+   * - every port in ``shift``
+     - 10 ns
+     - 22 ps
+     - 4 ns
+     - 5,978 ps
+
+Every data and control input meets a flop with no logic in front, and every
+output comes from a flop. The one exception is the handshake inputs
+(``axi_*valid``, ``axi_rready``, ``axi_bready``), which drive the load
+enables of their skid registers through a buffer tree, gated by the
+registered ready. An AXI source advances on the edge of the handshake, so
+without it the R register could not tell whether its beat was taken and
+would lose half the read rate. These paths are held to the same 348.7 ps.
+
+Outstanding table depth
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At full rate one read line is issued every 5 cycles, which is 3.70 ns. An
+entry is held from the split of its line until its last R beat, so the table
+covers a round trip of ``OT_ENTRIES`` x 3.70 ns at full rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``OT_ENTRIES``
+     - Round trip covered at full read rate
+   * - 48 (least)
+     - about 178 ns
+   * - 128 (default)
+     - about 474 ns
+   * - 160 (most)
+     - about 593 ns
+
+The value is set within this range after the first synthesis. Reads can
+hold at most ``OT_ENTRIES`` - 1 entries, so at the default a pure read load
+covers about 470 ns.
+
+Replay window and reorder buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With reads alone, one read request leaves every 5 cycles, paced by the
+responses, and with writes alone one five-flit packet leaves every 5 cycles.
+A window of 31 packets then keeps full rate while the acknowledgement round
+trip, PHY and die included, is below 31 x 5 = 155 cycles (about 115 ns). An
+even mix of reads and writes fills both directions with two packets every 6
+cycles, and the bound falls to 31 x 3 = 93 cycles (about 69 ns). The same
+bounds apply to the die's window for responses.
+
+The ROB holds 64 lines. A line arrives at most every 5 cycles and drains in 4
+R beats, so it stays nearly empty while ``axi_rready`` is high. With R
+stalled, 64 lines absorb 64 x 5 = 320 cycles (about 237 ns) of full-rate
+responses. The buffer count that ``smlc`` sends is the number of free ROB
+lines, so the credit then stops the die, and a read response is refused for
+a full ROB only when the die sends beyond its credit.
+
+Floorplan and clocking
+----------------------
+
+The floorplan follows the data flow. The AXI flops form a north strip, and
+the write buffer pairs form a band below it, one pair for each 128-bit beat,
+with the command queues and ``sched`` to the east. The PHY flops form a south
+strip along four fifths of the south edge, with the replay buffer pairs
+above it, west of the keep-out, and the ROB in the southwest. The OT and
+``resp`` fill the centre, and ``packer`` lies on the north-south path
+between the write buffer and the replay buffer. Macros stand upright in
+mirrored pairs whose pin edges face a shared channel. Signals route on M1 to
+M7, and M8 and M9 carry power only. Signal wires cross the keep-out only on
+M6 and M7.
+
+``link_clk`` enters next to the keep-out and has one balanced tree for flops
+and SRAM clock pins. Clock gates sit behind ``clock_gate`` (an ASAP7 ICG with
+its test enable on ``scan_en``). There is one gate for each OT entry
+payload, one for each replay slot timestamp, and one for each datapath unit
+that stops in standby and sleep. Port flops are kept near the mean arrival of
+the tree. Macro placement, channels, pins, the power grid and the clock tree
+are derived in Floorplan and power grid.
+
+Verification
+------------
+
+Two Murphi models, run by ``make model`` outside CI, check the protocol
+before the RTL. The link model covers the window, acceptance, retry,
+not-accepted, timeout, link-request and link-response, with corrupted and
+lost flits. The pipeline model follows the OT and ROB cycle by cycle with
+their tables, same-ID order, chained responses and the four bypasses. Both
+check order, data and deadlock.
+
+The self-checking testbench drives AXI and APB, models the die as the link
+partner (with reordering, errors and power states), and checks each response
+against a memory model. Each run is selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - Scope
+   * - ``workload``
+     - sustained reads over 64 IDs at a die round trip of 405 to 635 cycles,
+       ``axi_rready`` held high, status spacing checked. It prints ``FIGURE
+       read_line_cycles`` (at most 5.0) and gives the activity for power.
+   * - ``few_ids``
+     - sustained reads with one ID and with four IDs at a round trip of 635
+       cycles (470 ns)
+   * - ``bursts``
+     - INCR of 1 to 256 beats, FIXED, WRAP of 2 to 16 beats, narrow sizes
+       and starts that cross lines, reads and writes, with and without
+       stalls
+   * - ``backpressure``
+     - the same traffic with long stalls on ``axi_rready`` and
+       ``axi_bready`` and gaps in the valid inputs
+   * - ``order``
+     - same-ID reads and writes to one address across classes, AR in the
+       cycle of the last R beat of its ID, AW in the cycle of the B of its
+       ID, back-to-back same-ID lines
+   * - ``writes``
+     - sustained full-line writes with a limit on acceptance latency
+   * - ``link_errors``
+     - retries from the die, errors injected in every header field (the
+       type bit included), in control and data flits and in data shaped
+       like control flits, lost symbols and flits, acknowledgements held
+       past ``TIMEOUT``, resent headers with new symbols
+   * - ``power``
+     - an idle count shorter than the round trip with a read outstanding,
+       standby and sleep, exit on an AR in sleep and an AW in standby,
+       transitions disabled
+   * - ``link_reset``
+     - link resets in mid-traffic with the configuration toggles at 0 and
+       at 1, ``LINK_STATUS`` during the reset, an access in the first cycle
+       after it that reuses tag 0
+   * - ``apb_reset``
+     - APB resets in mid-traffic with the toggles at 0 and at 1, an access
+       in the first cycle after each, an APB reset during a link reset
+   * - ``copy``
+     - two 256-beat writes whose data comes from reads through the port
+   * - ``registers``
+     - reset values, access types, unmapped addresses, events 1, 5 and 13
+       cycles apart with counters and ``irq``, clears
+
+Design review findings are mapped to these runs in the Design review. Sign-off
+covers timing in both modes, the port budgets, the power grid and the layout
+checks.
+
+Revisions
+---------
+
+Two revisions are delivered. The second adds a starvation guard to ``sched``
+as an ECO after netlist freeze. After 16 consecutive grants to class 3 while a
+lower class waits, the next slot goes to the highest waiting lower class. The
+guard adds a 5-bit counter and about 60 gates among the command queue
+macros. Macros, power grid and clock tree stay as frozen, at most 300 cells
+are added or moved, and the new flops join existing clock leaves and scan
+chains. The ECO revision is proved equivalent to the changed RTL and is
+signed off against the same limits.
