@@ -40,5 +40,19 @@ package smlc_pkg;
   localparam logic [1:0] PWR_ACTIVE = 2'b00;
   localparam logic [1:0] PWR_STANDBY = 2'b01;
   localparam logic [1:0] PWR_SLEEP = 2'b10;
+  localparam logic [1:0] PWR_TRANSITION = 2'b11;
+
+  // link states
+  localparam logic [1:0] LINK_INIT = 2'b00;
+  localparam logic [1:0] LINK_UP = 2'b01;
+  localparam logic [1:0] LINK_RECOVERY = 2'b10;
+
+  // register values
+  localparam logic [31:0] ID_VALUE = 32'h534D4C43;
+  localparam logic [31:0] VERSION_VALUE = 32'h00010000;
+  localparam logic [15:0] STANDBY_IDLE_RESET = 16'h0400;
+  localparam logic [15:0] SLEEP_IDLE_RESET = 16'h4000;
+  localparam logic [15:0] TIMEOUT_RESET = 16'h0800;
+  localparam logic [15:0] TIMEOUT_MIN = 16'd64;
 
 endpackage
