@@ -1,0 +1,160 @@
+module link_ctrl
+  import smlc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [15:0] cfg_timeout,
+  input  logic        pwr_active,
+  input  logic        pwr_resume,
+
+  input  logic        not_accepted_received,
+  input  logic        packet_timeout,
+  input  logic        resync_done,
+  output logic        send_enable,
+  output logic        await_response,
+
+  output logic        sequence_request,
+  output logic        sequence_reset,
+  input  logic        sequence_done,
+  output logic        status_request,
+  input  logic        status_sent,
+
+  input  logic        window_empty,
+  input  logic        tx_idle,
+  input  logic        rx_idle,
+
+  output logic        link_up,
+  output logic [1:0]  link_state,
+  output logic        link_idle,
+  output logic        ev_timeout,
+  output logic        ev_link_init
+);
+
+  typedef enum logic [2:0] {
+    STATE_INIT_RESET,
+    STATE_INIT_STATUS,
+    STATE_INIT_WAIT,
+    STATE_UP,
+    STATE_RECOVER_REQUEST,
+    STATE_RECOVER_WAIT
+  } state_t;
+
+  state_t      state;
+  state_t      state_next;
+  logic [15:0] wait_left;
+  logic        wait_expired;
+  logic        timed_out;
+
+  assign wait_expired = wait_left == 16'd0;
+
+  always_comb begin
+    state_next = state;
+    timed_out = 1'b0;
+    unique case (state)
+      STATE_INIT_RESET: begin
+        if (sequence_done) begin
+          state_next = STATE_INIT_STATUS;
+        end
+      end
+      STATE_INIT_STATUS: begin
+        if (sequence_done) begin
+          state_next = STATE_INIT_WAIT;
+        end
+      end
+      STATE_INIT_WAIT: begin
+        if (resync_done) begin
+          state_next = STATE_UP;
+        end else if (wait_expired) begin
+          state_next = STATE_INIT_RESET;
+          timed_out = 1'b1;
+        end
+      end
+      STATE_UP: begin
+        if (packet_timeout) begin
+          state_next = STATE_RECOVER_REQUEST;
+          timed_out = 1'b1;
+        end else if (not_accepted_received) begin
+          state_next = STATE_RECOVER_REQUEST;
+        end
+      end
+      STATE_RECOVER_REQUEST: begin
+        if (sequence_done) begin
+          state_next = STATE_RECOVER_WAIT;
+        end
+      end
+      STATE_RECOVER_WAIT: begin
+        if (resync_done) begin
+          state_next = STATE_UP;
+        end else if (wait_expired) begin
+          state_next = STATE_RECOVER_REQUEST;
+          timed_out = 1'b1;
+        end
+      end
+      default: begin
+        state_next = STATE_INIT_RESET;
+      end
+    endcase
+  end
+
+  // the first sequence waits for the phy to report active
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATE_INIT_RESET;
+      wait_left <= 16'd0;
+      link_up <= 1'b0;
+      send_enable <= 1'b0;
+      await_response <= 1'b0;
+      sequence_request <= 1'b0;
+      sequence_reset <= 1'b0;
+      ev_timeout <= 1'b0;
+      ev_link_init <= 1'b0;
+    end else begin
+      state <= state_next;
+      if (state_next != state) begin
+        wait_left <= cfg_timeout;
+      end else if (!wait_expired) begin
+        wait_left <= wait_left - 16'd1;
+      end
+      if (state_next == STATE_UP) begin
+        link_up <= 1'b1;
+      end
+      send_enable <= state_next == STATE_UP;
+      await_response <= state_next == STATE_INIT_WAIT || state_next == STATE_RECOVER_WAIT;
+      sequence_request <= (state_next == STATE_INIT_RESET && pwr_active)
+                        || state_next == STATE_INIT_STATUS
+                        || state_next == STATE_RECOVER_REQUEST;
+      sequence_reset <= state_next == STATE_INIT_RESET;
+      ev_timeout <= timed_out;
+      ev_link_init <= state == STATE_INIT_WAIT && state_next == STATE_UP;
+    end
+  end
+
+  always_comb begin
+    unique case (state)
+      STATE_UP:              link_state = LINK_UP;
+      STATE_RECOVER_REQUEST: link_state = LINK_RECOVERY;
+      STATE_RECOVER_WAIT:    link_state = LINK_RECOVERY;
+      default:               link_state = LINK_INIT;
+    endcase
+  end
+
+  // status after the return to active
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_request <= 1'b0;
+    end else if (pwr_resume) begin
+      status_request <= 1'b1;
+    end else if (status_sent) begin
+      status_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_idle <= 1'b0;
+    end else begin
+      link_idle <= state == STATE_UP && window_empty && tx_idle && rx_idle && !status_request;
+    end
+  end
+
+endmodule

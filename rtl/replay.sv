@@ -1,0 +1,420 @@
+module replay
+  import smlc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [15:0]  cfg_timeout,
+
+  input  logic         cmd_valid,
+  input  logic         link_up,
+  input  logic         pwr_active,
+  output logic         pick_allow,
+
+  input  logic [1:0]   pack_write_enable,
+  input  logic [6:0]   pack_write_address,
+  input  logic [127:0] pack_write_data,
+  input  logic         pack_done,
+  input  logic         pack_done_write,
+
+  input  logic [3:0]   rx_symbol_act,
+  input  logic [95:0]  rx_symbols,
+  input  logic         rx_link_response,
+  input  logic [4:0]   rx_link_response_ackid,
+  input  logic [4:0]   rx_link_response_buffers,
+
+  input  logic         send_enable,
+  input  logic         await_response,
+  output logic         resync_done,
+  output logic         timeout,
+  output logic         window_empty,
+
+  input  logic         symbol_due,
+  input  logic         sequence_hold,
+  output logic         slot_control,
+  output logic         flit_valid_s1,
+  output logic         flit_read_header_s1,
+  output logic [127:0] flit_data,
+  output logic         retry_fast,
+  output logic [4:0]   retry_fast_ackid
+);
+
+  // window pointers
+  logic [4:0]  oldest;
+  logic [4:0]  next_send;
+  logic [4:0]  next_pack;
+  logic [4:0]  sent_count;
+  logic [31:0] sent_mask;
+  logic [31:0] slot_write;
+  logic [4:0]  buffers;
+  logic [2:0]  in_packer;
+  logic [2:0]  write_left;
+  logic [4:0]  write_slot;
+
+  // symbols of the flit in rx stage 2
+  logic [2:0]  stype0 [4];
+  logic [4:0]  param0 [4];
+  logic [4:0]  param1 [4];
+  logic        retry_take;
+  logic [4:0]  retry_ackid;
+  logic        accept_seen;
+  logic [4:0]  accept_ackid;
+  logic        buffers_seen;
+  logic [4:0]  buffers_value;
+  logic        credit_now;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      stype0[i] = rx_symbols[95 - 24*i -: 3];
+      param0[i] = rx_symbols[92 - 24*i -: 5];
+      param1[i] = rx_symbols[87 - 24*i -: 5];
+    end
+  end
+
+  // newest of each kind in slot order
+  // A packet starts only if the registered buffer count and every count in this flit
+  // allow it, which keeps the priority select off the credit path. A rise in the count
+  // is used one cycle later.
+  logic [3:0] carries_buffers;
+  logic [3:0] allows_one;
+  logic [3:0] retry_hit;
+  logic [3:0] nonzero;
+  logic [4:0] retry_ackid_next;
+  logic       retry_write;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      carries_buffers[i] = rx_symbol_act[i] & (stype0[i] == STYPE0_ACCEPTED | stype0[i] == STYPE0_RETRY
+                                               | stype0[i] == STYPE0_STATUS);
+      allows_one[i] = param1[i] > sent_count;
+      nonzero[i] = param1[i] != 5'd0;
+      retry_hit[i] = rx_symbol_act[i] & stype0[i] == STYPE0_RETRY & sent_mask[param0[i]];
+    end
+  end
+
+  always_comb begin
+    retry_take = |retry_hit;
+    retry_ackid = 5'd0;
+    retry_ackid_next = 5'd1;
+    retry_write = 1'b0;
+    accept_seen = 1'b0;
+    accept_ackid = 5'd0;
+    buffers_seen = |carries_buffers;
+    buffers_value = buffers;
+    for (int i = 0; i < 4; i++) begin
+      if (retry_hit[i]) begin
+        retry_ackid = param0[i];
+        retry_ackid_next = param0[i] + 5'd1;
+        retry_write = slot_write[param0[i]];
+      end
+      if (rx_symbol_act[i] && stype0[i] == STYPE0_ACCEPTED) begin
+        accept_seen = 1'b1;
+        accept_ackid = param0[i];
+      end
+      if (carries_buffers[i]) begin
+        buffers_value = param1[i];
+      end
+    end
+    credit_now = (buffers > sent_count) & ~|(carries_buffers & ~allows_one);
+  end
+
+  // rewind on packet-retry or link-response
+  // After a retry the sent count is zero, so any buffer count above zero allows the
+  // resend. A retried slot has been sent, so it is never the slot being packed.
+  logic       response_take;
+  logic       rewind;
+  logic [4:0] rewind_ackid;
+  logic [4:0] rewind_ackid_next;
+  logic       rewind_ready;
+
+  assign response_take = rx_link_response & await_response
+                       & (rx_link_response_ackid == next_send | sent_mask[rx_link_response_ackid]);
+  assign rewind = retry_take | response_take;
+  assign rewind_ackid = retry_take ? retry_ackid : rx_link_response_ackid;
+  assign rewind_ackid_next = retry_take ? retry_ackid_next : rx_link_response_ackid + 5'd1;
+  assign rewind_ready = retry_take ? ~|(carries_buffers & ~nonzero)
+                      : rx_link_response_buffers != 5'd0 & rx_link_response_ackid != next_pack;
+
+  // acceptances are applied one cycle after rx stage 2
+  logic       accept_pending;
+  logic [4:0] accept_pending_ackid;
+  logic       accept_apply;
+  logic       oldest_wraps;
+  logic [31:0] from_oldest;
+  logic [31:0] to_accepted;
+  logic [31:0] freed;
+
+  assign accept_apply = accept_pending & sent_mask[accept_pending_ackid] & ~rewind;
+  assign oldest_wraps = accept_pending_ackid < oldest;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      from_oldest[i] = 5'(i) >= oldest;
+      to_accepted[i] = 5'(i) <= accept_pending_ackid;
+    end
+    freed = oldest_wraps ? (from_oldest | to_accepted) : (from_oldest & to_accepted);
+  end
+
+  // slot choice for the next flit
+  logic       mid_write;
+  logic       can_start;
+  logic [4:0] header_slot;
+  logic       issue_header;
+  logic       read_valid;
+  logic [4:0] read_slot;
+  logic [2:0] read_flit;
+  logic       header_write;
+
+  assign mid_write = write_left != 3'd0;
+  assign can_start = send_enable & pwr_active & ~symbol_due & ~sequence_hold;
+  assign header_slot = rewind ? rewind_ackid : next_send;
+  assign issue_header = ~mid_write & can_start
+                      & (rewind ? rewind_ready : (next_send != next_pack) & credit_now);
+  assign header_write = retry_take ? retry_write
+                      : response_take ? slot_write[rx_link_response_ackid] : slot_write[next_send];
+  assign read_valid = issue_header | mid_write;
+  assign read_slot = mid_write ? write_slot : header_slot;
+  assign read_flit = mid_write ? 3'd5 - write_left : 3'd0;
+  assign slot_control = ~read_valid;
+  assign retry_fast = retry_take & issue_header;
+  assign retry_fast_ackid = retry_ackid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest <= 5'd0;
+      next_send <= 5'd0;
+      next_pack <= 5'd0;
+      sent_count <= 5'd0;
+      sent_mask <= 32'd0;
+      buffers <= 5'd0;
+      in_packer <= 3'd0;
+      write_left <= 3'd0;
+      accept_pending <= 1'b0;
+      resync_done <= 1'b0;
+    end else begin
+      if (rewind) begin
+        next_send <= issue_header ? rewind_ackid_next : rewind_ackid;
+      end else if (issue_header) begin
+        next_send <= next_send + 5'd1;
+      end
+
+      if (rewind) begin
+        oldest <= rewind_ackid;
+        sent_count <= 5'(issue_header);
+        sent_mask <= issue_header ? 32'd1 << header_slot : 32'd0;
+      end else if (accept_apply) begin
+        oldest <= accept_pending_ackid + 5'd1;
+        sent_count <= next_send - accept_pending_ackid - 5'd1 + 5'(issue_header);
+        sent_mask <= (sent_mask & ~freed) | (issue_header ? 32'd1 << header_slot : 32'd0);
+      end else begin
+        sent_count <= sent_count + 5'(issue_header);
+        sent_mask <= sent_mask | (issue_header ? 32'd1 << header_slot : 32'd0);
+      end
+
+      if (response_take) begin
+        buffers <= rx_link_response_buffers;
+      end else if (buffers_seen) begin
+        buffers <= buffers_value;
+      end
+
+      if (pack_done) begin
+        next_pack <= next_pack + 5'd1;
+      end
+      in_packer <= in_packer + 3'(cmd_valid) - 3'(pack_done);
+
+      if (issue_header && header_write) begin
+        write_left <= 3'd4;
+      end else if (mid_write) begin
+        write_left <= write_left - 3'd1;
+      end
+
+      accept_pending <= accept_seen & ~retry_take;
+      resync_done <= response_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accept_pending_ackid <= accept_ackid;
+    if (issue_header) begin
+      write_slot <= header_slot;
+    end
+    if (pack_done) begin
+      slot_write[next_pack] <= pack_done_write;
+    end
+  end
+
+  assign window_empty = oldest == next_pack && in_packer == 3'd0 && !mid_write;
+
+  // pick gate: room for this cycle's command and two more
+  logic [4:0] packed_count;
+  logic [5:0] demand;
+
+  assign packed_count = next_pack - oldest;
+  assign demand = 6'(packed_count) + 6'(in_packer) + 6'(cmd_valid) + 6'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_allow <= 1'b0;
+    end else begin
+      pick_allow <= link_up & pwr_active & ~symbol_due & (demand <= 6'(buffers));
+    end
+  end
+
+  // read address, one bank enabled
+  logic [1:0]  read_enable;
+  logic [6:0]  read_address;
+  logic        bank_s1;
+  logic        bank_s2;
+  logic [63:0] k0_lo_data;
+  logic [63:0] k0_hi_data;
+  logic [63:0] k1_lo_data;
+  logic [63:0] k1_hi_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_enable <= 2'b00;
+      flit_valid_s1 <= 1'b0;
+      flit_read_header_s1 <= 1'b0;
+    end else begin
+      read_enable <= {read_valid & read_slot[4], read_valid & ~read_slot[4]};
+      flit_valid_s1 <= read_valid;
+      flit_read_header_s1 <= issue_header & ~header_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_address <= {read_slot[3:0], read_flit};
+    bank_s1 <= read_slot[4];
+    bank_s2 <= bank_s1;
+    flit_data <= bank_s2 ? {k1_hi_data, k1_lo_data} : {k0_hi_data, k0_lo_data};
+  end
+
+  sram_2p #(.DEPTH(128)) u_ram_k0_lo (
+    .clk           (clk),
+    .write_enable  (pack_write_enable[0]),
+    .write_address (pack_write_address),
+    .write_data    (pack_write_data[63:0]),
+    .write_mask    ({64{1'b1}}),
+    .read_enable   (read_enable[0]),
+    .read_address  (read_address),
+    .read_data     (k0_lo_data)
+  );
+
+  sram_2p #(.DEPTH(128)) u_ram_k0_hi (
+    .clk           (clk),
+    .write_enable  (pack_write_enable[0]),
+    .write_address (pack_write_address),
+    .write_data    (pack_write_data[127:64]),
+    .write_mask    ({64{1'b1}}),
+    .read_enable   (read_enable[0]),
+    .read_address  (read_address),
+    .read_data     (k0_hi_data)
+  );
+
+  sram_2p #(.DEPTH(128)) u_ram_k1_lo (
+    .clk           (clk),
+    .write_enable  (pack_write_enable[1]),
+    .write_address (pack_write_address),
+    .write_data    (pack_write_data[63:0]),
+    .write_mask    ({64{1'b1}}),
+    .read_enable   (read_enable[1]),
+    .read_address  (read_address),
+    .read_data     (k1_lo_data)
+  );
+
+  sram_2p #(.DEPTH(128)) u_ram_k1_hi (
+    .clk           (clk),
+    .write_enable  (pack_write_enable[1]),
+    .write_address (pack_write_address),
+    .write_data    (pack_write_data[127:64]),
+    .write_mask    ({64{1'b1}}),
+    .read_enable   (read_enable[1]),
+    .read_address  (read_address),
+    .read_data     (k1_hi_data)
+  );
+
+  // send timestamps, one gated register per slot
+  // The stamps load a copy of the cycle count, which keeps their 512 loads off the
+  // counter's own carry path.
+  logic        stamp_write;
+  logic [4:0]  stamp_slot;
+  logic [15:0] cycle_count;
+  logic [15:0] stamp_time;
+  logic [31:0] stamp_clk;
+  logic [15:0] stamp [REPLAY_SLOTS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stamp_write <= 1'b0;
+      cycle_count <= 16'd0;
+    end else begin
+      stamp_write <= issue_header;
+      cycle_count <= cycle_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stamp_slot <= header_slot;
+    stamp_time <= cycle_count;
+  end
+
+  for (genvar s = 0; s < REPLAY_SLOTS; s++) begin : g_stamp
+    logic [15:0] value;
+
+    clock_gate u_stamp_gate (
+      .clk         (clk),
+      .enable      (stamp_write && stamp_slot == 5'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (stamp_clk[s])
+    );
+
+    always_ff @(posedge stamp_clk[s]) begin
+      value <= stamp_time;
+    end
+
+    assign stamp[s] = value;
+  end
+
+  // timeout of the oldest packet, over three cycles
+  // A stamp is written the cycle after its header is chosen, so the oldest slot is
+  // watched only while no write to its stamp is pending.
+  logic        watch_ready;
+  logic [1:0]  watch_valid;
+  logic [4:0]  watch_slot;
+  logic [15:0] watch_stamp;
+  logic [15:0] watch_age;
+
+  assign watch_ready = sent_mask[oldest] & ~(stamp_write & stamp_slot == oldest) & send_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      watch_valid <= 2'b00;
+      timeout <= 1'b0;
+    end else begin
+      watch_valid[0] <= watch_ready;
+      watch_valid[1] <= watch_valid[0] & watch_ready & watch_slot == oldest;
+      timeout <= watch_valid[1] & watch_ready & watch_slot == oldest & watch_age > cfg_timeout;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    watch_slot <= oldest;
+    watch_stamp <= stamp[oldest];
+    watch_age <= cycle_count - watch_stamp;
+  end
+
+`ifndef SYNTHESIS
+  window_limit: assert property (@(posedge clk) disable iff (!rst_n)
+    6'(packed_count) + 6'(in_packer) <= 6'(WINDOW_MAX));
+
+  sent_count_matches: assert property (@(posedge clk) disable iff (!rst_n)
+    sent_count == next_send - oldest);
+
+  no_read_of_unpacked: assert property (@(posedge clk) disable iff (!rst_n)
+    issue_header |-> header_slot != next_pack);
+
+  no_read_of_word_written: assert property (@(posedge clk) disable iff (!rst_n)
+    (read_enable & pack_write_enable) != 2'b00 |-> read_address != pack_write_address);
+`endif
+
+endmodule
