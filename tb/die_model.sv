@@ -1,0 +1,875 @@
+`timescale 1ns/1ps
+
+module die_model
+  import smlc_tb_pkg::*;
+(
+  input  logic         clk,
+  input  logic [127:0] tx_flit,
+  output logic [127:0] rx_flit,
+  input  logic [1:0]   power_request,
+  output logic [1:0]   power_acknowledge
+);
+
+  localparam int RX_NORMAL = 0;
+  localparam int RX_RETRY = 1;
+  localparam int RX_ERROR = 2;
+
+  class die_request;
+    int serial;
+    bit write;
+    logic [7:0] tag;
+    logic [33:0] line;
+    logic [1:0] status;
+    longint unsigned ready;
+    int after;
+  endclass
+
+  class die_packet;
+    logic [4:0] ackid;
+    logic [127:0] header;
+    logic [127:0] data [4];
+    int ndata;
+    longint unsigned first_sent;
+    longint unsigned last_sent;
+    int sends;
+  endclass
+
+  // receive side
+  logic [4:0] rx_expected = '0;
+  int rx_state = RX_NORMAL;
+  logic [4:0] retry_wait = '0;
+  int data_left = 0;
+  logic [127:0] packet_header = '0;
+  logic [127:0] packet_data [4];
+  bit packet_injected = 0;
+  logic [127:0] last_control = '0;
+  int same_count = 0;
+  logic [4:0] last_ack_sent = 5'd31;
+  int request_serial = 0;
+
+  // die buffer and memory pipeline
+  int buffer_used = 0;
+  longint unsigned drain_at [$];
+  die_request pending [$];
+  int pending_serial [int];
+  int pending_tag [int];
+
+  // send side
+  die_packet window [$];
+  int send_pointer = 0;
+  logic [4:0] tx_next = '0;
+  int credit = 0;
+  die_packet current = null;
+  int current_left = 0;
+  bit current_dropped = 0;
+  logic [127:0] copy_flit = '0;
+  int copy_left = 0;
+  bit copy_is_response = 0;
+  bit want_link_response = 0;
+  bit want_link_request = 0;
+  bit awaiting_response = 0;
+  longint unsigned link_request_sent = 0;
+  bit not_accepted_pending = 0;
+  logic [4:0] not_accepted_cause = '0;
+  bit retry_pending = 0;
+  logic [4:0] retry_ackid = '0;
+  bit accept_pending = 0;
+  logic [4:0] accept_ackid = '0;
+  int sent_since_status = 0;
+  int advertised = -1;
+
+  // watch of the smlc's own stream, before injection
+  int watch_data_left = 0;
+  int watch_since_status = 0;
+  bit watch_retry = 0;
+  logic [4:0] watch_retry_ackid = '0;
+  longint unsigned watch_retry_capture = 0;
+  bit watch_retry_spoiled = 0;
+  string watch_retry_log = "";
+  longint unsigned watch_retry_allowed = 0;
+  bit watch_retry_symbol_slot = 0;
+  longint unsigned resume_status_due = 0;
+  logic [127:0] copy_run_flit = '0;
+  int copy_run_length = 0;
+  bit flit_has_retry = 0;
+  int drop_left = 0;
+
+  // forced link events 1, 5 and 13 cycles apart
+  int forced_kind = 0;
+  longint unsigned forced_at [$];
+
+  // power
+  logic [1:0] power_target = 2'b00;
+  longint unsigned power_change_at = 0;
+  bit power_change_due = 0;
+
+  bit trace = 0;
+  logic [127:0] no_data [4];
+  logic [127:0] last_read_header [32];
+
+  initial begin
+    trace = $test$plusargs("trace");
+    rx_flit = idle_flit();
+    power_acknowledge = 2'b00;
+    for (int k = 0; k < 4; k++) packet_data[k] = '0;
+    for (int k = 0; k < 4; k++) no_data[k] = '0;
+    for (int k = 0; k < 32; k++) last_read_header[k] = '0;
+  end
+
+  // the same flit is often checked twice, by the watch and by the receiver
+  logic [127:0] checked_flit = '1;
+  bit checked_ok = 0;
+
+  function automatic bit control_good(logic [127:0] flit);
+    if (flit !== checked_flit) begin
+      checked_flit = flit;
+      checked_ok = control_ok(flit);
+    end
+    return checked_ok;
+  endfunction
+
+  function automatic int buffer_status();
+    int free;
+    free = die_buffers - buffer_used;
+    if (free < 0) free = 0;
+    return free > 31 ? 31 : free;
+  endfunction
+
+  function automatic bit checking();
+    return die_smlc_ready && !link_in_reset;
+  endfunction
+
+  // symbols from the smlc
+  function automatic void accepted(logic [4:0] ackid, logic [4:0] buffers);
+    int index;
+    int latency;
+    index = -1;
+    foreach (window[k]) if (window[k].ackid == ackid) index = k;
+    credit = buffers;
+    if (index < 0) return;
+    for (int k = 0; k <= index; k++) begin
+      latency = int'(cycle - window[0].first_sent);
+      if (window[0].sends == 1) begin
+        if (latency > ack_latency_max) ack_latency_max = latency;
+        if (ack_latency_limit > 0 && latency > ack_latency_limit && checking())
+          fail($sformatf("die: packet-accepted for ackID %0d came %0d cycles after its packet", window[0].ackid, latency));
+      end
+      void'(window.pop_front());
+    end
+    send_pointer = send_pointer - (index + 1);
+    if (send_pointer < 0) send_pointer = 0;
+  endfunction
+
+  // frees the slots before ackid, and all of them when ackid is the next one to send
+  function automatic bit rewind_to(logic [4:0] ackid);
+    int index;
+    index = -1;
+    foreach (window[k]) if (window[k].ackid == ackid && index < 0) index = k;
+    if (index < 0 && ackid != tx_next) return 0;
+    if (index < 0) window.delete();
+    else repeat (index) void'(window.pop_front());
+    send_pointer = 0;
+    return 1;
+  endfunction
+
+  function automatic void act_on_symbol(logic [23:0] symbol, bit injected);
+    if (symbol == 24'b0) return;
+    if (trace && symbol_ok(symbol) && symbol[23:21] != S0_STATUS)
+      $display("%0d die rx symbol %0d p0 %0d p1 %0d (window %0d..%0d, send pointer %0d)", cycle, symbol[23:21], symbol[20:16], symbol[15:11],
+               window.size() > 0 ? window[0].ackid : tx_next, tx_next, send_pointer);
+    if (!symbol_ok(symbol)) begin
+      if (!injected && checking()) fail($sformatf("die: symbol %06h from the smlc fails its CRC-5", symbol));
+      return;
+    end
+    case (symbol[23:21])
+      S0_ACCEPTED: accepted(symbol[20:16], symbol[15:11]);
+      S0_RETRY: begin
+        die_retries_received++;
+        credit = symbol[15:11];
+        if (!rewind_to(symbol[20:16]) && checking())
+          fail($sformatf("die: packet-retry(%0d) outside the window", symbol[20:16]));
+      end
+      S0_NOT_ACCEPTED: begin
+        die_not_accepted_received++;
+        if (!awaiting_response) want_link_request = 1;
+      end
+      S0_STATUS: credit = symbol[15:11];
+      S0_LINK_RESPONSE: ;
+      default: if (!injected && checking()) fail($sformatf("die: reserved stype0 in symbol %06h", symbol));
+    endcase
+  endfunction
+
+  function automatic void link_reset();
+    die_link_resets++;
+    window.delete();
+    send_pointer = 0;
+    tx_next = '0;
+    rx_expected = '0;
+    rx_state = RX_NORMAL;
+    data_left = 0;
+    pending.delete();
+    pending_serial.delete();
+    pending_tag.delete();
+    buffer_used = 0;
+    drain_at.delete();
+    awaiting_response = 0;
+    want_link_request = 0;
+    want_link_response = 0;
+    not_accepted_pending = 0;
+    retry_pending = 0;
+    accept_pending = 0;
+    last_ack_sent = 5'd31;
+    credit = 0;
+    advertised = -1;
+    copy_left = 0;
+    watch_retry = 0;
+    discard_epochs_before(epoch);
+  endfunction
+
+  function automatic void five_copies(logic [23:0] symbol);
+    if (!symbol_ok(symbol)) return;
+    if (trace && (is_link_request(symbol) || symbol[23:21] == S0_LINK_RESPONSE)) $display("%0d die rx five copies of %06h (stype0 %0d p0 %0d cmd %0d)", cycle, symbol, symbol[23:21], symbol[20:16], symbol[7:5]);
+    if (symbol[10:8] == S1_LINK_REQUEST && symbol[7:5] == CMD_RESET) begin
+      link_reset();
+    end else if (symbol[10:8] == S1_LINK_REQUEST && symbol[7:5] == CMD_INPUT_STATUS) begin
+      die_link_requests_received++;
+      want_link_response = 1;
+      rx_state = RX_NORMAL;
+      data_left = 0;
+    end else if (symbol[23:21] == S0_LINK_RESPONSE) begin
+      if (!rewind_to(symbol[20:16]) && checking())
+        fail($sformatf("die: link-response(%0d) outside the window", symbol[20:16]));
+      credit = symbol[15:11];
+      awaiting_response = 0;
+      want_link_request = 0;
+    end
+  endfunction
+
+  function automatic void receive_error(logic [4:0] cause);
+    if (trace) $display("%0d die rx error cause %0d, expected %0d", cycle, cause, rx_expected);
+    not_accepted_pending = 1;
+    not_accepted_cause = cause;
+    rx_state = RX_ERROR;
+    data_left = 0;
+  endfunction
+
+  function automatic void crc_failure(bit injected);
+    die_crc_failures++;
+    if (!injected && checking()) fail("die: CRC-16 failure on a flit that was not corrupted");
+    receive_error(CAUSE_CRC);
+  endfunction
+
+  function automatic void check_write(logic [33:0] line, logic [63:0] mask, logic [127:0] data [4]);
+    line_expect e;
+    logic [63:0] want_mask;
+    logic [511:0] want_data;
+    logic [511:0] got;
+    got = {data[3], data[2], data[1], data[0]};
+    for (int j = 0; j < 64; j++)
+      if (!mask[j] && got[8 * j +: 8] != 8'h00)
+        fail($sformatf("die: write to line %h has nonzero data in unmasked byte %0d", line, j));
+    if (!write_expect.exists(line) || write_expect[line].size() == 0) begin
+      fail($sformatf("die: write request for line %h that no transfer asked for", line));
+      return;
+    end
+    e = write_expect[line].pop_front();
+    run_contents(e.burst, e.run, want_mask, want_data);
+    if (want_mask != mask)
+      fail($sformatf("die: write to line %h (AXI ID %h serial %0d) has mask %h, expected %h", line, e.burst.id, e.burst.serial, mask, want_mask));
+    else if ((got & expand_mask(mask)) != (want_data & expand_mask(mask)))
+      fail($sformatf("die: write to line %h (AXI ID %h serial %0d) has wrong data", line, e.burst.id, e.burst.serial));
+  endfunction
+
+  function automatic logic [511:0] expand_mask(logic [63:0] mask);
+    logic [511:0] bits;
+    for (int j = 0; j < 64; j++) bits[8 * j +: 8] = {8{mask[j]}};
+    return bits;
+  endfunction
+
+  function automatic void packet_arrived(bit write, logic [127:0] header, logic [127:0] data [4]);
+    logic [4:0] ackid;
+    logic [7:0] tag;
+    logic [33:0] line;
+    die_request request;
+    int behind;
+    ackid = write ? header[126:122] : header[125:121];
+    tag = write ? header[121:114] : header[120:113];
+    line = write ? header[113:80] : header[112:79];
+
+    if (rx_state == RX_RETRY) begin
+      if (ackid != retry_wait) return;
+      rx_state = RX_NORMAL;
+    end
+    if (ackid != rx_expected) begin
+      if (injections == 0 && checking()) fail($sformatf("die: ackID %0d where %0d was expected", ackid, rx_expected));
+      receive_error(CAUSE_ACKID);
+      return;
+    end
+    if (chance(inject_not_accepted)) begin
+      injections++;
+      last_injection = cycle;
+      receive_error(CAUSE_CRC);
+      return;
+    end
+    if (buffer_used >= die_buffers || chance(inject_retry)) begin
+      if (buffer_used >= die_buffers && checking()) fail($sformatf("die: packet %0d arrived with no credit", ackid));
+      die_retries_sent++;
+      if (trace) $display("%0d die retries ackID %0d", cycle, ackid);
+      retry_pending = 1;
+      retry_ackid = ackid;
+      retry_wait = ackid;
+      rx_state = RX_RETRY;
+      return;
+    end
+
+    // accept
+    if (trace) $display("%0d die accepts %s ackID %0d tag %0d line %h", cycle, write ? "write" : "read", ackid, tag, line);
+    behind = 5'(ackid - last_ack_sent);
+    if (behind == 0 && checking()) fail($sformatf("die: ackID %0d is a 32nd unacknowledged packet", ackid));
+    rx_expected = ackid + 5'd1;
+    accept_pending = 1;
+    accept_ackid = ackid;
+    buffer_used++;
+    drain_at.push_back(cycle + die_drain_cycles);
+
+    if (pending_tag.exists(tag) && checking()) fail($sformatf("die: tag %0d reused while its response is outstanding", tag));
+    request = new();
+    request.serial = request_serial++;
+    request.write = write;
+    request.tag = tag;
+    request.line = line;
+    request.status = line_status(line);
+    request.ready = cycle + die_round_trip_min + urand(die_round_trip_max - die_round_trip_min + 1);
+    request.after = -1;
+    if (write) begin
+      die_write_requests++;
+      check_write(line, header[79:16], data);
+      if (request.status == RESP_OKAY) die_memory[line] = merge_line(die_line(line), header[79:16], {data[3], data[2], data[1], data[0]});
+    end else begin
+      die_read_requests++;
+      if (header[69:64] != 6'b0) fail("die: read request has nonzero bits 69:64");
+      if (!take_read_expect(line)) fail($sformatf("die: read request for line %h that no transfer asked for", line));
+      if (header[78] && pending_tag.exists(header[77:70])) request.after = pending_tag[header[77:70]];
+    end
+    pending.push_back(request);
+    pending_serial[request.serial] = 1;
+    pending_tag[tag] = request.serial;
+  endfunction
+
+  function automatic void receive_control(logic [127:0] flit, bit injected);
+    if (!control_good(flit)) begin
+      same_count = 0;
+      if (rx_state != RX_ERROR) crc_failure(injected);
+      return;
+    end
+    if (flit == last_control) same_count++;
+    else begin
+      last_control = flit;
+      same_count = 1;
+    end
+    if (same_count == 5) begin
+      same_count = 0;
+      five_copies(flit[111:88]);
+    end
+    if (rx_state == RX_ERROR) return;
+    for (int slot = 0; slot < 4; slot++) act_on_symbol(flit[111 - 24 * slot -: 24], injected);
+  endfunction
+
+  function automatic void receive(logic [127:0] flit, bit injected);
+    if (rx_state != RX_ERROR && data_left > 0) begin
+      same_count = 0;
+      packet_data[4 - data_left] = flit;
+      packet_injected = packet_injected | injected;
+      data_left--;
+      if (data_left == 0) begin
+        if (!packet_ok(packet_header, 0, packet_data, 4)) crc_failure(packet_injected);
+        else packet_arrived(1, packet_header, packet_data);
+      end
+      return;
+    end
+    if (flit[127:126] == 2'b01) begin
+      receive_control(flit, injected);
+      return;
+    end
+    same_count = 0;
+    if (rx_state == RX_ERROR) return;
+    if (flit[127]) begin
+      packet_header = flit;
+      packet_injected = injected;
+      data_left = 4;
+      return;
+    end
+    if (!packet_ok(flit, 1, no_data, 0)) begin
+      crc_failure(injected);
+      return;
+    end
+    act_on_symbol(flit[63:40], injected);
+    act_on_symbol(flit[39:16], injected);
+    if (header_for_crc(last_read_header[flit[125:121]], 1) == header_for_crc(flit, 1)
+        && last_read_header[flit[125:121]][63:16] != flit[63:16])
+      smlc_replays_with_new_symbols++;
+    last_read_header[flit[125:121]] = flit;
+    packet_arrived(0, flit, no_data);
+  endfunction
+
+  // watch of the raw stream: status spacing and retry latency
+  function automatic void watch(logic [127:0] flit);
+    logic [23:0] symbol;
+    bit status;
+    bit is_header;
+    bit is_data;
+    logic [4:0] ackid;
+    status = 0;
+    is_header = 0;
+    is_data = watch_data_left > 0;
+    if (watch_data_left > 0) begin
+      watch_data_left--;
+    end else if (flit[127:126] == 2'b01) begin
+      if (control_good(flit)) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          symbol = flit[111 - 24 * slot -: 24];
+          if (symbol != 0 && symbol_ok(symbol) && symbol[23:21] == S0_STATUS) status = 1;
+          if (slot == 0 && symbol != 0 && symbol_ok(symbol) && is_link_request(symbol)) watch_retry_spoiled = 1;
+        end
+      end
+    end else begin
+      is_header = 1;
+      if (flit[127]) begin
+        watch_data_left = 4;
+        ackid = flit[126:122];
+      end else begin
+        ackid = flit[125:121];
+        if (flit[63:40] != 0 && symbol_ok(flit[63:40]) && flit[63:61] == S0_STATUS) status = 1;
+        if (flit[39:16] != 0 && symbol_ok(flit[39:16]) && flit[39:37] == S0_STATUS) status = 1;
+      end
+    end
+
+    // link-request and link-response go out as runs of exactly five identical flits
+    if (flit !== copy_run_flit) begin
+      if (copy_run_length % 5 != 0 && checking())
+        fail($sformatf("die: %0d consecutive copies of link symbol %06h from the smlc, not a multiple of five",
+                       copy_run_length, copy_run_flit[111:88]));
+      copy_run_flit = flit;
+      copy_run_length = 0;
+    end
+    if (!is_header && !is_data && flit[127:126] == 2'b01 && control_good(flit) && symbol_ok(flit[111:88])
+        && (is_link_request(flit[111:88]) || flit[111:109] == S0_LINK_RESPONSE))
+      copy_run_length++;
+
+    if (trace) begin
+      if (is_header) $display("%0d die sees %s header ackID %0d", cycle, flit[127] ? "write" : "read", ackid);
+      else if (flit[127:126] == 2'b01 && flit[111:16] != 0) $display("%0d die sees control %06h %06h %06h %06h", cycle,
+                                                                       flit[111:88], flit[87:64], flit[63:40], flit[39:16]);
+      else if (flit[127:126] != 2'b01) $display("%0d die sees data", cycle);
+    end
+    if (status) resume_status_due = 0;
+    if (resume_status_due != 0 && cycle > resume_status_due && checking()) begin
+      fail("die: no status symbol from the smlc within 32 cycles of the return to active");
+      resume_status_due = 0;
+    end
+    if (status || !checking() || !die_power_active) watch_since_status = 0;
+    else watch_since_status++;
+    if (watch_since_status > status_gap_max && checking() && die_power_active) status_gap_max = watch_since_status;
+    if (watch_since_status == 257 && checking() && die_power_active)
+      fail("die: more than 256 flits from the smlc without a status symbol");
+
+    if (watch_retry && is_header && ackid == watch_retry_ackid) begin
+      int latency;
+      latency = int'(cycle - watch_retry_capture);
+      watch_retry = 0;
+      if (!watch_retry_spoiled && last_injection < watch_retry_capture - 1) begin
+        retry_latency_count++;
+        if (latency > retry_latency_max) retry_latency_max = latency;
+        if (watch_retry_allowed > watch_retry_capture + 8) retry_latency_behind_write++;
+        else if (latency > retry_latency_clear_max) retry_latency_clear_max = latency;
+        if (cycle > watch_retry_allowed && checking())
+          fail($sformatf("die: first resent flit (ackID %0d) came %0d cycles after packet-retry captured at cycle %0d; meanwhile: %s",
+                         ackid, latency, watch_retry_capture, watch_retry_log));
+      end
+    end else if (watch_retry) begin
+      if (is_header) watch_retry_log = {watch_retry_log, $sformatf(" %0d:%s header %0d", cycle, flit[127] ? "write" : "read", ackid)};
+      // a write whose header left before the retry could reach the tx is finished first, and one control flit
+      // with symbols in the slot where the resend was due delays it by one
+      if (is_header && flit[127] && cycle <= watch_retry_capture + 5 && cycle + 5 > watch_retry_allowed)
+        watch_retry_allowed = cycle + 5;
+      if (!is_header && !is_data && flit[127:126] == 2'b01 && flit[111:16] != 0 && cycle == watch_retry_allowed
+          && !watch_retry_symbol_slot) begin
+        watch_retry_allowed = cycle + 1;
+        watch_retry_symbol_slot = 1;
+      end
+      else if (flit[127:126] == 2'b01 && !is_data && flit[111:16] != 0) watch_retry_log = {watch_retry_log, $sformatf(" %0d:control", cycle)};
+    end
+    if (watch_retry && cycle > watch_retry_capture + 64) begin
+      if (!watch_retry_spoiled && last_injection < watch_retry_capture - 1 && checking())
+        fail($sformatf("die: no resend of ackID %0d within 64 cycles of packet-retry", watch_retry_ackid));
+      watch_retry = 0;
+    end
+  endfunction
+
+  // corruption of the smlc's stream on its way into the die
+  function automatic logic [127:0] inject_out(logic [127:0] flit, output bit injected);
+    logic [127:0] value;
+    int flip;
+    value = flit;
+    injected = 0;
+    if (drop_left > 0) begin
+      drop_left--;
+      injected = 1;
+      return idle_flit();
+    end
+    if (watch_data_left > 0) begin
+      if (chance(inject_out_data)) begin
+        flip = urand(128);
+        value[flip] = ~value[flip];
+        injected = 1;
+      end
+    end else if (flit[127:126] == 2'b01) begin
+      if (chance(inject_out_control)) begin
+        flip = urand(128);
+        value[flip] = ~value[flip];
+        injected = 1;
+      end
+    end else begin
+      if (chance(inject_out_drop)) begin
+        drop_left = flit[127] ? 4 : 0;
+        injected = 1;
+        value = idle_flit();
+      end else if (flit[127] && chance(inject_out_type)) begin
+        value[127] = 1'b0;
+        injected = 1;
+      end else if (chance(inject_out_header)) begin
+        flip = urand(128);
+        value[flip] = ~value[flip];
+        injected = 1;
+      end
+    end
+    if (injected) begin
+      injections++;
+      last_injection = cycle;
+    end
+    return value;
+  endfunction
+
+  // symbols to the smlc
+  function automatic logic [23:0] next_symbol(bit allow_status);
+    if (not_accepted_pending) begin
+      not_accepted_pending = 0;
+      die_not_accepted_sent++;
+      return make_symbol(S0_NOT_ACCEPTED, rx_expected, not_accepted_cause);
+    end
+    if (retry_pending) begin
+      retry_pending = 0;
+      flit_has_retry = 1;
+      return make_symbol(S0_RETRY, retry_ackid, 5'(buffer_status()));
+    end
+    if (accept_pending && cycle >= hold_acks_until) begin
+      accept_pending = 0;
+      if (chance(inject_in_symbol_loss)) begin
+        injections++;
+        last_injection = cycle;
+      end else begin
+        last_ack_sent = accept_ackid;
+        return make_symbol(S0_ACCEPTED, accept_ackid, 5'(buffer_status()));
+      end
+    end
+    if (allow_status && (sent_since_status >= die_status_interval || buffer_status() != advertised)) begin
+      sent_since_status = -1;
+      advertised = buffer_status();
+      return make_symbol(S0_STATUS, rx_expected, 5'(buffer_status()));
+    end
+    return 24'b0;
+  endfunction
+
+  function automatic int eligible_response();
+    int first;
+    int count;
+    int choice;
+    first = -1;
+    count = 0;
+    foreach (pending[k]) begin
+      if (pending[k].ready <= cycle && (pending[k].after < 0 || !pending_serial.exists(pending[k].after))) begin
+        if (first < 0) first = k;
+        count++;
+        if (count >= 8) break;
+      end
+    end
+    if (first < 0 || count == 1 || !chance(die_shuffle)) return first;
+    choice = urand(count);
+    foreach (pending[k]) begin
+      if (pending[k].ready <= cycle && (pending[k].after < 0 || !pending_serial.exists(pending[k].after))) begin
+        if (choice == 0) return k;
+        choice--;
+      end
+    end
+    return first;
+  endfunction
+
+  function automatic logic [127:0] start_packet(die_packet p);
+    logic [23:0] a;
+    logic [23:0] b;
+    logic [127:0] flit;
+    if (trace) $display("%0d die sends %s ackID %0d tag %0d%s", cycle, p.ndata ? "read response" : "write response", p.ackid,
+                        p.header[120:113], p.sends ? " again" : "");
+    a = next_symbol(1);
+    b = next_symbol(a == 0 || a[23:21] != S0_STATUS);
+    if (p.sends > 0 && p.header[63:16] != {a, b}) replays_with_new_symbols++;
+    p.header[63:16] = {a, b};
+    flit = with_symbols_and_crc(p.header, 1, a, b, p.data, p.ndata);
+    p.sends++;
+    p.last_sent = cycle;
+    current = p;
+    current_left = p.ndata;
+    return flit;
+  endfunction
+
+  function automatic die_packet response_packet(die_request request);
+    die_packet p;
+    logic [511:0] value;
+    p = new();
+    p.ackid = tx_next;
+    tx_next++;
+    p.header = response_header(request.write, p.ackid, request.tag, request.status);
+    p.ndata = request.write ? 0 : 4;
+    value = die_line(request.line);
+    for (int k = 0; k < 4; k++) p.data[k] = value[128 * k +: 128];
+    p.first_sent = cycle;
+    p.sends = 0;
+    return p;
+  endfunction
+
+  function automatic logic [127:0] next_flit();
+    die_request request;
+    die_packet p;
+    int index;
+    logic [23:0] s [4];
+    bit status_used;
+
+    if (copy_left > 0) begin
+      copy_left--;
+      if (copy_left == 0 && copy_is_response) begin
+        die_link_responses++;
+        die_link_response_end = cycle;
+        if (!link_in_reset) die_smlc_ready = 1;
+      end
+      return copy_flit;
+    end
+    if (current_left > 0) begin
+      current_left--;
+      return current.data[current.ndata - 1 - current_left];
+    end
+    if (want_link_response) begin
+      want_link_response = 0;
+      copy_flit = control_flit(make_symbol(S0_LINK_RESPONSE, rx_expected, 5'(buffer_status())), 24'b0, 24'b0, 24'b0);
+      copy_left = 4;
+      copy_is_response = 1;
+      if (trace) $display("%0d die sends link-response(%0d)", cycle, rx_expected);
+      last_ack_sent = rx_expected - 5'd1;
+      return copy_flit;
+    end
+    if (want_link_request) begin
+      want_link_request = 0;
+      awaiting_response = 1;
+      link_request_sent = cycle;
+      sent_since_status = -1;
+      copy_flit = control_flit(make_symbol(S0_STATUS, rx_expected, 5'(buffer_status()), S1_LINK_REQUEST, CMD_INPUT_STATUS),
+                               24'b0, 24'b0, 24'b0);
+      copy_left = 4;
+      copy_is_response = 0;
+      if (trace) $display("%0d die sends link-request(input-status)", cycle);
+      return copy_flit;
+    end
+
+    // an overrun ignores the smlc's credit, so that it has to retry
+    if (!awaiting_response && (credit - send_pointer > 0 || (window.size() < 31 && chance(inject_overrun)))) begin
+      if (send_pointer < window.size()) begin
+        p = window[send_pointer];
+        send_pointer++;
+        return start_packet(p);
+      end
+      if (window.size() < 31) begin
+        index = eligible_response();
+        if (index >= 0) begin
+          request = pending[index];
+          pending.delete(index);
+          pending_serial.delete(request.serial);
+          if (pending_tag.exists(request.tag) && pending_tag[request.tag] == request.serial) pending_tag.delete(request.tag);
+          p = response_packet(request);
+          window.push_back(p);
+          send_pointer++;
+          return start_packet(p);
+        end
+      end
+    end
+
+    status_used = 0;
+    for (int slot = 0; slot < 4; slot++) begin
+      s[slot] = next_symbol(!status_used);
+      if (s[slot] != 0 && s[slot][23:21] == S0_STATUS) status_used = 1;
+    end
+    if (s[0] == 0) return idle_flit();
+    return control_flit(s[0], s[1], s[2], s[3]);
+  endfunction
+
+  // corruption of the die's own stream
+  function automatic logic [127:0] inject_in(logic [127:0] flit, bit data, output bit injected);
+    logic [127:0] value;
+    int flip;
+    int permille;
+    value = flit;
+    injected = 0;
+    if (data) permille = inject_in_data;
+    else if (flit[127:126] == 2'b01) permille = inject_in_control;
+    else permille = inject_in_header;
+    if (chance(permille)) begin
+      flip = urand(128);
+        value[flip] = ~value[flip];
+      injected = 1;
+    end
+    if (injected) begin
+      injections++;
+      last_injection = cycle;
+    end
+    return value;
+  endfunction
+
+  function automatic void force_events(int kind);
+    forced_kind = kind;
+    forced_at.delete();
+    forced_at.push_back(cycle + 2);
+    forced_at.push_back(cycle + 3);
+    forced_at.push_back(cycle + 8);
+    forced_at.push_back(cycle + 21);
+  endfunction
+
+  function automatic logic [127:0] forced_flit();
+    logic [127:0] flit;
+    void'(forced_at.pop_front());
+    case (forced_kind)
+      1: begin
+        rx_state = RX_RETRY;
+        retry_wait = rx_expected;
+        die_retries_sent++;
+        flit = control_flit(make_symbol(S0_RETRY, rx_expected, 5'(buffer_status())), 24'b0, 24'b0, 24'b0);
+      end
+      2: begin
+        flit = control_flit(make_symbol(S0_STATUS, rx_expected, 5'(buffer_status())), 24'b0, 24'b0, 24'b0);
+        flit[100] = ~flit[100];
+        injections++;
+        last_injection = cycle;
+      end
+      default: begin
+        rx_state = RX_ERROR;
+        die_not_accepted_sent++;
+        flit = control_flit(make_symbol(S0_NOT_ACCEPTED, rx_expected, CAUSE_CRC), 24'b0, 24'b0, 24'b0);
+      end
+    endcase
+    return flit;
+  endfunction
+
+  // void calls, so that only the chosen one runs
+  logic [127:0] staged = '0;
+
+  function automatic void stage_forced();
+    staged = forced_flit();
+  endfunction
+
+  function automatic void stage_next();
+    staged = next_flit();
+  endfunction
+
+  // the PHY leaves its low-power states while the link is in reset
+  function automatic void power_step();
+    if (link_in_reset) begin
+      power_target = 2'b00;
+      power_change_due = 0;
+      power_acknowledge <= 2'b00;
+      die_power_active = 1;
+      return;
+    end
+    if (!$isunknown(power_request) && power_request != power_target) begin
+      if (power_request === 2'b11 && checking()) fail("die: phy_pwr_req is 11");
+      power_target = power_request;
+      power_change_at = cycle + die_power_delay;
+      power_change_due = 1;
+    end
+    if (power_change_due && cycle >= power_change_at) begin
+      power_change_due = 0;
+      if (power_target != 2'b00 && checking() && (window.size() > 0 || pending.size() > 0 || data_left > 0))
+        fail($sformatf("die: power state %0d requested while the die holds %0d unacknowledged packets and %0d requests",
+                       power_target, window.size(), pending.size()));
+      power_acknowledge <= power_target;
+      if (power_target == 2'b00 && !die_power_active) begin
+        die_power_active = 1;
+        watch_since_status = 0;
+        sent_since_status = die_status_interval;
+        resume_status_due = cycle + 32;
+      end
+      die_power_active = power_target == 2'b00;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    logic [127:0] flit;
+    logic [127:0] out;
+    bit injected;
+    bit data;
+
+    power_step();
+    if (link_in_reset) die_smlc_ready = 0;
+    if (trace && cycle % 500 == 0)
+      $display("%0d die state: %0d requests pending, %0d ready, window %0d, send pointer %0d, credit %0d, buffer %0d, rx state %0d",
+               cycle, pending.size(), pending.find_index(r) with (r.ready <= cycle).size(), window.size(), send_pointer,
+               credit, buffer_used, rx_state);
+    if (trace && cycle % 500 == 0)
+      foreach (pending[k]) if (k < 6)
+        $display("  pending %0d: serial %0d tag %0d ready %0d after %0d%s", k, pending[k].serial, pending[k].tag, pending[k].ready,
+                 pending[k].after, pending[k].after >= 0 && pending_serial.exists(pending[k].after) ? " (unsent)" : "");
+
+    if (die_power_active) begin
+      if ($isunknown(tx_flit)) begin
+        if (checking()) fail("die: phy_tx_data is unknown");
+      end else begin
+        flit = inject_out(tx_flit, injected);
+        watch(tx_flit);
+        receive(flit, injected);
+      end
+    end
+
+    while (drain_at.size() > 0 && drain_at[0] <= cycle) begin
+      void'(drain_at.pop_front());
+      buffer_used--;
+    end
+
+    if (window.size() > 0 && send_pointer > 0 && !awaiting_response && !want_link_request && copy_left == 0
+        && cycle > window[0].last_sent + die_timeout) begin
+      die_timeouts++;
+      want_link_request = 1;
+    end
+    if (awaiting_response && cycle > link_request_sent + die_timeout) want_link_request = 1;
+
+    if (die_power_active) begin
+      flit_has_retry = 0;
+      data = copy_left == 0 && current_left > 0;
+      if (forced_at.size() > 0 && cycle >= forced_at[0] && copy_left == 0 && current_left == 0) stage_forced();
+      else stage_next();
+      out = staged;
+      if (data && out[127:126] == 2'b01 && control_ok(out)) shaped_data_flits++;
+      out = inject_in(out, data, injected);
+      if (flit_has_retry) begin
+        watch_retry = !injected;
+        watch_retry_ackid = retry_ackid;
+        watch_retry_capture = cycle + 1;
+        watch_retry_spoiled = 0;
+        watch_retry_log = "";
+        watch_retry_allowed = cycle + 9;
+        watch_retry_symbol_slot = 0;
+      end
+      sent_since_status++;
+      if (sent_since_status > 256 && die_smlc_ready) fail("die: own status spacing over 256 flits");
+      rx_flit <= out;
+    end else begin
+      rx_flit <= idle_flit();
+    end
+  end
+
+endmodule
