@@ -1,0 +1,34 @@
+source flow/settings.tcl
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+
+# setup at the slow corner, hold at both; the register files have a typical view only
+define_corners slow fast
+foreach file $::env(SLOW_LIBS) {
+  read_liberty -corner slow $file
+}
+foreach file $::env(FAST_LIBS) {
+  read_liberty -corner fast $file
+}
+foreach file $::env(MACRO_LIBS) {
+  read_liberty -corner slow $file
+  read_liberty -corner fast $file
+}
+
+# a saved stage with its constraints and wire values; after the tree the port delays count from its mean arrival
+proc load_stage {name {clock_tree_built 0}} {
+  set ::clock_tree_built $clock_tree_built
+  read_db $::build/$name.odb
+  read_sdc $::env(SDC_FILE)
+  source $::platform/setRC.tcl
+  # the platform gives M8 and M9 no resistance
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_dont_use $::env(DONT_USE)
+}
+
+# cells added by the stage join the supply nets first
+proc save_stage {name} {
+  global_connect
+  write_db $::build/$name.odb
+}

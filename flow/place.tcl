@@ -1,0 +1,14 @@
+source flow/libraries.tcl
+load_stage 4_scan
+
+# first placement, which the chains follow
+global_placement -density $place_density -skip_io
+
+source flow/stitch.tcl
+
+# again with the chains, then into the rows
+global_placement -density $place_density -skip_io -incremental
+detailed_placement
+check_placement
+
+save_stage 5_place
