@@ -1,5 +1,5 @@
 module smlc #(
-  parameter int OT_ENTRIES = 128
+  parameter int OT_ENTRIES = 160
 ) (
   input  logic         link_clk,
   input  logic         link_rst_n,

@@ -826,7 +826,7 @@ module smlc_tb;
     write_config(REG_STANDBY_IDLE, 32'h0);
     u_apb.expect_read(REG_ID, 32'hffffffff, 32'h534d4c43);
     u_apb.expect_read(REG_VERSION, 32'hffffffff, 32'h00010000);
-    u_apb.expect_read(REG_OT_SIZE, 32'hffffffff, 32'd128);
+    u_apb.expect_read(REG_OT_SIZE, 32'hffffffff, 32'd160);
     u_apb.expect_read(REG_SLEEP_IDLE, 32'hffffffff, 32'h00004000);
     u_apb.expect_read(REG_TIMEOUT, 32'hffffffff, 32'h00000800);
     u_apb.expect_read(REG_IRQ_ENABLE, 32'hffffffff, 32'h0);
