@@ -89,11 +89,10 @@ module axi_if (
   logic         ar_empty;
   logic         w_valid;
   logic [144:0] w_data;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic         w_accepted;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic         w_empty;
   logic         w_pop;
+  logic         w_permit;
 
   axi_skid #(.WIDTH(63)) u_aw_skid (
     .clk       (clk),
@@ -126,7 +125,7 @@ module axi_if (
   axi_skid #(.WIDTH(145)) u_w_skid (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (link_up),
+    .enable    (link_up & w_permit),
     .in_valid  (axi_wvalid),
     .in_data   ({axi_wlast, axi_wstrb, axi_wdata}),
     .in_ready  (axi_wready),
@@ -138,6 +137,30 @@ module axi_if (
   );
 
   assign axi_cmd_accept = aw_accepted | ar_accepted;
+
+  // W beats owed by accepted AW bursts
+  // wready is a flop that counts on a beat in every cycle it is high, so it stays high only while
+  // more than that beat is owed. No W beat is then taken ahead of its AW.
+  logic [7:0]  aw_len_q;
+  logic [10:0] w_owed;
+  logic [10:0] w_owed_next;
+
+  always_ff @(posedge clk) begin
+    if (axi_awvalid && axi_awready) begin
+      aw_len_q <= axi_awlen;
+    end
+  end
+
+  assign w_owed_next = w_owed + (aw_accepted ? 11'(aw_len_q) + 11'd1 : 11'd0) - 11'(w_accepted);
+  assign w_permit = w_owed_next > 11'(axi_wready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_owed <= 11'd0;
+    end else begin
+      w_owed <= w_owed_next;
+    end
+  end
 
   // burst split
   logic        read_line_valid;
@@ -449,8 +472,8 @@ module axi_if (
       lanes[j] = (4'(j) >= fill_address[3:0]) && ((4'(j) ^ fill_address[3:0]) & size_high) == 4'd0;
     end
     beat_strobe = beat_strobe_in & lanes;
-    beat_mask = '0;
-    beat_mask[chunk*16 +: 16] = beat_strobe;
+    // a shift, since Yosys's reader mishandles a variable part-select on the left here
+    beat_mask = 64'(beat_strobe) << {chunk, 4'd0};
     aligned = fill_address & (6'h3f << fill_size);
     stepped = aligned + (6'd1 << fill_size);
     next_address = stepped;
@@ -603,6 +626,9 @@ module axi_if (
   assert property (@(posedge clk) disable iff (!rst_n) !(alloc_valid && !chain_valid && kind_count == 3'(KINDS)));
   assert property (@(posedge clk) disable iff (!rst_n) !(chain_write && write_chain_count == 3'(WRITE_CHAINS)));
   assert property (@(posedge clk) disable iff (!rst_n) consume |-> beat_last == (fill_last && fill_left == 7'd1));
+  assert property (@(posedge clk) disable iff (!rst_n) w_accepted |-> w_owed != 11'd0 || aw_accepted);
+  // seven bursts at most: two in the AW skid, one splitting, two split lines, the write slot and the fill
+  assert property (@(posedge clk) disable iff (!rst_n) aw_accepted |-> w_owed <= 11'd1536);
 `endif
 
 endmodule
