@@ -78,9 +78,11 @@ module replay
   logic [3:0] carries_buffers;
   logic [3:0] allows_one;
   logic [3:0] retry_hit;
+  logic [3:0] retry_last;
   logic [3:0] nonzero;
   logic [4:0] retry_ackid_next;
   logic       retry_write;
+  logic [31:0] retry_mask;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -90,23 +92,28 @@ module replay
       nonzero[i] = param1[i] != 5'd0;
       retry_hit[i] = rx_symbol_act[i] & stype0[i] == STYPE0_RETRY & sent_mask[param0[i]];
     end
+    for (int i = 0; i < 4; i++) begin
+      retry_last[i] = retry_hit[i] & ((retry_hit >> (i + 1)) == 4'd0);
+    end
   end
 
+  // The newest retry is picked by and-or from values decoded beside the hit test, which
+  // keeps this path, the start of the resend, short.
   always_comb begin
     retry_take = |retry_hit;
     retry_ackid = 5'd0;
-    retry_ackid_next = 5'd1;
+    retry_ackid_next = 5'd0;
     retry_write = 1'b0;
+    retry_mask = 32'd0;
     accept_seen = 1'b0;
     accept_ackid = 5'd0;
     buffers_seen = |carries_buffers;
     buffers_value = buffers;
     for (int i = 0; i < 4; i++) begin
-      if (retry_hit[i]) begin
-        retry_ackid = param0[i];
-        retry_ackid_next = param0[i] + 5'd1;
-        retry_write = slot_write[param0[i]];
-      end
+      retry_ackid = retry_ackid | ({5{retry_last[i]}} & param0[i]);
+      retry_ackid_next = retry_ackid_next | ({5{retry_last[i]}} & (param0[i] + 5'd1));
+      retry_write = retry_write | (retry_last[i] & slot_write[param0[i]]);
+      retry_mask = retry_mask | ({32{retry_last[i]}} & (32'd1 << param0[i]));
       if (rx_symbol_act[i] && stype0[i] == STYPE0_ACCEPTED) begin
         accept_seen = 1'b1;
         accept_ackid = param0[i];
@@ -125,15 +132,16 @@ module replay
   logic       rewind;
   logic [4:0] rewind_ackid;
   logic [4:0] rewind_ackid_next;
-  logic       rewind_ready;
+  logic       retry_ready;
+  logic       response_ready;
 
   assign response_take = rx_link_response & await_response
                        & (rx_link_response_ackid == next_send | sent_mask[rx_link_response_ackid]);
   assign rewind = retry_take | response_take;
   assign rewind_ackid = retry_take ? retry_ackid : rx_link_response_ackid;
   assign rewind_ackid_next = retry_take ? retry_ackid_next : rx_link_response_ackid + 5'd1;
-  assign rewind_ready = retry_take ? ~|(carries_buffers & ~nonzero)
-                      : rx_link_response_buffers != 5'd0 & rx_link_response_ackid != next_pack;
+  assign retry_ready = ~|(carries_buffers & ~nonzero);
+  assign response_ready = rx_link_response_buffers != 5'd0 & rx_link_response_ackid != next_pack;
 
   // acceptances are applied one cycle after rx stage 2
   logic       accept_pending;
@@ -156,9 +164,22 @@ module replay
   end
 
   // slot choice for the next flit
+  // A resend goes ahead of the symbols the gate waits for, and sequence_hold alone stops it
+  // (tx raises it for a status that cannot wait). On retry_fast tx withdraws the packet flits
+  // chosen in the last two cycles unless their header is already on its way out, so a write
+  // header chosen then is dropped here too and only a write that has left delays the resend.
   logic       mid_write;
-  logic       can_start;
+  logic       write_out;
+  logic       can_move;
+  logic       retry_go;
+  logic       response_go;
+  logic       resend_now;
+  logic       resend_due;
+  logic       withdraw_write;
+  logic       busy;
   logic [4:0] header_slot;
+  logic [31:0] header_mask;
+  logic [31:0] rewind_mask;
   logic       issue_header;
   logic       read_valid;
   logic [4:0] read_slot;
@@ -166,18 +187,31 @@ module replay
   logic       header_write;
 
   assign mid_write = write_left != 3'd0;
-  assign can_start = send_enable & pwr_active & ~symbol_due & ~sequence_hold;
+  assign write_out = write_left == 3'd1 | write_left == 3'd2;
+  assign can_move = pwr_active & ~sequence_hold;
+  assign retry_go = retry_ready & can_move & send_enable;
+  assign response_go = response_ready & can_move;
+  assign resend_now = retry_take ? retry_go : response_take & response_go;
+  assign withdraw_write = resend_now & write_left >= 3'd3;
+  assign busy = mid_write & ~withdraw_write;
   assign header_slot = rewind ? rewind_ackid : next_send;
-  assign issue_header = ~mid_write & can_start
-                      & (rewind ? rewind_ready : (next_send != next_pack) & credit_now);
+  assign issue_header = retry_take ? retry_go & ~write_out
+                      : response_take ? response_go & ~write_out
+                      : ~mid_write & send_enable & can_move & (resend_due | ~symbol_due)
+                        & (next_send != next_pack) & credit_now;
+
+  // window mask of the next send, from terms that do not wait for the retry hit
+  assign rewind_mask = retry_take ? retry_mask & {32{retry_go & ~write_out}}
+                     : {32{response_go & ~write_out}} & (32'd1 << rx_link_response_ackid);
+  assign header_mask = {32{issue_header}} & (32'd1 << next_send);
   assign header_write = retry_take ? retry_write
                       : response_take ? slot_write[rx_link_response_ackid] : slot_write[next_send];
-  assign read_valid = issue_header | mid_write;
-  assign read_slot = mid_write ? write_slot : header_slot;
-  assign read_flit = mid_write ? 3'd5 - write_left : 3'd0;
+  assign read_valid = issue_header | busy;
+  assign read_slot = busy ? write_slot : header_slot;
+  assign read_flit = busy ? 3'd5 - write_left : 3'd0;
   assign slot_control = ~read_valid;
-  assign retry_fast = retry_take & issue_header;
-  assign retry_fast_ackid = retry_ackid;
+  assign retry_fast = resend_now;
+  assign retry_fast_ackid = rewind_ackid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -189,6 +223,7 @@ module replay
       buffers <= 5'd0;
       in_packer <= 3'd0;
       write_left <= 3'd0;
+      resend_due <= 1'b0;
       accept_pending <= 1'b0;
       resync_done <= 1'b0;
     end else begin
@@ -201,14 +236,14 @@ module replay
       if (rewind) begin
         oldest <= rewind_ackid;
         sent_count <= 5'(issue_header);
-        sent_mask <= issue_header ? 32'd1 << header_slot : 32'd0;
+        sent_mask <= rewind_mask;
       end else if (accept_apply) begin
         oldest <= accept_pending_ackid + 5'd1;
         sent_count <= next_send - accept_pending_ackid - 5'd1 + 5'(issue_header);
-        sent_mask <= (sent_mask & ~freed) | (issue_header ? 32'd1 << header_slot : 32'd0);
+        sent_mask <= (sent_mask & ~freed) | header_mask;
       end else begin
         sent_count <= sent_count + 5'(issue_header);
-        sent_mask <= sent_mask | (issue_header ? 32'd1 << header_slot : 32'd0);
+        sent_mask <= sent_mask | header_mask;
       end
 
       if (response_take) begin
@@ -224,8 +259,16 @@ module replay
 
       if (issue_header && header_write) begin
         write_left <= 3'd4;
-      end else if (mid_write) begin
+      end else if (busy) begin
         write_left <= write_left - 3'd1;
+      end else begin
+        write_left <= 3'd0;
+      end
+
+      if (rewind) begin
+        resend_due <= ~issue_header & rewind_ackid != next_pack;
+      end else if (issue_header) begin
+        resend_due <= 1'b0;
       end
 
       accept_pending <= accept_seen & ~retry_take;

@@ -123,6 +123,8 @@ module rx
     end
   end
 
+  // Stage 1 holds only the crc-16 xor steps. The received crc is folded into the header and
+  // control steps, and the remainders are checked for zero in stage 2, as is the response crc.
   logic [127:0] s1_flit;
   logic         s1_control;
   logic         s1_read;
@@ -131,9 +133,8 @@ module rx
   logic         s1_data;
   logic [1:0]   s1_beat;
   logic         s1_last;
-  logic         s1_header_ok;
-  logic         s1_control_ok;
-  logic         s1_response_ok;
+  logic [15:0]  s1_header_remainder;
+  logic [15:0]  s1_control_remainder;
   logic [3:0]   s1_slot_ok;
   logic         s1_same;
 
@@ -165,9 +166,8 @@ module rx
     s1_flit <= flit;
     s1_beat <= 2'(3'd4 - data_left);
     s1_last <= data_left == 3'd1;
-    s1_header_ok <= crc_header == flit[15:0];
-    s1_control_ok <= crc_control == flit[15:0];
-    s1_response_ok <= response_step == response_expect;
+    s1_header_remainder <= crc_header ^ flit[15:0];
+    s1_control_remainder <= crc_control ^ flit[15:0];
     s1_same <= flit == s1_flit;
     if (is_read) begin
       response_crc <= crc_header;
@@ -185,6 +185,9 @@ module rx
   } mode_t;
 
   mode_t      mode;
+  logic       header_ok;
+  logic       control_ok;
+  logic       response_ok;
   logic       error_stopped;
   logic [4:0] expected;
   logic [4:0] header_ackid;
@@ -200,6 +203,9 @@ module rx
   logic [2:0] symbol0_stype0;
   logic [5:0] symbol0_stype1;
 
+  assign header_ok = s1_header_remainder == 16'd0;
+  assign control_ok = s1_control_remainder == 16'd0;
+  assign response_ok = response_crc == response_expect;
   assign error_stopped = mode == MODE_ERROR;
   assign header_ackid = s1_flit[125:121];
   assign header_match = header_ackid == expected;
@@ -211,7 +217,7 @@ module rx
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      symbol_act[i] = s1_slot_ok[i] & ~error_stopped & (~s1_control | s1_control_ok);
+      symbol_act[i] = s1_slot_ok[i] & ~error_stopped & (~s1_control | control_ok);
       retried[i] = symbols[95 - 24*i -: 3] == STYPE0_RETRY;
       refused[i] = symbols[95 - 24*i -: 3] == STYPE0_NOT_ACCEPTED;
     end
@@ -220,7 +226,7 @@ module rx
   // five identical control flits carrying link-request or link-response
   assign symbol0_stype0 = s1_flit[111:109];
   assign symbol0_stype1 = s1_flit[98:93];
-  assign copy_ok = s1_control & s1_control_ok & s1_slot_ok[0]
+  assign copy_ok = s1_control & control_ok & s1_slot_ok[0]
                  & (symbol0_stype1 == {STYPE1_LINK_REQUEST, CMD_INPUT_STATUS}
                     | symbol0_stype0 == STYPE0_LINK_RESPONSE);
   assign copy_count_next = !copy_ok ? 3'd0
@@ -249,7 +255,7 @@ module rx
     refuse_retry = 1'b0;
     leave_retry = 1'b0;
     if (link_up && !error_stopped) begin
-      if ((s1_control && !s1_control_ok) || (s1_write && !s1_header_ok)) begin
+      if ((s1_control && !control_ok) || (s1_write && !header_ok)) begin
         raise_error = 1'b1;
         crc_failure = 1'b1;
       end else if (s1_invalid) begin
@@ -270,8 +276,8 @@ module rx
       end
     end
     response_done = s1_data & s1_last & taking;
-    accept_read = response_done & s1_response_ok;
-    if (response_done && !s1_response_ok) begin
+    accept_read = response_done & response_ok;
+    if (response_done && !response_ok) begin
       raise_error = 1'b1;
       crc_failure = 1'b1;
       error_cause = CAUSE_CRC;
@@ -342,7 +348,7 @@ module rx
     end else begin
       rob_take <= start_take;
       rob_wr_valid <= s1_data & taking;
-      rob_return_valid <= response_done & ~s1_response_ok;
+      rob_return_valid <= response_done & ~response_ok;
       arrive_next <= accept_write | accept_read;
       arrive_valid <= arrive_next;
       send_accept <= accept_write | accept_read;

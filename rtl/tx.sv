@@ -36,8 +36,12 @@ module tx
   output logic [127:0] phy_tx_data
 );
 
+  // A new packet waits for a due status from STATUS_DUE flits on, a resend only from five
+  // flits later. A status then never delays a resend, and at most 254 flits pass between
+  // status symbols.
   localparam logic [7:0] STATUS_SOON = 8'd192;
-  localparam logic [7:0] STATUS_DUE = 8'd250;
+  localparam logic [7:0] STATUS_DUE = 8'd245;
+  localparam logic [7:0] STATUS_LATEST = STATUS_DUE + 8'd5;
 
   // receive buffer count
   logic [4:0] buffers;
@@ -55,6 +59,7 @@ module tx
 
   // slot plan, for the slot replay chooses this cycle
   logic [2:0]  sequence_left;
+  logic        sequence_active;
   logic [23:0] sequence_symbol;
   logic        sequence_is_request;
   logic [7:0]  since_status;
@@ -72,9 +77,10 @@ module tx
   logic        t2_packet;
   logic        t2_read_header;
 
-  assign sequence_hold = sequence_left != 3'd0;
-  assign copy_now = slot_control & sequence_hold;
-  assign normal_now = slot_control & ~sequence_hold;
+  assign sequence_active = sequence_left != 3'd0;
+  assign sequence_hold = sequence_active | since_status >= STATUS_LATEST;
+  assign copy_now = slot_control & sequence_active;
+  assign normal_now = slot_control & ~sequence_active;
 
   // While the power state is not active every control flit carries a status, so the
   // first flit after the return to active has one.
@@ -92,8 +98,9 @@ module tx
   logic [18:0] start_fields;
   logic [4:0]  start_crc;
 
-  assign start_allowed = ~sequence_hold & ~t1_copy & ~t2_copy;
-  assign start_response = start_allowed & response_pending;
+  // a link-response sequence waits for a pending status, since its copies carry none
+  assign start_allowed = ~sequence_active & ~t1_copy & ~t2_copy;
+  assign start_response = start_allowed & response_pending & since_status < STATUS_DUE;
   assign start_request = start_allowed & ~response_pending & sequence_request;
   assign start_fields = start_response
                       ? {STYPE0_LINK_RESPONSE, response_ackid, buffers, STYPE1_NOP, 3'b000}
@@ -148,6 +155,23 @@ module tx
     end
   end
 
+  // withdrawal for a resend
+  // With retry_fast replay has chosen a resend while the packet flits of the last two
+  // choices are in t1 and t2. Those whose header has not reached t3 are withdrawn and
+  // leave as control flits, a read header with its symbols.
+  logic [2:0] t3_left;
+  logic [2:0] left_after;
+  logic       withdraw_t1;
+  logic       withdraw_t2;
+  logic       t3_packet;
+  logic       t3_read_header;
+
+  assign left_after = !t3_packet ? 3'd0
+                    : (t3_left != 3'd0) ? t3_left - 3'd1
+                    : flit_data[127] ? 3'd4 : 3'd0;
+  assign withdraw_t1 = retry_fast & flit_valid_s1 & left_after <= 3'd1;
+  assign withdraw_t2 = retry_fast & t2_packet & left_after == 3'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       t1_copy <= 1'b0;
@@ -158,6 +182,7 @@ module tx
       t2_status <= 1'b0;
       t2_packet <= 1'b0;
       t2_read_header <= 1'b0;
+      t3_left <= 3'd0;
     end else begin
       t1_copy <= copy_now;
       t1_normal <= normal_now;
@@ -165,8 +190,9 @@ module tx
       t2_copy <= t1_copy;
       t2_normal <= t1_normal;
       t2_status <= t1_status;
-      t2_packet <= flit_valid_s1;
-      t2_read_header <= flit_read_header_s1;
+      t2_packet <= flit_valid_s1 & ~withdraw_t1;
+      t2_read_header <= flit_read_header_s1 & ~withdraw_t1;
+      t3_left <= left_after;
     end
   end
 
@@ -252,8 +278,6 @@ module tx
   logic [23:0] error_symbol;
   logic [23:0] status_symbol;
   logic [95:0] body;
-  logic        t3_packet;
-  logic        t3_read_header;
 
   assign accept_fields = {STYPE0_ACCEPTED, accept_ackid, buffers, STYPE1_NOP, 3'b000};
   assign error_fields = {error_refuse ? STYPE0_NOT_ACCEPTED : STYPE0_RETRY, error_ackid,
@@ -295,8 +319,8 @@ module tx
       end else begin
         body <= 96'd0;
       end
-      t3_packet <= t2_packet;
-      t3_read_header <= t2_read_header;
+      t3_packet <= t2_packet & ~withdraw_t2;
+      t3_read_header <= t2_read_header & ~withdraw_t2;
     end
   end
 
@@ -322,15 +346,65 @@ module tx
     end
   end
 
-  assign tx_idle = ~accept_pending & ~error_pending & ~response_pending & ~sequence_hold
+  assign tx_idle = ~accept_pending & ~error_pending & ~response_pending & ~sequence_active
                  & ~t1_copy & ~t2_copy & ~status_owed;
 
 `ifndef SYNTHESIS
-  // retry path inside the block: chosen at rx stage 2, on phy_tx_data four edges later
-  retry_resend_latency: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(retry_fast, 4) |-> phy_tx_data[127:126] != FLIT_CONTROL
-                             && (phy_tx_data[127] ? phy_tx_data[126:122] : phy_tx_data[125:121])
-                                == $past(retry_fast_ackid, 4));
+  // packet framing at the pins
+  logic [2:0] pin_left;
+  logic       pin_header;
+  logic [4:0] pin_ackid;
+
+  assign pin_header = pin_left == 3'd0 && phy_tx_data[127:126] != FLIT_CONTROL;
+  assign pin_ackid = phy_tx_data[127] ? phy_tx_data[126:122] : phy_tx_data[125:121];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_left <= 3'd0;
+    end else if (pin_left != 3'd0) begin
+      pin_left <= pin_left - 3'd1;
+    end else if (pin_header && phy_tx_data[127]) begin
+      pin_left <= 3'd4;
+    end
+  end
+
+  // Retry bound: the resend is chosen at rx stage 2 (edge 2 after the capture, one stage
+  // later for a link-response) and is on phy_tx_data four cycles later, or up to two more
+  // behind a write whose header has left. No other header goes out in between, so the pin
+  // to pin figure of a packet-retry is 6 cycles, and 8 at most behind such a write.
+  logic       resend_watch;
+  logic [2:0] resend_age;
+  logic [4:0] resend_ackid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resend_watch <= 1'b0;
+      resend_age <= 3'd0;
+      resend_ackid <= 5'd0;
+    end else if (retry_fast) begin
+      resend_watch <= 1'b1;
+      resend_age <= 3'd1;
+      resend_ackid <= retry_fast_ackid;
+    end else if (resend_watch) begin
+      resend_age <= resend_age + 3'd1;
+      if (pin_header && resend_age >= 3'd4) begin
+        resend_watch <= 1'b0;
+      end
+    end
+  end
+
+  resend_no_header_between: assert property (@(posedge clk) disable iff (!rst_n)
+    resend_watch && (resend_age == 3'd2 || resend_age == 3'd3) |-> !pin_header);
+
+  resend_first_header: assert property (@(posedge clk) disable iff (!rst_n)
+    resend_watch && resend_age >= 3'd4 && pin_header |-> pin_ackid == resend_ackid);
+
+  resend_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    resend_watch |-> resend_age <= 3'd6);
+
+  // a status symbol at least every 256 flits
+  status_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+    since_status <= 8'd254);
 
   // after the first copy every slot is a control slot
   copies_back_to_back: assert property (@(posedge clk) disable iff (!rst_n)
