@@ -54,7 +54,8 @@ Findings
      - Read requests carry the chained flag and the predecessor tag, the die
        returns a chained response after its predecessor's, and the ROB is
        allocated on arrival.
-     - pipeline model, ``few_ids``, ``workload``
+     - pipeline model, ``few_ids``, ``workload``, ``backpressure`` (ROB
+       full)
    * - DR-5
      - At full read rate every inbound flit belongs to a read response, so
        each status of the die costs a control flit. That gives 5.02 cycles a
@@ -173,7 +174,7 @@ in the same way.
      - high
      - The die resolves the predecessor tag when the request arrives (link
        rule 12).
-     - ``order``, ``workload``
+     - pipeline model, ``order``, ``workload``
    * - SR-5
      - A link reset falls while a write burst still has W beats to send.
        The source sends them after the reset, and they become the data of
@@ -194,57 +195,73 @@ in the same way.
 Runs
 ----
 
-The testbench runs and the models have not been run against the design yet.
+All twelve testbench runs pass on the RTL at commit ``676edcc``, in the
+sign-off bench check, which passed all sixteen of its items. The testbench
+at that commit lists one gap as pending. Its die model does not check the
+chained flag and predecessor tag of a read request against the AXI ID order
+(link rule 13), so same-ID read order is checked only at the R channel.
+
+A pass means that every check of the run held. The ``workload`` and
+``few_ids`` runs print their cycles per line, but the testbench does not hold
+them to 5.0. Sign-off compares the ``workload`` figure with the goal in a
+check of its own, and that figure is not part of these results, so DR-4 and
+DR-5 are covered for function and order, not yet for throughput.
+
+The two Murphi models are run by ``make model`` outside CI. Protocol models,
+their description, gives no results for them, so none are given here. No
+sign-off timing run is recorded, so the port timing named for DR-11 is
+unchecked, and no run of the testbench on a netlist is recorded.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 45 30
+   :widths: 22 48 30
 
    * - Run
      - Covers
      - Result
    * - link model
      - DR-7, SR-6
-     - not run yet
+     - not recorded
    * - pipeline model
-     - DR-2, DR-4
-     - not run yet
+     - DR-2, DR-4, SR-4
+     - not recorded
    * - ``workload``
      - DR-4, DR-5, DR-11, SR-4
-     - not run yet
+     - pass
    * - ``few_ids``
      - DR-4
-     - not run yet
+     - pass
    * - ``bursts``
      - DR-1
-     - not run yet
+     - pass
    * - ``backpressure``
-     - DR-1, DR-11
-     - not run yet
+     - DR-1, DR-4 (reads refused for a full ROB), DR-11
+     - pass
    * - ``order``
      - DR-2, DR-3, SR-3, SR-4
-     - not run yet
+     - pass
    * - ``writes``
      - DR-6
-     - not run yet
+     - pass
    * - ``link_errors``
      - DR-7, DR-12, SR-6
-     - not run yet
+     - pass
    * - ``power``
      - SR-2
-     - not run yet
+     - pass
    * - ``link_reset``
      - DR-8, DR-9, SR-5
-     - not run yet
+     - pass
    * - ``apb_reset``
      - DR-9
-     - not run yet
+     - pass
    * - ``copy``
      - SR-1
-     - not run yet
+     - pass
    * - ``registers``
-     - DR-10
-     - not run yet
+     - DR-10 (``RETRIES`` and ``NOT_ACCEPTED`` counted exactly,
+       ``CRC_ERRORS`` only required to be nonzero)
+     - pass
    * - sign-off port timing
      - DR-11
-     - not run yet
+     - no run recorded

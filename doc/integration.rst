@@ -35,6 +35,20 @@ the die's link state itself after a link reset.
 reset synchronizers are bypassed, so the reset ports drive the internal
 resets directly.
 
+AXI and PHY
+-----------
+
+The port takes a W beat only after the AW of its burst, as AXI4 allows. The
+interconnect and masters must therefore never hold back an AW until its W
+beats have been taken. R beats of bursts with different IDs can interleave
+at 64-byte line boundaries, so the interconnect must accept read
+interleaving. The beats of one line are never interleaved.
+
+The PHY must meet the Interface specification (PHY, Power interface). It may
+corrupt a flit but never delete or insert one, and it follows the newest
+power request. The buffer die must keep the link rules of the Interface
+specification, rule 12 included.
+
 Port timing
 -----------
 
@@ -100,10 +114,10 @@ delivered with it. The PHY lanes follow the bit order of ``phy_tx_data``
 and ``phy_rx_data`` (lane n on bits [32n+31:32n]).
 
 The southeast corner of the block is a square keep-out, one fifth of the
-block width on a side (about 38 um for the first outline), reserved for the
-PHY PLL and its clamp. The block places no cells in it and routes signals
-across it only on M6 and M7. The final size and the layers in use over it
-are given in Floorplan and power grid and in the LEF obstructions.
+block width on a side, reserved for the PHY PLL and its clamp. The block
+places no cells in it and routes signals across it only on M6 and M7. Its
+size and the layers in use over it are given in Floorplan and power grid
+and in the LEF obstructions.
 
 Power
 -----
@@ -137,8 +151,9 @@ any chain.
 Hand-off views
 --------------
 
-``make handoff`` builds the views below from the routed database, for the
-base revision and for the ECO revision.
+The views below are delivered for the base revision and for the ECO
+revision, built from the routed database. At present ``make gds`` builds
+the GDS, and the Makefile has no target yet for the other views.
 
 .. list-table::
    :header-rows: 1

@@ -187,6 +187,10 @@ PHY
      - 2
      - power state the PHY is in, same code
 
+The PHY may corrupt a flit but must never delete or insert one. After a
+lost header a data flit would fall on a packet boundary, and no check can
+reject it, because data may hold any valid flit.
+
 APB and interrupt
 ~~~~~~~~~~~~~~~~~
 
@@ -236,8 +240,15 @@ Bursts
 INCR bursts of 1 to 256 beats, WRAP bursts of 2, 4, 8 and 16 beats, and beat
 sizes of 1 to 16 bytes are supported. FIXED and the reserved code 11 are
 handled as INCR, so their beats go to consecutive addresses. The master
-keeps the AXI4 rules for addresses, sizes and strobes. A W beat is taken
-only after the AW of its burst.
+keeps the AXI4 rules for addresses, sizes and strobes. A size code above 4
+is not checked.
+
+A W beat is taken only after the AW of its burst. ``axi_wready`` rises in
+the second cycle after the AW handshake at the earliest, and stays high
+while beats of accepted AWs are owed, so a burst is taken one beat a cycle.
+The burst length is taken from ``axi_awlen``, and ``axi_wlast`` must be set
+on the last beat, which only the simulation checks. ``axi_awready`` and
+``axi_arready`` fall when the two skid registers of their channel are full.
 
 Each burst is split into line requests, where a line request is a maximal
 run of consecutive beats that fall in one 64-byte line. A WRAP burst whose
@@ -260,7 +271,8 @@ Writes
 ~~~~~~
 
 The byte mask of a line is the union of the strobes of its beats, each beat
-placed at its 16-byte chunk. The die writes only the bytes whose mask bit is
+placed at its 16-byte chunk. Strobe bits outside the byte lanes of a beat's
+address and size are dropped. The die writes only the bytes whose mask bit is
 1, and ``smlc`` sends zero in the other bytes. A line whose mask is all zero
 is still sent. One B response is returned for each burst, after all lines of
 the burst have their responses from the die, with the worst status of those
@@ -319,8 +331,8 @@ ignore writes.
    * - 0x008
      - ``OT_SIZE``
      - RO
-     - ``OT_ENTRIES``
-     - number of OT entries (0x80 by default)
+     - 0x000000A0
+     - number of OT entries, ``OT_ENTRIES`` (160)
    * - 0x010
      - ``STANDBY_IDLE``
      - RW
@@ -335,8 +347,8 @@ ignore writes.
      - ``TIMEOUT``
      - RW
      - 0x00000800
-     - [15:0] packet timeout in ``link_clk`` cycles, values below 64 used as
-       64
+     - [15:0] packet timeout in ``link_clk`` cycles. A value below 64 reads
+       back as written and is used as 64.
    * - 0x020
      - ``LINK_STATUS``
      - RO
@@ -359,22 +371,26 @@ ignore writes.
      - ``CRC_ERRORS``
      - RO
      - 0
-     - [15:0] inbound CRC errors, saturating
+     - [15:0] entries into error-stopped on an inbound CRC-16 failure or a
+       type-11 flit, saturating
    * - 0x034
      - ``RETRIES``
      - RO
      - 0
-     - [15:0] packet-retry symbols received, saturating
+     - [15:0] received flits with a packet-retry that is acted on (link
+       rule 8), saturating
    * - 0x038
      - ``NOT_ACCEPTED``
      - RO
      - 0
-     - [15:0] packet-not-accepted symbols received, saturating
+     - [15:0] received flits with a packet-not-accepted that is acted on,
+       saturating
    * - 0x03C
      - ``TIMEOUTS``
      - RO
      - 0
-     - [15:0] timeouts, saturating
+     - [15:0] packet timeouts and link-response waits that expired,
+       saturating
    * - 0x040
      - ``COUNT_CLEAR``
      - WO
@@ -392,11 +408,16 @@ A configuration write, an ``EVENTS`` clear and a ``COUNT_CLEAR`` reach the
 link through a handshake, and the link status returns through another that
 repeats continuously. A configuration write takes effect in the link, and a
 change in the link becomes visible to reads, within 16 ``apb_clk`` cycles.
+
 Bits cleared in ``EVENTS``, and the counters after ``COUNT_CLEAR``, read 0
-from the cycle after the write. The link applies a clear about two
-``apb_clk`` cycles after the write. An event in the cycle the clear is
-applied sets its bit again, and an event before that is cleared with it but
-still counted. Events a few cycles apart are each counted.
+from the cycle after the write. The link applies the clear about two
+``apb_clk`` cycles after the write. The cleared bits and counters read 0
+until two status transfers sent after the clear have arrived, about ten
+``apb_clk`` cycles after the write, and then read the values the link holds.
+An event in the cycle the clear is applied sets its bit again and is
+counted. An event between the write and the applied clear is cleared with
+it. An ``EVENTS`` clear leaves the counters alone, so such an event is
+still counted there. Events a few cycles apart are each counted.
 
 Link
 ----
@@ -410,6 +431,12 @@ the most significant, and the CRC-16 is always in bits [15:0]. A side with
 no packet flit to send sends a control flit, and the idle flit is a control
 flit whose four symbol slots are empty (24 zero bits each). Its value is
 0x4000_0000_0000_0000_0000_0000_0000_82D5.
+
+In its control flits ``smlc`` puts a packet-accepted in slot 0, a
+packet-retry or packet-not-accepted in slot 1 and a status in slot 2, and
+leaves slot 3 empty. In a read request header, symbol A holds the
+acceptance, or the retry or not-accepted when no acceptance waits, and
+symbol B holds the retry or not-accepted when both wait.
 
 The link layer follows the RapidIO LP-Serial physical layer (sections
 RioTransmitter and RioReceiver) in its control symbols, ackID window and
@@ -480,9 +507,13 @@ Control symbols
 
 A symbol is 24 bits: [23:21] stype0, [20:16] param0, [15:11] param1, [10:8]
 stype1, [7:5] cmd and [4:0] CRC-5. The CRC-5 is that of the RapidIO
-LP-Serial physical layer (section Crc5ITU), with polynomial x\ :sup:`5` +
-x\ :sup:`4` + x\ :sup:`2` + 1 and seed 11111, over bits [23:5] most
-significant first. An empty slot (24 zero bits) always fails it.
+LP-Serial physical layer (section CRC-5), computed over bits [23:5] by its
+parallel equations. These equal a serial CRC with polynomial
+x\ :sup:`5` + x\ :sup:`4` + x\ :sup:`2` + 1 and seed 11111, run over bits
+[23:5] most significant first and then over one more zero bit, 20 shifts in
+all. A run over the 19 bits alone gives other check bits. For bits [23:5]
+all zero the CRC-5 is 01110, so an empty slot (24 zero bits) always fails
+it.
 
 .. list-table::
    :header-rows: 1
@@ -528,8 +559,8 @@ significant first. An empty slot (24 zero bits) always fails it.
      - 100
      - link-request (input-status)
 
-A symbol with another stype0 value is dropped as bad. Other stype1 and cmd
-values are never sent and are ignored. A symbol always carries an stype0, and a
+A symbol with another stype0 value, or with an stype1 and cmd pair that is
+not in the table, is dropped as bad. A symbol always carries an stype0, and a
 symbol sent only for its stype1 has stype0 = status. The buffer count is the
 number of free receive buffers, limited to 31, and for ``smlc`` it is the
 number of free ROB lines. Every symbol with stype0 = status counts for the
@@ -546,7 +577,8 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
 2. **Acceptance.** A receiver accepts only the packet whose ackID is the one
    it expects and whose CRC-16 passes, and then sends packet-accepted with
    that ackID at the first symbol slot. A sender frees every slot up to and
-   including the ackID accepted.
+   including the ackID accepted. ``smlc`` ignores an acceptance that names
+   no packet it has sent and not yet seen acknowledged.
 3. **Credit.** A sender starts a packet only while the buffer count of the
    newest symbol that carries one, less the packets sent and not
    acknowledged, is above zero. After initialisation the count comes from
@@ -555,6 +587,9 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
    line for a read response) sends packet-retry with its ackID, and then
    discards every packet until that ackID arrives again. A sender that
    receives packet-retry(n) frees the slots before n and resends from n.
+   ``smlc`` ignores a packet-retry that names no packet it has sent and not
+   yet seen acknowledged, and after a packet-retry with buffer count 0 it
+   resends nothing until a symbol brings a count above 0.
 5. **Error.** A CRC-16 failure of a packet or a control flit, an ackID other
    than the expected one, or a type-11 flit makes the receiver drop the
    packet, send packet-not-accepted with the expected ackID and a cause, and
@@ -564,11 +599,18 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
    (input-status) with link-response (expected ackID, buffer count) and
    leaves error-stopped. A sender that receives packet-not-accepted sends
    link-request (input-status), and on link-response(n) frees the slots
-   before n and resends from n.
+   before n and resends from n. ``smlc`` takes a link-response only while
+   it waits for one, and only when n lies between its oldest unacknowledged
+   packet and its next packet to send. Otherwise the wait expires and the
+   link-request is sent again (rule 9). ``smlc`` sends each
+   packet-not-accepted once.
 6. **Five copies.** link-request and link-response are each sent in five
    consecutive identical control flits, in symbol slot 0 with the other
    slots empty. A receiver acts on them, in any state, only after five
-   consecutive identical copies that each pass the CRC-16.
+   consecutive identical copies that each pass the CRC-16. ``smlc`` acts
+   once on a run of five or more identical copies, and acts on
+   link-request (input-status) and link-response only. It ignores
+   link-request (reset).
 7. **Framing.** A header without data (read request, write response) is
    checked when it arrives. The four flits after a header with data are data
    flits, whatever they hold.
@@ -577,25 +619,34 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
    3. The symbols in a header (A, then B) are covered only by their own
    CRC-5. Each one with a good CRC-5 is acted on when the header arrives,
    unless the receiver is in error-stopped or the flit has type 11.
+   ``smlc`` acts on them also when the header then fails its CRC-16 or its
+   ackID check, and before the link is up.
 9. **Timeout.** Each packet has a send time. When the oldest unacknowledged
    packet is older than ``TIMEOUT`` cycles, the sender sends link-request
    (input-status) and continues as in rule 5. If no link-response arrives
-   within ``TIMEOUT`` cycles, it sends link-request again. Each timeout is
-   counted.
+   within ``TIMEOUT`` cycles, it sends link-request again. Each timeout,
+   and each wait for a link-response that expires, is counted.
 10. **Status.** Each side sends a status symbol at least every 256 flits.
-    ``smlc`` puts a control flit between packets when the flits since the
-    last status reach 250, when a packet-not-accepted, packet-retry or
-    link-response waits, or when four or more acceptances are queued (only
-    the newest is sent).
+    ``smlc`` puts a control flit between packets when 245 flits have passed
+    since the last status, when a packet-not-accepted, packet-retry or
+    link-response waits, when four or more acceptances are queued (only the
+    newest is sent), or when a status is owed because its buffer count has
+    risen from 0 or the power state has returned to active. A resend waits
+    for a due status only from 250 flits. At most 254 flits pass between
+    status symbols on ``phy_tx_data``. A control flit from ``smlc`` carries
+    a status whenever 192 flits have passed, and always while the power
+    state is not active. A link-request copy counts as a status, and a
+    link-response copy does not.
 11. **Link reset.** While ``link_rst_n`` is asserted ``smlc`` sends idle
-    flits. After it, ``smlc`` sends link-request (reset) five times, upon
-    which the die drops its replay buffer and its responses in flight and
-    sets both its ackIDs to 0. ``smlc`` then sends link-request
-    (input-status) five times and waits for link-response (0, buffer count).
-    When it arrives the link is up, and both directions start at ackID 0.
-    Until then ``smlc`` discards every packet it receives. If it does not
-    arrive within ``TIMEOUT`` cycles, the pair is sent again. The die never
-    sends link-request (reset).
+    flits. After it, once the PHY reports active, ``smlc`` sends
+    link-request (reset) five times, upon which the die drops its replay
+    buffer and its responses in flight and sets both its ackIDs to 0.
+    ``smlc`` then sends link-request (input-status) five times and waits for
+    link-response (0, buffer count). When it arrives the link is up, and
+    both directions start at ackID 0. Until then ``smlc`` discards every
+    packet it receives and raises no error. If the link-response does not
+    arrive within ``TIMEOUT`` cycles, the pair is sent again and a timeout is
+    counted. The die never sends link-request (reset).
 12. **Die.** The die performs writes to one line in the order it accepts
     them. It resolves the predecessor tag of a chained read when the request
     arrives. If a request with that tag is outstanding at the die, the read
@@ -604,8 +655,9 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
     write response only after the write is done. It may reorder everything
     else.
 13. **Chaining.** ``smlc`` sets chained = 1 in a read request when another
-    read line of the same ID was in the OT when the line was allocated, and
-    the predecessor tag is the tag of the newest such line.
+    read line of the same ID was in the OT, and not yet selected for its R
+    beats, when the line was allocated. The predecessor tag is the tag of
+    the newest such line.
 
 Latencies and throughput
 ------------------------
@@ -618,19 +670,27 @@ Latencies and throughput
      - Cycles of ``link_clk``
    * - flit with packet-retry on ``phy_rx_data`` to the first resent flit
        on ``phy_tx_data``
-     - at most 8, when no write packet is partly sent
+     - 6, or at most 8 behind a write packet whose header has left
+   * - flit completing a link-response on ``phy_rx_data`` to the first
+       resent flit on ``phy_tx_data``
+     - 7 with no write packet in progress
    * - sustained reads, 64-byte lines, ``axi_rready`` held high
      - at most 5.0 a line
    * - AR or AW handshake to its request on ``phy_tx_data``
-     - not fixed
+     - not given
    * - response header on ``phy_rx_data`` to the first R beat or to B
-     - not fixed
+     - not given
    * - AR or AW handshake in standby or sleep to ``phy_pwr_req`` = 00
-     - not fixed, a few cycles
+     - at most 3
+   * - ``phy_pwr_ack`` = 00 after standby or sleep to a status symbol on
+       ``phy_tx_data``
+     - at most 32
 
-A partly sent write packet is completed before the resend, which adds at
-most four cycles. A testbench must not depend on the latencies marked not
-fixed.
+A write packet whose header has reached ``phy_tx_data`` within three cycles
+after the packet-retry arrived is completed before the resend (Enkianthus-SMLC
+specification, Retry path). The packet-retry figures were measured by the
+testbench, which checks the bounds of 8, 3 and 32 cycles. Figures marked
+not given were not measured, and a testbench must not depend on them.
 
 Power interface
 ---------------
@@ -662,9 +722,10 @@ Power states.
        ``phy_pwr_ack`` = 10
    * - exit
      - 00
-     - an AW or AR handshake, or any other activity, in any of the states
-       above. After ``phy_pwr_ack`` = 00 the first flit is a control flit
-       with a status symbol.
+     - an AW or AR handshake, or the port ceasing to be idle, in any of the
+       states above, also before the PHY has acknowledged the last request.
+       Until the PHY reports 00 every control flit carries a status
+       symbol, so the first flit after ``phy_pwr_ack`` = 00 has one.
 
 While the power state is not active (from a standby request until the PHY
 reports 00 again), ``phy_rx_data`` is ignored and no packet is sent. The
@@ -739,16 +800,18 @@ is ever dropped or answered with an error because a resource is full.
    * - one address, different IDs, or a read and a write
      - order free, and the master must wait for the response
    * - OT full for reads (``OT_ENTRIES`` - 1 read lines, or no free entry)
-     - the AR split waits, and ``axi_arready`` falls once the AR skid
-       register is full. Writes continue while an entry is free for them.
+     - the AR split waits, and ``axi_arready`` falls once both AR skid
+       registers are full. Writes continue while an entry is free for them.
    * - OT full for writes
      - the same on AW, and reads continue. A copy whose writes wait for
        data from its own reads therefore progresses.
    * - write buffer full (128 lines)
      - the AW split waits until a packet has taken a line's data into the
        replay buffer. Reads are not affected.
-   * - class queue full (64 entries, two for each write line)
-     - lines for that class wait, and AW or AR admission stalls behind them
+   * - a class queue above 44 of its 64 entries (two for each write line)
+     - the allocation of lines of every class waits until that queue is
+       back at 44, and AW and AR admission stall behind the waiting lines.
+       No queue overflows.
    * - ROB full
      - only when the die sends beyond its credit. The read response is
        refused with packet-retry and resent by the die, so only latency
@@ -784,11 +847,13 @@ answering, transactions stay outstanding until a link reset.
    * - inbound CRC-16 failure or type-11 flit
      - packet-not-accepted (cause 1 or 3), error-stopped until the die's
        link-request
-     - ``CRC_ERRORS``, ``EVENTS`` [0]
+     - ``CRC_ERRORS`` (once for each entry into error-stopped),
+       ``EVENTS`` [0]
    * - inbound unexpected ackID
      - packet-not-accepted (cause 2), error-stopped
      - none
-   * - symbol with a bad CRC-5 or a reserved stype0
+   * - symbol with a bad CRC-5, a reserved stype0, or an stype1 and cmd
+       pair not in the table
      - the symbol is dropped
      - none
    * - packet-retry received

@@ -12,8 +12,9 @@ cycle of ``link_clk``. A read response is a header and four data flits, so
 at full rate the port returns one 64-byte line every five cycles, which is
 17.3 GB/s at 1.35 GHz.
 
-The block is one flat level in ASAP7 with about 80,000 standard cells and 20
-SRAM macros. The ports, registers, link format and link rules are defined in
+The block is one flat level in ASAP7 with 20 SRAM macros and, with the
+outstanding table at 160 entries, about 76,000 placed standard cells
+(estimate from the first synthesis). The ports, registers, link format and link rules are defined in
 the Interface specification. Chip-level requirements are collected in the
 Integration notes, and the floorplan, power grid and clock tree are derived
 in Floorplan and power grid.
@@ -102,11 +103,11 @@ edge to the PHY on the south edge.
      - Place
    * - ``axi_if``
      - skid registers on the five channels, AW and AR admission, split of
-       each burst into line requests
+       each burst into line requests, W beats taken only after their AW
      - north strip
    * - ``ot``
-     - outstanding table of ``OT_ENTRIES`` entries in flops (default 128,
-       range 48 to 160), same-ID order, the chain result
+     - outstanding table of ``OT_ENTRIES`` entries in flops (160, range 48
+       to 160), same-ID order, the chain result
      - centre
    * - ``wbuf``
      - write buffer, 128 lines of 64 bytes in 8 ``fakeregfile_128x64``
@@ -143,11 +144,13 @@ edge to the PHY on the south edge.
        on arrival
      - south band, west
    * - ``resp``
-     - release selection, R beats from the ROB in INCR or WRAP order, B
-       responses, the R and B output registers
+     - release selection with one selector for reads and one for writes, R
+       beats from the ROB in INCR or WRAP order, B responses, the R and B
+       output registers
      - centre to north
    * - ``pwr``
-     - active, standby and sleep on programmable idle counts
+     - active, standby and sleep on programmable idle counts, exit on any
+       AW or AR handshake or other activity
      - south strip
    * - ``regs``, ``cdc``
      - APB register file on ``apb_clk``, toggle handshakes for
@@ -200,6 +203,23 @@ whose predecessor of the same ID and kind has not yet been picked enters the
 class queue of that predecessor instead of its own, so lines of one ID reach
 the die in issue order whatever their QoS.
 
+``axi_wready`` rises only for beats that an accepted AW still owes.
+``axi_if`` counts the owed beats (``axi_awlen`` + 1 for each AW handshake,
+one less for each W handshake). It sees the AW handshake only through
+registers, because nothing but the skid load enables may follow a valid
+input, and the Interface specification (Bursts) gives the resulting timing.
+The two W skid registers cover the time the first
+line takes to allocate. ``axi_wready`` assumes a beat in every cycle it is
+high and stays high while at least two beats are owed, so a burst is taken
+at one beat a cycle.
+
+A line is allocated only while the OT has an entry for its kind, no class
+queue holds more than 44 of its 64 entries, and, for a write line, a write
+buffer line is free. The class of a line is known only from its chain
+result, three cycles after the allocation, so the last 20 entries of each
+queue are kept for the lines already allocated, and the limit stops the
+allocation of every class (Known weaknesses).
+
 ``sched`` picks one class head a cycle. ``packer`` builds the header, reads
 the four beats of a write line from the write buffer, computes the CRC-16
 over the header and data, and writes the packet into the replay slot whose
@@ -215,10 +235,10 @@ Inbound path
 and writes the four data flits into it. When the packet CRC-16 passes, the
 ROB line is bound to the tag, the OT entry is marked arrived and ``tx`` is
 asked for a packet-accepted. When it fails, the ROB line returns to the free
-list and the packet is refused. Control symbols go to ``replay``
-(acceptances, retries and link-response) and to ``sched`` (the die's buffer
-count, which is the credit). ``resp`` picks, among the entries that have
-arrived and are the oldest of their ID, one for R or B.
+list and the packet is refused. Control symbols go to ``replay``, which
+acts on acceptances, retries and link-responses and keeps the die's buffer
+count, the credit on which ``pick_allow`` depends. ``resp`` then selects the
+arrived lines for R and B in same-ID order (Outstanding table).
 
 Outstanding table
 ~~~~~~~~~~~~~~~~~
@@ -231,26 +251,46 @@ compares:
 
 - its {kind, ID} with the line being allocated, to find the tail that the
   new line follows
-- its predecessor pointer with the retiring index, to become head
+- its predecessor pointer with the retiring index of its own kind, to become
+  head
 - its tag with the tag of the arriving response, to become arrived
 
 Each compare is registered before its one-hot result is encoded or fanned
-out, and the retiring index and response tag are registered in copies near
-the entries. A match is therefore written two cycles after its compare, and
-the OT covers the gap with four bypasses:
+out, and the retiring indices and response tag are registered in copies near
+the entries. An allocation in cycle k gives its chain result in cycle k + 3,
+and the new entry's predecessor, class, head and tail flags are written at
+the same edge, two cycles after its compare. The OT covers the gap with five
+bypasses:
 
 1. A tail match is masked with the retiring indices of the last two cycles.
-2. A line whose only match is retiring becomes head at once.
+2. A line whose only match is retiring becomes head at once, and its chain
+   result reports no predecessor.
 3. A line with the same {kind, ID} as the line allocated in the previous
    cycle takes that line as its tail directly.
 4. A tail flag clears in the cycle its compare hits.
+5. When a line is taken as tail by the next line directly (bypass 3), its
+   entry is written with the tail flag clear.
+
+``resp`` has one selector for reads and one for writes. Each picks, among
+the entries of its kind that have arrived and are head, one a cycle in
+round-robin order. The selection is the retire. ``resp`` copies the line's
+description out of the table in the cycle it selects it, the selector
+broadcasts the retiring index, the entry is free two cycles later, and its
+successor becomes head. Lines of one ID therefore follow each other on R
+(or B) without an idle cycle, and a write line waiting for B never holds up
+R. The ROB line of a read is freed later (Reorder buffer). ``ot_empty`` can
+be 1 while ``resp`` still sends beats, so the power control also waits for
+``resp`` to be idle.
+
+Each entry has two clock gates. One clocks the fields written when the line
+is linked (kind, ID, class, predecessor and beat description), and the other
+the status and ROB line written when the response arrives. The valid, head,
+tail, picked and arrived flags are on the free-running clock.
 
 Reads may hold at most ``OT_ENTRIES`` - 1 entries and writes at most
 ``OT_ENTRIES`` - 1 entries, and AR and AW are admitted independently. Writes
 waiting for W data can therefore never take the whole table, and a read that
-produces their data can always be admitted. The number of cycles from an
-allocation to its chain result (two or three) is left to the implementation
-of ``ot``.
+produces their data can always be admitted.
 
 Reorder buffer
 ~~~~~~~~~~~~~~
@@ -266,20 +306,26 @@ then drain to R, so a read response refused for a full ROB never waits on a
 packet behind it, and the ROB cannot deadlock whatever the number of IDs.
 
 A response writes only a free ROB line. The line is bound to its tag when
-the packet CRC-16 passes and returns to the free list when it fails. When no
-line is free for a read response header, ``rx`` sends packet-retry and the
-die resends from that packet.
+the packet CRC-16 passes and returns to the free list when it fails. It is
+freed after the SRAM read of the line's last beat. When no line is free for
+a read response header, ``rx`` sends packet-retry and the die resends from
+that packet.
 
 Pick
 ~~~~
 
 ``sched`` evaluates the four class heads and its gates in one cycle and
-registers the pick. The pick goes to the highest class with a head, while
-``pick_allow`` and ``packer_ready`` are both 1. ``pick_allow`` is registered
-and is 1 only when the window has room for two more packets, the credit
-covers two more packets beyond those picked and not yet sent, no symbol is
-due, the link is up and the power state is active. The margin of two covers
-the pick that may be in flight while the gate updates.
+registers the pick, so a head picked in one cycle is on ``cmd_valid`` in the
+next. The pick goes to the highest class whose head can go (a write needs
+both of its entries at the head), while ``pick_allow`` and ``packer_ready``
+are both 1. ``pick_allow`` is registered and is 1 only when the link is up,
+the power state is active, no symbol is due, and the packets held in the
+replay window or in the packer, the command of this cycle and two more fit
+within the die's newest buffer count. That count is at most 31, so the same
+test keeps the window within 31 packets. The margin of two covers the picks
+that may be in flight while the gate updates. ``packer_ready`` in one cycle
+allows a pick in that cycle, and ``packer`` keeps a queue of two commands
+for the one that can follow a write unseen.
 
 Retry path
 ~~~~~~~~~~
@@ -297,13 +343,16 @@ captures the flit carrying the symbol.
    * - 0
      - ``rx`` input flop captures the flit
    * - 1
-     - the CRC-16 of a control flit and the CRC-5 of each symbol are
-       checked, and the symbol is decoded and registered
+     - the CRC-16 steps of the flit are registered with the received CRC
+       folded in, so the register holds the remainder, and the CRC-5 result
+       of each symbol is registered
    * - 2
-     - ``replay`` sets its read pointer to the retried ackID and registers
-       the SRAM read address
+     - in the cycle before this edge the remainder is checked for zero
+       beside the decision on the flit, the packet-retry is decoded, and
+       ``replay`` chooses the resend, whose SRAM read address is registered
+       at this edge
    * - 3
-     - the SRAM reads the header of that slot
+     - the SRAM reads the header of the retried slot
    * - 4
      - the read data is registered
    * - 5
@@ -311,11 +360,25 @@ captures the flit carrying the symbol.
        in the following cycle
 
 If the flit carrying packet-retry is on ``phy_rx_data`` in cycle 0, the
-resent header is on ``phy_tx_data`` in cycle 6. The bound given in the
-Interface specification (Latencies and throughput) leaves two more cycles,
-so the floorplan can add a stage where a path needs one. A write packet
-whose header has already left is completed before the resend, because the
-die takes the four flits after such a header as data.
+resent header is on ``phy_tx_data`` in cycle 6, as measured by the
+testbench. The resend goes ahead of every symbol that the symbol-due gate
+waits for. Only a link-request or link-response sequence in progress, or a
+status that has waited 250 flits, holds it back. A packet-retry whose
+buffer count is 0 rewinds the window at once, but nothing is resent until a
+symbol brings a count above 0.
+
+In the cycle the resend is chosen, ``tx`` withdraws the packet flits chosen
+in the two cycles before, unless they belong to a write whose header is
+already on its way to the pins. A withdrawn flit leaves as a control flit (a
+withdrawn read header as a control flit with the header's symbols A and B in
+slots 2 and 3), so the die never sees part of a packet, and the withdrawn
+packets are sent again after the rewind. A write whose header reaches
+``phy_tx_data`` at most three cycles after the packet-retry arrived is
+completed first, because the die takes the four flits after such a header as
+data. That adds up to two cycles, so a resend takes at most 8 cycles, which
+is the bound of the Interface specification (Latencies and throughput). A
+resend after a link-response is decided one stage later and takes 7 cycles
+from the flit that completes the link-response.
 
 Link layer
 ----------
@@ -351,10 +414,12 @@ with their reasons, and the link model checks them.
   read response, so the die's acceptances and status travel in the headers,
   two symbols each. The write request header is full, so its type is one
   bit and it carries no symbol.
-- **CRC-16 without the symbols.** The packet CRC-16 takes the symbol fields
-  as zero, because ``tx`` adds the symbols when the header leaves, after the
-  packet has been stored. Each symbol is covered by its own CRC-5, and a
-  resent header may carry different symbols from its first send.
+- **CRC-16 without the symbols.** The packet CRC-16 of a header with symbol
+  fields takes them as zero, because ``tx`` adds the symbols when the header
+  leaves, after the packet has been stored. Each symbol is covered by its
+  own CRC-5, and a resent header may carry different symbols from its first
+  send. A write request header has no symbol fields and is covered as sent,
+  so its whole byte mask is protected.
 - **Window of 31.** ackIDs are 5 bits, but at most 31 packets are sent and
   unacknowledged. With 32 outstanding, a link-response naming the oldest
   ackID would mean either that none or that all had arrived.
@@ -375,36 +440,99 @@ with their reasons, and the link model checks them.
 - **Symbol-due gate.** A sustained write stream leaves no room for symbols
   in outbound headers, so ``tx`` puts a control flit between packets when a
   status would otherwise fall due within the next packet, when a
-  not-accepted, retry or link-response waits, or when four acceptances are
-  queued.
+  not-accepted, retry or link-response waits, when four acceptances are
+  queued, or when a status is owed because the buffer count has risen from
+  0 or the power state has returned to active. ``tx`` counts flits where it
+  chooses the next flit, three cycles before the pins. A new packet waits
+  for a due status from 245 flits after the last one, and a resend only from
+  250, so a status never delays a resend that follows ordinary traffic. At
+  most 254 flits pass between status symbols. A control flit carries a
+  status whenever 192 flits have passed, and a link-response sequence, whose
+  five copies carry none, starts only below 245.
 - **Link reset.** The die keeps its state across a reset of this block, so
   after ``link_rst_n`` the link resets the die's link state with
   link-request (reset) and synchronizes the ackIDs with link-request
-  (input-status) before any AXI ready rises.
+  (input-status) before any AXI ready rises. ``smlc`` ignores a
+  link-request (reset) from the die.
+
+Rules found with the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link model and the pipeline model showed the rules below to be needed.
+The RTL follows them except where noted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Rule
+     - RTL
+   * - At most 31 packets are outstanding, because a link-response with all
+       32 ackIDs in use is ambiguous.
+     - followed
+   * - A receiver in error-stopped acts only on runs of five identical
+       control flits, because data can hold a well-formed control flit.
+     - followed
+   * - A receiver acts on every fifth identical copy and counts from one
+       again after it.
+     - ``rx`` acts once on a run of five or more identical copies, so two
+       runs back to back are acted on once
+   * - A packet-accepted waiting when packet-retry or link-response is sent
+       must not follow it.
+     - an acceptance and a retry leave in one flit, the acceptance first,
+       but an acceptance still waiting when a link-response sequence starts
+       (behind a write packet) is sent after it
+   * - A receiver in error-stopped repeats packet-not-accepted in place of
+       each status symbol.
+     - not followed (Known weaknesses)
+   * - The die answers link-request (reset) with five copies of its own,
+       and ``smlc`` waits for them before link-request (input-status).
+     - not followed (Known weaknesses)
+   * - The PHY never deletes a flit.
+     - an integration requirement
+   * - The OT needs all four bypasses of the plan, and the previous line's
+       entry must be written with its tail flag clear.
+     - followed (bypasses 1 to 5)
+   * - The die returns a chained read response only after its predecessor's,
+       and binds the predecessor tag when the request arrives.
+     - link rule 12
+   * - Reads and writes each hold at most ``OT_ENTRIES`` - 1 entries.
+     - followed
+
+The pipeline model retires at most one line a cycle. The RTL has one retire
+port for each kind, and an entry compares its predecessor only with the port
+of its own kind, so each kind behaves as the model's single port, but a read
+and a write retiring in one cycle are outside the model.
 
 Power states
 ------------
 
 ``pwr`` moves the port between active, standby and sleep. The port is idle
-only when everything is empty: the OT, the command queues and the replay
-window (every packet acknowledged) are empty, no acceptance or other symbol
-waits to be sent, the R and B output registers are empty, no AW or AR waits
-in a skid register, and the link is up. Idle cycles are counted only while
-the port is idle, and any activity clears the count. A response still
+only when everything is empty and the link is up. The front end must hold
+no AW, AR or W beat in a skid register, no line being split or waiting for
+its data, and no command queue entry. The OT must have no valid entry, and
+``resp`` no line in its pipeline or its R and B registers. The replay window
+must be empty (every packet acknowledged), no acceptance or other symbol
+may wait to be sent, and the receiver must be between packets. Idle cycles
+are counted only while the port is idle, any cycle that is not idle clears
+the count, and so does each change of power state. A response still
 outstanding at the die therefore keeps the port active.
 
 After ``STANDBY_IDLE`` idle cycles ``pwr`` requests standby from the PHY, and
 once the PHY acknowledges it the clocks of the datapath units stop
-(``packer``, ``replay``, ``tx``, ``rx``, ``rob``, ``cmdq`` with ``sched``).
-After ``SLEEP_IDLE`` further idle cycles it requests sleep. Every other unit
-stays clocked, among them the AXI port registers, the OT valid and state
-bits, ``pwr`` and the register file, so an AW or AR is accepted in any power
-state. Its handshake, or any other activity, returns the request to active
-and restarts the unit clocks at once. The link sends a status symbol and
-resumes when the PHY reports active. The unit clocks must run again before
-the new line reaches its class queue. The register values and the PHY
-handshake are given in the Interface specification (Registers, Power
-interface).
+(``packer``, ``replay``, ``tx``, ``rx``, ``rob``, ``resp``, and ``cmdq`` with
+``sched``). After ``SLEEP_IDLE`` further idle cycles in standby it requests
+sleep. Every other unit stays clocked, among them ``axi_if``, ``wbuf``, the
+OT, ``link_ctrl``, ``pwr`` and the register file, so an AW or AR is accepted
+in any power state. Its handshake, or any of the conditions above ceasing to
+hold, returns the request to active and restarts the unit clocks at once,
+also before the PHY has acknowledged a standby or sleep request. Allocation
+waits until the unit clocks run. The link sends a status symbol and resumes
+when the PHY reports active. In active, a PHY that reports another state
+stops the traffic until it reports active again, and after a link reset
+``pwr`` waits for the PHY to report active before the link starts. The
+register values and the PHY handshake are given in the Interface
+specification (Registers, Power interface).
 
 Test
 ----
@@ -462,9 +590,11 @@ H, the core less the keep-out is 1.5 H\ :sup:`2` - (0.3 H)\ :sup:`2` =
      - about 191 x 127 um, keep-out about 38 um square
 
 At 191 x 127 um the core less the keep-out is about 22,800 um\ :sup:`2`, so
-the fill is about 62%. These are estimates until the first synthesis gives
-the cell count and area. The outline is fixed at RTL freeze from that
-synthesis, and its final figures are given in Floorplan and power grid.
+the fill is about 62%. These were estimates until the first synthesis. At
+160 OT entries it gave 64,682 cells and 15,519 um\ :sup:`2` with the macros,
+and about 76,000 cells are expected after placement repair, the clock tree
+and hold repair. The outline is fixed at RTL freeze from the synthesized
+netlist, and its figures are given in Floorplan and power grid.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -514,9 +644,10 @@ would lose half the read rate. These paths are held to the same 348.7 ps.
 Outstanding table depth
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-At full rate one read line is issued every 5 cycles, which is 3.70 ns. An
-entry is held from the split of its line until its last R beat, so the table
-covers a round trip of ``OT_ENTRIES`` x 3.70 ns at full rate.
+At full rate one read line is issued every 5 cycles of 740.7 ps, which is
+3.70 ns. An entry is held from the split of its line until ``resp`` selects
+it, which is before its R beats, so the table covers at least a round trip
+of ``OT_ENTRIES`` x 3.70 ns at full rate.
 
 .. list-table::
    :header-rows: 1
@@ -525,14 +656,15 @@ covers a round trip of ``OT_ENTRIES`` x 3.70 ns at full rate.
      - Round trip covered at full read rate
    * - 48 (least)
      - about 178 ns
-   * - 128 (default)
+   * - 128 (planned)
      - about 474 ns
-   * - 160 (most)
+   * - 160 (chosen, most)
      - about 593 ns
 
-The value is set within this range after the first synthesis. Reads can
-hold at most ``OT_ENTRIES`` - 1 entries, so at the default a pure read load
-covers about 470 ns.
+The first synthesis set ``OT_ENTRIES`` to 160, the value that comes nearest
+80,000 placed cells (run record, First synthesis and the outstanding-table
+size). Reads can hold at most 159 entries, so a pure read load is covered up
+to a round trip of about 589 ns.
 
 Replay window and reorder buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -568,21 +700,25 @@ M6 and M7.
 
 ``link_clk`` enters next to the keep-out and has one balanced tree for flops
 and SRAM clock pins. Clock gates sit behind ``clock_gate`` (an ASAP7 ICG with
-its test enable on ``scan_en``). There is one gate for each OT entry
-payload, one for each replay slot timestamp, and one for each datapath unit
-that stops in standby and sleep. Port flops are kept near the mean arrival of
+its test enable on ``scan_en``). There are two gates for each OT entry
+(link-time fields and arrival fields), one for each replay slot timestamp,
+and one for each of the seven unit clocks that stop in standby and sleep,
+359 gates at 160 entries. Port flops are kept near the mean arrival of
 the tree. Macro placement, channels, pins, the power grid and the clock tree
 are derived in Floorplan and power grid.
 
 Verification
 ------------
 
-Two Murphi models, run by ``make model`` outside CI, check the protocol
-before the RTL. The link model covers the window, acceptance, retry,
-not-accepted, timeout, link-request and link-response, with corrupted and
-lost flits. The pipeline model follows the OT and ROB cycle by cycle with
-their tables, same-ID order, chained responses and the four bypasses. Both
-check order, data and deadlock.
+Two Murphi models, run by ``make model`` outside CI, check the protocol.
+The link model covers the window, acceptance, retry, not-accepted, timeout,
+link-request and link-response, with corrupted and lost flits, at a 2-bit
+ackID. The pipeline model follows the OT and ROB cycle by cycle with their
+tables, same-ID order, chained responses and the bypasses, at four entries,
+two IDs and two ROB lines. Both check order, data and deadlock, and each
+rule they found is listed in Rules found with the models. A Python
+reference model, with tests of its own, gives the CRC-16 and CRC-5, the
+flit encoding and the split of bursts into line requests.
 
 The self-checking testbench drives AXI and APB, models the die as the link
 partner (with reordering, errors and power states), and checks each response
@@ -597,7 +733,8 @@ against a memory model. Each run is selected with ``+test=NAME``.
    * - ``workload``
      - sustained reads over 64 IDs at a die round trip of 405 to 635 cycles,
        ``axi_rready`` held high, status spacing checked. It prints ``FIGURE
-       read_line_cycles`` (at most 5.0) and gives the activity for power.
+       read_line_cycles``, which sign-off holds to at most 5.0, and gives
+       the activity for power.
    * - ``few_ids``
      - sustained reads with one ID and with four IDs at a round trip of 635
        cycles (470 ns)
@@ -607,18 +744,22 @@ against a memory model. Each run is selected with ``+test=NAME``.
        stalls
    * - ``backpressure``
      - the same traffic with long stalls on ``axi_rready`` and
-       ``axi_bready`` and gaps in the valid inputs
+       ``axi_bready``, gaps in the valid inputs, and a die that sends read
+       responses beyond its credit, so that ``smlc`` refuses them with
+       packet-retry for a full ROB
    * - ``order``
      - same-ID reads and writes to one address across classes, AR in the
        cycle of the last R beat of its ID, AW in the cycle of the B of its
        ID, back-to-back same-ID lines
    * - ``writes``
-     - sustained full-line writes with a limit on acceptance latency
+     - sustained full-line writes, with status spacing checked and the
+       acknowledgement latency held to 300 cycles
    * - ``link_errors``
      - retries from the die, errors injected in every header field (the
        type bit included), in control and data flits and in data shaped
-       like control flits, lost symbols and flits, acknowledgements held
-       past ``TIMEOUT``, resent headers with new symbols
+       like control flits, lost symbols and packets, acknowledgements held
+       past ``TIMEOUT``, resent headers with new symbols, and the retry
+       latency checked against 8 cycles
    * - ``power``
      - an idle count shorter than the round trip with a read outstanding,
        standby and sleep, exit on an AR in sleep and an AW in standby,
@@ -636,9 +777,40 @@ against a memory model. Each run is selected with ``+test=NAME``.
      - reset values, access types, unmapped addresses, events 1, 5 and 13
        cycles apart with counters and ``irq``, clears
 
-Design review findings are mapped to these runs in the Design review. Sign-off
-covers timing in both modes, the port budgets, the power grid and the layout
-checks.
+Design review findings are mapped to these runs in the Design review, which
+also gives their results. Sign-off covers timing in both modes, the port
+budgets, the power grid and the layout checks.
+
+Known weaknesses
+----------------
+
+The design as built has the weaknesses below.
+
+- Allocation of every class stops while any class queue holds more than 44
+  entries. A low class that strict priority starves can therefore fill its
+  queue and hold up new lines of the higher classes until it drains. In
+  the base revision class 0 waits for as long as higher classes have lines
+  to pick, and the starvation guard of the ECO revision bounds that wait.
+- AR and AW are each admitted in order, so a burst waiting for an OT entry,
+  a write buffer line or queue room holds up the bursts behind it on its
+  channel.
+- A packet-not-accepted sent by ``smlc`` is not repeated. If it is lost on
+  the link, ``rx`` stays in error-stopped until the die sends link-request
+  (input-status), which it does only after a timeout of its own. Meanwhile
+  ``rx`` ignores the die's acceptances, and the outbound packets complete
+  through ``smlc``'s own timeouts and link-requests.
+- ``smlc`` does not wait for the die to confirm a link-request (reset). The
+  idle flits sent during a reset of at least four cycles complete a write
+  packet that the reset cut short, so the die sees the five reset copies
+  whole. If a bit error corrupts one of them, the die keeps its state and
+  answers the link-request (input-status) with its old expected ackID. When
+  that is 0, the link comes up against a die that still holds responses of
+  the old session.
+- ``CRC_ERRORS`` counts entries into error-stopped, not corrupted flits, so
+  a burst of errors counts once.
+- A single packet-accepted can wait until the next status falls due (about
+  250 flits) while packets fill every outbound flit, since only four
+  queued acceptances force a control flit.
 
 Revisions
 ---------
