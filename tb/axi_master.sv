@@ -63,6 +63,7 @@ module axi_master
   longint unsigned last_response = 0;
   int same_cycle_retire_ar = 0;
   int same_cycle_retire_aw = 0;
+  longint unsigned read_done_at [int];
 
   initial begin
     trace = $test$plusargs("trace");
@@ -247,6 +248,7 @@ module axi_master
     w_queue.delete();
     read_open.delete();
     write_open.delete();
+    read_done_at.delete();
     w_beat = 0;
     ar_on_last_r = 0;
     aw_on_b = 0;
@@ -293,6 +295,7 @@ module axi_master
     if (n == b.len) begin
       void'(read_open[rid].pop_front());
       release_lines(b);
+      read_done_at[rid] = cycle;
       reads_done++;
     end
   endfunction
@@ -423,6 +426,9 @@ module axi_master
         b = ar_queue.pop_front();
         if (trace) $display("%0d axi AR ID %h address %h len %0d size %0d burst %0d", cycle, b.id, b.addr, b.len, b.size, b.burst);
         b.issued = cycle;
+        // with no earlier read of its ID open, the first line must go unchained; 16 cycles allow for the retire
+        b.unchained = !(read_open.exists(b.id) && read_open[b.id].size() > 0)
+                      && !(read_done_at.exists(b.id) && cycle <= read_done_at[b.id] + 16);
         read_open[b.id].push_back(b);
         ar_handshakes++;
       end

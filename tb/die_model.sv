@@ -22,6 +22,7 @@ module die_model
     logic [1:0] status;
     longint unsigned ready;
     int after;
+    bit started;
   endclass
 
   class die_packet;
@@ -94,6 +95,21 @@ module die_model
   bit flit_has_retry = 0;
   int drop_left = 0;
 
+  // same-ID order: the last request of each ID, and IDs whose match was ambiguous
+  die_request last_read [logic [7:0]];
+  int order_unsure [logic [7:0]];
+  logic [33:0] shared_line [logic [7:0]];
+  logic [7:0] shared_with [logic [7:0]][$];
+  die_request shared_before [logic [7:0]];
+  line_expect shared_entry [logic [7:0]];
+  int chain_checks = 0;
+  int chain_required = 0;
+
+  // what the smlc may answer: the last cycle a corrupted flit allowed each cause, and a retry
+  longint unsigned cause_allowed_at [4];
+  longint unsigned retry_allowed_at = 0;
+  int causes_checked = 0;
+
   // forced link events 1, 5 and 13 cycles apart
   int forced_kind = 0;
   longint unsigned forced_at [$];
@@ -114,6 +130,7 @@ module die_model
     for (int k = 0; k < 4; k++) packet_data[k] = '0;
     for (int k = 0; k < 4; k++) no_data[k] = '0;
     for (int k = 0; k < 32; k++) last_read_header[k] = '0;
+    for (int k = 0; k < 4; k++) cause_allowed_at[k] = 0;
   end
 
   // the same flit is often checked twice, by the watch and by the receiver
@@ -172,6 +189,37 @@ module die_model
     return 1;
   endfunction
 
+  // a cause fits when a flit that allows it was corrupted within the last 128 cycles
+  function automatic void check_cause(logic [4:0] ackid, logic [4:0] cause);
+    causes_checked++;
+    if (cause < 1 || cause > 3)
+      fail($sformatf("die: packet-not-accepted(%0d) from the smlc has cause %0d", ackid, cause));
+    else if (cause_allowed_at[cause] == 0 || cycle > cause_allowed_at[cause] + 128)
+      fail($sformatf("die: packet-not-accepted(%0d) from the smlc has cause %0d, which no corrupted flit explains", ackid, cause));
+  endfunction
+
+  // causes a corrupted flit allows (1 CRC, 2 ackID, 3 framing); no order is defined between two faults
+  // in one flit, so a bad ackID under a bad CRC-16 allows both, and a type 11 flit allows framing or CRC
+  function automatic void note_fault(logic [127:0] sent, logic [127:0] corrupted, bit data);
+    logic [3:0] causes;
+    logic [127:0] changed;
+    bit retry;
+    changed = sent ^ corrupted;
+    retry = 0;
+    if (data) causes = 4'b0010;
+    else if (corrupted[127:126] == 2'b11) causes = 4'b1010;
+    else if (corrupted[127:126] != sent[127:126]) begin
+      causes = 4'b0110;
+      retry = corrupted[127:126] == 2'b00;
+    end
+    else if (sent[127:126] == 2'b01) causes = 4'b0010;
+    else if (changed[63:16] != 0) causes = 4'b0000;
+    else if (changed[125:121] != 0) causes = 4'b0110;
+    else causes = 4'b0010;
+    for (int n = 1; n < 4; n++) if (causes[n]) cause_allowed_at[n] = cycle;
+    if (retry) retry_allowed_at = cycle;
+  endfunction
+
   function automatic void act_on_symbol(logic [23:0] symbol, bit injected);
     if (symbol == 24'b0) return;
     if (trace && symbol_ok(symbol) && symbol[23:21] != S0_STATUS)
@@ -185,12 +233,15 @@ module die_model
       S0_ACCEPTED: accepted(symbol[20:16], symbol[15:11]);
       S0_RETRY: begin
         die_retries_received++;
+        if (!injected && checking() && (retry_allowed_at == 0 || cycle > retry_allowed_at + 128))
+          fail($sformatf("die: packet-retry(%0d) from the smlc, but no response was sent beyond its credit", symbol[20:16]));
         credit = symbol[15:11];
         if (!rewind_to(symbol[20:16]) && checking())
           fail($sformatf("die: packet-retry(%0d) outside the window", symbol[20:16]));
       end
       S0_NOT_ACCEPTED: begin
         die_not_accepted_received++;
+        if (!injected && checking()) check_cause(symbol[20:16], symbol[15:11]);
         if (!awaiting_response) want_link_request = 1;
       end
       S0_STATUS: credit = symbol[15:11];
@@ -210,6 +261,12 @@ module die_model
     pending.delete();
     pending_serial.delete();
     pending_tag.delete();
+    last_read.delete();
+    order_unsure.delete();
+    shared_line.delete();
+    shared_with.delete();
+    shared_before.delete();
+    shared_entry.delete();
     buffer_used = 0;
     drain_at.delete();
     awaiting_response = 0;
@@ -286,6 +343,96 @@ module die_model
     return bits;
   endfunction
 
+  // lines of one ID and kind reach the die in issue order
+  function automatic void check_write_order(logic [33:0] line);
+    logic [7:0] ids [$];
+    next_in_order(1, line, ids);
+    if (ids.size() == 0) begin
+      fail($sformatf("die: write to line %h is not the next write line of any ID:%s", line, order_place(1, line)));
+      return;
+    end
+    void'(write_order[ids[0]].pop_front());
+  endfunction
+
+  // rule 13: while the line before it in its ID is still outstanding here, a read must be chained to it
+  function automatic string chain_problem(logic [7:0] id, logic [127:0] header);
+    line_expect e;
+    e = read_order[id][0];
+    if (last_read.exists(id) && !last_read[id].started && (!header[78] || header[77:70] != last_read[id].tag))
+      return $sformatf("die: read of line %h (ID %h serial %0d) has chained %0d and predecessor tag %0d, but the read before it in its ID is tag %0d, still outstanding here",
+                       expect_line(e), id, e.burst.serial, header[78], header[77:70], last_read[id].tag);
+    if (e.run == 0 && e.burst.unchained && header[78])
+      return $sformatf("die: read of line %h (ID %h serial %0d) is chained to tag %0d, but no read of its ID was open at its AR",
+                       expect_line(e), id, e.burst.serial, header[77:70]);
+    return "";
+  endfunction
+
+  // a line two IDs waited on went to the wrong one when the other ID's next line shows up behind it
+  function automatic bit reassign_shared(logic [33:0] line);
+    logic [7:0] others [$];
+    logic [7:0] other;
+    foreach (shared_line[taker]) begin
+      others = shared_with[taker];
+      foreach (others[k]) begin
+        other = others[k];
+        if (read_order.exists(other) && read_order[other].size() > 1 && expect_line(read_order[other][0]) == shared_line[taker]
+            && expect_line(read_order[other][1]) == line) begin
+          void'(read_order[other].pop_front());
+          read_order[taker].push_front(shared_entry[taker]);
+          last_read[other] = last_read[taker];
+          if (shared_before.exists(taker)) last_read[taker] = shared_before[taker];
+          else last_read.delete(taker);
+          shared_line.delete(taker);
+          shared_with.delete(taker);
+          shared_before.delete(taker);
+          shared_entry.delete(taker);
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void check_read_order(logic [33:0] line, logic [127:0] header, die_request request);
+    logic [7:0] ids [$];
+    logic [7:0] id;
+    string problem;
+    next_in_order(0, line, ids);
+    if (ids.size() == 0 && reassign_shared(line)) next_in_order(0, line, ids);
+    if (ids.size() == 0) begin
+      fail($sformatf("die: read of line %h is not the next read line of any ID:%s", line, order_place(0, line)));
+      return;
+    end
+
+    // several IDs waiting on this line leave the owner open, so their next two checks are skipped
+    if (ids.size() > 1) foreach (ids[k]) order_unsure[ids[k]] = 2;
+    id = ids[0];
+    foreach (ids[k]) if (chain_problem(ids[k], header) == "") begin
+      id = ids[k];
+      break;
+    end
+    problem = chain_problem(id, header);
+    if (order_unsure.exists(id) && order_unsure[id] > 0) begin
+      order_unsure[id]--;
+    end else begin
+      chain_checks++;
+      if (last_read.exists(id) && !last_read[id].started) chain_required++;
+      if (problem != "" && checking()) fail(problem);
+    end
+    shared_line.delete(id);
+    shared_with.delete(id);
+    shared_before.delete(id);
+    shared_entry.delete(id);
+    if (ids.size() > 1) begin
+      shared_entry[id] = read_order[id][0];
+      shared_line[id] = line;
+      foreach (ids[k]) if (ids[k] != id) shared_with[id].push_back(ids[k]);
+      if (last_read.exists(id)) shared_before[id] = last_read[id];
+    end
+    void'(read_order[id].pop_front());
+    last_read[id] = request;
+  endfunction
+
   function automatic void packet_arrived(bit write, logic [127:0] header, logic [127:0] data [4]);
     logic [4:0] ackid;
     logic [7:0] tag;
@@ -343,12 +490,13 @@ module die_model
     request.after = -1;
     if (write) begin
       die_write_requests++;
+      check_write_order(line);
       check_write(line, header[79:16], data);
       if (request.status == RESP_OKAY) die_memory[line] = merge_line(die_line(line), header[79:16], {data[3], data[2], data[1], data[0]});
     end else begin
       die_read_requests++;
       if (header[69:64] != 6'b0) fail("die: read request has nonzero bits 69:64");
-      if (!take_read_expect(line)) fail($sformatf("die: read request for line %h that no transfer asked for", line));
+      check_read_order(line, header, request);
       if (header[78] && pending_tag.exists(header[77:70])) request.after = pending_tag[header[77:70]];
     end
     pending.push_back(request);
@@ -681,6 +829,7 @@ module die_model
 
     // an overrun ignores the smlc's credit, so that it has to retry
     if (!awaiting_response && (credit - send_pointer > 0 || (window.size() < 31 && chance(inject_overrun)))) begin
+      if (credit - send_pointer <= 0) retry_allowed_at = cycle;
       if (send_pointer < window.size()) begin
         p = window[send_pointer];
         send_pointer++;
@@ -690,6 +839,7 @@ module die_model
         index = eligible_response();
         if (index >= 0) begin
           request = pending[index];
+          request.started = 1;
           pending.delete(index);
           pending_serial.delete(request.serial);
           if (pending_tag.exists(request.tag) && pending_tag[request.tag] == request.serial) pending_tag.delete(request.tag);
@@ -722,8 +872,9 @@ module die_model
     else permille = inject_in_header;
     if (chance(permille)) begin
       flip = urand(128);
-        value[flip] = ~value[flip];
+      value[flip] = ~value[flip];
       injected = 1;
+      note_fault(flit, value, data);
     end
     if (injected) begin
       injections++;
@@ -741,6 +892,13 @@ module die_model
     forced_at.push_back(cycle + 21);
   endfunction
 
+  // a run of forced events in consecutive cycles
+  function automatic void force_run(int kind, int count);
+    forced_kind = kind;
+    forced_at.delete();
+    for (int k = 0; k < count; k++) forced_at.push_back(cycle + 2 + k);
+  endfunction
+
   function automatic logic [127:0] forced_flit();
     logic [127:0] flit;
     void'(forced_at.pop_front());
@@ -754,6 +912,7 @@ module die_model
       2: begin
         flit = control_flit(make_symbol(S0_STATUS, rx_expected, 5'(buffer_status())), 24'b0, 24'b0, 24'b0);
         flit[100] = ~flit[100];
+        cause_allowed_at[CAUSE_CRC] = cycle;
         injections++;
         last_injection = cycle;
       end

@@ -424,6 +424,38 @@ module smlc_tb;
     u_axi.wait_idle(60000, "bursts under backpressure");
   endtask
 
+  // same-ID lines alternate between classes 0 and 3 while other IDs keep class 3 busy, so a line
+  // that missed its predecessor's class would overtake it on the link
+  task automatic order_under_load(int rounds);
+    axi_burst b;
+    int line;
+    die_buffers = 4;
+    die_drain_cycles = 24;
+    for (int k = 0; k < rounds; k++) begin
+      repeat (2) begin
+        forever begin
+          b = u_axi.make_burst(chance(300), 8'(8'h50 + urand(4)), 40'h00_0060_0000 + 40'(64 * urand(1024)), 3, 4, 2'b01,
+                               4'(12 + urand(4)));
+          if (!burst_conflicts(b)) break;
+        end
+        if (b.write) u_axi.fill_data(b, 0);
+        u_axi.issue(b);
+      end
+
+      // four read IDs and two write IDs in turn, each line's class the opposite of the one before
+      line = k / 4;
+      single(0, 8'(8'h03 + 8'(k % 4)), 40'h00_0040_0000 + 40'(4096 * (k % 4) + 64 * (line % 64)), (line % 3 == 0) ? 7 : 3,
+             4, 2'b01, (line % 2) ? 4'hf : 4'h0);
+      if (k % 2 == 0)
+        single(1, 8'(8'h08 + 8'(k / 2 % 2)), 40'h00_0050_0000 + 40'(4096 * (k / 2 % 2) + 64 * (line % 4)), 3, 4, 2'b01,
+               (line % 2) ? 4'h0 : 4'hf);
+      while (u_axi.outstanding() > 48) @(posedge link_clk);
+    end
+    u_axi.wait_idle(40000, "same-ID lines across classes under load");
+    die_buffers = 31;
+    die_drain_cycles = 4;
+  endtask
+
   // same ID across classes, and the OT retire bypasses
   task automatic test_order();
     logic [39:0] line_address;
@@ -444,6 +476,7 @@ module smlc_tb;
     for (int k = 0; k < 16; k++) single(0, 8'h03, line_address, 3, 4, 2'b01, (k % 2) ? 4'hf : 4'h1);
     for (int k = 0; k < 16; k++) single(0, 8'h07, line_address + 40'(64 * k), urand(8), 4, 2'b01, 4'(urand(16)));
     u_axi.wait_idle(20000, "same-ID reads across classes");
+    order_under_load(60);
 
     for (int k = 0; k < 24; k++) begin
       logic [7:0] id;
@@ -819,6 +852,31 @@ module smlc_tb;
     end
   endtask
 
+  // irq with one event bit set alone, its enable on and off among the others; a write of the
+  // clear bits that are already 0 comes in between, and must leave IRQ_ENABLE as it is
+  task automatic check_irq_alone(int index);
+    logic [4:0] own;
+    logic [4:0] enables [4];
+    own = 5'(1 << index);
+    enables[0] = own;
+    enables[1] = ~own;
+    enables[2] = 5'h1f;
+    enables[3] = 5'h00;
+    u_apb.expect_read(REG_EVENTS, 32'h0000001f, 32'(own));
+    foreach (enables[k]) begin
+      u_apb.write(REG_IRQ_ENABLE, 32'(enables[k]));
+      u_apb.write(REG_EVENTS, 32'(~own));
+      repeat (3) @(posedge apb_clk);
+      if (irq !== |(enables[k] & own)) fail($sformatf("irq %b with EVENTS %02h and IRQ_ENABLE %02h", irq, own, enables[k]));
+      u_apb.expect_read(REG_IRQ_ENABLE, 32'hffffffff, 32'(enables[k]));
+    end
+    u_apb.write(REG_IRQ_ENABLE, 32'h1f);
+    u_apb.write(REG_EVENTS, 32'(own));
+    repeat (3) @(posedge apb_clk);
+    if (irq !== 1'b0) fail($sformatf("irq %b after EVENTS[%0d] was cleared", irq, index));
+    u_apb.expect_read(REG_EVENTS, 32'h0000001f, 32'h0);
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     int value;
@@ -843,6 +901,7 @@ module smlc_tb;
     u_apb.expect_read(REG_SLEEP_IDLE, 32'h0000ffff, 32'h00005a3c);
     u_apb.expect_read(REG_TIMEOUT, 32'h0000ffff, 32'h00000100);
     u_apb.expect_read(REG_IRQ_ENABLE, 32'h0000001f, 32'h0000001f);
+    check_irq_alone(4);
     u_apb.write(REG_EVENTS, 32'h1f);
     u_apb.write(REG_ID, 32'h0, 0);
     u_apb.expect_read(REG_ID, 32'hffffffff, 32'h534d4c43);
@@ -859,9 +918,7 @@ module smlc_tb;
     u_die.force_events(1);
     repeat (300) @(posedge link_clk);
     u_apb.expect_read(REG_RETRIES, 32'h0000ffff, 32'd4);
-    u_apb.expect_read(REG_EVENTS, 32'h00000002, 32'h00000002);
-    repeat (4) @(posedge apb_clk);
-    if (irq !== 1'b1) fail("irq low after retry events");
+    check_irq_alone(1);
 
     // crc errors 1, 5 and 13 cycles apart
     u_die.force_events(2);
@@ -871,7 +928,7 @@ module smlc_tb;
     $display("crc error counter %0d after four bad control flits", value);
     read_counter(REG_NOT_ACCEPTED, value);
     $display("not-accepted counter %0d", value);
-    u_apb.expect_read(REG_EVENTS, 32'h00000001, 32'h00000001);
+    check_irq_alone(0);
 
     // not-accepted 1, 5 and 13 cycles apart
     u_apb.write(REG_COUNT_CLEAR, 32'h1);
@@ -882,7 +939,28 @@ module smlc_tb;
     u_die.force_events(3);
     repeat (1500) @(posedge link_clk);
     u_apb.expect_read(REG_NOT_ACCEPTED, 32'h0000ffff, 32'd4);
-    u_apb.expect_read(REG_EVENTS, 32'h00000004, 32'h00000004);
+    check_irq_alone(2);
+
+    // runs long enough to carry into bit 7 of the counters
+    u_apb.write(REG_COUNT_CLEAR, 32'h1);
+    config_writes++;
+    repeat (20) @(posedge apb_clk);
+    u_die.force_run(3, 150);
+    repeat (400) @(posedge link_clk);
+    u_apb.expect_read(REG_NOT_ACCEPTED, 32'h0000ffff, 32'd150);
+    u_die.force_run(1, 150);
+    repeat (300) @(posedge link_clk);
+    u_apb.expect_read(REG_RETRIES, 32'h0000ffff, 32'd150);
+    u_apb.write(REG_EVENTS, 32'h1f);
+
+    // a timeout alone: acknowledgements held past TIMEOUT (256)
+    hold_acks_until = cycle + 500;
+    single(1, 8'h12, 40'h00_0000_0800, 3, 4, 2'b01, 4'h0);
+    u_axi.wait_idle(5000, "write across a timeout");
+    while (cycle < hold_acks_until + 100) @(posedge link_clk);
+    read_counter(REG_TIMEOUTS, value);
+    if (value < 1) fail("TIMEOUTS is 0 after an acknowledgement held past TIMEOUT");
+    check_irq_alone(3);
 
     // traffic still flows, then events clear
     use_pages(2);
@@ -926,6 +1004,8 @@ module smlc_tb;
     $display("die: %0d reads, %0d writes, %0d link resets, %0d CRC failures, %0d retries sent, %0d retries received, %0d not-accepted received, %0d timeouts",
              die_read_requests, die_write_requests, die_link_resets, die_crc_failures, die_retries_sent,
              die_retries_received, die_not_accepted_received, die_timeouts);
+    $display("die: %0d same-ID read checks, %0d with the predecessor outstanding, %0d not-accepted causes checked",
+             u_die.chain_checks, u_die.chain_required, u_die.causes_checked);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;

@@ -334,6 +334,7 @@ package smlc_tb_pkg;
     bit deferred;
     axi_burst copy_target;
     longint unsigned issued;
+    bit unchained;
     logic [33:0] run_line[$];
     int run_first[$];
     int run_beats[$];
@@ -431,7 +432,8 @@ package smlc_tb_pkg;
   int epoch = 0;
   axi_burst live [int];
   line_expect write_expect [logic [33:0]][$];
-  line_expect read_expect [logic [33:0]][$];
+  line_expect read_order [logic [7:0]][$];
+  line_expect write_order [logic [7:0]][$];
   int lines_reading [logic [33:0]];
   int lines_writing [logic [33:0]];
   logic [7:0] lines_writer [logic [33:0]];
@@ -474,8 +476,12 @@ package smlc_tb_pkg;
       e = new();
       e.burst = b;
       e.run = r;
-      if (b.write) write_expect[b.run_line[r]].push_back(e);
-      else read_expect[b.run_line[r]].push_back(e);
+      if (b.write) begin
+        write_expect[b.run_line[r]].push_back(e);
+        write_order[b.id].push_back(e);
+      end else begin
+        read_order[b.id].push_back(e);
+      end
     end
   endfunction
 
@@ -494,12 +500,35 @@ package smlc_tb_pkg;
     end
   endfunction
 
-  // the die takes a read request: any outstanding read run of that line matches
-  function automatic bit take_read_expect(logic [33:0] line);
-    if (!read_expect.exists(line) || read_expect[line].size() == 0) return 0;
-    void'(read_expect[line].pop_front());
-    if (read_expect[line].size() == 0) read_expect.delete(line);
-    return 1;
+  function automatic logic [33:0] expect_line(line_expect e);
+    return e.burst.run_line[e.run];
+  endfunction
+
+  // IDs whose oldest line not yet at the die is this line
+  function automatic void next_in_order(bit write, logic [33:0] line, output logic [7:0] ids[$]);
+    ids.delete();
+    if (write) begin
+      foreach (write_order[id]) if (write_order[id].size() > 0 && expect_line(write_order[id][0]) == line) ids.push_back(id);
+    end else begin
+      foreach (read_order[id]) if (read_order[id].size() > 0 && expect_line(read_order[id][0]) == line) ids.push_back(id);
+    end
+  endfunction
+
+  // where the line waits instead, for the message
+  function automatic string places_in(line_expect waiting[$], logic [7:0] id, logic [33:0] line);
+    string text;
+    text = "";
+    foreach (waiting[k])
+      if (expect_line(waiting[k]) == line) text = {text, $sformatf(" ID %h position %0d (serial %0d);", id, k, waiting[k].burst.serial)};
+    return text;
+  endfunction
+
+  function automatic string order_place(bit write, logic [33:0] line);
+    string text;
+    text = "";
+    if (write) foreach (write_order[id]) text = {text, places_in(write_order[id], id, line)};
+    else foreach (read_order[id]) text = {text, places_in(read_order[id], id, line)};
+    return text == "" ? " no transfer asked for it" : text;
   endfunction
 
   // a link reset discards the transfers of older epochs, and lines they wrote take the die's contents
@@ -530,9 +559,13 @@ package smlc_tb_pkg;
       kept = write_expect[line].find(e) with (e.burst.epoch >= keep);
       write_expect[line] = kept;
     end
-    foreach (read_expect[line]) begin
-      kept = read_expect[line].find(e) with (e.burst.epoch >= keep);
-      read_expect[line] = kept;
+    foreach (read_order[id]) begin
+      kept = read_order[id].find(e) with (e.burst.epoch >= keep);
+      read_order[id] = kept;
+    end
+    foreach (write_order[id]) begin
+      kept = write_order[id].find(e) with (e.burst.epoch >= keep);
+      write_order[id] = kept;
     end
   endfunction
 
