@@ -7,7 +7,7 @@ set_thread_count $::env(THREADS)
 
 # libraries: LVT first, SLVT second, register files last
 read_liberty -dont_use $::env(SYNTH_DONT_USE) {*}$::env(SLOW_LIBS) {*}$::env(MACRO_LIBS)
-read_lef {*}$::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS)
+read_lef {*}$::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env(KIT_MACRO_LEFS)
 set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # registers as written, for the rtl and equivalence checks
