@@ -53,6 +53,14 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
+# resets
+# the synchronizers are bypassed by test_mode in this mode, so the removal check at their own flops is meaningless
+set_false_path -hold -from [get_ports {link_rst_n apb_rst_n}]
+# each reset port also reaches the other domain's synchronizer of its state; its 4 ns input delay alone exceeds the
+# functional link_clk period that bounds the crossings below, so these two are bounded by one shift period instead
+set_max_delay -ignore_clock_latency 10000 -from [get_ports link_rst_n] -to [get_clocks apb_clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports apb_rst_n] -to [get_clocks link_clk]
+
 # crossings between apb_clk and link_clk
 # the toggle handshakes carry a held word and its toggle, which two synchronizer flops take into the other domain; the word
 # must settle within one functional link_clk period so that it is stable before the synchronized toggle loads it

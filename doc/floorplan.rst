@@ -8,7 +8,7 @@ south band, the logic fills the centre between them, and the ports sit on
 the edges that face their units. The scripts in ``flow/`` find every macro
 and port by name and compute every position from the die, so the floorplan
 follows the netlist when the RTL changes. The figures below are those of the
-current RTL with ``OT_ENTRIES`` = 128.
+current RTL with ``OT_ENTRIES`` = 160.
 
 Outline
 -------
@@ -28,17 +28,17 @@ with the core margin m = 1.08 um. The core is then rounded up to whole sites
    * - Quantity
      - Value
    * - standard cells after scan insertion
-     - 10,037 um2 (16,661 flops, 16,643 of them scan flops)
+     - 11,623 um2 (19,074 flops, 19,056 of them scan flops)
    * - macros (16 x 128x64 at 8.36 x 33.6 um, 4 x 64x64 at 8.36 x 28.0 um)
      - 5,431 um2
    * - die
-     - 200.502 x 133.920 um
+     - 210.384 x 140.400 um
    * - core
-     - 198.342 x 131.760 um, 1.08 um inside the die
+     - 208.224 x 138.240 um, 1.08 um inside the die
    * - keep-out
-     - 40.122 um square in the southeast corner of the die
+     - 42.066 um square in the southeast corner of the die
    * - core less the keep-out
-     - 24,609 um2
+     - 27,105 um2
    * - utilization at the floorplan
      - 62.9%, the core being rounded up to whole sites and rows
 
@@ -55,6 +55,16 @@ pins as M4 stripes across its whole width. A pair puts its left macro in MY
 (pins facing east) and its right macro in R0 (pins facing west), so both pin
 fields face one channel in which the pair's read and write registers sit.
 
+The layout reads a copy of each register file abstract, written at build time
+by ``flow/macro_views.py`` into ``build/smlc/views/``, in which every M4
+supply stripe starts at the edge of the M4 obstruction (x = 0.1 um) instead of
+24 nm from the pin column, because any wire onto the signal pins beside a
+stripe otherwise breaks the end-of-line and wide-metal spacing rules, while
+the pins, the size and the obstructions stay as the kit has them.
+
+A pair holds the same half of the data in both its macros, so that a write
+bus and the select of the read data stay within one channel.
+
 .. list-table::
    :header-rows: 1
 
@@ -62,16 +72,16 @@ fields face one channel in which the pair's read and write registers sit.
      - Pairs (left, right)
      - Place
    * - ``wbuf``
-     - b0 to b3, lo and hi, one pair for each 128-bit beat
-     - north band, west to east, top edge at least 5.4 um below the core
+     - b0_lo and b1_lo, b2_lo and b3_lo, b0_hi and b1_hi, b2_hi and b3_hi
+     - north band, west to east, top edge at least 8.1 um below the core
    * - ``cmdq``
      - c0 and c1, then c2 and c3 below them
      - a column at the east edge of the north band, ``sched`` in its channel
    * - ``rob``
-     - k0 and k1, lo and hi
-     - south band, from the west edge, bottom edge 5.4 um above the core
+     - k0_lo and k1_lo, k0_hi and k1_hi
+     - south band, from the west edge, bottom edge 10.8 um above the core
    * - ``replay``
-     - k0 and k1, lo and hi
+     - k0_lo and k1_lo, k0_hi and k1_hi
      - south band, east of the ROB, west of the keep-out
 
 The five pair columns of the north band and the four of the south band are
@@ -85,35 +95,52 @@ a halo of 1.08 um in which no rows are made.
 Channel width
 ~~~~~~~~~~~~~
 
-A pair's channel takes the 420 signal pins of its two macros and the buses
-of one beat: 128 data and 128 mask bits in, 128 read data bits out, about
-390 nets that leave the channel vertically. Of the vertical layers, a third
-of M3 (27.8 tracks per um, the rest serves the cells' pins) and 70% of M5
-(20.8 per um, less the straps) and M7 (15.6 per um) give 34.8 tracks per um,
-so the buses need 11.2 um. The pair's registers (about 400 scan flops and
-their logic, 200 um2) take 9.2 um of the 33.6 um high channel at 65%
-density. The channel is 14.04 um (260 sites), which covers both and leaves
-row pieces of 11.88 um between the halos. Each row piece starts and ends with
-a tap cell, so the short rows beside the macros keep their taps. The middle
-third of each channel (4.68 um) is a soft placement blockage, which keeps the
-global placer's other logic out of the buses' way and leaves 4.68 um on each
-side for the registers at the pin edges.
+A pair's channel takes the 420 signal pins of its two macros. Their write
+data (64 bits), byte masks (8 nets), addresses and enables are shared by the
+two macros, and their read data (128 bits) leave for the unit, so about 220
+nets leave the channel vertically. Of the vertical layers, a third of M3
+(27.8 tracks per um, the rest serves the cells' pins) and 70% of M5 (20.8 per
+um, less the straps) and M7 (15.6 per um) give 34.8 tracks per um, so these
+nets need 6.3 um. The pair's registers (about 400 scan flops and their logic,
+200 um2) take 9.2 um of the 33.6 um high channel at 65% density. The channel
+is 14.04 um (260 sites), which covers both and leaves row pieces of 11.88 um
+between the halos. Each row piece starts and ends with a tap cell, so the
+short rows beside the macros keep their taps. The middle third of each
+channel (4.68 um) is a soft placement blockage, which keeps the global
+placer's other logic out of the buses' way and leaves 4.68 um on each side
+for the registers at the pin edges.
+
+Over a macro, M6 is the one horizontal layer, since the macro obstructs M1 to
+M4, and it also carries the grid's M6 straps. A net whose macro pins face two
+or more channels (the write buffer's write data, masks and addresses, and the
+addresses of the other units) therefore gets one buffer at the mouth of each
+channel on its driver's side, placed after global placement and kept by the
+later repairs. The shared bus then runs along the strip and down each
+channel instead of straight over the macros at its pin rows. The current
+netlist has 202 such nets and 436 such buffers.
 
 Strips and rows
 ~~~~~~~~~~~~~~~
 
-The north strip (5.4 um, 20 rows) holds the AXI port and skid registers,
-about 700 flops or 250 um2 along 199 um. The south strip holds the PHY
-registers, some 520 flops. Rows are cut around every macro and the keep-out
-before the taps go in, and a tap cell stands at most 25 um apart along every
-row, which meets the kit's 30 um rule with a margin for the row ends.
+The north strip (8.1 um, 30 rows) holds the AXI port and skid registers,
+about 700 flops or 250 um2 along 199 um, and the write buffer's channel
+feeds. The south strip (10.8 um, 40 rows) holds the PHY registers, some 520
+flops, and carries the PHY wires that run along the edge to the reorder and
+replay channels on M2, M4 and M6. At 5.4 um both strips overflowed in global
+routing. Rows are cut around every macro and the keep-out before the taps go
+in, and a tap cell stands at most 25 um apart along every row, which meets
+the kit's 30 um rule with a margin for the row ends.
 
 Pins
 ----
 
 Pins lie on the die edge, on M5 for the north and south edges and on M4 for
 the west edge, spread evenly along their stretch in the order below. Buses
-that travel together are interleaved bit by bit.
+that travel together are interleaved bit by bit. On the south edge each
+direction of the link lies under the unit that serves it, because the keep-out
+leaves four fifths of the edge for 260 pins (0.63 um each) and lanes spread
+over the whole stretch sent their wires along the strip to units at its
+other end.
 
 .. list-table::
    :header-rows: 1
@@ -121,10 +148,17 @@ that travel together are interleaved bit by bit.
    * - Edge
      - Pins
      - Order
-   * - south, west of the keep-out
-     - 260
-     - ``phy_tx_data[i]`` and ``phy_rx_data[i]`` for i = 0 to 127, then
-       ``phy_pwr_req`` and ``phy_pwr_ack`` interleaved
+   * - south, under the reorder buffer
+     - 128
+     - ``phy_rx_data`` in bit order from the west edge of the core to the
+       seam between the reorder and replay buffers
+   * - south, at the seam
+     - 4
+     - ``phy_pwr_ack`` and ``phy_pwr_req`` interleaved
+   * - south, under the replay buffer
+     - 128
+     - ``phy_tx_data`` in bit order from the seam to two halos west of the
+       keep-out
    * - south, beside the keep-out
      - 1
      - ``link_clk``, 1 to 2 halos west of the keep-out
@@ -172,11 +206,14 @@ Power grid
      - 21.6 um
 
 The macros' M4 supply stripes meet the M5 straps above them through a macro
-grid. M5 reaches M8, and M6 reaches M9, by stacked cuts, since M7 carries
-signals. The stacked cuts between M6 and M7 are set 78 nm apart and those
-between M8 and M9 114 nm apart, because the grid's default cut arrays break
-the cut spacing rules there. The platform gives M8 and M9 no resistance, so
-the flow sets them to 8.4 and 8.9 mohm per um.
+grid. M6 reaches M9 by stacked cuts, since M7 carries signals, and M8 joins
+M9 only. M5 has no stacked cuts to M8, because each such stack blocks M6 for
+the height of the M8 strap, which left the rows over the register files under
+every M8 strap with almost no M6 track. The stacked cuts between M6 and M7
+are set 78 nm apart and those between M8 and M9 114 nm apart, because the
+grid's default cut arrays break the cut spacing rules there. The platform
+gives M8 and M9 no resistance, so the flow sets them to 8.4 and 8.9 mohm per
+um.
 
 Strap pitch
 ~~~~~~~~~~~
@@ -223,23 +260,47 @@ minimum width, scaled to the strap width).
 The M6 term grows with the square of the mesh pitch: at 32.4 um the total
 is 14.7 mV (2.1%) and at 43.2 um 23.5 mV, over the limit. The mesh pitch of
 21.6 um keeps the drop at 1.2% and leaves room for a logic power twice the
-estimate. The path through M8 and the M5 stacks runs in parallel and is not
-counted, so the figures are an upper bound for this load.
+estimate. The path counted is M9, M6, M5 and the rails, which is the whole
+grid now that M5 has no cuts to M8.
+
+Routing
+-------
+
+Signals route on M2 to M7, with M1 for pin access, and the clock trunks on
+M4 to M7. Global routing leaves a share of each layer to the detailed
+router. The platform leaves 25% of every layer. The flow leaves less,
+because the grid's shapes are counted as blockages already, and least on M6
+and M7, which carry no cell pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Left to the detailed router
+   * - M2, M3, M4
+     - 20%
+   * - M5
+     - 15%
+   * - M6, M7
+     - 10%
+
+Global routing must end with no overflow, before and after the repair that
+follows it, and detailed routing with no violation.
 
 Clocks
 ------
 
 ``link_clk`` enters on the south edge beside the keep-out and drives every
-link flop, the 20 macros' read and write clock pins and 295 clock gates (one
+link flop, the 20 macros' read and write clock pins and 359 clock gates (one
 for each OT entry payload, one for each replay slot timestamp, one for each
-datapath unit), 16,419 sinks in all. ``apb_clk`` enters on the west edge and
+datapath unit), 18,832 sinks in all. ``apb_clk`` enters on the west edge and
 reaches only the register file and its side of the crossings, 282 sinks, so
 its tree stays in the west.
 
 Both trees are built from ``BUFx4``, ``BUFx8`` and ``BUFx12`` (LVT) with a
 ``BUFx12`` root, clustered sinks and balanced levels. The tree is estimated
 with M5's wire values, because the platform's clock default is that of a
-thin layer, and is routed on M4 to M7.
+thin layer, and its trunks are routed on M4 to M7.
 
 .. list-table::
    :header-rows: 1
@@ -251,20 +312,24 @@ thin layer, and is routed on M4 to M7.
      - Skew
      - Wire
    * - ``link_clk``
-     - 16,419
-     - about 1,000
-     - 231 to 289 ps
-     - 58 ps
-     - 47 mm
+     - 18,832
+     - 1,714
+     - 252 to 305 ps
+     - 53 ps
+     - 67 mm
    * - ``apb_clk``
      - 282
      - 12
-     - 98 to 100 ps
-     - 2 ps
+     - 97 to 100 ps
+     - 3 ps
      - 0.4 mm
 
 After the tree the constraints are read again, so the port delays count from
-the mean arrival of the registers' clock pins.
+the mean arrival of the registers' clock pins. Hold is then repaired at both
+corners with 5 ps in hand, on placement estimates after the tree, again in
+scan shift mode, and on global routes before detailed routing. Most of the hold cells go on the
+input ports, whose minimum delay is zero at the mean clock arrival, so that a
+port register clocked later than the mean needs the difference in delay.
 
 Scan
 ----
@@ -281,16 +346,29 @@ the apb_clk flops alone. So no chain crosses a clock domain, and every chain
 starts and ends near the west edge. Each chain's last QN drives
 ``scan_out[i]`` through an AND with ``test_mode``, which replaces the tie of
 the RTL, and a buffer. The clock gates' test enable is ``scan_en``, which the
-placement repair buffers as a tree of about 400 buffers for its 16,643 scan
-flops and 295 gates.
+placement repair buffers as a tree for its 19,056 scan flops and 359 gates.
+
+Once the clock tree is built, each chain is put in order again: its flops
+keep their chain, the flops of one clock driver (a leaf buffer or a clock
+gate) follow each other, and the drivers follow in the order of the placed
+chain. A shift path between two flops on different branches of the tree
+sees their skew, up to 55 ps, against a clock-to-QN of about 30 ps at the
+fast corner, so a chain in placement order alone needed hold cells at many
+of its flops. In driver order a chain passes such skew only where it moves
+on to the next driver, about 2,200 places in all.
 
 Stages
 ------
 
 ``make`` runs the stages below, each from the database of the one before,
-and writes them to ``build/smlc/``. ``make check`` holds the placed DEF to
-this floorplan (utilization, keep-out, pin sides, macro orientation and
-channels, scan chains, layers), and ``make image`` draws the placement.
+and writes them to ``build/smlc/``. Each stage has a stamp in
+``build/smlc/stamps/`` that holds a checksum of the files it reads, by
+content, and of the settings it is given. A stamp is rewritten only when that
+sum changes, so a stage runs again when what it reads changes, and a fresh
+checkout, whose files all have new dates, reruns nothing. ``make check``
+holds the placed DEF to this floorplan (utilization, keep-out, pin sides,
+macro orientation and channels, scan chains, layers), and ``make image``
+draws the placement and the routed block.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +380,7 @@ channels, scan chains, layers), and ``make image`` draws the placement.
      - synthesis script (see ``tools/``)
      - ``synth.v``
    * - ``floorplan``
-     - ``flow/floorplan.tcl``, ``flow/pins.tcl``
+     - ``flow/floorplan.tcl``, ``flow/pins.tcl``, ``flow/macro_views.py``
      - ``2_floorplan.odb``: outline, macros, keep-out, rows, taps, pins
    * - ``pdn``
      - ``flow/pdn.tcl``
@@ -314,11 +392,33 @@ channels, scan chains, layers), and ``make image`` draws the placement.
      - ``flow/place.tcl``, ``flow/stitch.tcl``
      - ``5_place.odb``: placement and scan chains
    * - ``repair``
-     - ``flow/repair.tcl``
-     - ``6_repair.odb``, ``6_repair.def``: port buffers, slew and timing repair
+     - ``flow/repair.tcl``, ``flow/channel_feeds.tcl``
+     - ``6_repair.odb``, ``6_repair.def``: port buffers, channel feeds, slew
+       and timing repair
    * - ``cts``
-     - ``flow/cts.tcl``
-     - ``7_cts.odb``: clock trees, setup and hold repair
+     - ``flow/cts.tcl``, ``flow/scan_order.tcl``
+     - ``7_cts.odb``: clock trees, chains in clock order, setup and hold
+       repair
+   * - ``shift``
+     - ``flow/shift.tcl``
+     - ``7_shift.odb``: hold repair in scan shift mode, which alone times
+       the scan inputs
    * - ``route``
      - ``flow/route.tcl``
-     - ``8_route.odb``, ``8_route.def``: global and detailed routes
+     - ``8_route.odb``, ``8_route.def``: global routes, repair, detailed
+       routes; ``reports/route_summary.txt`` counts the overflowing edges
+       and the router's violations
+   * - ``antenna``
+     - ``flow/antenna.tcl``
+     - ``reports/antenna.txt``; the kit has no antenna rules, so the check
+       finds nothing, and a violation stops the flow
+   * - ``fill``
+     - ``flow/fill.tcl``
+     - ``9_fill.odb``: filler cells (no decaps, which can break spacing to
+       the wires)
+   * - ``final``
+     - ``flow/final.tcl``, ``flow/gds.py``
+     - ``final.odb``, ``final.def``, ``final.v``, and ``final.gds`` merged
+       by KLayout from the cells' layouts with the platform's layer map; the
+       register files have no layout and stay empty cells; timing on
+       extracted wires in ``reports/final_*``

@@ -3,11 +3,14 @@ load_stage 6_repair
 
 # the platform's clock wire values are those of a thin layer; the tree runs on M5 and above
 set_wire_rc -clock -layer M5
-set_routing_layers -clock M4-M7 -signal M2-M7
+set_routing_resources
 
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels
 set_propagated_clock [all_clocks]
+
+# chains follow the tree's leaves
+source flow/scan_order.tcl
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

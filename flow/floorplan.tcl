@@ -115,7 +115,8 @@ proc pair_bottom {top left} {
 
 set pin_channels {}
 
-# north band: four write buffer pairs, then the command queue column
+# north band: four write buffer pairs, then the command queue column;
+# a pair holds one half of two beats, so the shared write bus and the beat select stay within its channel
 set north_top [on_grid [expr {$core_top - $north_strip}] $row_height]
 set columns 5
 set free [expr {$core_right - $core_left - $west_strip - $columns * $pair_width}]
@@ -124,9 +125,9 @@ if {$free < 2 * $halo * $columns} {
 }
 set gap [expr {$free / $columns}]
 set x [expr {$core_left + $west_strip}]
-for {set beat 0} {$beat < 4} {incr beat} {
+foreach {left right} {b0_lo b1_lo b2_lo b3_lo b0_hi b1_hi b2_hi b3_hi} {
   set x [on_grid $x $site_width]
-  place_pair [find_macro "*u_wbuf*u_ram_b${beat}_lo*"] [find_macro "*u_wbuf*u_ram_b${beat}_hi*"] $x $north_top
+  place_pair [find_macro "*u_wbuf*u_ram_${left}*"] [find_macro "*u_wbuf*u_ram_${right}*"] $x $north_top
   set x [expr {$x + $pair_width + $gap}]
 }
 set x [on_grid [expr {$core_right - $pair_width - $halo}] $site_width]
@@ -139,7 +140,8 @@ if {[pair_bottom $queue_top $queue_left] < $keepout_top + 2 * $halo} {
   error "the command queue column reaches the keep-out"
 }
 
-# south band: reorder buffer pairs in the southwest, replay pairs west of the keep-out
+# south band: reorder buffer pairs in the southwest, replay pairs west of the keep-out;
+# a pair holds one half of both banks, so the bank select and the shared write bus stay within its channel
 set south_bottom [expr {ceil(($core_bottom + $south_strip) / $macro_step - 1e-6) * $macro_step}]
 set south_top [expr {$south_bottom + [macro_height [find_macro "*u_rob*u_ram_k0_lo*"]]}]
 set columns 4
@@ -150,9 +152,9 @@ if {$free < 2 * $halo * $columns} {
 set gap [expr {$free / $columns}]
 set x [expr {$core_left + $west_strip}]
 foreach unit {u_rob u_replay} {
-  for {set bank 0} {$bank < 2} {incr bank} {
+  foreach half {lo hi} {
     set x [on_grid $x $site_width]
-    place_pair [find_macro "*${unit}*u_ram_k${bank}_lo*"] [find_macro "*${unit}*u_ram_k${bank}_hi*"] $x $south_top
+    place_pair [find_macro "*${unit}*u_ram_k0_${half}*"] [find_macro "*${unit}*u_ram_k1_${half}*"] $x $south_top
     set x [expr {$x + $pair_width + $gap}]
   }
 }

@@ -16,15 +16,23 @@ foreach file $::env(MACRO_LIBS) {
 }
 
 # a saved stage with its constraints and wire values; after the tree the port delays count from its mean arrival
-proc load_stage {name {clock_tree_built 0}} {
+proc load_stage {name {clock_tree_built 0} {sdc ""}} {
   set ::clock_tree_built $clock_tree_built
   read_db $::build/$name.odb
-  read_sdc $::env(SDC_FILE)
+  read_sdc [expr {$sdc eq "" ? $::env(SDC_FILE) : $sdc}]
   source $::platform/setRC.tcl
   # the platform gives M8 and M9 no resistance
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use $::env(DONT_USE)
+}
+
+# signals on M2 to M7 with M1 for pin access, trunks of the tree on M4 and above; M8 and M9 stay with the grid
+proc set_routing_resources {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  dict for {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 
 # cells added by the stage join the supply nets first

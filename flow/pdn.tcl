@@ -18,8 +18,8 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# stacked cuts between M6 and M7 need 78 nm, and between M8 and M9 114 nm, or the cut spacing rules fail
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# stacked cuts between M6 and M7 need 78 nm, and between M8 and M9 114 nm, or the cut spacing rules fail;
+# M5 gets no stacks to M8, since each would block M6, the one horizontal layer over a macro, for the height of the M8 strap
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -44,11 +44,22 @@ proc place_edge {edge names start end} {
   }
 }
 
-# south: phy lanes west of the keep-out, link_clk beside it
-set south [interleave [bits phy_tx_data 128] [bits phy_rx_data 128]]
-lappend south {*}[interleave [bits phy_pwr_req 2] [bits phy_pwr_ack 2]]
-place_edge south $south $core_left [expr {$keepout_left - 2 * $halo}]
-place_edge south {link_clk} [expr {$keepout_left - 2 * $halo}] [expr {$keepout_left - $halo}]
+# south: received lanes under the reorder buffer, sent lanes under the replay buffer, link_clk beside the keep-out;
+# the power handshake sits at the seam between the two
+set rob_east 0
+set replay_west $die_width
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[string match *u_rob* [$inst getName]]} { set rob_east [expr {max($rob_east, [microns [$box xMax]])}] }
+  if {[string match *u_replay* [$inst getName]]} { set replay_west [expr {min($replay_west, [microns [$box xMin]])}] }
+}
+set seam [expr {($rob_east + $replay_west) / 2}]
+set south_end [expr {$keepout_left - 2 * $halo}]
+set south_pitch [expr {($south_end - $core_left) / 260.0}]
+place_edge south [bits phy_rx_data 128] $core_left [expr {$seam - 2 * $south_pitch}]
+place_edge south [interleave [bits phy_pwr_ack 2] [bits phy_pwr_req 2]] [expr {$seam - 2 * $south_pitch}] [expr {$seam + 2 * $south_pitch}]
+place_edge south [bits phy_tx_data 128] [expr {$seam + 2 * $south_pitch}] $south_end
+place_edge south {link_clk} $south_end [expr {$keepout_left - $halo}]
 
 # north: write and read data over the write buffer, commands and responses over the queues
 set north [interleave [bits axi_wdata 128] [bits axi_rdata 128]]

@@ -5,18 +5,25 @@ estimate_parasitics -placement
 # scan_en is freed while the nets are repaired, so that its fanout of every scan flop gets a buffer tree
 unset_case_analysis [get_ports scan_en]
 
-# port buffers; buffer_ports passes over the inputs under case analysis, and scan_out is driven by its test_mode gate
+# port buffers; buffer_ports passes over the inputs under case analysis, and scan_out is driven by its test_mode gate;
+# these are constant in functional mode, so the timing repair would take them out again unless they are kept
 buffer_ports
 set block [ord::get_db_block]
 foreach port {test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]} {
-  set net [[$block findBTerm $port] getNet]
+  set loads [lmap term [[[$block findBTerm $port] getNet] getITerms] {
+    get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }]
   set name [string map {[ _ ] {}} $port]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name ${name}_input -net_name ${name}_buffered
+  set_dont_touch [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+    -buffer_name ${name}_input -net_name ${name}_buffered]
 }
 foreach chain {0 1 2 3 4 5 6 7} {
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name scan_out${chain}_output -net_name scan_out${chain}_gated
+  set_dont_touch [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
+    -buffer_name scan_out${chain}_output -net_name scan_out${chain}_gated]
 }
+
+source flow/channel_feeds.tcl
 
 repair_design
 detailed_placement

@@ -3,8 +3,8 @@ set utilization 0.63
 set core_margin 1.08
 set macro_halo 1.08
 set pin_channel 14.04
-set north_strip 5.4
-set south_strip 5.4
+set north_strip 8.1
+set south_strip 10.8
 set west_strip 5.4
 set tap_distance 25
 
@@ -13,4 +13,9 @@ set strap_pitch 5.4
 set mesh_pitch 21.6
 
 # placement
-set place_density 0.68
+set place_density 0.62
+
+# routing
+# share of each layer that global routing leaves to the detailed router; the platform leaves 25% everywhere, but the grid's
+# shapes are blockages already and M6 and M7 carry no cell pins
+set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.15 M6 0.1 M7 0.1}

@@ -58,7 +58,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set flops [lindex $chains $chain]
   if {![llength $flops]} { error "scan chain $chain is empty" }
   set previous [port_net "scan_in\[$chain\]"]
+  set position 0
   foreach inst $flops {
+    odb::dbIntProperty_create $inst scan_chain $chain
+    odb::dbIntProperty_create $inst scan_position [incr position]
     set term [$inst findITerm SI]
     $term disconnect
     $term connect $previous
