@@ -391,9 +391,11 @@ module resp #(
       r_skid_valid <= 1'b0;
     end else if (r_open) begin
       axi_rvalid <= r_skid_valid || data_push;
-      axi_rid <= r_skid_valid ? r_skid_id : data_id;
-      axi_rresp <= r_skid_valid ? r_skid_resp : data_status;
-      axi_rlast <= r_skid_valid ? r_skid_last : data_last;
+      if (r_skid_valid || data_push) begin
+        axi_rid <= r_skid_valid ? r_skid_id : data_id;
+        axi_rresp <= r_skid_valid ? r_skid_resp : data_status;
+        axi_rlast <= r_skid_valid ? r_skid_last : data_last;
+      end
       r_skid_valid <= 1'b0;
     end else if (data_push) begin
       r_skid_valid <= 1'b1;
@@ -512,8 +514,10 @@ module resp #(
       b_skid_valid <= 1'b0;
     end else if (b_open) begin
       axi_bvalid <= b_skid_valid || b_push;
-      axi_bid <= b_skid_valid ? b_skid_id : table_id;
-      axi_bresp <= b_skid_valid ? b_skid_resp : table_worst;
+      if (b_skid_valid || b_push) begin
+        axi_bid <= b_skid_valid ? b_skid_id : table_id;
+        axi_bresp <= b_skid_valid ? b_skid_resp : table_worst;
+      end
       b_skid_valid <= 1'b0;
     end else if (b_push) begin
       b_skid_valid <= 1'b1;
