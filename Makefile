@@ -136,3 +136,4 @@ times:
 clean:
 	rm -rf $(BUILD_DIR)
 -include ci.mk
+-include checks/checks.mk

@@ -1,0 +1,55 @@
+# checks beside sign-off, on the flow's views in BUILD_DIR; they build nothing of the flow, so run the flow first
+CHECKS_DIR ?= build/checks
+MACRO_MODELS = $(wildcard rtl/models/*.sv)
+ICG_MODEL = tb/cells/ICGx1_ASAP7_75t_L.sv
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+
+SCAN_NETLIST ?= $(BUILD_DIR)/final.v
+SCAN_REPORTS ?= $(BUILD_DIR)/reports/scan_chains.txt $(BUILD_DIR)/reports/scan_order.txt
+TARGETS_DEF ?= $(BUILD_DIR)/final.def
+TARGETS_REPORTS ?= $(BUILD_DIR)/reports
+EQUIV_NETLIST ?= $(BUILD_DIR)/final.v
+EQUIV_DIR = $(CHECKS_DIR)/equiv
+EQUIV_REMOVED_PORTS = scan_out
+EQUIV_HOLD = scan_en=0
+
+.PHONY: own-checks scan-shift four-state targets equiv
+
+# every check runs, and the last line names those that failed
+OWN_CHECKS = scan-shift four-state targets equiv
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+# shift mode on the final netlist, every chain
+scan-shift: SIM_TOP = scan_shift_tb
+scan-shift:
+	python3 checks/scan_shift.py --netlist $(SCAN_NETLIST) --reports $(SCAN_REPORTS) --cell-models $(CELL_MODELS) \
+	  --macro-models $(MACRO_MODELS) --harness checks/scan_shift.sv --out $(CHECKS_DIR)/scan_shift --sim "$(SIM_RUN)"
+
+# RTL from x through both resets; FOUR_STATE_REPLACE takes --replace FILE=COPY
+four-state: SIM_TOP = four_state_tb
+four-state:
+	python3 checks/four_state.py --models $(MACRO_MODELS) $(ICG_MODEL) --harness checks/four_state.sv \
+	  --out $(CHECKS_DIR)/four_state --sim "$(SIM_RUN)" $(FOUR_STATE_REPLACE)
+
+targets:
+	python3 checks/targets.py --def $(TARGETS_DEF) --reports $(TARGETS_REPORTS)
+
+# final netlist against the RTL
+# the hints come from a synthesis of the same RTL and settings, which gives the flow's netlist byte for byte
+equiv:
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	BUILD_DIR=$(EQUIV_DIR)/synth $(EQUIV_SYNTH) $(abspath $(EQUIV_DIR))/in/stages > $(EQUIV_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/synth.log; echo "equiv: FAIL: synthesis with stages"; false; }
+	@cmp -s $(EQUIV_DIR)/synth/synth.v $(BUILD_DIR)/synth.v \
+	  || echo "equiv: note: $(BUILD_DIR)/synth.v differs from this synthesis, so the hints fit the netlist less"
+	$(EQUIV_REF) $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/ref.log; echo "equiv: FAIL: reference"; false; }
+	$(EQUIV_JOB) --netlist $(EQUIV_NETLIST) --remove-ports $(EQUIV_REMOVED_PORTS) --hold $(EQUIV_HOLD) \
+	  --threads $(THREADS) --out $(EQUIV_DIR)
