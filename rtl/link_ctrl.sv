@@ -32,6 +32,7 @@ module link_ctrl
 
   typedef enum logic [2:0] {
     STATE_INIT_RESET,
+    STATE_INIT_ECHO,
     STATE_INIT_STATUS,
     STATE_INIT_WAIT,
     STATE_UP,
@@ -53,7 +54,15 @@ module link_ctrl
     unique case (state)
       STATE_INIT_RESET: begin
         if (sequence_done) begin
+          state_next = STATE_INIT_ECHO;
+        end
+      end
+      STATE_INIT_ECHO: begin
+        if (resync_done) begin
           state_next = STATE_INIT_STATUS;
+        end else if (wait_expired) begin
+          state_next = STATE_INIT_RESET;
+          timed_out = 1'b1;
         end
       end
       STATE_INIT_STATUS: begin
@@ -119,7 +128,8 @@ module link_ctrl
         link_up <= 1'b1;
       end
       send_enable <= state_next == STATE_UP;
-      await_response <= state_next == STATE_INIT_WAIT || state_next == STATE_RECOVER_WAIT;
+      await_response <= state_next == STATE_INIT_ECHO || state_next == STATE_INIT_WAIT
+                        || state_next == STATE_RECOVER_WAIT;
       sequence_request <= (state_next == STATE_INIT_RESET && pwr_active)
                         || state_next == STATE_INIT_STATUS
                         || state_next == STATE_RECOVER_REQUEST;

@@ -98,9 +98,10 @@ module replay
   end
 
   // The newest retry is picked by and-or from values decoded beside the hit test, which
-  // keeps this path, the start of the resend, short.
+  // keeps this path, the start of the resend, short. A retry is ignored while the link
+  // waits for a link-response (send_enable low).
   always_comb begin
-    retry_take = |retry_hit;
+    retry_take = |retry_hit & send_enable;
     retry_ackid = 5'd0;
     retry_ackid_next = 5'd0;
     retry_write = 1'b0;

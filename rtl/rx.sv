@@ -202,6 +202,7 @@ module rx
   logic       fifth_copy;
   logic [2:0] symbol0_stype0;
   logic [5:0] symbol0_stype1;
+  logic       echo_seen;
 
   assign header_ok = s1_header_remainder == 16'd0;
   assign control_ok = s1_control_remainder == 16'd0;
@@ -228,11 +229,14 @@ module rx
   assign symbol0_stype1 = s1_flit[98:93];
   assign copy_ok = s1_control & control_ok & s1_slot_ok[0]
                  & (symbol0_stype1 == {STYPE1_LINK_REQUEST, CMD_INPUT_STATUS}
+                    | symbol0_stype1 == {STYPE1_LINK_REQUEST, CMD_RESET}
                     | symbol0_stype0 == STYPE0_LINK_RESPONSE);
+
+  // Every fifth copy acts and the count starts again, so two bursts back to back act twice.
+  assign fifth_copy = copy_ok & s1_same & copy_count == 3'd4;
   assign copy_count_next = !copy_ok ? 3'd0
-                         : (s1_same && copy_count != 3'd0) ? ((copy_count == 3'd7) ? 3'd7 : copy_count + 3'd1)
-                         : 3'd1;
-  assign fifth_copy = copy_ok & copy_count == 3'd4 & copy_count_next == 3'd5;
+                         : !(s1_same && copy_count != 3'd0) ? 3'd1
+                         : fifth_copy ? 3'd0 : copy_count + 3'd1;
 
   // packet decisions
   logic       raise_error;
@@ -244,6 +248,7 @@ module rx
   logic       refuse_retry;
   logic       leave_retry;
   logic       answer_request;
+  logic       reset_echo;
   logic       response_done;
 
   always_comb begin
@@ -286,12 +291,18 @@ module rx
 
   assign answer_request = fifth_copy & symbol0_stype1 == {STYPE1_LINK_REQUEST, CMD_INPUT_STATUS};
 
+  // The die's link-request (reset) echo counts only before the link is up. It goes to replay
+  // as a link-response, whose fields it carries (the die's expected ackID, 0, and its buffer
+  // count), and no link-response counts before it.
+  assign reset_echo = fifth_copy & ~link_up & symbol0_stype1 == {STYPE1_LINK_REQUEST, CMD_RESET};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode <= MODE_NORMAL;
       expected <= 5'd0;
       taking <= 1'b0;
       copy_count <= 3'd0;
+      echo_seen <= 1'b0;
     end else begin
       if (answer_request) begin
         mode <= MODE_NORMAL;
@@ -311,6 +322,9 @@ module rx
         taking <= 1'b0;
       end
       copy_count <= copy_count_next;
+      if (reset_echo) begin
+        echo_seen <= 1'b1;
+      end
     end
   end
 
@@ -356,7 +370,7 @@ module rx
       send_not_accepted <= raise_error;
       send_link_response <= answer_request;
       not_accepted_received <= |(symbol_act & refused);
-      link_response_valid <= fifth_copy & symbol0_stype0 == STYPE0_LINK_RESPONSE;
+      link_response_valid <= reset_echo | (fifth_copy & echo_seen & symbol0_stype0 == STYPE0_LINK_RESPONSE);
       ev_crc_error <= crc_failure;
       ev_retry <= |(symbol_act & retried);
       ev_not_accepted <= |(symbol_act & refused);

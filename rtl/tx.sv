@@ -76,6 +76,7 @@ module tx
   logic        t2_status;
   logic        t2_packet;
   logic        t2_read_header;
+  logic        stopped;
 
   assign sequence_active = sequence_left != 3'd0;
   assign sequence_hold = sequence_active | since_status >= STATUS_LATEST;
@@ -86,7 +87,10 @@ module tx
   // first flit after the return to active has one.
   assign status_now = normal_now
                     & (since_status >= STATUS_SOON | status_owed | status_request | ~pwr_active);
-  assign since_status_next = (status_now | (copy_now & sequence_is_request)) ? 8'd0
+
+  // While rx is error-stopped the status slot repeats packet-not-accepted, so link-request
+  // copies, which carry a status and no repeat, leave the count running.
+  assign since_status_next = (status_now | (copy_now & sequence_is_request & ~stopped)) ? 8'd0
                            : (since_status == 8'hFF) ? 8'hFF : since_status + 8'd1;
 
   // five-copy sequences
@@ -117,6 +121,7 @@ module tx
       sequence_left <= 3'd0;
       sequence_is_request <= 1'b0;
       sequence_done <= 1'b0;
+      stopped <= 1'b0;
       response_pending <= 1'b0;
       since_status <= 8'd0;
       status_owed <= 1'b0;
@@ -129,6 +134,12 @@ module tx
         sequence_left <= sequence_left - 3'd1;
       end
       sequence_done <= copy_now & sequence_left == 3'd1 & sequence_is_request;
+
+      if (send_not_accepted) begin
+        stopped <= 1'b1;
+      end else if (send_link_response) begin
+        stopped <= 1'b0;
+      end
 
       if (send_link_response) begin
         response_pending <= 1'b1;
@@ -205,21 +216,27 @@ module tx
   logic [4:0] error_ackid;
   logic [4:0] error_cause;
   logic       consume;
+  logic       accept_drop;
   logic       accept_pending_next;
   logic [2:0] accept_count_next;
   logic       error_pending_next;
   logic       covered_next;
 
+  // A link-response acknowledges every packet before its ackID, so it drops a waiting
+  // acceptance, and answering a link-request drops a waiting retry or not-accepted. Sent
+  // after the link-response, either would name a packet the die has freed.
   assign consume = t2_normal | t2_read_header;
-  assign accept_pending_next = send_accept | (accept_pending & ~consume);
-  assign error_pending_next = send_retry | send_not_accepted | (error_pending & ~consume);
+  assign accept_drop = consume | start_response;
+  assign accept_pending_next = send_accept | (accept_pending & ~accept_drop);
+  assign error_pending_next = send_retry | send_not_accepted
+                            | (error_pending & ~consume & ~send_link_response);
 
   always_comb begin
     if (send_accept) begin
-      accept_count_next = (consume || !accept_pending) ? 3'd1
+      accept_count_next = (accept_drop || !accept_pending) ? 3'd1
                         : (accept_count == 3'd7) ? 3'd7 : accept_count + 3'd1;
     end else begin
-      accept_count_next = consume ? 3'd0 : accept_count;
+      accept_count_next = accept_drop ? 3'd0 : accept_count;
     end
   end
 
@@ -277,6 +294,7 @@ module tx
   logic [23:0] accept_symbol;
   logic [23:0] error_symbol;
   logic [23:0] status_symbol;
+  logic        accept_live;
   logic [95:0] body;
 
   assign accept_fields = {STYPE0_ACCEPTED, accept_ackid, buffers, STYPE1_NOP, 3'b000};
@@ -299,9 +317,21 @@ module tx
     .crc  (status_crc)
   );
 
-  assign accept_symbol = accept_pending ? {accept_fields, accept_crc} : 24'd0;
+  // a packet-retry covers the acceptance waiting with it, which is dropped
+  assign accept_live = accept_pending & ~(error_pending & ~error_refuse);
+  assign accept_symbol = accept_live ? {accept_fields, accept_crc} : 24'd0;
   assign error_symbol = error_pending ? {error_fields, error_crc} : 24'd0;
-  assign status_symbol = t2_status ? {status_fields, status_crc} : 24'd0;
+
+  // in error-stopped the not-accepted stands in the status slot, unless slot 1 has it
+  always_comb begin
+    if (!t2_status || (stopped && error_pending)) begin
+      status_symbol = 24'd0;
+    end else if (stopped) begin
+      status_symbol = {error_fields, error_crc};
+    end else begin
+      status_symbol = {status_fields, status_crc};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -312,8 +342,8 @@ module tx
       if (t2_copy) begin
         body <= {sequence_symbol, 72'd0};
       end else if (t2_read_header) begin
-        body <= {48'd0, accept_pending ? accept_symbol : error_symbol,
-                 accept_pending ? error_symbol : 24'd0};
+        body <= {48'd0, accept_live ? accept_symbol : error_symbol,
+                 accept_live ? error_symbol : 24'd0};
       end else if (t2_normal) begin
         body <= {accept_symbol, error_symbol, status_symbol, 24'd0};
       end else begin
