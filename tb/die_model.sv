@@ -66,8 +66,10 @@ module die_model
   logic [127:0] copy_flit = '0;
   int copy_left = 0;
   bit copy_is_response = 0;
+  bit copy_is_echo = 0;
   bit want_link_response = 0;
   bit want_link_request = 0;
+  bit want_reset_echo = 0;
   bit awaiting_response = 0;
   longint unsigned link_request_sent = 0;
   bit not_accepted_pending = 0;
@@ -94,6 +96,15 @@ module die_model
   int copy_run_length = 0;
   bit flit_has_retry = 0;
   int drop_left = 0;
+
+  // the smlc's link reset: no link-request (input-status) before the die's echo
+  bit echo_owed = 1;
+  int reset_copies_seen = 0;
+
+  // the packet-not-accepted that the smlc repeats while its receiver is error-stopped
+  bit smlc_refusing = 0;
+  logic [23:0] smlc_refusal = '0;
+  int refusal_repeats = 0;
 
   // same-ID order: the last request of each ID, and IDs whose match was ambiguous
   die_request last_read [logic [7:0]];
@@ -230,7 +241,12 @@ module die_model
       return;
     end
     case (symbol[23:21])
-      S0_ACCEPTED: accepted(symbol[20:16], symbol[15:11]);
+      S0_ACCEPTED: begin
+        // a retry or link-response drops the acceptance waiting with it, so none names a freed packet
+        if (!injected && checking() && window.find_first_index(p) with (p.ackid == symbol[20:16]).size() == 0)
+          fail($sformatf("die: packet-accepted(%0d) from the smlc names no packet in the window", symbol[20:16]));
+        accepted(symbol[20:16], symbol[15:11]);
+      end
       S0_RETRY: begin
         die_retries_received++;
         if (!injected && checking() && (retry_allowed_at == 0 || cycle > retry_allowed_at + 128))
@@ -241,7 +257,6 @@ module die_model
       end
       S0_NOT_ACCEPTED: begin
         die_not_accepted_received++;
-        if (!injected && checking()) check_cause(symbol[20:16], symbol[15:11]);
         if (!awaiting_response) want_link_request = 1;
       end
       S0_STATUS: credit = symbol[15:11];
@@ -283,14 +298,29 @@ module die_model
     discard_epochs_before(epoch);
   endfunction
 
+  // a packet-not-accepted is explained by a corrupted flit, unless it repeats the one the smlc's
+  // receiver is stopped on, in place of a status symbol
+  function automatic void refusal_seen(logic [23:0] symbol);
+    if (smlc_refusing && symbol == smlc_refusal) begin
+      refusal_repeats++;
+      return;
+    end
+    smlc_refusing = 1;
+    smlc_refusal = symbol;
+    if (checking()) check_cause(symbol[20:16], symbol[15:11]);
+  endfunction
+
   function automatic void five_copies(logic [23:0] symbol);
     if (!symbol_ok(symbol)) return;
     if (trace && (is_link_request(symbol) || symbol[23:21] == S0_LINK_RESPONSE)) $display("%0d die rx five copies of %06h (stype0 %0d p0 %0d cmd %0d)", cycle, symbol, symbol[23:21], symbol[20:16], symbol[7:5]);
     if (symbol[10:8] == S1_LINK_REQUEST && symbol[7:5] == CMD_RESET) begin
       link_reset();
+      want_reset_echo = 1;
     end else if (symbol[10:8] == S1_LINK_REQUEST && symbol[7:5] == CMD_INPUT_STATUS) begin
       die_link_requests_received++;
       want_link_response = 1;
+      retry_pending = 0;
+      not_accepted_pending = 0;
       rx_state = RX_NORMAL;
       data_left = 0;
     end else if (symbol[23:21] == S0_LINK_RESPONSE) begin
@@ -306,6 +336,7 @@ module die_model
     if (trace) $display("%0d die rx error cause %0d, expected %0d", cycle, cause, rx_expected);
     not_accepted_pending = 1;
     not_accepted_cause = cause;
+    retry_pending = 0;
     rx_state = RX_ERROR;
     data_left = 0;
   endfunction
@@ -396,6 +427,9 @@ module die_model
   function automatic void check_read_order(logic [33:0] line, logic [127:0] header, die_request request);
     logic [7:0] ids [$];
     logic [7:0] id;
+    logic [7:0] swap_with;
+    die_request swapped;
+    bit named;
     string problem;
     next_in_order(0, line, ids);
     if (ids.size() == 0 && reassign_shared(line)) next_in_order(0, line, ids);
@@ -406,10 +440,27 @@ module die_model
 
     // several IDs waiting on this line leave the owner open, so their next two checks are skipped
     if (ids.size() > 1) foreach (ids[k]) order_unsure[ids[k]] = 2;
+    // an ID whose last read is the predecessor the request names comes first
     id = ids[0];
-    foreach (ids[k]) if (chain_problem(ids[k], header) == "") begin
+    named = 0;
+    if (header[78]) foreach (ids[k])
+      if (!named && last_read.exists(ids[k]) && last_read[ids[k]].tag == header[77:70] && chain_problem(ids[k], header) == "") begin
+        id = ids[k];
+        named = 1;
+      end
+    if (!named) foreach (ids[k]) if (chain_problem(ids[k], header) == "") begin
       id = ids[k];
       break;
+    end
+    // two IDs whose last reads were of one line may hold each other's, as the predecessor tag shows
+    swap_with = id;
+    if (header[78] && last_read.exists(id) && last_read[id].tag != header[77:70])
+      foreach (last_read[other])
+        if (other != id && last_read[other].tag == header[77:70] && last_read[other].line == last_read[id].line) swap_with = other;
+    if (swap_with != id) begin
+      swapped = last_read[id];
+      last_read[id] = last_read[swap_with];
+      last_read[swap_with] = swapped;
     end
     problem = chain_problem(id, header);
     if (order_unsure.exists(id) && order_unsure[id] > 0) begin
@@ -577,7 +628,16 @@ module die_model
         for (int slot = 0; slot < 4; slot++) begin
           symbol = flit[111 - 24 * slot -: 24];
           if (symbol != 0 && symbol_ok(symbol) && symbol[23:21] == S0_STATUS) status = 1;
+          if (symbol != 0 && symbol_ok(symbol) && symbol[23:21] == S0_NOT_ACCEPTED) begin
+            status = 1;
+            refusal_seen(symbol);
+          end
           if (slot == 0 && symbol != 0 && symbol_ok(symbol) && is_link_request(symbol)) watch_retry_spoiled = 1;
+          if (slot == 0 && symbol_ok(symbol) && is_link_request(symbol) && symbol[7:5] == CMD_INPUT_STATUS
+              && echo_owed && !link_in_reset) begin
+            fail("die: link-request (input-status) from the smlc before the die's link-request (reset) echo");
+            echo_owed = 0;
+          end
         end
       end
     end else begin
@@ -587,8 +647,14 @@ module die_model
         ackid = flit[126:122];
       end else begin
         ackid = flit[125:121];
-        if (flit[63:40] != 0 && symbol_ok(flit[63:40]) && flit[63:61] == S0_STATUS) status = 1;
-        if (flit[39:16] != 0 && symbol_ok(flit[39:16]) && flit[39:37] == S0_STATUS) status = 1;
+        for (int slot = 0; slot < 2; slot++) begin
+          symbol = flit[63 - 24 * slot -: 24];
+          if (symbol != 0 && symbol_ok(symbol) && symbol[23:21] == S0_STATUS) status = 1;
+          if (symbol != 0 && symbol_ok(symbol) && symbol[23:21] == S0_NOT_ACCEPTED) begin
+            status = 1;
+            refusal_seen(symbol);
+          end
+        end
       end
     end
 
@@ -601,8 +667,10 @@ module die_model
       copy_run_length = 0;
     end
     if (!is_header && !is_data && flit[127:126] == 2'b01 && control_good(flit) && symbol_ok(flit[111:88])
-        && (is_link_request(flit[111:88]) || flit[111:109] == S0_LINK_RESPONSE))
+        && (is_link_request(flit[111:88]) || flit[111:109] == S0_LINK_RESPONSE)) begin
       copy_run_length++;
+      if (copy_run_length % 5 == 0 && flit[111:109] == S0_LINK_RESPONSE) smlc_refusing = 0;
+    end
 
     if (trace) begin
       if (is_header) $display("%0d die sees %s header ackID %0d", cycle, flit[127] ? "write" : "read", ackid);
@@ -665,6 +733,18 @@ module die_model
       injected = 1;
       return idle_flit();
     end
+    if (corrupt_reset_copy > 0 && watch_data_left == 0 && flit[127:126] == 2'b01 && control_good(flit)
+        && symbol_ok(flit[111:88]) && is_link_request(flit[111:88]) && flit[95:93] == CMD_RESET) begin
+      reset_copies_seen++;
+      if (reset_copies_seen == corrupt_reset_copy) begin
+        corrupt_reset_copy = 0;
+        value[100] = ~value[100];
+        injections++;
+        last_injection = cycle;
+        injected = 1;
+        return value;
+      end
+    end
     if (watch_data_left > 0) begin
       if (chance(inject_out_data)) begin
         flip = urand(128);
@@ -707,6 +787,8 @@ module die_model
     end
     if (retry_pending) begin
       retry_pending = 0;
+      accept_pending = 0;
+      last_ack_sent = retry_ackid - 5'd1;
       flit_has_retry = 1;
       return make_symbol(S0_RETRY, retry_ackid, 5'(buffer_status()));
     end
@@ -794,6 +876,8 @@ module die_model
 
     if (copy_left > 0) begin
       copy_left--;
+      // the smlc can act on the echo only after its fifth copy
+      if (copy_left == 0 && copy_is_echo) echo_owed = 0;
       if (copy_left == 0 && copy_is_response) begin
         die_link_responses++;
         die_link_response_end = cycle;
@@ -805,11 +889,25 @@ module die_model
       current_left--;
       return current.data[current.ndata - 1 - current_left];
     end
+    if (want_reset_echo) begin
+      want_reset_echo = 0;
+      die_reset_echoes++;
+      sent_since_status = -1;
+      copy_flit = control_flit(make_symbol(S0_STATUS, rx_expected, 5'(buffer_status()), S1_LINK_REQUEST, CMD_RESET),
+                               24'b0, 24'b0, 24'b0);
+      copy_left = 4;
+      copy_is_response = 0;
+      copy_is_echo = 1;
+      if (trace) $display("%0d die sends link-request(reset)", cycle);
+      return copy_flit;
+    end
     if (want_link_response) begin
       want_link_response = 0;
+      accept_pending = 0;
       copy_flit = control_flit(make_symbol(S0_LINK_RESPONSE, rx_expected, 5'(buffer_status())), 24'b0, 24'b0, 24'b0);
       copy_left = 4;
       copy_is_response = 1;
+      copy_is_echo = 0;
       if (trace) $display("%0d die sends link-response(%0d)", cycle, rx_expected);
       last_ack_sent = rx_expected - 5'd1;
       return copy_flit;
@@ -823,6 +921,7 @@ module die_model
                                24'b0, 24'b0, 24'b0);
       copy_left = 4;
       copy_is_response = 0;
+      copy_is_echo = 0;
       if (trace) $display("%0d die sends link-request(input-status)", cycle);
       return copy_flit;
     end
@@ -974,7 +1073,12 @@ module die_model
     bit data;
 
     power_step();
-    if (link_in_reset) die_smlc_ready = 0;
+    if (link_in_reset) begin
+      die_smlc_ready = 0;
+      echo_owed = 1;
+      reset_copies_seen = 0;
+      smlc_refusing = 0;
+    end
     if (trace && cycle % 500 == 0)
       $display("%0d die state: %0d requests pending, %0d ready, window %0d, send pointer %0d, credit %0d, buffer %0d, rx state %0d",
                cycle, pending.size(), pending.find_index(r) with (r.ready <= cycle).size(), window.size(), send_pointer,

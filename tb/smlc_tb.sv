@@ -723,6 +723,8 @@ module smlc_tb;
   endtask
 
   task automatic test_link_reset();
+    int resets;
+    int value;
     use_pages(3);
     use_ids(8);
     die_round_trip_min = 100;
@@ -773,6 +775,30 @@ module smlc_tb;
       u_axi.wait_idle(20000, "traffic after a link reset");
       check_standby(60, $sformatf("link reset, %0d configuration writes", config_writes));
     end
+
+    // A reset inside a write packet, with the third reset copy corrupted, leaves the die's state
+    // as it was. The die model fails a link-request (input-status) sent before its echo, and the
+    // reset copies must be sent again after TIMEOUT.
+    resets = die_link_resets;
+    fork
+      run_traffic(10000, 90, 20, 24);
+      begin
+        repeat (100) @(posedge link_clk);
+        do @(negedge link_clk); while (u_die.watch_data_left != 3);
+      end
+    join_any
+    disable fork;
+    corrupt_reset_copy = 3;
+    link_reset_pulse(6);
+    wait_link_up(6000);
+    if (corrupt_reset_copy != 0) fail("no reset copy was corrupted");
+    if (die_link_resets != resets + 1)
+      fail($sformatf("%0d die resets after a reset with a corrupted reset copy, expected 1", die_link_resets - resets));
+    value = 0;
+    for (int k = 0; k < 8 && value == 0; k++) read_counter(REG_TIMEOUTS, value);
+    if (value == 0) fail("TIMEOUTS is 0 after the wait for the reset echo expired");
+    run_traffic(20, 50, 20, 24);
+    u_axi.wait_idle(20000, "traffic after a reset with a corrupted reset copy");
   endtask
 
   task automatic test_apb_reset();
@@ -1004,8 +1030,8 @@ module smlc_tb;
     $display("die: %0d reads, %0d writes, %0d link resets, %0d CRC failures, %0d retries sent, %0d retries received, %0d not-accepted received, %0d timeouts",
              die_read_requests, die_write_requests, die_link_resets, die_crc_failures, die_retries_sent,
              die_retries_received, die_not_accepted_received, die_timeouts);
-    $display("die: %0d same-ID read checks, %0d with the predecessor outstanding, %0d not-accepted causes checked",
-             u_die.chain_checks, u_die.chain_required, u_die.causes_checked);
+    $display("die: %0d same-ID read checks, %0d with the predecessor outstanding, %0d not-accepted causes checked, %0d repeated, %0d reset echoes",
+             u_die.chain_checks, u_die.chain_required, u_die.causes_checked, u_die.refusal_repeats, die_reset_echoes);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;

@@ -69,11 +69,13 @@ package smlc_tb_pkg;
   int inject_retry = 0;
   int inject_not_accepted = 0;
   int inject_overrun = 0;
+  int corrupt_reset_copy = 0;
   int injections = 0;
   longint unsigned last_injection = 0;
 
   // die observations
   int die_link_resets = 0;
+  int die_reset_echoes = 0;
   int die_link_responses = 0;
   longint unsigned die_link_response_end = 0;
   int die_read_requests = 0;
@@ -504,13 +506,17 @@ package smlc_tb_pkg;
     return e.burst.run_line[e.run];
   endfunction
 
-  // IDs whose oldest line not yet at the die is this line
+  // IDs whose oldest line not yet at the die is this line, among bursts whose AW or AR was accepted
   function automatic void next_in_order(bit write, logic [33:0] line, output logic [7:0] ids[$]);
     ids.delete();
     if (write) begin
-      foreach (write_order[id]) if (write_order[id].size() > 0 && expect_line(write_order[id][0]) == line) ids.push_back(id);
+      foreach (write_order[id])
+        if (write_order[id].size() > 0 && write_order[id][0].burst.issued != 0 && expect_line(write_order[id][0]) == line)
+          ids.push_back(id);
     end else begin
-      foreach (read_order[id]) if (read_order[id].size() > 0 && expect_line(read_order[id][0]) == line) ids.push_back(id);
+      foreach (read_order[id])
+        if (read_order[id].size() > 0 && read_order[id][0].burst.issued != 0 && expect_line(read_order[id][0]) == line)
+          ids.push_back(id);
     end
   endfunction
 
