@@ -585,7 +585,9 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
    the link-response.
 4. **Retry.** A receiver with no buffer for a packet (``smlc``: no free ROB
    line for a read response) sends packet-retry with its ackID, and then
-   discards every packet until that ackID arrives again. A sender that
+   discards every packet until that ackID arrives again. A packet-accepted
+   still waiting to be sent is dropped, because packet-retry(n)
+   acknowledges every packet before n. A sender that
    receives packet-retry(n) frees the slots before n and resends from n.
    ``smlc`` ignores a packet-retry that names no packet it has sent and not
    yet seen acknowledged, and after a packet-retry with buffer count 0 it
@@ -593,24 +595,30 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
 5. **Error.** A CRC-16 failure of a packet or a control flit, an ackID other
    than the expected one, or a type-11 flit makes the receiver drop the
    packet, send packet-not-accepted with the expected ackID and a cause, and
-   enter error-stopped. An unexpected ackID while the receiver waits after a
-   retry is discarded without error. In error-stopped the receiver acts only
-   on link-request and link-response (rule 6). It answers link-request
-   (input-status) with link-response (expected ackID, buffer count) and
-   leaves error-stopped. A sender that receives packet-not-accepted sends
-   link-request (input-status), and on link-response(n) frees the slots
-   before n and resends from n. ``smlc`` takes a link-response only while
-   it waits for one, and only when n lies between its oldest unacknowledged
-   packet and its next packet to send. Otherwise the wait expires and the
-   link-request is sent again (rule 9). ``smlc`` sends each
-   packet-not-accepted once.
+   enter error-stopped. A packet-retry still waiting to be sent is dropped.
+   An unexpected ackID while the receiver waits after a retry is discarded
+   without error. In error-stopped the receiver acts only on link-request
+   and link-response (rule 6), and sends its packet-not-accepted again in
+   place of each status symbol (rule 10), so that a lost one is repeated.
+   It answers link-request (input-status) with link-response (expected
+   ackID, buffer count) and leaves error-stopped. A packet-accepted,
+   packet-retry or packet-not-accepted still waiting then is dropped,
+   because the link-response acknowledges every packet before its ackID,
+   and any of them sent after it would name a packet the sender has freed.
+   A sender that receives packet-not-accepted sends link-request
+   (input-status), and on link-response(n) frees the slots before n and
+   resends from n. While it waits for the link-response it sends no packet,
+   acts on packet-accepted, and ignores packet-retry and
+   packet-not-accepted. ``smlc`` takes a link-response only while it waits
+   for one, and only when n lies between its oldest unacknowledged packet
+   and its next packet to send. Otherwise the wait expires and the
+   link-request is sent again (rule 9).
 6. **Five copies.** link-request and link-response are each sent in five
    consecutive identical control flits, in symbol slot 0 with the other
-   slots empty. A receiver acts on them, in any state, only after five
-   consecutive identical copies that each pass the CRC-16. ``smlc`` acts
-   once on a run of five or more identical copies, and acts on
-   link-request (input-status) and link-response only. It ignores
-   link-request (reset).
+   slots empty. The copies of a burst are identical even when the sender's
+   expected ackID moves during the burst. A receiver acts, in any state, on
+   every fifth consecutive identical copy that passes the CRC-16 and then
+   counts from one again, so two bursts back to back are acted on twice.
 7. **Framing.** A header without data (read request, write response) is
    checked when it arrives. The four flits after a header with data are data
    flits, whatever they hold.
@@ -625,7 +633,8 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
    packet is older than ``TIMEOUT`` cycles, the sender sends link-request
    (input-status) and continues as in rule 5. If no link-response arrives
    within ``TIMEOUT`` cycles, it sends link-request again. Each timeout,
-   and each wait for a link-response that expires, is counted.
+   and each wait for a link-response or for the die's reset copies (rule
+   11) that expires, is counted.
 10. **Status.** Each side sends a status symbol at least every 256 flits.
     ``smlc`` puts a control flit between packets when 245 flits have passed
     since the last status, when a packet-not-accepted, packet-retry or
@@ -636,17 +645,25 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
     status symbols on ``phy_tx_data``. A control flit from ``smlc`` carries
     a status whenever 192 flits have passed, and always while the power
     state is not active. A link-request copy counts as a status, and a
-    link-response copy does not.
+    link-response copy does not. While a receiver is in error-stopped, its
+    side sends packet-not-accepted in place of each status symbol, and that
+    symbol counts for the interval. ``smlc`` then lets its link-request
+    copies leave the count running, so the packet-not-accepted is repeated
+    at least every 254 flits.
 11. **Link reset.** While ``link_rst_n`` is asserted ``smlc`` sends idle
     flits. After it, once the PHY reports active, ``smlc`` sends
-    link-request (reset) five times, upon which the die drops its replay
-    buffer and its responses in flight and sets both its ackIDs to 0.
-    ``smlc`` then sends link-request (input-status) five times and waits for
-    link-response (0, buffer count). When it arrives the link is up, and
+    link-request (reset) five times. The die then drops its replay buffer
+    and its responses in flight, sets both its ackIDs to 0, and answers
+    with five link-request (reset) copies of its own. Once these have
+    arrived, ``smlc`` sends link-request (input-status) five times and waits
+    for link-response (0, buffer count). When it arrives the link is up, and
     both directions start at ackID 0. Until then ``smlc`` discards every
-    packet it receives and raises no error. If the link-response does not
-    arrive within ``TIMEOUT`` cycles, the pair is sent again and a timeout is
-    counted. The die never sends link-request (reset).
+    packet it receives and raises no error. It ignores a link-response that
+    arrives before the die's reset copies, and link-request (reset) once the
+    link is up. If the die's reset copies or the link-response do not
+    arrive within ``TIMEOUT`` cycles, ``smlc`` starts again with
+    link-request (reset) and counts a timeout. The die never starts a link
+    reset of its own.
 12. **Die.** The die performs writes to one line in the order it accepts
     them. It resolves the predecessor tag of a chained read when the request
     arrives. If a request with that tag is outstanding at the die, the read
@@ -845,8 +862,8 @@ answering, transactions stay outstanding until a link reset.
      - Action of ``smlc``
      - Counted in
    * - inbound CRC-16 failure or type-11 flit
-     - packet-not-accepted (cause 1 or 3), error-stopped until the die's
-       link-request
+     - packet-not-accepted (cause 1 or 3), repeated in place of each status
+       symbol, error-stopped until the die's link-request
      - ``CRC_ERRORS`` (once for each entry into error-stopped),
        ``EVENTS`` [0]
    * - inbound unexpected ackID

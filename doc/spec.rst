@@ -452,8 +452,9 @@ with their reasons, and the link model checks them.
 - **Link reset.** The die keeps its state across a reset of this block, so
   after ``link_rst_n`` the link resets the die's link state with
   link-request (reset) and synchronizes the ackIDs with link-request
-  (input-status) before any AXI ready rises. ``smlc`` ignores a
-  link-request (reset) from the die.
+  (input-status) before any AXI ready rises. The die confirms the reset
+  with five link-request (reset) copies of its own, and only then is
+  link-request (input-status) sent.
 
 Rules found with the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -475,19 +476,29 @@ The RTL follows them except where noted.
      - followed
    * - A receiver acts on every fifth identical copy and counts from one
        again after it.
-     - ``rx`` acts once on a run of five or more identical copies, so two
-       runs back to back are acted on once
+     - followed
    * - A packet-accepted waiting when packet-retry or link-response is sent
        must not follow it.
-     - an acceptance and a retry leave in one flit, the acceptance first,
-       but an acceptance still waiting when a link-response sequence starts
-       (behind a write packet) is sent after it
+     - followed. ``tx`` leaves the acceptance out of the flit that carries
+       the retry, and drops it when a link-response sequence starts.
+   * - Entering error-stopped drops a waiting packet-retry, and answering a
+       link-request drops a waiting packet-retry and packet-not-accepted.
+     - followed
    * - A receiver in error-stopped repeats packet-not-accepted in place of
        each status symbol.
-     - not followed (Known weaknesses)
+     - followed. ``tx`` puts it in the status slot, and its link-request
+       copies do not restart the status count meanwhile.
    * - The die answers link-request (reset) with five copies of its own,
        and ``smlc`` waits for them before link-request (input-status).
-     - not followed (Known weaknesses)
+     - followed. ``rx`` passes the die's copies to ``replay`` as a
+       link-response, since they carry the same fields (expected ackID 0,
+       buffer count), and ``link_ctrl`` waits for that in a state of its
+       own. Copies that arrive again while the link-response is awaited
+       are taken for it, which is safe because the die has then reset.
+   * - A sender waiting for a link-response sends no packet, acts on
+       packet-accepted, and ignores packet-retry and packet-not-accepted.
+       The copies of a burst are latched.
+     - followed
    * - The PHY never deletes a flit.
      - an integration requirement
    * - The OT needs all four bypasses of the plan, and the previous line's
@@ -794,18 +805,10 @@ The design as built has the weaknesses below.
 - AR and AW are each admitted in order, so a burst waiting for an OT entry,
   a write buffer line or queue room holds up the bursts behind it on its
   channel.
-- A packet-not-accepted sent by ``smlc`` is not repeated. If it is lost on
-  the link, ``rx`` stays in error-stopped until the die sends link-request
-  (input-status), which it does only after a timeout of its own. Meanwhile
-  ``rx`` ignores the die's acceptances, and the outbound packets complete
-  through ``smlc``'s own timeouts and link-requests.
-- ``smlc`` does not wait for the die to confirm a link-request (reset). The
-  idle flits sent during a reset of at least four cycles complete a write
-  packet that the reset cut short, so the die sees the five reset copies
-  whole. If a bit error corrupts one of them, the die keeps its state and
-  answers the link-request (input-status) with its old expected ackID. When
-  that is 0, the link comes up against a die that still holds responses of
-  the old session.
+- The first wait for the die's reset copies after a link reset starts
+  before the configuration has been captured again, so it lasts the reset
+  value of ``TIMEOUT`` (2048 cycles) whatever was programmed. A die that
+  missed the reset copies therefore delays the link by that much.
 - ``CRC_ERRORS`` counts entries into error-stopped, not corrupted flits, so
   a burst of errors counts once.
 - A single packet-accepted can wait until the next status falls due (about
