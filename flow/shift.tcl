@@ -3,7 +3,8 @@ load_stage 7_cts 1 $::env(SHIFT_SDC_FILE)
 estimate_parasitics -placement
 
 # scan shift: the scan inputs are timed in this mode alone, so their hold into the first flop of each chain is repaired here
-repair_timing -hold -hold_margin 5
+# the placement estimate read scan_in hold 10 ps better than the extracted layout did, hence 15 ps
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement
 
