@@ -10,7 +10,8 @@ set tap_distance 25
 
 # power grid
 set strap_pitch 5.4
-set mesh_pitch 21.6
+set mesh_pitch 10.8
+set mesh_offset 5.0
 
 # placement
 set place_density 0.62
