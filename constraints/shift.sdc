@@ -38,7 +38,7 @@ set link_outside [at_mean_arrival link_clk]
 set apb_outside [at_mean_arrival apb_clk]
 
 # chains 0 to 6 and the link_clk ports
-set link_inputs [get_ports {phy_rx_data[*] phy_pwr_ack[*] axi_* link_rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]} -filter "direction == input"]
+set link_inputs [get_ports {phy_rx_data[*] phy_pwr_ack[*] axi_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]} -filter "direction == input"]
 set link_outputs [get_ports {phy_tx_data[*] phy_pwr_req[*] axi_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]} -filter "direction == output"]
 set_input_delay {*}$link_outside -max 4000 $link_inputs
 set_input_delay {*}$link_outside -min 0 $link_inputs
@@ -46,7 +46,7 @@ set_output_delay {*}$link_outside -max 4000 $link_outputs
 set_output_delay {*}$link_outside -min 0 $link_outputs
 
 # chain 7 and the apb_clk ports
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_rst_n scan_in[7]}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[7]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq scan_out[7]}]
 set_input_delay {*}$apb_outside -max 4000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
@@ -54,12 +54,10 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # resets
-# the synchronizers are bypassed by test_mode in this mode, so the removal check at their own flops is meaningless
+# asynchronous in this mode too: each reset port is bounded by one shift period wherever it goes, with no input delay
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {link_rst_n apb_rst_n}]
+# the synchronizers are bypassed by test_mode in this mode, so hold and removal from the port are meaningless
 set_false_path -hold -from [get_ports {link_rst_n apb_rst_n}]
-# each reset port also reaches the other domain's synchronizer of its state; its 4 ns input delay alone exceeds the
-# functional link_clk period that bounds the crossings below, so these two are bounded by one shift period instead
-set_max_delay -ignore_clock_latency 10000 -from [get_ports link_rst_n] -to [get_clocks apb_clk]
-set_max_delay -ignore_clock_latency 10000 -from [get_ports apb_rst_n] -to [get_clocks link_clk]
 
 # crossings between apb_clk and link_clk
 # the toggle handshakes carry a held word and its toggle, which two synchronizer flops take into the other domain; the word
