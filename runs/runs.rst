@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is a run of the flow at full size. WNS, TNS and hold are the slow
+corner's setup and the fast corner's hold in ps, from the flow's timer unless
+the row says sign-off; overflow is global-route overflow in tracks; DRC is the
+router's violation count; area is standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - run
+     - stage reached
+     - cells
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - 83b8625
+     - first flow, 128 entries
+     - placement repair
+     - 59,164
+     - +39.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - first-synthesis.rst
+   * - 83b8625
+     - first flow, 128 entries
+     - detailed route
+     - not recorded
+     - +13.7 (global route)
+     - 0
+     - +4.8
+     - 257
+     - 1,698
+     - not recorded
+     - routing-closure.rst
+   * - 6a645fb
+     - 160 entries, corrected register-file views
+     - final and GDS
+     - 74,689
+     - +24.1 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0
+     - 12,823
+     - routing-closure.rst
+   * - 805fdb1
+     - first whole sign-off run, clean rebuild
+     - sign-off
+     - 74,689
+     - +28.1 (sign-off)
+     - 0
+     - -4.4 in shift (sign-off)
+     - 0
+     - 0 router, 699 deck
+     - 12,781
+     - signoff-805fdb1.rst
+   * - 5e93736
+     - whole sign-off run with --record, clean rebuild
+     - sign-off
+     - 74,483
+     - +21.1 (sign-off)
+     - 0
+     - +0.7 (sign-off, shift at FF)
+     - 0
+     - 0 router, 1 deck
+     - 12,818
+     - signoff-5e93736.rst
