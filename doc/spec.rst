@@ -607,6 +607,20 @@ and about 76,000 cells are expected after placement repair, the clock tree
 and hold repair. The outline is fixed at RTL freeze from the synthesized
 netlist, and its figures are given in Floorplan and power grid.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit ``7c22835``, after the first whole sign-off run
+had passed the bench on RTL and netlists, coverage, mutants, equivalence and
+the RTL comparison. Its synthesized netlist holds 11,618 um\ :sup:`2` of
+standard cells after scan insertion and 5,431 um\ :sup:`2` of macros. The
+floorplan stage solves for the 3:2 die whose core, 1.08 um inside it, less
+the keep-out square of a fifth of the die width, is 63% full, and rounds the
+core up to whole sites and rows. That gives a core of 208.224 x 138.240 um
+and a die of 210.384 x 140.400 um (29,538 um\ :sup:`2`) with a keep-out of
+42.066 um, and these are now fixed in the flow's settings. Later RTL changes
+need a reason from a report, a review or a failing test, named in the commit.
+
 Port budgets
 ~~~~~~~~~~~~
 

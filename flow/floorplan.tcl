@@ -59,6 +59,9 @@ for {set step 0} {$step < 60} {incr step} {
   if {$usable < $needed} { set low $width } else { set high $width }
 }
 set core_width [expr {ceil(($high - 2 * $margin) / $site_width) * $site_width}]
+# the outline was fixed at RTL freeze; the solved width is still reported against it
+puts [format "floorplan: solved core width %.3f um, frozen %.3f um" $core_width $frozen_core_width]
+set core_width $frozen_core_width
 set die_width [expr {$core_width + 2 * $margin}]
 set core_height [expr {ceil(($die_width * 2 / 3 - 2 * $margin) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]

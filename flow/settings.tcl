@@ -1,5 +1,7 @@
 # floorplan
 set utilization 0.63
+# fixed at RTL freeze from the solve below at 63% (commit 7c22835's netlist); die 210.384 x 140.400 um
+set frozen_core_width 208.224
 set core_margin 1.08
 set macro_halo 1.08
 set pin_channel 14.04

@@ -75,3 +75,6 @@ router's violation count; area is standard-cell area in um2.
      - 0 router, 1 deck
      - 12,818
      - signoff-5e93736.rst
+
+``layout.png`` is drawn by ``make image`` (``flow/image.tcl``) from the final
+DEF of commit ``5e93736`` and reduced to 600 pixels wide and 64 colours.
