@@ -195,22 +195,20 @@ in the same way.
 Runs
 ----
 
-All twelve testbench runs pass on the RTL at commit ``676edcc``, in the
-sign-off bench check, which passed all sixteen of its items. The testbench
-at that commit lists one gap as pending. Its die model does not check the
-chained flag and predecessor tag of a read request against the AXI ID order
-(link rule 13), so same-ID read order is checked only at the R channel.
+All twelve testbench runs pass on the RTL at commit ``5e93736``, in the
+whole sign-off run of that commit, whose bench check passed all sixteen of its
+items and whose gate-level check passed the same runs on the synthesized and
+the final netlist from four starts each. The die model checks the chained
+flag and predecessor tag of every read against the AXI ID order (link rule
+13). A pass means that every check of the run held. Sign-off's goals check
+holds the ``workload`` figure to 5.0 (measured 5.00), which covers DR-4 and
+DR-5 for throughput as well. The port timing named for DR-11 passed at every
+corner in that run (setup +21.1 ps in ``func`` at the slow corner, port skew
+10.5 ps).
 
-A pass means that every check of the run held. The ``workload`` and
-``few_ids`` runs print their cycles per line, but the testbench does not hold
-them to 5.0. Sign-off compares the ``workload`` figure with the goal in a
-check of its own, and that figure is not part of these results, so DR-4 and
-DR-5 are covered for function and order, not yet for throughput.
-
-The two Murphi models are run by ``make model`` outside CI. Protocol models,
-their description, gives no results for them, so none are given here. No
-sign-off timing run is recorded, so the port timing named for DR-11 is
-unchecked, and no run of the testbench on a netlist is recorded.
+The two Murphi models are run by ``make model`` outside CI. Their last
+results (every configuration passes, and each counterexample configuration
+shows the error it exists to show) are in Protocol models, section Runs.
 
 .. list-table::
    :header-rows: 1
@@ -221,10 +219,10 @@ unchecked, and no run of the testbench on a netlist is recorded.
      - Result
    * - link model
      - DR-7, SR-6
-     - not recorded
+     - pass
    * - pipeline model
      - DR-2, DR-4, SR-4
-     - not recorded
+     - pass
    * - ``workload``
      - DR-4, DR-5, DR-11, SR-4
      - pass
@@ -264,4 +262,4 @@ unchecked, and no run of the testbench on a netlist is recorded.
      - pass
    * - sign-off port timing
      - DR-11
-     - no run recorded
+     - pass
