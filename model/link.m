@@ -394,7 +394,7 @@ begin
   endalias;
 end;
 
--- transmitter helpers
+-- transmitter procedures
 
 procedure take_symbol(s: side_t; var f: flit_r);
 begin
