@@ -196,22 +196,30 @@ Power grid
      - straps, horizontal, also across every macro
      - 0.288 um
      - 5.4 um
+   * - M7
+     - straps, vertical, under the M9 straps
+     - 0.544 um
+     - 10.8 um
    * - M8
      - mesh, horizontal
      - 1.6 um
-     - 21.6 um
+     - 10.8 um
    * - M9
      - mesh, vertical, which forms the block's ``VDD`` and ``VSS`` pins
      - 1.6 um
-     - 21.6 um
+     - 10.8 um
 
 The macros' M4 supply stripes meet the M5 straps above them through a macro
-grid. M6 reaches M9 by stacked cuts, since M7 carries signals, and M8 joins
-M9 only. M5 has no stacked cuts to M8, because each such stack blocks M6 for
-the height of the M8 strap, which left the rows over the register files under
-every M8 strap with almost no M6 track. The stacked cuts between M6 and M7
-are set 78 nm apart and those between M8 and M9 114 nm apart, because the
-grid's default cut arrays break the cut spacing rules there. The platform
+grid. M6 joins M7, M7 joins M8 and M8 joins M9 where they cross. M7 has
+straps of its own because it may be at most 0.544 um wide, while a stack
+from M6 to M9 drew M7 pads as wide as the M9 strap. M5 has no cuts to M8,
+because each such stack blocks M6 for the height of the M8 strap, which left
+the rows over the register files under every M8 strap with almost no M6
+track. The wide cuts between M6 and M7 are set 0.34 um apart along their
+length and 0.08 um across, and those between M8 and M9 114 nm apart, because
+the grid's default cut arrays break the cut spacing rules there. The mesh
+starts 5 um from the core edge, so a pair of M9 straps lies within about
+6 um of each side. The platform
 gives M8 and M9 no resistance, so the flow sets them to 8.4 and 8.9 mohm per
 um.
 
@@ -244,10 +252,10 @@ minimum width, scaled to the strap width).
      - 3.86
      - 5.4 um
      - 1.2 mV
-   * - M6 strap, between M9 straps
+   * - M6 strap, between M7 straps
      - 1.32
-     - 21.6 um
-     - 5.0 mV
+     - 10.8 um
+     - 1.3 mV
    * - cuts (M2 to M5 stacks, M4 to M5 at the macros)
      -
      -
@@ -255,13 +263,18 @@ minimum width, scaled to the strap width).
    * - total
      -
      -
-     - 8.3 mV, 1.2%
+     - 4.6 mV, 0.7%
 
-The M6 term grows with the square of the mesh pitch: at 32.4 um the total
-is 14.7 mV (2.1%) and at 43.2 um 23.5 mV, over the limit. The mesh pitch of
-21.6 um keeps the drop at 1.2% and leaves room for a logic power twice the
-estimate. The path counted is M9, M6, M5 and the rails, which is the whole
-grid now that M5 has no cuts to M8.
+The M6 term grows with the square of its feed spacing: at the first mesh of
+21.6 um it was 5.0 mV and the total 8.3 mV (1.2%). But sign-off's drop analysis of that grid
+(commit ``805fdb1``) read 4.4% on ``VDD`` and 5.6% on ``VSS``, at the east
+command-queue macro, which lay 7 to 11 um beyond the last M9 pair. The
+estimate left out that edge strip and counted only 3 mW a macro, whereas the
+measured workload power was 245 mW, 208 mW of it in the register files by
+their Liberty. The estimate is therefore a lower bound. At 10.8 um, with M7 straps under
+every pair, sign-off read 2.95% (20.7 mV) on the worst rail
+(commit ``5e93736``). That figure rests on the register files' typical view
+and is an estimate.
 
 Routing
 -------
