@@ -71,3 +71,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_read_line_cycles"
 max = 5.0
+
+# outline fixed at RTL freeze: 210.384 x 140.400 um, a 3:2 die from 63% utilization of the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+min = 29530
+max = 29545
