@@ -137,3 +137,6 @@ clean:
 	rm -rf $(BUILD_DIR)
 -include ci.mk
 -include checks/checks.mk
+
+# second revision (the starvation guard) and the hand-off views
+-include eco/source.mk eco/layout.mk flow/handoff.mk
