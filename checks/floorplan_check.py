@@ -143,8 +143,10 @@ def check_outline(check, design, settings, masters, keepout_box):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     check.expect(abs(width / height - 1.5) < 0.01, f"outline {width:.3f} x {height:.3f} is not 3:2")
-    check.expect(abs(keepout_box[2] - keepout_box[0] - width / 5) < 0.06,
-                 f"keep-out side {keepout_box[2] - keepout_box[0]:.3f} is not a fifth of the width {width:.3f}")
+    # the square may exceed a fifth of the width by less than one grid step of ten sites, never fall short of it
+    for side in (keepout_box[2] - keepout_box[0], keepout_box[3] - keepout_box[1]):
+        check.expect(width / 5 - 0.0005 <= side < width / 5 + 0.54,
+                     f"keep-out side {side:.3f} is not a fifth of the width {width:.3f} rounded up")
 
     # the project's utilization: cells after scan insertion and macros over the core less the keep-out
     core = settings["core_um"]

@@ -22,6 +22,10 @@ proc below_grid {value step} {
   expr {floor($value / $step + 1e-6) * $step}
 }
 
+proc above_grid {value step} {
+  expr {ceil($value / $step - 1e-6) * $step}
+}
+
 proc microns {value} {
   expr {double($value) / $::dbu}
 }
@@ -65,7 +69,8 @@ set core_width $frozen_core_width
 set die_width [expr {$core_width + 2 * $margin}]
 set core_height [expr {ceil(($die_width * 2 / 3 - 2 * $margin) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
-set keepout [on_grid [expr {$die_width / 5}] $site_width]
+# the keep-out is rounded up to whole sites and rows (ten sites are two rows), so it always covers the full square
+set keepout [above_grid [expr {$die_width / 5}] [expr {10 * $site_width}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
