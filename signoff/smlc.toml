@@ -3,12 +3,13 @@ design = "design.json"
 patience = 3
 
 [vars]
+build = "build/smlc"
 stage = "final"
 
 [files]
-synth = "build/smlc/synth.v"
-def = "build/smlc/$stage.def"
-gds = "build/smlc/final.gds"
+synth = "$build/synth.v"
+def = "$build/$stage.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -21,12 +22,12 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
-lef = "build/smlc/views/fakeregfile_128x64.lef"
+lef = "$build/views/fakeregfile_128x64.lef"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
-lef = "build/smlc/views/fakeregfile_64x64.lef"
+lef = "$build/views/fakeregfile_64x64.lef"
 
 [[inserted]]
 hold = { scan_en = 0 }
