@@ -1,0 +1,87 @@
+# hand-off views, built from each revision's final database and never committed
+HANDOFF_ROOT ?= build
+REVISIONS = smlc smlc_eco
+HANDOFF_CORNERS = slow fast
+# the timing model's arcs agree with the flat block's to within this many ps
+HANDOFF_TOLERANCE = 1.0
+
+.PHONY: handoff $(addprefix handoff-,$(REVISIONS)) floorplan-image
+
+handoff: $(addprefix handoff-,$(REVISIONS))
+
+# copy of a file of the revision into its views
+define handoff_copy
+$(eval $(call stamp,handoff_$(1)_$(2),$(3)))
+$(4): $(STAMPS)/handoff_$(1)_$(2).sum | $(5)
+	cp $(3) $$@
+endef
+
+# timing model of one corner, then the same arcs read from the model alone
+define handoff_corner
+$(eval $(call stamp,handoff_$(1)_$(5),$(2)/final.odb $(2)/final.spef $(4)/func_model.sdc \
+  flow/handoff_views.tcl flow/handoff_arcs.tcl))
+$(3)/$(DESIGN)_$(5).lib $(4)/flat_$(5).txt &: $(STAMPS)/handoff_$(1)_$(5).sum | $(3) $(4)
+	HANDOFF_CORNER=$(5) HANDOFF_SOURCE=$(2) HANDOFF_WORK=$(4) HANDOFF_LIBERTY=$(3)/$(DESIGN)_$(5).lib \
+	  $$(PNR) -log $(4)/$(5).log flow/handoff_views.tcl > /dev/null 2>&1 || (tail -20 $(4)/$(5).log; false)
+
+$(eval $(call stamp,handoff_$(1)_$(5)_model,$(3)/$(DESIGN)_$(5).lib $(4)/flat_$(5).txt $(4)/wrapper.v \
+  flow/handoff_model.tcl flow/handoff_arcs.tcl))
+$(4)/model_$(5).txt: $(STAMPS)/handoff_$(1)_$(5)_model.sum
+	HANDOFF_CORNER=$(5) HANDOFF_WORK=$(4) HANDOFF_LIBERTY=$(3)/$(DESIGN)_$(5).lib \
+	  $$(PNR) -log $(4)/$(5)_model.log flow/handoff_model.tcl > /dev/null 2>&1 || (tail -20 $(4)/$(5)_model.log; false)
+endef
+
+# revision $(1) from its build folder $(2) into $(3), with the work files in $(4)
+define handoff_revision
+HANDOFF_VIEWS_$(1) = $(addprefix $(3)/$(DESIGN),.gds .lef .v .spef _func.sdc _shift.sdc _pins.csv _scan_chains.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+
+# a revision without its final database fails here, before anything of its flow runs
+handoff-$(1): $(if $(wildcard $(2)/final.odb),$$(HANDOFF_VIEWS_$(1)) $(4)/timing_check.txt $(4)/lef_check.txt,handoff-missing-$(1))
+	@echo "handoff-$(1): views in $(3)"
+handoff-missing-$(1):
+	@echo "handoff-$(1): $(2)/final.odb does not exist; build the layout of $(1) first" >&2
+	@false
+
+$(3) $(4):
+	mkdir -p $$@
+
+$(call handoff_copy,$(1),gds,$(2)/final.gds,$(3)/$(DESIGN).gds,$(3))
+$(call handoff_copy,$(1),netlist,$(2)/final.v,$(3)/$(DESIGN).v,$(3))
+$(call handoff_copy,$(1),spef,$(2)/final.spef,$(3)/$(DESIGN).spef,$(3))
+$(call handoff_copy,$(1),func_sdc,$(SDC_FILE),$(3)/$(DESIGN)_func.sdc,$(3))
+$(call handoff_copy,$(1),shift_sdc,$(SHIFT_SDC_FILE),$(3)/$(DESIGN)_shift.sdc,$(3))
+$(call handoff_copy,$(1),scan_chains,$(2)/reports/scan_chains.txt,$(3)/$(DESIGN)_scan_chains.txt,$(3))
+
+$(eval $(call stamp,handoff_$(1)_lef,$(2)/final.odb flow/handoff_lef.tcl))
+$(3)/$(DESIGN).lef: $(STAMPS)/handoff_$(1)_lef.sum | $(3) $(4)
+	HANDOFF_SOURCE=$(2) HANDOFF_LEF=$$@ $$(PNR) -log $(4)/lef.log flow/handoff_lef.tcl > /dev/null 2>&1 \
+	  || (tail -20 $(4)/lef.log; false)
+
+$(eval $(call stamp,handoff_$(1)_pins,$(2)/final.odb flow/pin_order.tcl))
+$(3)/$(DESIGN)_pins.csv: $(STAMPS)/handoff_$(1)_pins.sum | $(3) $(4)
+	HANDOFF_SOURCE=$(2) HANDOFF_PINS=$$@ $$(PNR) -log $(4)/pins.log flow/pin_order.tcl > /dev/null 2>&1 \
+	  || (tail -20 $(4)/pins.log; false)
+
+$(eval $(call stamp,handoff_$(1)_model_sdc,$(SDC_FILE) flow/handoff.py))
+$(4)/func_model.sdc: $(STAMPS)/handoff_$(1)_model_sdc.sum | $(4)
+	python3 flow/handoff.py sdc --sdc $(SDC_FILE) --out $$@
+
+$(eval $(call stamp,handoff_$(1)_wrapper,$(2)/final.v flow/handoff.py))
+$(4)/wrapper.v: $(STAMPS)/handoff_$(1)_wrapper.sum | $(4)
+	python3 flow/handoff.py wrapper --netlist $(2)/final.v --out $$@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(1),$(2),$(3),$(4),$(corner))))
+
+$(4)/timing_check.txt: $(foreach corner,$(HANDOFF_CORNERS),$(4)/flat_$(corner).txt $(4)/model_$(corner).txt) flow/handoff.py
+	python3 flow/handoff.py timing --work $(4) --corners $(HANDOFF_CORNERS) --tolerance $(HANDOFF_TOLERANCE) \
+	  --out $$@ || (rm -f $$@; false)
+
+$(4)/lef_check.txt: $(3)/$(DESIGN).lef $(3)/$(DESIGN)_pins.csv $(2)/reports/floorplan_settings.json flow/handoff.py
+	python3 flow/handoff.py lef --lef $(3)/$(DESIGN).lef --pins $(3)/$(DESIGN)_pins.csv \
+	  --settings $(2)/reports/floorplan_settings.json --edge-layers N=M5 S=M5 W=M4 --supply-layer M9 \
+	  --covered M1 M2 M3 M4 M5 M6 M7 M8 M9 > $$@ || (cat $$@; rm -f $$@; false)
+	@tail -1 $$@
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call handoff_revision,$(revision),$(HANDOFF_ROOT)/$(revision),$(HANDOFF_ROOT)/$(revision)/handoff,$(HANDOFF_ROOT)/$(revision)/handoff_work)))
