@@ -85,3 +85,11 @@ $(4)/lef_check.txt: $(3)/$(DESIGN).lef $(3)/$(DESIGN)_pins.csv $(2)/reports/floo
 endef
 
 $(foreach revision,$(REVISIONS),$(eval $(call handoff_revision,$(revision),$(HANDOFF_ROOT)/$(revision),$(HANDOFF_ROOT)/$(revision)/handoff,$(HANDOFF_ROOT)/$(revision)/handoff_work)))
+
+# floorplan picture from the final DEF: macros and their pin edges, channels, keep-out, cell density and pins, no wires
+floorplan-image: $(BUILD_DIR)/floorplan.png
+$(eval $(call stamp,floorplan_image,$(BUILD_DIR)/final.odb flow/floorplan_image.py $(MACRO_LEFS)))
+$(BUILD_DIR)/floorplan.png: $(STAMPS)/floorplan_image.sum
+	python3 flow/floorplan_image.py --def $(BUILD_DIR)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --out $@ \
+	  > $(BUILD_DIR)/logs/floorplan_image.log 2>&1 || (cat $(BUILD_DIR)/logs/floorplan_image.log; false)
+	@tail -1 $(BUILD_DIR)/logs/floorplan_image.log
