@@ -9,24 +9,27 @@ HANDOFF_TOLERANCE = 1.0
 
 handoff: $(addprefix handoff-,$(REVISIONS))
 
+# the stamp macro keeps its sums in the base build folder; the views keep theirs in the revision's work folder $(1)
+handoff_stamp = $(eval $(subst $(STAMPS)/,$(1)/stamps/,$(call stamp,$(2),$(3))))
+
 # copy of a file of the revision into its views
 define handoff_copy
-$(eval $(call stamp,handoff_$(1)_$(2),$(3)))
-$(4): $(STAMPS)/handoff_$(1)_$(2).sum | $(5)
+$(call handoff_stamp,$(6),handoff_$(1)_$(2),$(3))
+$(4): $(6)/stamps/handoff_$(1)_$(2).sum | $(5)
 	cp $(3) $$@
 endef
 
 # timing model of one corner, then the same arcs read from the model alone
 define handoff_corner
-$(eval $(call stamp,handoff_$(1)_$(5),$(2)/final.odb $(2)/final.spef $(4)/func_model.sdc \
-  flow/handoff_views.tcl flow/handoff_arcs.tcl))
-$(3)/$(DESIGN)_$(5).lib $(4)/flat_$(5).txt &: $(STAMPS)/handoff_$(1)_$(5).sum | $(3) $(4)
+$(call handoff_stamp,$(4),handoff_$(1)_$(5),$(2)/final.odb $(2)/final.spef $(4)/func_model.sdc \
+  flow/handoff_views.tcl flow/handoff_arcs.tcl)
+$(3)/$(DESIGN)_$(5).lib $(4)/flat_$(5).txt &: $(4)/stamps/handoff_$(1)_$(5).sum | $(3) $(4)
 	HANDOFF_CORNER=$(5) HANDOFF_SOURCE=$(2) HANDOFF_WORK=$(4) HANDOFF_LIBERTY=$(3)/$(DESIGN)_$(5).lib \
 	  $$(PNR) -log $(4)/$(5).log flow/handoff_views.tcl > /dev/null 2>&1 || (tail -20 $(4)/$(5).log; false)
 
-$(eval $(call stamp,handoff_$(1)_$(5)_model,$(3)/$(DESIGN)_$(5).lib $(4)/flat_$(5).txt $(4)/wrapper.v \
-  flow/handoff_model.tcl flow/handoff_arcs.tcl))
-$(4)/model_$(5).txt: $(STAMPS)/handoff_$(1)_$(5)_model.sum
+$(call handoff_stamp,$(4),handoff_$(1)_$(5)_model,$(3)/$(DESIGN)_$(5).lib $(4)/flat_$(5).txt $(4)/wrapper.v \
+  flow/handoff_model.tcl flow/handoff_arcs.tcl)
+$(4)/model_$(5).txt: $(4)/stamps/handoff_$(1)_$(5)_model.sum
 	HANDOFF_CORNER=$(5) HANDOFF_WORK=$(4) HANDOFF_LIBERTY=$(3)/$(DESIGN)_$(5).lib \
 	  $$(PNR) -log $(4)/$(5)_model.log flow/handoff_model.tcl > /dev/null 2>&1 || (tail -20 $(4)/$(5)_model.log; false)
 endef
@@ -46,29 +49,29 @@ handoff-missing-$(1):
 $(3) $(4):
 	mkdir -p $$@
 
-$(call handoff_copy,$(1),gds,$(2)/final.gds,$(3)/$(DESIGN).gds,$(3))
-$(call handoff_copy,$(1),netlist,$(2)/final.v,$(3)/$(DESIGN).v,$(3))
-$(call handoff_copy,$(1),spef,$(2)/final.spef,$(3)/$(DESIGN).spef,$(3))
-$(call handoff_copy,$(1),func_sdc,$(SDC_FILE),$(3)/$(DESIGN)_func.sdc,$(3))
-$(call handoff_copy,$(1),shift_sdc,$(SHIFT_SDC_FILE),$(3)/$(DESIGN)_shift.sdc,$(3))
-$(call handoff_copy,$(1),scan_chains,$(2)/reports/scan_chains.txt,$(3)/$(DESIGN)_scan_chains.txt,$(3))
+$(call handoff_copy,$(1),gds,$(2)/final.gds,$(3)/$(DESIGN).gds,$(3),$(4))
+$(call handoff_copy,$(1),netlist,$(2)/final.v,$(3)/$(DESIGN).v,$(3),$(4))
+$(call handoff_copy,$(1),spef,$(2)/final.spef,$(3)/$(DESIGN).spef,$(3),$(4))
+$(call handoff_copy,$(1),func_sdc,$(SDC_FILE),$(3)/$(DESIGN)_func.sdc,$(3),$(4))
+$(call handoff_copy,$(1),shift_sdc,$(SHIFT_SDC_FILE),$(3)/$(DESIGN)_shift.sdc,$(3),$(4))
+$(call handoff_copy,$(1),scan_chains,$(2)/reports/scan_chains.txt,$(3)/$(DESIGN)_scan_chains.txt,$(3),$(4))
 
-$(eval $(call stamp,handoff_$(1)_lef,$(2)/final.odb flow/handoff_lef.tcl))
-$(3)/$(DESIGN).lef: $(STAMPS)/handoff_$(1)_lef.sum | $(3) $(4)
+$(call handoff_stamp,$(4),handoff_$(1)_lef,$(2)/final.odb flow/handoff_lef.tcl)
+$(3)/$(DESIGN).lef: $(4)/stamps/handoff_$(1)_lef.sum | $(3) $(4)
 	HANDOFF_SOURCE=$(2) HANDOFF_LEF=$$@ $$(PNR) -log $(4)/lef.log flow/handoff_lef.tcl > /dev/null 2>&1 \
 	  || (tail -20 $(4)/lef.log; false)
 
-$(eval $(call stamp,handoff_$(1)_pins,$(2)/final.odb flow/pin_order.tcl))
-$(3)/$(DESIGN)_pins.csv: $(STAMPS)/handoff_$(1)_pins.sum | $(3) $(4)
+$(call handoff_stamp,$(4),handoff_$(1)_pins,$(2)/final.odb flow/pin_order.tcl)
+$(3)/$(DESIGN)_pins.csv: $(4)/stamps/handoff_$(1)_pins.sum | $(3) $(4)
 	HANDOFF_SOURCE=$(2) HANDOFF_PINS=$$@ $$(PNR) -log $(4)/pins.log flow/pin_order.tcl > /dev/null 2>&1 \
 	  || (tail -20 $(4)/pins.log; false)
 
-$(eval $(call stamp,handoff_$(1)_model_sdc,$(SDC_FILE) flow/handoff.py))
-$(4)/func_model.sdc: $(STAMPS)/handoff_$(1)_model_sdc.sum | $(4)
+$(call handoff_stamp,$(4),handoff_$(1)_model_sdc,$(SDC_FILE) flow/handoff.py)
+$(4)/func_model.sdc: $(4)/stamps/handoff_$(1)_model_sdc.sum | $(4)
 	python3 flow/handoff.py sdc --sdc $(SDC_FILE) --out $$@
 
-$(eval $(call stamp,handoff_$(1)_wrapper,$(2)/final.v flow/handoff.py))
-$(4)/wrapper.v: $(STAMPS)/handoff_$(1)_wrapper.sum | $(4)
+$(call handoff_stamp,$(4),handoff_$(1)_wrapper,$(2)/final.v flow/handoff.py)
+$(4)/wrapper.v: $(4)/stamps/handoff_$(1)_wrapper.sum | $(4)
 	python3 flow/handoff.py wrapper --netlist $(2)/final.v --out $$@
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(1),$(2),$(3),$(4),$(corner))))
