@@ -449,6 +449,53 @@ def chain_requests(lines):
     return requests
 
 
+# pick among the class queues
+
+GUARD_RUN = 16
+
+
+class Pick:
+    # revision 1 is strict priority from class 3 down; revision 2 adds the starvation guard
+    def __init__(self, revision=1):
+        if revision not in (1, 2):
+            raise ValueError("the block has revisions 1 and 2")
+        self.revision = revision
+        self.run = 0
+
+    def step(self, pickable, gates_open=True):
+        # pickable[c] is true while the head of class c can go; returns the granted class or None
+        lower_waiting = any(pickable[:3])
+        due = self.revision == 2 and lower_waiting and self.run == GUARD_RUN
+        grant = None
+        if gates_open:
+            for number in (2, 1, 0) if due else (3, 2, 1, 0):
+                if pickable[number]:
+                    grant = number
+                    break
+        if not lower_waiting or (grant is not None and grant < 3):
+            self.run = 0
+        elif grant == 3:
+            self.run += 1
+        return grant
+
+
+def pick_order(lines, revision=1, gates=None, run=0):
+    # lines[c] lines wait in class c before the first slot; gates gives the gate of each cycle, open when it runs out
+    waiting = list(lines)
+    pick = Pick(revision)
+    pick.run = run
+    order = []
+    cycle = 0
+    while sum(waiting):
+        gates_open = gates is None or cycle >= len(gates) or gates[cycle]
+        grant = pick.step([count > 0 for count in waiting], gates_open)
+        if grant is not None:
+            waiting[grant] -= 1
+            order.append(grant)
+        cycle += 1
+    return order
+
+
 # vectors for the testbench
 
 VECTOR_FORMAT = """\

@@ -322,3 +322,75 @@ def test_vectors_check_themselves():
         elif code == 5:
             assert rapidio_crc5(flits[4]) == crc
     assert codes == {0, 1, 2, 3, 4, 5}
+
+
+# pick, both revisions
+
+def test_base_pick_serves_class_3_first():
+    assert ref.pick_order([1, 1, 1, 40], revision=1) == [3] * 40 + [2, 1, 0]
+
+
+def test_guard_gives_grant_17_to_the_highest_waiting_lower_class():
+    order = ref.pick_order([1, 1, 1, 40], revision=2)
+    assert order[:17] == [3] * 16 + [2]
+
+
+def test_lower_grant_clears_the_count():
+    order = ref.pick_order([1, 1, 1, 40], revision=2)
+    assert order == [3] * 16 + [2] + [3] * 16 + [1] + [3] * 8 + [0]
+
+
+def test_class_3_alone_leaves_the_count_at_zero():
+    pick = ref.Pick(revision=2)
+    for _ in range(10):
+        assert pick.step([False, False, False, True]) == 3
+    assert pick.run == 0
+    grants = [pick.step([True, False, False, True]) for _ in range(17)]
+    assert grants == [3] * 16 + [0]
+
+
+def test_open_cycle_without_a_pick_clears_the_count():
+    pick = ref.Pick(revision=2)
+    for _ in range(10):
+        pick.step([True, False, False, True], gates_open=True)
+    assert pick.run == 10
+    assert pick.step([False, False, False, False]) is None
+    assert pick.run == 0
+
+
+def test_closed_gate_holds_the_count():
+    pick = ref.Pick(revision=2)
+    grants = []
+    for cycle in range(60):
+        gates_open = cycle % 3 == 0
+        grants.append(pick.step([True, False, False, True], gates_open))
+    made = [grant for grant in grants if grant is not None]
+    assert made[:17] == [3] * 16 + [0]
+    assert ref.pick_order([1, 0, 0, 30], revision=2, gates=[True] * 5 + [False] * 400) \
+        == ref.pick_order([1, 0, 0, 30], revision=2)
+
+
+def test_guard_never_opens_a_closed_gate():
+    pick = ref.Pick(revision=2)
+    pick.run = ref.GUARD_RUN
+    assert pick.step([True, True, True, True], gates_open=False) is None
+    assert pick.run == ref.GUARD_RUN
+    assert pick.step([True, True, True, True]) == 2
+
+
+def test_busy_classes_share_slots_one_in_17():
+    pick = ref.Pick(revision=2)
+    grants = [pick.step([True, False, False, True]) for _ in range(170)]
+    assert grants.count(0) == 10
+    assert max(len(run) for run in "".join(map(str, grants)).split("0")) == 16
+
+
+def test_guard_serves_class_2_before_class_0():
+    pick = ref.Pick(revision=2)
+    grants = [pick.step([True, False, True, True]) for _ in range(170)]
+    assert grants.count(2) == 10 and grants.count(0) == 0
+
+
+def test_pick_has_two_revisions():
+    with pytest.raises(ValueError):
+        ref.Pick(revision=3)
