@@ -148,31 +148,208 @@ In shift, ``test_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns.
 gated by ``test_mode`` and is 0 in function. The SRAM contents are not in
 any chain.
 
+Revisions
+---------
+
+Two revisions of the block are delivered, ``smlc`` (the base) and
+``smlc_eco`` (the second revision). The second adds the starvation guard to
+the command scheduler as described in the Enkianthus-SMLC specification,
+section Revisions, and the rule that a master sees at the port is given in
+the Interface specification. Both have the same ports, pins, outline,
+macros, power grid and keep-out, and fit the same place in the chip.
+Their netlists, parasitics and timing models differ.
+
+The second revision should be chosen where class 3 traffic can keep the
+scheduler busy for long stretches, because in the base revision a lower
+class then waits for as long as class 3 has lines to pick. The base revision
+suits a chip that relies on strict priority. The views of one revision must
+not be mixed with those of the other.
+
 Hand-off views
 --------------
 
-The views below are delivered for the base revision and for the ECO
-revision, built from the routed database. At present ``make gds`` builds
-the GDS, and the Makefile has no target yet for the other views.
+``make handoff`` builds the views of both revisions from their final
+databases, those of ``smlc`` into ``build/smlc/handoff/`` and those of
+``smlc_eco`` into ``build/smlc_eco/handoff/``. ``make handoff-smlc`` and
+``make handoff-smlc_eco`` build one revision. A revision whose final database
+does not exist yet makes the target fail. Each view is rebuilt when the
+content of what it is made from changes, and the views are never committed.
+The run records are delivered with the views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 24 14 62
 
-   * - View
-     - Contents
-   * - GDS
-     - the full layout, with the standard cells and macros merged
-   * - LEF
-     - outline, pins, and obstructions, the keep-out included
-   * - Liberty
-     - timing model at the slow corner (SS, 0.63 V, 100 C) and the fast
-       corner
-   * - netlist
-     - Verilog of the routed design, with the scan chains stitched
-   * - SPEF
-     - parasitics extracted from the routed design
-   * - SDC
-     - constraints for ``func`` and for ``shift``
+   * - File
+     - Corner
+     - Contents and origin
+   * - ``smlc.gds``
+     - all
+     - the merged layout, a copy of the final stream. The register files
+       have no layout in the kit and are empty cells in it.
+   * - ``smlc.lef``
+     - all
+     - abstract written from the final database, with the outline, the
+       signal pins on their edges, ``VDD`` and ``VSS`` on the M9 straps, and
+       obstructions over the whole outline on every layer in use
+   * - ``smlc_slow.lib``
+     - slow (SS, 0.63 V, 100 C)
+     - timing model of functional mode, written in a session with only the
+       slow libraries, the final database and its parasitics
+   * - ``smlc_fast.lib``
+     - fast (FF)
+     - the same, in a session of its own with only the fast libraries
+   * - ``smlc.v``
+     - all
+     - the final netlist without fill and tap cells, scan chains stitched
+   * - ``smlc.spef``
+     - slow and fast
+     - parasitics of the routed design
+   * - ``smlc_func.sdc``, ``smlc_shift.sdc``
+     - both
+     - the block's constraints for ``func`` and ``shift``
+   * - ``smlc_pins.csv``
+     - all
+     - the pin order, written from the final database
+   * - ``smlc_scan_chains.txt``
+     - all
+     - the clock and length of each scan chain, with its first and last flop
 
-The pin order and the run records are delivered with the views.
+The platform's extraction rules hold a single model. Extraction therefore
+gives one set of parasitics, which the flow's final timing reads at both
+corners, and one SPEF file is delivered for both. The SDC files take the
+port budgets from the mean clock arrival through the sign-off command's SDC
+helper, and a timer can read them only where that helper is installed.
+
+The pin order file has one row a signal pin, edge by edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - ``pin``
+     - port name, one bit a row
+   * - ``edge``
+     - ``north``, ``south`` or ``west``
+   * - ``order``
+     - position along the edge, counted from 1 at the west end of the north
+       and south edges and at the south end of the west edge
+   * - ``layer``
+     - pin layer
+   * - ``x_um``, ``y_um``
+     - centre of the pin shape from the die origin, in um
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written from a copy of the ``func`` constraints without the
+``set_driving_cell`` line, because the model would otherwise add the
+clock port's driver to every arc. Its arcs start at the pins, and the top
+gives them its own input slews. The models describe functional mode only:
+``scan_in``, ``scan_en`` and ``test_mode`` have no arcs and ``scan_out`` is
+constant. Scan shift at the top must be timed on the netlist and SPEF with
+``smlc_shift.sdc``.
+
+The clock tree delays stand in the models as clock tree paths, which count
+only where the top's clocks are propagated. The setup and hold arcs include
+the block's derates of 5% late and early, but the clock-to-output arcs and
+the clock tree paths do not. The top must therefore apply its cell delay
+derate to the model as to its other cells. Without it, the clock-to-output
+arcs are 5% short, by 18 to 23 ps at the slow corner and 11 to 13 ps at the
+fast, which is optimistic for setup and for hold at the top. The writer also
+leaves out the exceptions between ``link_clk`` and ``apb_clk`` (it warns that
+the model may then be too tight), and the reset ports appear as setup arcs
+to the clocks rather than as the maximum delays of the block's constraints.
+
+Each build reads both models back into the timer, in a top that holds only
+the model, with ``link_clk`` propagated and the block's derates applied, and
+compares them with the flat block at the same corner. Both sides get input
+and output delays of 0 on the compared ports, a 4 fF load and no clock
+uncertainty. The target fails if any compared value differs by more than
+1 ps. The ports compared are ``phy_rx_data[0]``, ``phy_rx_data[127]``,
+``phy_pwr_ack[1]`` and ``axi_wdata[0]`` for setup and hold, and
+``phy_tx_data[0]``, ``phy_tx_data[127]``, ``phy_pwr_req[0]`` and
+``axi_rdata[0]`` for late and early clock-to-output. On the base revision
+of commit 87b853d the setup and hold needs agreed exactly and the
+clock-to-output arcs within 0.3 ps. Some of the values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Value
+     - Flat block
+     - Model
+   * - slow
+     - setup need of ``phy_rx_data[0]``
+     - -62.85 ps
+     - -62.85 ps
+   * - slow
+     - hold need of ``phy_rx_data[0]``
+     - 151.52 ps
+     - 151.52 ps
+   * - slow
+     - late clock-to-output of ``phy_tx_data[0]``
+     - 410.14 ps
+     - 410.30 ps
+   * - slow
+     - early clock-to-output of ``phy_tx_data[0]``
+     - 351.48 ps
+     - 351.20 ps
+   * - fast
+     - setup need of ``phy_rx_data[0]``
+     - -60.93 ps
+     - -60.93 ps
+   * - fast
+     - hold need of ``phy_rx_data[0]``
+     - 109.42 ps
+     - 109.42 ps
+   * - fast
+     - late clock-to-output of ``phy_tx_data[0]``
+     - 236.07 ps
+     - 236.16 ps
+   * - fast
+     - early clock-to-output of ``phy_tx_data[0]``
+     - 204.15 ps
+     - 204.04 ps
+
+The APB ports, the reset ports, the arcs to ``apb_clk`` and the models'
+minimum periods and pin capacitances are not compared.
+
+In the flat block of that commit 675 drivers have no parasitics. Each is an
+output with no load (668 unused adder carry outputs and seven other cells),
+and none is on a timed path.
+
+LEF abstract
+~~~~~~~~~~~~
+
+Each build also reads the LEF back. Every signal pin must be a single shape
+on the die edge that the floorplan assigns to its port, on M5 at the north
+and south edges and on M4 at the west edge, at the position and layer of the
+pin order file. ``VDD`` and ``VSS`` must be M9 pins, and the obstructions on
+M1 to M9 must cover the whole outline. On the base revision of commit
+87b853d the 798 signal pins (434 north, 261 south, 103 west) passed.
+
+The abstract does not leave the keep-out open. It is part of the
+rectangular outline and is obstructed on every layer like the rest, because
+the block's M6, M8 and M9 straps and its M6 and M7 signals cross it. The
+block keeps M1 to M5 free there, but a top that places the PLL in the
+keep-out needs an abstract with the keep-out cut from the outline or opened
+on M1 to M5, which is not delivered. The abstract has no antenna values on
+its pins, so the top's antenna check does not see the gates behind them.
+
+Register file views
+-------------------
+
+The kit gives the register files a typical Liberty view only. The same view
+is read at the slow and the fast corner, with 10% added to its delays either
+way. The following therefore rest on it and are estimates:
+
+- the register files' own timing at both corners, that is the paths into
+  and out of them inside the block, in the layout and in the models' minimum
+  period
+- the block's power
+- the static IR drop, which adds 3 mW for each register file
+
+The port arcs of the models do not pass through a register file.
