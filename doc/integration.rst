@@ -154,8 +154,8 @@ Revisions
 Two revisions of the block are delivered, ``smlc`` (the base) and
 ``smlc_eco`` (the second revision). The second adds the starvation guard to
 the command scheduler as described in the Enkianthus-SMLC specification,
-section Revisions, and the rule that a master sees at the port is given in
-the Interface specification. Both have the same ports, pins, outline,
+section Revisions, and its rule is given in the Interface specification,
+section Second revision. Both have the same ports, pins, outline,
 macros, power grid and keep-out, and fit the same place in the chip.
 Their netlists, parasitics and timing models differ.
 
