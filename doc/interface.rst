@@ -883,3 +883,52 @@ answering, transactions stay outstanding until a link reset.
    * - timeout
      - as for packet-not-accepted, repeated after each further timeout
      - ``TIMEOUTS``, ``EVENTS`` [3]
+
+Second revision
+---------------
+
+The second revision adds a starvation guard to the pick among the four
+class queues. Its ports, registers, link format and latencies are those of
+the base revision, and the rest of this document holds for both revisions.
+
+In the base revision a line of class 0, 1 or 2 waits for as long as class 3
+has a line that can go. In the second revision, after 16 consecutive grants
+to class 3 while a lower class waits, the next grant goes to the highest
+waiting lower class. A class waits while the head of its queue can go, which
+for a write means that both of its queue entries (the command and the byte
+mask) have reached the head.
+
+The pick has gates that close it for every class at once: the replay window
+and the credit, the symbol-due gate, and the packer's ready. The guard counts
+class 3 grants in a 5-bit counter that is reset by ``link_rst_n`` and
+changes in each cycle as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Cycle
+     - Count
+   * - no lower class waits, whether class 3 is granted, nothing is
+       granted or the gates are closed
+     - cleared
+   * - a lower class is granted, by the guard or because class 3 cannot go
+     - cleared
+   * - class 3 is granted while a lower class waits
+     - plus 1
+   * - the gates are closed while a lower class waits
+     - held
+
+At a count of 16 with a lower class waiting, class 3 is left out of the pick
+until a lower class has been granted, so the count never exceeds 16. The
+guard never opens a closed gate. Its slot is the first cycle after the 16th
+grant in which the gates are open, so a status or acknowledgement that the
+symbol-due gate waits for delays it as it delays any pick, and the count
+survives the wait.
+
+With class 3 and one lower class both busy, the lower class therefore gets
+at least one grant in every 17 while the gates are open. Lines of one ID and
+kind share one class queue, so the guard never changes their order on the
+link. The guard serves only the highest waiting lower class. While class 2
+also has lines waiting, every guard slot goes to class 2, and classes 1 and
+0 wait for as long as classes 3 and 2 have lines, as in the base revision.

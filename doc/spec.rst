@@ -325,7 +325,9 @@ within the die's newest buffer count. That count is at most 31, so the same
 test keeps the window within 31 packets. The margin of two covers the picks
 that may be in flight while the gate updates. ``packer_ready`` in one cycle
 allows a pick in that cycle, and ``packer`` keeps a queue of two commands
-for the one that can follow a write unseen.
+for the one that can follow a write unseen. The second revision adds a
+starvation guard to this pick, which gives a lower class a slot after a
+run of class 3 grants (Interface specification, Second revision).
 
 Retry path
 ~~~~~~~~~~
@@ -815,7 +817,8 @@ The design as built has the weaknesses below.
   entries. A low class that strict priority starves can therefore fill its
   queue and hold up new lines of the higher classes until it drains. In
   the base revision class 0 waits for as long as higher classes have lines
-  to pick, and the starvation guard of the ECO revision bounds that wait.
+  to pick. The starvation guard of the ECO revision bounds that wait only
+  while classes 1 and 2 have no line waiting.
 - AR and AW are each admitted in order, so a burst waiting for an OT entry,
   a write buffer line or queue room holds up the bursts behind it on its
   channel.
@@ -833,10 +836,11 @@ Revisions
 ---------
 
 Two revisions are delivered. The second adds a starvation guard to ``sched``
-as an ECO after netlist freeze. After 16 consecutive grants to class 3 while a
-lower class waits, the next slot goes to the highest waiting lower class. The
-guard adds a 5-bit counter and about 60 gates among the command queue
-macros. Macros, power grid and clock tree stay as frozen, at most 300 cells
-are added or moved, and the new flops join existing clock leaves and scan
-chains. The ECO revision is proved equivalent to the changed RTL and is
-signed off against the same limits.
+as an ECO after netlist freeze, and its rule is given in the Interface
+specification, Second revision. The frozen RTL stays that of the base
+revision, and the change is kept as a patch on it. The guard adds a 5-bit
+counter and about 60 gates among the command queue macros. Macros, power
+grid and clock tree stay as frozen, at most 300 cells are added or moved,
+and the new flops join existing clock leaves and scan chains. The ECO
+revision is proved equivalent to the changed RTL and is signed off against
+the same limits.
