@@ -20,7 +20,7 @@ check_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 0
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
 
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/route_slack.txt
