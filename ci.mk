@@ -1,26 +1,59 @@
-# checks run on every landing: function, flow at full size, layout and early sign-off, own checks
+# checks run on every landing: function with coverage, flow at full size, layout and early sign-off, own checks
 SIGNOFF = signoff run signoff/$(DESIGN).toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci ci-model ci-function ci-flow ci-layout ci-early signoff
+# two steps run side by side, each on THREADS cores
+CI_JOBS ?= 2
+CI_SIGNOFF = $(SIGNOFF) -j $(THREADS)
+CI_TIMES = $(SIGNOFF_OUT)/ci_times.txt
+ci_timed = /usr/bin/time -a -o $(CI_TIMES) -f "$(1) %e s %M KB"
 
-ci: ci-model ci-function ci-flow ci-layout ci-early check own-checks
+# what fails CI, each against signoff/pending
+#   unconstrained endpoint, constraint that matches nothing   early sign-off on the placed and on the routed DEF
+#   illegal macro, unconnected supply                          macros, grid
+#   unrouted net, router DRC violation                         routing, which checks the routed shapes itself
+#   negative slack                                             slack, every mode at every corner
+#   final netlist unlike the RTL                               equiv in the own checks
+#   floorplan and scan targets                                 check, and targets in the own checks
+# the constrained check on the extracted layout is left to the whole sign-off: alone it takes 25 to 28 minutes, and the
+# early runs hold the same constraints to the same two netlists with ideal clocks
+
+.PHONY: ci ci-steps ci-model ci-function ci-flow ci-layout ci-early ci-early-routed ci-floorplan ci-own signoff
+
+ci:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(CI_TIMES)
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) ci-steps || { cat $(CI_TIMES); echo "ci: FAIL"; exit 1; }
+	@cat $(CI_TIMES)
+	@$(MAKE) --no-print-directory times
 	@echo "ci: every step passed"
 
+# make starts ready steps in this order, so the flow and the layout checks go first
+ci-steps: ci-model ci-function ci-layout ci-own ci-early ci-early-routed ci-floorplan
+
 ci-model:
-	python3 -m pytest -q tests
+	$(call ci_timed,model) python3 -m pytest -q tests
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function
+	$(call ci_timed,function) $(CI_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
 
 ci-flow: final
 
-# the final database, judged against signoff/pending
 ci-layout: ci-flow
-	$(SIGNOFF) --only placement,macros,grid,routing,constrained,slack --out $(SIGNOFF_OUT)/ci_layout
+	$(call ci_timed,layout) $(CI_SIGNOFF) --only placement,macros,grid,routing,slack --out $(SIGNOFF_OUT)/ci_layout
 
 ci-early: repair
-	$(SIGNOFF) --early $(BUILD_DIR)/6_repair.def --out $(SIGNOFF_OUT)/ci_early
+	$(call ci_timed,early) $(CI_SIGNOFF) --early $(BUILD_DIR)/6_repair.def --out $(SIGNOFF_OUT)/ci_early
+
+# the tree, hold repair and scan reordering change the netlist after placement
+ci-early-routed: ci-flow
+	$(call ci_timed,early-routed) $(CI_SIGNOFF) --early $(BUILD_DIR)/final.def --out $(SIGNOFF_OUT)/ci_early_routed
+
+ci-floorplan: repair
+	$(call ci_timed,floorplan) $(MAKE) --no-print-directory check
+
+ci-own: ci-flow
+	$(call ci_timed,own-checks) $(MAKE) --no-print-directory own-checks
 
 # a clean rebuild to GDS, the whole sign-off run, then the own checks
 signoff:
