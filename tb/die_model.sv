@@ -105,6 +105,25 @@ module die_model
   bit smlc_refusing = 0;
   logic [23:0] smlc_refusal = '0;
   int refusal_repeats = 0;
+  longint unsigned refusal_lost_at = 0;
+  bit repeat_wanted = 0;
+
+  // a retry or not-accepted that the answer to a link-request should have dropped
+  bit copy_is_request = 0;
+  longint unsigned request_end = 0;
+  bit request_unanswered = 0;
+  longint unsigned refusal_or_retry_at = 0;
+  bit quiet_after_response = 0;
+  longint unsigned quiet_until = 0;
+
+  // directed faults
+  bit spoil_packet_end = 0;
+  bit starting_shaped = 0;
+  bit retry_held = 0;
+  bit retry_released = 0;
+  bit hold_after_response = 0;
+  longint unsigned packets_held_until = 0;
+  int read_header_run = 0;
 
   // same-ID order: the last request of each ID, and IDs whose match was ambiguous
   die_request last_read [logic [7:0]];
@@ -115,6 +134,7 @@ module die_model
   line_expect shared_entry [logic [7:0]];
   int chain_checks = 0;
   int chain_required = 0;
+  int unacknowledged_peak = 0;
 
   // what the smlc may answer: the last cycle a corrupted flit allowed each cause, and a retry
   longint unsigned cause_allowed_at [4];
@@ -295,12 +315,20 @@ module die_model
     advertised = -1;
     copy_left = 0;
     watch_retry = 0;
+    retry_held = 0;
+    hold_after_response = 0;
+    packets_held_until = 0;
+    request_unanswered = 0;
+    quiet_after_response = 0;
+    repeat_wanted = 0;
+    spoil_packet_end = 0;
     discard_epochs_before(epoch);
   endfunction
 
   // a packet-not-accepted is explained by a corrupted flit, unless it repeats the one the smlc's
   // receiver is stopped on, in place of a status symbol
   function automatic void refusal_seen(logic [23:0] symbol);
+    if (repeat_wanted && cycle > refusal_lost_at) repeat_wanted = 0;
     if (smlc_refusing && symbol == smlc_refusal) begin
       refusal_repeats++;
       return;
@@ -326,6 +354,8 @@ module die_model
     end else if (symbol[23:21] == S0_LINK_RESPONSE) begin
       if (!rewind_to(symbol[20:16]) && checking())
         fail($sformatf("die: link-response(%0d) outside the window", symbol[20:16]));
+      if (hold_after_response) packets_held_until = cycle + 40;
+      hold_after_response = 0;
       credit = symbol[15:11];
       awaiting_response = 0;
       want_link_request = 0;
@@ -499,7 +529,7 @@ module die_model
       rx_state = RX_NORMAL;
     end
     if (ackid != rx_expected) begin
-      if (injections == 0 && checking()) fail($sformatf("die: ackID %0d where %0d was expected", ackid, rx_expected));
+      if ((injections == 0 || strict_ackid) && checking()) fail($sformatf("die: ackID %0d where %0d was expected", ackid, rx_expected));
       receive_error(CAUSE_ACKID);
       return;
     end
@@ -509,8 +539,12 @@ module die_model
       receive_error(CAUSE_CRC);
       return;
     end
-    if (buffer_used >= die_buffers || chance(inject_retry)) begin
+    if (buffer_used >= die_buffers || chance(inject_retry) || hold_next_retry) begin
       if (buffer_used >= die_buffers && checking()) fail($sformatf("die: packet %0d arrived with no credit", ackid));
+      if (hold_next_retry) begin
+        hold_next_retry = 0;
+        retry_held = 1;
+      end
       die_retries_sent++;
       if (trace) $display("%0d die retries ackID %0d", cycle, ackid);
       retry_pending = 1;
@@ -524,6 +558,7 @@ module die_model
     if (trace) $display("%0d die accepts %s ackID %0d tag %0d line %h", cycle, write ? "write" : "read", ackid, tag, line);
     behind = 5'(ackid - last_ack_sent);
     if (behind == 0 && checking()) fail($sformatf("die: ackID %0d is a 32nd unacknowledged packet", ackid));
+    if (behind > unacknowledged_peak && checking()) unacknowledged_peak = behind;
     rx_expected = ackid + 5'd1;
     accept_pending = 1;
     accept_ackid = ackid;
@@ -611,6 +646,55 @@ module die_model
     packet_arrived(0, flit, no_data);
   endfunction
 
+  // A retry or not-accepted that was waiting when the smlc answered a link-request is dropped. With
+  // nothing corrupted since the die's link-request and no die packet since, one that arrives after the
+  // link-response, or in the three flits before its first copy, is stale. The smlc chooses the symbols
+  // of a flit two cycles before the pins, so its copies leave at least four flits after the last flit
+  // chosen before the answer.
+  function automatic void retry_or_refusal_seen();
+    bit clean;
+    clean = request_end != 0 && last_inbound_fault < request_end;
+    refusal_or_retry_at = cycle;
+    if (quiet_after_response && cycle <= quiet_until && clean && checking())
+      fail("die: packet-retry or packet-not-accepted from the smlc after its link-response, with nothing new to refuse");
+  endfunction
+
+  function automatic void response_copy_seen(int count);
+    bit clean;
+    clean = request_end != 0 && last_inbound_fault < request_end;
+    if (count % 5 == 1 && request_unanswered && clean) begin
+      stale_checks++;
+      if (refusal_or_retry_at != 0 && cycle <= refusal_or_retry_at + 3 && checking())
+        fail($sformatf("die: packet-retry or packet-not-accepted from the smlc %0d flits before its link-response, after it answered",
+                       cycle - refusal_or_retry_at));
+    end
+    if (count % 5 == 0) begin
+      if (!request_unanswered && checking()) fail("die: link-response from the smlc that no link-request asked for");
+      request_unanswered = 0;
+      quiet_after_response = clean;
+      quiet_until = '1;
+    end
+  endfunction
+
+  // the last flit of a packet, corrupted on purpose in the die's own stream
+  function automatic logic [127:0] spoil_end(logic [127:0] flit, bit data);
+    logic [127:0] value;
+    value = flit;
+    value[100] = ~value[100];
+    spoil_packet_end = 0;
+    note_fault(flit, value, data);
+    injections++;
+    last_injection = cycle;
+    last_inbound_fault = cycle;
+    return value;
+  endfunction
+
+  function automatic bit shaped(die_packet p);
+    if (p.ndata != 4) return 0;
+    for (int k = 0; k < 4; k++) if (p.data[k][127:126] != 2'b01 || !control_ok(p.data[k])) return 0;
+    return 1;
+  endfunction
+
   // watch of the raw stream: status spacing and retry latency
   function automatic void watch(logic [127:0] flit);
     logic [23:0] symbol;
@@ -632,6 +716,8 @@ module die_model
             status = 1;
             refusal_seen(symbol);
           end
+          if (symbol != 0 && symbol_ok(symbol) && (symbol[23:21] == S0_NOT_ACCEPTED || symbol[23:21] == S0_RETRY))
+            retry_or_refusal_seen();
           if (slot == 0 && symbol != 0 && symbol_ok(symbol) && is_link_request(symbol)) watch_retry_spoiled = 1;
           if (slot == 0 && symbol_ok(symbol) && is_link_request(symbol) && symbol[7:5] == CMD_INPUT_STATUS
               && echo_owed && !link_in_reset) begin
@@ -654,8 +740,19 @@ module die_model
             status = 1;
             refusal_seen(symbol);
           end
+          if (symbol != 0 && symbol_ok(symbol) && (symbol[23:21] == S0_NOT_ACCEPTED || symbol[23:21] == S0_RETRY))
+            retry_or_refusal_seen();
         end
       end
+    end
+
+    // runs of read headers, for a fault raised while they leave
+    if (is_header && !flit[127]) read_header_run++;
+    else read_header_run = 0;
+    if (spoil_on_read_run > 0 && read_header_run == 3 && forced_at.size() == 0) begin
+      spoil_on_read_run--;
+      forced_kind = 2;
+      forced_at.push_back(cycle);
     end
 
     // link-request and link-response go out as runs of exactly five identical flits
@@ -670,6 +767,12 @@ module die_model
         && (is_link_request(flit[111:88]) || flit[111:109] == S0_LINK_RESPONSE)) begin
       copy_run_length++;
       if (copy_run_length % 5 == 0 && flit[111:109] == S0_LINK_RESPONSE) smlc_refusing = 0;
+      if (flit[111:109] == S0_LINK_RESPONSE && checking()) response_copy_seen(copy_run_length);
+      // a held retry leaves in the flit after the fourth copy, so the die sends it before the fifth copy drops it
+      if (retry_held && copy_run_length == 4 && is_link_request(flit[111:88]) && flit[95:93] == CMD_INPUT_STATUS) begin
+        retry_held = 0;
+        retry_released = 1;
+      end
     end
 
     if (trace) begin
@@ -745,6 +848,23 @@ module die_model
         return value;
       end
     end
+    if (lose_refusal > 0 && watch_data_left == 0 && flit[127:126] == 2'b00) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (!injected && symbol_ok(flit[63 - 24 * slot -: 24]) && flit[63 - 24 * slot -: 3] == S0_NOT_ACCEPTED) begin
+          value[40 - 24 * slot] = ~value[40 - 24 * slot];
+          injected = 1;
+        end
+      end
+      if (injected) begin
+        lose_refusal--;
+        refusals_lost++;
+        refusal_lost_at = cycle;
+        repeat_wanted = 1;
+        injections++;
+        last_injection = cycle;
+        return value;
+      end
+    end
     if (watch_data_left > 0) begin
       if (chance(inject_out_data)) begin
         flip = urand(128);
@@ -785,7 +905,9 @@ module die_model
       die_not_accepted_sent++;
       return make_symbol(S0_NOT_ACCEPTED, rx_expected, not_accepted_cause);
     end
-    if (retry_pending) begin
+    if (retry_pending && !retry_held) begin
+      if (retry_released) held_retries_sent++;
+      retry_released = 0;
       retry_pending = 0;
       accept_pending = 0;
       last_ack_sent = retry_ackid - 5'd1;
@@ -849,6 +971,14 @@ module die_model
     p.last_sent = cycle;
     current = p;
     current_left = p.ndata;
+    starting_shaped = shaped(p);
+    if (quiet_after_response && quiet_until == '1) quiet_until = cycle + 6;
+    if (request_after_packet > 0 && !awaiting_response && !want_link_request) begin
+      request_after_packet--;
+      want_link_request = 1;
+      spoil_packet_end = spoil_request_packet;
+    end
+    if (spoil_packet_end && p.ndata == 0) flit = spoil_end(flit, 0);
     return flit;
   endfunction
 
@@ -876,6 +1006,10 @@ module die_model
 
     if (copy_left > 0) begin
       copy_left--;
+      if (copy_left == 0 && copy_is_request) begin
+        request_end = cycle;
+        request_unanswered = 1;
+      end
       // the smlc can act on the echo only after its fifth copy
       if (copy_left == 0 && copy_is_echo) echo_owed = 0;
       if (copy_left == 0 && copy_is_response) begin
@@ -887,6 +1021,7 @@ module die_model
     end
     if (current_left > 0) begin
       current_left--;
+      if (current_left == 0 && spoil_packet_end) return spoil_end(current.data[current.ndata - 1], 1);
       return current.data[current.ndata - 1 - current_left];
     end
     if (want_reset_echo) begin
@@ -898,6 +1033,7 @@ module die_model
       copy_left = 4;
       copy_is_response = 0;
       copy_is_echo = 1;
+      copy_is_request = 0;
       if (trace) $display("%0d die sends link-request(reset)", cycle);
       return copy_flit;
     end
@@ -908,6 +1044,7 @@ module die_model
       copy_left = 4;
       copy_is_response = 1;
       copy_is_echo = 0;
+      copy_is_request = 0;
       if (trace) $display("%0d die sends link-response(%0d)", cycle, rx_expected);
       last_ack_sent = rx_expected - 5'd1;
       return copy_flit;
@@ -922,12 +1059,14 @@ module die_model
       copy_left = 4;
       copy_is_response = 0;
       copy_is_echo = 0;
+      copy_is_request = 1;
       if (trace) $display("%0d die sends link-request(input-status)", cycle);
       return copy_flit;
     end
 
     // an overrun ignores the smlc's credit, so that it has to retry
-    if (!awaiting_response && (credit - send_pointer > 0 || (window.size() < 31 && chance(inject_overrun)))) begin
+    if (!awaiting_response && cycle >= packets_held_until
+        && (credit - send_pointer > 0 || (window.size() < 31 && chance(inject_overrun)))) begin
       if (credit - send_pointer <= 0) retry_allowed_at = cycle;
       if (send_pointer < window.size()) begin
         p = window[send_pointer];
@@ -978,6 +1117,7 @@ module die_model
     if (injected) begin
       injections++;
       last_injection = cycle;
+      last_inbound_fault = cycle;
     end
     return value;
   endfunction
@@ -1014,6 +1154,7 @@ module die_model
         cause_allowed_at[CAUSE_CRC] = cycle;
         injections++;
         last_injection = cycle;
+        last_inbound_fault = cycle;
       end
       default: begin
         rx_state = RX_ERROR;
@@ -1110,12 +1251,39 @@ module die_model
     end
     if (awaiting_response && cycle > link_request_sent + die_timeout) want_link_request = 1;
 
+    // A link-request while the oldest packet has waited long enough to be accepted, so that its
+    // acceptance probably waits in the smlc. New packets are then held for a while after the
+    // link-response, and an acceptance sent after it can only name a packet the link-response freed.
+    if (request_when_unacked > 0 && !awaiting_response && !want_link_request && copy_left == 0 && current_left == 0
+        && window.size() > 0 && send_pointer > 0 && cycle > window[0].last_sent + 12) begin
+      request_when_unacked--;
+      want_link_request = 1;
+      hold_after_response = 1;
+    end
+
+    // a lost packet-not-accepted is sent again in place of a status, at least every 256 flits
+    if (repeat_wanted && cycle > refusal_lost_at + 256) begin
+      repeat_wanted = 0;
+      if (checking()) fail("die: packet-not-accepted from the smlc not repeated within 256 flits after one was lost");
+    end
+    if (quiet_after_response && cycle > quiet_until) quiet_after_response = 0;
+
     if (die_power_active) begin
       flit_has_retry = 0;
       data = copy_left == 0 && current_left > 0;
       if (forced_at.size() > 0 && cycle >= forced_at[0] && copy_left == 0 && current_left == 0) stage_forced();
       else stage_next();
       out = staged;
+      if (starting_shaped && spoil_shaped_type > 0 && out[127:126] == 2'b00) begin
+        // type 01 makes the header a control flit that fails its crc, so its data is judged alone
+        spoil_shaped_type--;
+        out[126] = 1'b1;
+        note_fault(staged, out, 0);
+        injections++;
+        last_injection = cycle;
+        last_inbound_fault = cycle;
+      end
+      starting_shaped = 0;
       if (data && out[127:126] == 2'b01 && control_ok(out)) shaped_data_flits++;
       out = inject_in(out, data, injected);
       if (flit_has_retry) begin

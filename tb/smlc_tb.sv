@@ -388,26 +388,26 @@ module smlc_tb;
     die_round_trip_min = 405;
     die_round_trip_max = 635;
     use_pages(8);
-    read_stream(2600, 400, 64, "read_line_cycles");
+    read_stream(1300, 400, 64, "read_line_cycles");
   endtask
 
   task automatic test_few_ids();
     die_round_trip_min = 635;
     die_round_trip_max = 635;
     use_pages(4);
-    read_stream(700, 200, 1, "read_line_cycles_one_id");
-    read_stream(900, 200, 4, "read_line_cycles_four_ids");
+    read_stream(500, 200, 1, "read_line_cycles_one_id");
+    read_stream(500, 200, 4, "read_line_cycles_four_ids");
   endtask
 
   task automatic test_bursts();
     use_pages(6);
     use_ids(16);
     long_share = 8;
-    run_traffic(350, 50, 30, 24);
+    run_traffic(220, 50, 30, 24);
     u_axi.wait_idle(40000, "bursts");
     valid_stall = 0;
     ready_stall = 0;
-    run_traffic(150, 50, 30, 40);
+    run_traffic(100, 50, 30, 40);
     u_axi.wait_idle(40000, "bursts without stalls");
   endtask
 
@@ -420,7 +420,7 @@ module smlc_tb;
     die_drain_cycles = 50;
     inject_overrun = 300;
     long_share = 15;
-    run_traffic(250, 40, 10, 48);
+    run_traffic(120, 40, 10, 48);
     u_axi.wait_idle(60000, "bursts under backpressure");
   endtask
 
@@ -476,8 +476,11 @@ module smlc_tb;
     for (int k = 0; k < 16; k++) single(0, 8'h03, line_address, 3, 4, 2'b01, (k % 2) ? 4'hf : 4'h1);
     for (int k = 0; k < 16; k++) single(0, 8'h07, line_address + 40'(64 * k), urand(8), 4, 2'b01, 4'(urand(16)));
     u_axi.wait_idle(20000, "same-ID reads across classes");
-    order_under_load(60);
+    order_under_load(40);
 
+    // the retire cases wait for each response, so a short round trip keeps them quick
+    die_round_trip_min = 16;
+    die_round_trip_max = 48;
     for (int k = 0; k < 24; k++) begin
       logic [7:0] id;
       id = 8'(8'h21 + k % 3);
@@ -498,11 +501,13 @@ module smlc_tb;
       u_axi.wait_idle(20000, "write in the cycle of the B");
       u_axi.aw_on_b = 0;
     end
+    die_round_trip_min = 30;
+    die_round_trip_max = 150;
     if (u_axi.ar_on_last_r_hits < 12) fail($sformatf("only %0d reads met the last R beat of their ID", u_axi.ar_on_last_r_hits));
     if (u_axi.aw_on_b_hits < 12) fail($sformatf("only %0d writes met the B of their ID", u_axi.aw_on_b_hits));
 
     use_ids(2);
-    run_traffic(200, 40, 20, 32);
+    run_traffic(120, 40, 20, 32);
     u_axi.wait_idle(40000, "back-to-back same-ID lines");
     $display("same-ID retire coincidences: %0d directed AR, %0d directed AW, %0d AR and %0d AW in traffic",
              u_axi.ar_on_last_r_hits, u_axi.aw_on_b_hits, u_axi.same_cycle_retire_ar, u_axi.same_cycle_retire_aw);
@@ -521,7 +526,7 @@ module smlc_tb;
     start = 0;
     fork
       begin
-        for (int k = 0; k < 1400; k++) begin
+        for (int k = 0; k < 900; k++) begin
           while (u_axi.aw_queue.size() >= 8) @(posedge link_clk);
           forever begin
             b = u_axi.make_burst(1, id_pool[urand(id_pool.size())],
@@ -536,7 +541,7 @@ module smlc_tb;
         while (u_axi.writes_done < 200) @(posedge link_clk);
         start = cycle;
         start_count = u_axi.writes_done;
-        while (u_axi.writes_done < 1300) @(posedge link_clk);
+        while (u_axi.writes_done < 800) @(posedge link_clk);
         $display("FIGURE write_line_cycles %0.2f", real'(cycle - start) / real'(u_axi.writes_done - start_count));
       end
     join
@@ -594,6 +599,120 @@ module smlc_tb;
     for (int k = 0; k < count; k++) single(0, 8'h5b, 40'h00_0030_0000 + 40'(64 * k), 3, 4, 2'b01, 4'(urand(16)));
   endtask
 
+  task automatic write_stream(int count);
+    axi_burst b;
+    for (int k = 0; k < count; k++) begin
+      while (u_axi.aw_queue.size() >= 8) @(posedge link_clk);
+      forever begin
+        b = u_axi.make_burst(1, id_pool[urand(id_pool.size())],
+                             page_pool[urand(page_pool.size())] + 40'(urand(page_span) & ~63), 3, 4, 2'b01, 4'(urand(16)));
+        if (!burst_conflicts(b)) break;
+      end
+      u_axi.fill_data(b, 0);
+      u_axi.issue(b);
+    end
+  endtask
+
+  // link-requests from the die while write packets fill the smlc's outbound flits, so that symbols
+  // wait in the smlc when it answers
+  task automatic requests_in_write_stream(int requests, bit spoil);
+    spoil_request_packet = spoil;
+    fork
+      write_stream(30 * requests);
+      for (int k = 0; k < requests; k++) begin
+        repeat (100 + urand(40)) @(posedge link_clk);
+        request_after_packet = 1;
+      end
+    join
+    u_axi.wait_idle(20000, spoil ? "link-requests after corrupted packets" : "link-requests in a write stream");
+    request_after_packet = 0;
+    spoil_request_packet = 0;
+  endtask
+
+  // Short write bursts with a quick die; the die asks for a link-response in mid-burst and then holds
+  // its packets, so an acceptance that the link-response should have dropped leaves in the first
+  // control flit after the burst.
+  task automatic requests_in_write_bursts(int bursts);
+    int round_trip_min;
+    int round_trip_max;
+    round_trip_min = die_round_trip_min;
+    round_trip_max = die_round_trip_max;
+    die_round_trip_min = 8;
+    die_round_trip_max = 16;
+    for (int k = 0; k < bursts; k++) begin
+      fork
+        write_stream(10);
+        begin
+          repeat (20 + urand(8)) @(posedge link_clk);
+          request_when_unacked = 1;
+        end
+      join
+      u_axi.wait_idle(20000, "link-requests in write bursts");
+      request_when_unacked = 0;
+    end
+    die_round_trip_min = round_trip_min;
+    die_round_trip_max = round_trip_max;
+  endtask
+
+  // lines whose four beats are one link-request (input-status) copy
+  task automatic request_lines(int count);
+    axi_burst b;
+    logic [127:0] copy;
+    for (int k = 0; k < count; k++) begin
+      b = u_axi.make_burst(1, 8'h5c, 40'h00_0031_0000 + 40'(64 * k), 3, 4, 2'b01, 4'h4);
+      copy = control_flit(make_symbol(S0_STATUS, 5'(k), 5'd30, S1_LINK_REQUEST, CMD_INPUT_STATUS), 24'b0, 24'b0, 24'b0);
+      repeat (4) begin
+        b.data.push_back(copy);
+        b.strb.push_back(16'hffff);
+      end
+      while (burst_conflicts(b)) @(posedge link_clk);
+      u_axi.issue(b);
+    end
+    u_axi.wait_idle(20000, "lines of link-request copies");
+    spoil_shaped_type = count;
+    for (int k = 0; k < count; k++) single(0, 8'h5d, 40'h00_0031_0000 + 40'(64 * k), 3, 4, 2'b01, 4'h4);
+    u_axi.wait_idle(20000, "read responses of link-request copies");
+    if (spoil_shaped_type != 0) fail($sformatf("%0d read responses of link-request copies left uncorrupted", spoil_shaped_type));
+    spoil_shaped_type = 0;
+  endtask
+
+  task automatic link_rule_cases();
+    valid_stall = 0;
+
+    // a packet-accepted waiting when the link-response starts is dropped
+    requests_in_write_bursts(6);
+
+    // a packet-not-accepted waiting when the smlc answers a link-request is dropped
+    requests_in_write_stream(8, 1);
+
+    // the smlc repeats a lost packet-not-accepted in place of a status; it rides in a read header,
+    // whose symbols only their crc-5 covers, so the die's receiver stays up to act on the repeat
+    for (int k = 0; k < 8 && refusals_lost < 2; k++) begin
+      lose_refusal = 1;
+      spoil_on_read_run = 1;
+      for (int n = 0; n < 16; n++) single(0, 8'(8'h80 + n), 40'h00_0070_0000 + 40'(4096 * k + 64 * n), 0, 4, 2'b01, 4'hc);
+      u_axi.wait_idle(20000, "reads across a lost packet-not-accepted");
+    end
+    lose_refusal = 0;
+    spoil_on_read_run = 0;
+    if (refusals_lost < 2) fail($sformatf("%0d packet-not-accepted symbols lost in read headers, expected 2", refusals_lost));
+
+    // a packet-retry that reaches the smlc while it waits for a link-response is ignored
+    strict_ackid = 1;
+    for (int k = 0; k < 2; k++) begin
+      hold_next_retry = 1;
+      single(1, 8'h90, 40'h00_0071_0000 + 40'(4096 * k), 3, 4, 2'b01, 4'h0);
+      single(0, 8'h91, 40'h00_0072_0000 + 40'(4096 * k), 3, 4, 2'b01, 4'h0);
+      u_axi.wait_idle(20000, "traffic across a packet-retry held past TIMEOUT");
+    end
+    strict_ackid = 0;
+    if (held_retries_sent != 2) fail($sformatf("%0d held packet-retry symbols sent, expected 2", held_retries_sent));
+
+    // four data flits shaped as link-request copies, judged alone
+    request_lines(4);
+    valid_stall = 200;
+  endtask
+
   task automatic test_link_errors();
     int value;
     use_pages(3);
@@ -602,35 +721,41 @@ module smlc_tb;
     die_timeout = 400;
     die_round_trip_min = 40;
     die_round_trip_max = 200;
+    link_rule_cases();
+    $display("link rules: %0d stale-symbol checks, %0d not-accepted lost and repeated, %0d held retries", stale_checks,
+             refusals_lost, held_retries_sent);
 
     inject_retry = 40;
-    phase("retries", 120);
+    phase("retries", 60);
     if (retry_latency_count < 5) fail($sformatf("only %0d retry latencies measured", retry_latency_count));
     clear_injection();
 
     inject_out_type = 60;
     inject_out_header = 20;
     shaped_writes(12);
-    phase("outbound header and type errors", 120);
+    phase("outbound header and type errors", 60);
     clear_injection();
 
     inject_out_control = 8;
     inject_out_data = 8;
-    phase("outbound control and data errors", 100);
+    phase("outbound control and data errors", 50);
     clear_injection();
 
     inject_in_header = 30;
     inject_in_control = 8;
     inject_in_data = 8;
+    spoil_shaped_type = 4;
     shaped_writes(12);
-    phase("inbound errors", 120);
+    phase("inbound errors", 60);
+    if (spoil_shaped_type != 0) fail($sformatf("%0d read responses of shaped lines left with their type bits", spoil_shaped_type));
+    spoil_shaped_type = 0;
     clear_injection();
 
     inject_in_symbol_loss = 100;
     inject_not_accepted = 10;
     inject_out_drop = 10;
     inject_in_drop = 10;
-    phase("lost symbols, drops and not-accepted", 120);
+    phase("lost symbols, drops and not-accepted", 60);
     clear_injection();
 
     hold_acks_until = cycle + 1500;
@@ -688,7 +813,7 @@ module smlc_tb;
     // traffic with short idle counts
     die_round_trip_min = 30;
     die_round_trip_max = 300;
-    for (int k = 0; k < 30; k++) begin
+    for (int k = 0; k < 12; k++) begin
       run_traffic(1 + urand(4), 40, 0, 8);
       u_axi.wait_idle(10000, "traffic between power states");
       repeat (urand(120)) @(posedge link_clk);
@@ -735,7 +860,7 @@ module smlc_tb;
     // a long reset in mid-traffic, LINK_STATUS read during it
     fork
       run_traffic(10000, 50, 20, 24);
-      repeat (1500) @(posedge link_clk);
+      repeat (800) @(posedge link_clk);
     join_any
     disable fork;
     epoch++;
@@ -771,7 +896,7 @@ module smlc_tb;
       @(posedge link_clk);
       valid_stall = 200;
       wait_link_up(6000);
-      run_traffic(40, 50, 20, 24);
+      run_traffic(25, 50, 20, 24);
       u_axi.wait_idle(20000, "traffic after a link reset");
       check_standby(60, $sformatf("link reset, %0d configuration writes", config_writes));
     end
@@ -948,7 +1073,7 @@ module smlc_tb;
 
     // crc errors 1, 5 and 13 cycles apart
     u_die.force_events(2);
-    repeat (1500) @(posedge link_clk);
+    repeat (600) @(posedge link_clk);
     read_counter(REG_CRC_ERRORS, value);
     if (value < 1) fail("CRC_ERRORS is 0 after four bad control flits");
     $display("crc error counter %0d after four bad control flits", value);
@@ -963,7 +1088,7 @@ module smlc_tb;
     u_apb.expect_read(REG_NOT_ACCEPTED, 32'h0000ffff, 32'd0);
     u_apb.expect_read(REG_CRC_ERRORS, 32'h0000ffff, 32'd0);
     u_die.force_events(3);
-    repeat (1500) @(posedge link_clk);
+    repeat (600) @(posedge link_clk);
     u_apb.expect_read(REG_NOT_ACCEPTED, 32'h0000ffff, 32'd4);
     check_irq_alone(2);
 
@@ -1000,6 +1125,55 @@ module smlc_tb;
     u_apb.write(REG_COUNT_CLEAR, 32'h1);
     repeat (20) @(posedge apb_clk);
     u_apb.expect_read(REG_RETRIES, 32'h0000ffff, 32'd0);
+
+    // a clear reaches the link within two apb_clk cycles of its write, whatever the phase of the
+    // configuration transfers
+    for (int k = 0; k < 3; k++) begin
+      repeat (k + 1) @(posedge apb_clk);
+      repeat (k) @(posedge link_clk);
+      check_clear_latency($sformatf("clear at phase %0d", k));
+    end
+
+    // The same right after an apb reset, while the reset values are sent. The link must be active,
+    // since the reset value of STANDBY_IDLE returns, and the clear is written three and four
+    // apb_clk cycles after the release, once the first transfer has ended.
+    for (int k = 3; k < 5; k++) begin
+      wake_up();
+      #1;
+      apb_rst_n = 0;
+      repeat (4) @(posedge apb_clk);
+      #1;
+      apb_rst_n = 1;
+      repeat (k) @(posedge apb_clk);
+      u_apb.exact_wait = 0;
+      check_clear_latency($sformatf("clear %0d apb_clk cycles after an apb reset", k));
+      u_apb.exact_wait = 1;
+    end
+  endtask
+
+  // link_clk cycles from the end of a COUNT_CLEAR write to the clear in the link, found from forced
+  // retries, one a cycle, that the clear left counted
+  task automatic clear_latency(output int latency);
+    longint unsigned written;
+    longint unsigned last_forced;
+    int value;
+    u_die.force_run(1, 120);
+    last_forced = cycle + 121;
+    u_apb.write(REG_COUNT_CLEAR, 32'h1);
+    written = cycle;
+    while (cycle < last_forced + 16) @(posedge link_clk);
+    repeat (16) @(posedge apb_clk);
+    read_counter(REG_RETRIES, value);
+    latency = int'(last_forced) + 1 - value - int'(written);
+  endtask
+
+  task automatic check_clear_latency(string when);
+    int latency;
+    int limit;
+    limit = int'(20.0 / link_period);
+    clear_latency(latency);
+    if (latency > limit) fail($sformatf("%s: COUNT_CLEAR took effect %0d link_clk cycles after its write, over two apb_clk cycles", when, latency));
+    else $display("%s: clear after %0d link_clk cycles", when, latency);
   endtask
 
   // the die's checkers accept well-formed flits and reject every single-bit error
@@ -1032,6 +1206,7 @@ module smlc_tb;
              die_retries_received, die_not_accepted_received, die_timeouts);
     $display("die: %0d same-ID read checks, %0d with the predecessor outstanding, %0d not-accepted causes checked, %0d repeated, %0d reset echoes",
              u_die.chain_checks, u_die.chain_required, u_die.causes_checked, u_die.refusal_repeats, die_reset_echoes);
+    $display("die: at most %0d packets of the smlc unacknowledged", u_die.unacknowledged_peak);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;

@@ -72,6 +72,17 @@ package smlc_tb_pkg;
   int corrupt_reset_copy = 0;
   int injections = 0;
   longint unsigned last_injection = 0;
+  longint unsigned last_inbound_fault = 0;
+
+  // directed link-rule cases
+  int request_after_packet = 0;
+  int request_when_unacked = 0;
+  bit spoil_request_packet = 0;
+  bit hold_next_retry = 0;
+  bit strict_ackid = 0;
+  int lose_refusal = 0;
+  int spoil_on_read_run = 0;
+  int spoil_shaped_type = 0;
 
   // die observations
   int die_link_resets = 0;
@@ -96,6 +107,9 @@ package smlc_tb_pkg;
   int replays_with_new_symbols = 0;
   int smlc_replays_with_new_symbols = 0;
   int shaped_data_flits = 0;
+  int refusals_lost = 0;
+  int stale_checks = 0;
+  int held_retries_sent = 0;
   bit die_smlc_ready = 0;
   bit die_power_active = 1;
 
