@@ -618,9 +618,9 @@ module smlc_tb;
   task automatic requests_in_write_stream(int requests, bit spoil);
     spoil_request_packet = spoil;
     fork
-      write_stream(30 * requests);
+      write_stream(20 * requests);
       for (int k = 0; k < requests; k++) begin
-        repeat (100 + urand(40)) @(posedge link_clk);
+        repeat (70 + urand(30)) @(posedge link_clk);
         request_after_packet = 1;
       end
     join
@@ -683,7 +683,7 @@ module smlc_tb;
     requests_in_write_bursts(6);
 
     // a packet-not-accepted waiting when the smlc answers a link-request is dropped
-    requests_in_write_stream(8, 1);
+    requests_in_write_stream(16, 1);
 
     // the smlc repeats a lost packet-not-accepted in place of a status; it rides in a read header,
     // whose symbols only their crc-5 covers, so the die's receiver stays up to act on the repeat
