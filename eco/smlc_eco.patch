@@ -93,7 +93,7 @@ diff -ruN a/rtl/sched.sv b/rtl/sched.sv
 diff -ruN a/tb/die_model.sv b/tb/die_model.sv
 --- a/tb/die_model.sv
 +++ b/tb/die_model.sv
-@@ -132,6 +132,7 @@
+@@ -152,6 +152,7 @@
  
    bit trace = 0;
    logic [127:0] no_data [4];
@@ -101,7 +101,7 @@ diff -ruN a/tb/die_model.sv b/tb/die_model.sv
    logic [127:0] last_read_header [32];
  
    initial begin
-@@ -529,6 +530,7 @@
+@@ -564,6 +565,7 @@
      accept_ackid = ackid;
      buffer_used++;
      drain_at.push_back(cycle + die_drain_cycles);
@@ -290,7 +290,7 @@ diff -ruN a/tb/smlc_tb.sv b/tb/smlc_tb.sv
    apb_master u_apb (
      .clk(apb_clk),
      .psel(apb_psel),
-@@ -1071,7 +1073,10 @@
+@@ -1246,7 +1248,10 @@
        "few_ids": test_few_ids();
        "bursts": test_bursts();
        "backpressure": test_bursts_backpressure();
