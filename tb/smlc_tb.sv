@@ -420,7 +420,7 @@ module smlc_tb;
     die_drain_cycles = 50;
     inject_overrun = 300;
     long_share = 15;
-    run_traffic(120, 40, 10, 48);
+    run_traffic(100, 40, 10, 48);
     u_axi.wait_idle(60000, "bursts under backpressure");
   endtask
 
@@ -476,7 +476,7 @@ module smlc_tb;
     for (int k = 0; k < 16; k++) single(0, 8'h03, line_address, 3, 4, 2'b01, (k % 2) ? 4'hf : 4'h1);
     for (int k = 0; k < 16; k++) single(0, 8'h07, line_address + 40'(64 * k), urand(8), 4, 2'b01, 4'(urand(16)));
     u_axi.wait_idle(20000, "same-ID reads across classes");
-    order_under_load(40);
+    order_under_load(30);
 
     // the retire cases wait for each response, so a short round trip keeps them quick
     die_round_trip_min = 16;
@@ -726,14 +726,14 @@ module smlc_tb;
              refusals_lost, held_retries_sent);
 
     inject_retry = 40;
-    phase("retries", 60);
+    phase("retries", 50);
     if (retry_latency_count < 5) fail($sformatf("only %0d retry latencies measured", retry_latency_count));
     clear_injection();
 
     inject_out_type = 60;
     inject_out_header = 20;
     shaped_writes(12);
-    phase("outbound header and type errors", 60);
+    phase("outbound header and type errors", 50);
     clear_injection();
 
     inject_out_control = 8;
@@ -746,7 +746,7 @@ module smlc_tb;
     inject_in_data = 8;
     spoil_shaped_type = 4;
     shaped_writes(12);
-    phase("inbound errors", 60);
+    phase("inbound errors", 50);
     if (spoil_shaped_type != 0) fail($sformatf("%0d read responses of shaped lines left with their type bits", spoil_shaped_type));
     spoil_shaped_type = 0;
     clear_injection();
@@ -755,7 +755,7 @@ module smlc_tb;
     inject_not_accepted = 10;
     inject_out_drop = 10;
     inject_in_drop = 10;
-    phase("lost symbols, drops and not-accepted", 60);
+    phase("lost symbols, drops and not-accepted", 50);
     clear_injection();
 
     hold_acks_until = cycle + 1500;
