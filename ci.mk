@@ -28,7 +28,6 @@ ci:
 	@$(MAKE) --no-print-directory times
 	@echo "ci: every step passed"
 
-# make starts ready steps in this order, so the flow and the layout checks go first
 ci-steps: ci-model ci-function ci-layout ci-own ci-early ci-early-routed ci-floorplan
 
 ci-model:
@@ -42,14 +41,15 @@ ci-flow: final
 ci-layout: ci-flow
 	$(call ci_timed,layout) $(CI_SIGNOFF) --only placement,macros,grid,routing,slack --out $(SIGNOFF_OUT)/ci_layout
 
-ci-early: repair
+# the checks on the placed DEF wait for the whole flow, or they take the flow's place and hold up the layout step
+ci-early: repair | ci-flow
 	$(call ci_timed,early) $(CI_SIGNOFF) --early $(BUILD_DIR)/6_repair.def --out $(SIGNOFF_OUT)/ci_early
 
 # the tree, hold repair and scan reordering change the netlist after placement
 ci-early-routed: ci-flow
 	$(call ci_timed,early-routed) $(CI_SIGNOFF) --early $(BUILD_DIR)/final.def --out $(SIGNOFF_OUT)/ci_early_routed
 
-ci-floorplan: repair
+ci-floorplan: repair | ci-flow
 	$(call ci_timed,floorplan) $(MAKE) --no-print-directory check
 
 ci-own: ci-flow
