@@ -192,6 +192,176 @@ in the same way.
        after five identical copies.
      - link model, ``link_errors``
 
+Model counterexamples
+---------------------
+
+Each counterexample of the two protocol models (Protocol models, section
+Runs) became a rule of the specification. The table names the testbench
+case that shows each rule held, or why none can. The ``link_errors`` cases
+are directed, and the die model fails the run on the check given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 8 22 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ``link_window32``
+     - With all 32 ackIDs in use, a link-response naming the oldest one is
+       read as none arrived, and the die delivers a packet twice.
+     - high
+     - At most 31 packets are outstanding.
+     - ``link_errors``, held acknowledgements: up to 30 packets wait
+       unacknowledged while the die holds its acceptances past ``TIMEOUT``,
+       and the die model fails a 32nd and any write that lands twice or not
+       at all
+   * - ``link_four_copies``
+     - Four data flits shaped as link-request copies complete a run.
+     - high
+     - Five copies.
+     - ``link_errors``, lines of link-request copies: four read responses
+       whose header becomes a control flit and whose four data flits are one
+       link-request (input-status) copy. The die model fails a link-response
+       that no link-request of its own asked for.
+   * - ``link_plan_stop``
+     - After a write header loses its type bit, a data flit shaped as a
+       control flit is acted on.
+     - high
+     - A stopped receiver acts only on runs of five copies.
+     - ``link_errors``, inbound errors: four read responses of lines shaped
+       as packet-accepted, link-request and link-response flits have their
+       type bits corrupted, and every response completes with no unasked
+       link-response
+   * - ``link_no_echo``
+     - After a link reset inside a write packet, the die takes reset copies
+       as data and never resets.
+     - high
+     - The die echoes link-request (reset) and ``smlc`` waits for it.
+     - ``link_reset``: a reset after the header and one data flit of a write
+       packet, with the third reset copy corrupted. The die's expected ackID
+       is not arranged to be 0.
+   * - ``link_phy_drop``
+     - A dropped header lets a data flit fall on a packet boundary.
+     - high
+     - The PHY never deletes a flit (Interface specification, PHY).
+     - none, as no check can find the fault. The die model's faults replace
+       flits and never delete one.
+   * - ``link_ack_order``
+     - An acceptance sent after a packet-retry or link-response names a
+       packet already freed.
+     - high
+     - A waiting packet-accepted is dropped when packet-retry or
+       link-response is sent.
+     - ``backpressure`` for the retry, and ``link_errors``, link-requests in
+       write bursts, for the link-response. The die model fails an
+       acceptance that names no packet in its window.
+   * - ``link_stale_retry``
+     - A retry raised for a full buffer leaves after the link-response and
+       names a freed packet.
+     - high
+     - Entering error-stopped drops a waiting packet-retry, and answering a
+       link-request drops a waiting packet-retry and packet-not-accepted.
+     - ``link_errors``, link-requests after corrupted packets. With nothing
+       corrupted since its link-request, the die model fails a packet-retry
+       or packet-not-accepted in the three flits before the link-response or
+       after it.
+   * - ``link_no_repeat``
+     - A lost packet-not-accepted leaves the receiver stopped, and the link
+       moves only by timeouts.
+     - medium
+     - A receiver in error-stopped repeats packet-not-accepted in place of
+       each status symbol.
+     - ``link_errors``, lost not-accepted: two packet-not-accepted symbols
+       carried in read headers lose their CRC-5, and the die model fails
+       the run unless each is repeated within 256 flits.
+   * - ``ot_no_retire_mask``
+     - A line allocated in the cycle its ID's only line retires, or the
+       cycle after, waits for ever (DR-2).
+     - high
+     - Bypasses 1 and 2.
+     - ``order``: 24 ARs in the cycle of the last R beat of their ID and 24
+       AWs in the cycle of their ID's B
+   * - ``ot_no_previous_line``
+     - The second of two same-ID lines allocated back to back becomes head
+       early.
+     - high
+     - Bypass 3.
+     - ``order`` (same-ID reads across classes) and ``bursts`` (INCR bursts
+       that cross lines)
+   * - ``ot_no_tail_clear``, ``ot_plan_previous``
+     - Two entries of one ID hold the tail flag.
+     - high
+     - Bypasses 4 and 5.
+     - ``order``, back-to-back same-ID lines over two IDs. The allocation
+       pattern of the model (cycles *t*, *t* + 1, *t* + 3) is reached in
+       traffic only and is not counted.
+   * - ``ot_no_chain``
+     - Later reads of one ID fill the ROB and the first is refused for
+       ever.
+     - high
+     - The die's chained-read rule (link rule 12).
+     - ``few_ids``: one ID with about 127 reads at the die, which returns
+       them in any order the chain allows
+   * - ``ot_no_reserve``
+     - Writes waiting for data take the whole table.
+     - high
+     - Reads and writes each hold at most ``OT_ENTRIES`` - 1 entries (SR-1).
+     - ``copy``
+
+The rule that a sender waiting for a link-response ignores packet-retry has
+no counterexample of its own, since the model fixes that point. Its case is
+in ``link_errors``. The die refuses a packet and holds the packet-retry
+until ``smlc`` has timed out and sent its link-request, and the die model
+then fails any packet that arrives with an ackID other than the expected
+one. A retry acted on in the wait is seen only when it starts a resend,
+which ``replay`` blocks twice (the retry is not taken, and no resend starts
+while the link is not up). Either term alone keeps the case passing,
+because the die's link-response names the retried ackID, so the case fails
+only when both are removed.
+
+Mutant survivors
+----------------
+
+The mutant check of the whole sign-off run left three survivors in control
+logic. Each was answered with a test, or shown to change no output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-90
+     - The reset value of ``config_changed`` in ``regs`` inverted. After an
+       APB reset the configuration word is sent twice, which delays a
+       clear written during the second transfer.
+     - low
+     - A clear must reach the link within two ``apb_clk`` cycles of its
+       write once the link is idle, also after an APB reset.
+     - ``registers``, clear latency after an APB reset
+   * - M-93
+     - ``link_wanted_sync`` stuck at 1 in the send condition of
+       ``cdc_config``. The configuration word is sent without a pause, and
+       a clear waits for the transfer in flight.
+     - low
+     - The same bound on the clear latency, measured at three phases of
+       ``apb_clk``.
+     - ``registers``, clear latency
+   * - M-95
+     - ``write_step[6]`` stuck at 1 in the last address choice of
+       ``packer``. The replay buffer's write address changes while its
+       write enable is low.
+     - none
+     - none. Every write to the replay buffer has its address set by the
+       branch that sets its enable, so no output changes.
+     - not coverable at the ports
+
 Runs
 ----
 
@@ -205,6 +375,13 @@ holds the ``workload`` figure to 5.0 (measured 5.00), which covers DR-4 and
 DR-5 for throughput as well. The port timing named for DR-11 passed at every
 corner in that run (setup +21.1 ps in ``func`` at the slow corner, port skew
 10.5 ps).
+
+The closure cases of the last three sections were added later. With them,
+the twelve runs pass at commit ``7599819`` in sign-off's bench check (16 of
+16 items), the coverage check (97.9% of lines and 97.3% of branches) and the
+mutant check, which caught 30 of 30 mutants and 19 of 20 in control logic.
+The one left is M-95. The four-state simulator passes the same runs. Gate-level
+simulation was not repeated with the new bench.
 
 The two Murphi models are run by ``make model`` outside CI. Their last
 results (every configuration passes, and each counterexample configuration
@@ -242,7 +419,8 @@ shows the error it exists to show) are in Protocol models, section Runs.
      - DR-6
      - pass
    * - ``link_errors``
-     - DR-7, DR-12, SR-6
+     - DR-7, DR-12, SR-6, the link model's counterexamples and the waiting
+       sender's retry rule (Model counterexamples)
      - pass
    * - ``power``
      - SR-2
@@ -258,7 +436,7 @@ shows the error it exists to show) are in Protocol models, section Runs.
      - pass
    * - ``registers``
      - DR-10 (``RETRIES`` and ``NOT_ACCEPTED`` counted exactly,
-       ``CRC_ERRORS`` only required to be nonzero)
+       ``CRC_ERRORS`` only required to be nonzero), M-90, M-93
      - pass
    * - sign-off port timing
      - DR-11
