@@ -214,7 +214,7 @@ are directed, and the die model fails the run on the check given.
        read as none arrived, and the die delivers a packet twice.
      - high
      - At most 31 packets are outstanding.
-     - ``link_errors``, held acknowledgements: up to 30 packets wait
+     - ``link_errors``, held acknowledgements: 31 packets wait
        unacknowledged while the die holds its acceptances past ``TIMEOUT``,
        and the die model fails a 32nd and any write that lands twice or not
        at all
