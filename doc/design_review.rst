@@ -362,6 +362,114 @@ logic. Each was answered with a test, or shown to change no output.
        branch that sets its enable, so no output changes.
      - not coverable at the ports
 
+Closure findings
+----------------
+
+A read of the first whole sign-off runs and of the landed layout found the
+cases below. Each was fixed at its cause, and none by easing a limit, a
+constraint or a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CL-1
+     - One V0.M1.AUX.3 marker at (208.85, 49.55) in two clean rebuilds: a
+       router M1 wire crossed the V0 contact under an XOR2x2 input pin.
+     - high
+     - The detailed router starts at M2, as global routing does, and
+       reaches M1 pins by VIA12 only.
+     - sign-off drc (Runs, DRC trace record)
+   * - CL-2
+     - The keep-out side was rounded to the nearest site, 42.066 um, below a
+       fifth of the die width (42.077 um).
+     - medium
+     - The side is rounded up to 42.120 um (780 sites, 156 rows), and the
+       floorplan check fails a side below a fifth of the width.
+     - floorplan check, seen to fail on the old side
+   * - CL-3
+     - Three mutants in control logic survived, and four rules of the link
+       model had no directed bench case.
+     - medium
+     - New checks in ``registers`` and ``link_errors`` (see Mutant
+       survivors and Model counterexamples).
+     - sign-off mutants, ``registers``, ``link_errors``
+   * - CL-4
+     - CI took 2,398 s against the 30-minute aim and ran no coverage.
+     - medium
+     - Coverage joins the function step, steps run two at a time, and the
+       early check on the routed DEF stands in for the constrained check,
+       which the whole run keeps.
+     - CI run record
+   * - CL-5
+     - The twelve bench runs took 45 s, over the 40 s that sign-off allows.
+     - low
+     - Shorter random traffic where the measurement window allows.
+     - sign-off bench (31 s)
+   * - CL-6
+     - Hold at the scan inputs missed by 0.4 ps (``scan_in[6]``, shift, FF)
+       once the layout changed, since the first flop of a chain sits behind a
+       clock gate.
+     - medium
+     - Two buffers before the first flop of each chain.
+     - sign-off slack
+
+Second revision
+---------------
+
+The starvation guard of the second revision was reviewed against the same
+pick, with the cases below. Its rule is in the Interface specification,
+section Second revision, and its bench cases are part of the revision's
+patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - Class 3 has 40 read lines queued and classes 2, 1 and 0 one line
+       each, with the credit holding the pick to about one line a round
+       trip. All 40 class 3 lines reach the die before any lower line, so a
+       lower class waits for as long as class 3 has lines.
+     - medium
+     - A 5-bit count of class 3 grants made while a lower class waits. At
+       16 the next open slot goes to the highest waiting lower class.
+     - ``order`` (three lower classes behind class 3), sched assertions,
+       reference model tests
+   * - ECO-2
+     - A count that a lower grant does not clear gives the lower classes
+       every slot after the first guard slot. One that only a lower grant
+       clears carries a count from a run in which nothing waited, so a lower
+       line that arrives after class 3 ran alone is served early.
+     - medium
+     - The count is cleared by a lower grant and in every cycle in which no
+       lower class waits.
+     - ``order`` (lower line after class 3 ran alone), sched assertions
+   * - ECO-3
+     - A count cleared by closed gates never reaches 16 while the credit or
+       the symbol-due gate closes between picks, so the lower line waits
+       for all class 3 lines.
+     - medium
+     - Closed gates hold the count, and the guard never opens a closed
+       gate.
+     - ``order`` (gate closed in mid-run), sched assertions
+   * - ECO-4
+     - The base revision's one-cycle-pick assertion expects class 3 at the
+       guard slot, so it fails on a correct second revision.
+     - low
+     - Class 3 leaves the asserted contest while the guard is due.
+     - every run, sched assertions
+
 Runs
 ----
 
