@@ -1,0 +1,103 @@
+# second revision's layout: the patched RTL carried into the base revision's routed database
+ECO_DIR ?= build/smlc_eco
+ECO_DESIGN ?= $(ECO_DIR)/design.json
+ECO_BASE_DIR ?= build/smlc
+ECO_CELL_LIMIT ?= 300
+ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN) 2>/dev/null)
+ECO_MACRO_LEFS = $(foreach m,$(MACROS),$(ECO_BASE_DIR)/views/$(m).lef)
+ECO_CHECKS_DIR = $(ECO_DIR)/checks
+
+export ECO_BASE_DIR
+
+.PHONY: eco-synth eco-patch eco-route eco-counts eco-final eco-gds eco-image eco-equiv eco-scan-shift
+
+eco-synth: $(ECO_DIR)/synth.v
+eco-patch: $(ECO_DIR)/eco_patch.tcl
+eco-route: $(ECO_DIR)/8_route.odb
+eco-counts: $(ECO_DIR)/reports/eco_counts.txt
+eco-final: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
+eco-gds: $(ECO_DIR)/final.gds
+eco-image: $(ECO_DIR)/final.png
+
+# the stamp macro writes under BUILD_DIR, so its paths are moved into the revision's folder;
+# the base's files are named through ECO_BASE_DIR, which the move leaves alone
+eco_moved = $(eval $(subst $(BUILD_DIR)/,$(ECO_DIR)/,$(1)))
+
+$(ECO_DIR)/logs:
+	mkdir -p $@ $(ECO_DIR)/reports
+
+# synthesis of the patched RTL, by the base's script and settings
+$(call eco_moved,$(call stamp,eco_synth,$$(ECO_RTL_FILES) $(ECO_DESIGN) $(SDC_FILE) $(SYNTH_SCRIPT)))
+$(ECO_DIR)/synth.v: private BUILD_DIR = $(ECO_DIR)
+$(ECO_DIR)/synth.v: private RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/eco_synth.sum | $(ECO_DIR)/logs
+	$(call timed,eco_synth) $(SYNTH) $(SYNTH_SCRIPT) > $(ECO_DIR)/logs/eco_synth.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/logs/eco_synth.log; false)
+	@tail -1 $(ECO_DIR)/reports/synth_summary.txt
+
+# the patch: which base nets take the new logic, which gates and registers that takes, and which gates go
+$(call eco_moved,$(call stamp,eco_patch,flow/eco_patch.py $(ECO_DIR)/synth.v $$(ECO_BASE_DIR)/final.v))
+$(ECO_DIR)/eco_patch.tcl: private BUILD_DIR = $(ECO_DIR)
+$(ECO_DIR)/eco_patch.tcl: $(ECO_DIR)/stamps/eco_patch.sum
+	$(call timed,eco_patch) python3 flow/eco_patch.py --layout $(ECO_BASE_DIR)/final.v --synth $(ECO_DIR)/synth.v \
+	  --lef $(CELL_LEFS) $(ECO_MACRO_LEFS) --liberty $(SLOW_LIBS) $(MACRO_LIBS) \
+	  --out $@ --report $(ECO_DIR)/reports/eco_patch.txt > $(ECO_DIR)/logs/eco_patch.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/logs/eco_patch.log; false)
+	@tail -1 $(ECO_DIR)/logs/eco_patch.log
+
+# layout stages in the revision's folder: its own patch and shift repair, then the base's antenna check,
+# fill and final views
+define eco_stage
+$(call eco_moved,$(call stamp,$(3),$(2) flow/$(3).tcl $(LAYOUT_INPUTS) $(4)))
+$(ECO_DIR)/$(1): private BUILD_DIR = $(ECO_DIR)
+$(ECO_DIR)/$(1): $(ECO_DIR)/stamps/$(3).sum
+	$$(call timed,$(3)) $$(PNR) -log $(ECO_DIR)/logs/$(3).log flow/$(3).tcl > /dev/null 2>&1 \
+	  || (tail -20 $(ECO_DIR)/logs/$(3).log; false)
+endef
+$(eval $(call eco_stage,7_eco.odb,$(ECO_DIR)/eco_patch.tcl $$(ECO_BASE_DIR)/final.odb,eco,flow/eco_wires.tcl))
+$(eval $(call eco_stage,8_route.odb,$(ECO_DIR)/7_eco.odb,eco_shift,flow/eco_wires.tcl $(SHIFT_SDC_FILE)))
+$(eval $(call eco_stage,reports/antenna_summary.txt,$(ECO_DIR)/8_route.odb,antenna,))
+$(eval $(call eco_stage,9_fill.odb,$(ECO_DIR)/8_route.odb,fill,$(ECO_DIR)/reports/antenna_summary.txt \
+  $(ECO_DIR)/reports/eco_counts.txt))
+$(eval $(call eco_stage,final.odb,$(ECO_DIR)/9_fill.odb,final,))
+
+# added and moved cells against the limit; over it, the report is kept under another name and the flow stops before fill
+$(call eco_moved,$(call stamp,eco_counts,flow/eco_counts.py $(ECO_DIR)/8_route.odb $$(ECO_BASE_DIR)/final.def))
+$(ECO_DIR)/reports/eco_counts.txt: $(ECO_DIR)/stamps/eco_counts.sum
+	rm -f $(ECO_DIR)/reports/eco_counts_over_limit.txt
+	python3 flow/eco_counts.py --base $(ECO_BASE_DIR)/final.def --eco $(ECO_DIR)/8_route.def \
+	  --limit $(ECO_CELL_LIMIT) --report $@ > $(ECO_DIR)/logs/eco_counts.log 2>&1 \
+	  || { cat $(ECO_DIR)/logs/eco_counts.log; mv $@ $(ECO_DIR)/reports/eco_counts_over_limit.txt; false; }
+	@cat $(ECO_DIR)/logs/eco_counts.log
+
+# layout stream, as the base's
+$(call eco_moved,$(call stamp,eco_gds,$(ECO_DIR)/final.odb flow/gds.py $(ECO_MACRO_LEFS)))
+$(ECO_DIR)/final.gds: private BUILD_DIR = $(ECO_DIR)
+$(ECO_DIR)/final.gds: $(ECO_DIR)/stamps/eco_gds.sum
+	$(call timed,gds) python3 flow/gds.py --def $(ECO_DIR)/final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(ECO_MACRO_LEFS) --gds $(GDS_FILES) --allow-empty '^fakeregfile_' --out $@ \
+	  > $(ECO_DIR)/logs/gds.log 2>&1 || (tail -20 $(ECO_DIR)/logs/gds.log; false)
+	@tail -1 $(ECO_DIR)/logs/gds.log
+
+$(call eco_moved,$(call stamp,eco_image,$(ECO_DIR)/final.odb flow/image.tcl))
+$(ECO_DIR)/final.png: $(ECO_DIR)/stamps/eco_image.sum
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_DIR)/final.def IMAGE_FILE=$@ \
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(ECO_DIR)/logs/final_image.log 2>&1
+
+# own checks on the revision: the chains shift end to end, and the final netlist equals the patched RTL
+eco-scan-shift: $(ECO_DIR)/final.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/final.v CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	  SCAN_REPORTS="$(ECO_DIR)/reports/scan_chains.txt $(ECO_DIR)/reports/scan_order.txt"
+
+eco-equiv: private EQUIV_DIR = $(ECO_CHECKS_DIR)/equiv
+eco-equiv: $(ECO_DIR)/final.odb $(ECO_DIR)/synth.v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	BUILD_DIR=$(EQUIV_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" $(EQUIV_SYNTH) $(abspath $(EQUIV_DIR))/in/stages \
+	  > $(EQUIV_DIR)/synth.log 2>&1 || { tail -20 $(EQUIV_DIR)/synth.log; echo "equiv: FAIL: synthesis with stages"; false; }
+	@cmp -s $(EQUIV_DIR)/synth/synth.v $(ECO_DIR)/synth.v \
+	  || echo "equiv: note: $(ECO_DIR)/synth.v differs from this synthesis, so the hints fit the netlist less"
+	$(EQUIV_REF) $(ECO_RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/ref.log; echo "equiv: FAIL: reference"; false; }
+	$(EQUIV_JOB) --design $(ECO_DESIGN) --netlist $(ECO_DIR)/final.v --remove-ports $(EQUIV_REMOVED_PORTS) \
+	  --hold $(EQUIV_HOLD) --threads $(THREADS) --out $(EQUIV_DIR)
