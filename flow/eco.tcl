@@ -9,6 +9,10 @@ set build $eco_build
 set_wire_rc -clock -layer M5
 remove_fillers
 
+# the router writes its reports only where violations are left, so an old one must not stand in for them
+set reports $build/reports
+file delete -force $reports/eco_route_drc.rpt $reports/eco_shift_drc.rpt
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -216,7 +220,6 @@ puts "eco: [llength $eco_cells] gates and [llength $registers] registers added,\
 
 # timing repair on the global routes, as the base flow repairs after routing; setup only where it misses
 estimate_parasitics -global_routing
-set reports $build/reports
 report_worst_slack -max > $reports/eco_patch_slack.txt
 report_worst_slack -min >> $reports/eco_patch_slack.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
@@ -241,7 +244,7 @@ place_new_cells $base_cells
 clear_changed_wires $patched_pins
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion_repair.rpt
 
-detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 0
+detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
 
 set report [open $reports/eco_scan.txt w]
 puts $report [join $scan_inserts \n]

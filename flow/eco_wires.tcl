@@ -37,14 +37,18 @@ proc clear_changed_wires {before} {
   return $cleared
 }
 
-# unchanged cells stay where they are while the new and resized ones are legalized
+# unchanged cells go back to their places and stay there while the new and resized ones are legalized;
+# timing repair may have moved some of them along late paths
 proc place_new_cells {base} {
   global block
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $base $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $base $name] 0] ne [[$inst getMaster] getName]} continue
+    lassign [dict get $base $name] master x y orient
+    if {$master ne [[$inst getMaster] getName]} continue
+    $inst setOrient $orient
+    $inst setLocation $x $y
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
