@@ -1,0 +1,186 @@
+CI time
+=======
+
+CI runs on every landing (``.ci/run``, then ``make ci THREADS=4``) and aims
+at 30 minutes. Its last landing before this change took 2,398 s and ran no
+coverage. The constrained check on the final layout took about 25 minutes of
+that run. CI now runs coverage, leaves the constrained check of the extracted
+layout to the whole sign-off run, and runs the early sign-off on the routed
+DEF as well as on the placed one. Two steps run at once, each held to
+``THREADS`` cores (``CI_JOBS``), and each step's wall time and peak memory
+are written to ``build/signoff/ci_times.txt``.
+
+Where the constrained check's time went
+---------------------------------------
+
+``signoff run signoff/smlc.toml --only constrained`` on the final layout of
+the base build took 1,687 s (28 min) with sign-off's default core count and
+2.6 GB at most. Its own command lines and logs give the steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - sessions
+     - wall time (s)
+   * - layout export
+     - 1
+     - 15
+   * - extraction (one RC set in ASAP7)
+     - 1, one thread
+     - 45
+   * - timing sessions, both modes at SS, TT and FF
+     - 6 side by side, one thread each
+     - 243 to 251
+   * - constraint audit at SS, ``shift``
+     - 1, one thread
+     - 1,292
+   * - constraint audit at SS, ``func``
+     - 1, one thread
+     - 1,369
+
+The audit is one single-threaded timer session a mode, so more cores do not
+shorten it. Its facts file (``audit.tsv``) shows where it spends the time. It traces paths
+from and to each port (755 in ``func``, 771 in ``shift``) before and after
+the exceptions are applied, then every timed endpoint (44,620). With
+propagated clocks and extracted parasitics the ports of ``func`` went by at
+about 70 a minute in the last ten minutes of the session. The same audit on
+the placed DEF, with ideal clocks and no parasitics, took 138 s.
+
+What CI runs now
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it runs
+     - catches
+   * - model
+     - pytest on the reference model
+     - model regressions
+   * - function
+     - sign-off's lock, design, bench, coverage and mutants
+     - bench failures, coverage under 90%, mutant bars missed
+   * - flow
+     - ``make final``, synthesis to GDS at full size
+     - a stage that stops (the antenna check stops the flow on a violation)
+   * - layout
+     - sign-off's placement, macros, grid, routing and slack on the final DEF
+     - an illegal macro, an unconnected supply, an unrouted net or open,
+       a DRC violation of the routed shapes, negative slack in any mode and
+       corner
+   * - early
+     - ``--early`` on the placed DEF (``6_repair.def``)
+     - an unconstrained endpoint, a constraint that matches nothing, an
+       exception without reason, taps
+   * - early-routed
+     - ``--early`` on the routed DEF (``final.def``)
+     - the same on the last netlist of the flow
+   * - floorplan
+     - ``make check`` on the placed DEF and the flow's settings
+     - pins, keep-out, macros, chains and layers off the floorplan targets
+   * - own-checks
+     - scan shift, four-state reset, targets, equivalence
+     - broken chains, unknown control outputs, scan and SLVT targets,
+       a final netlist unlike the RTL
+
+Each sign-off step fails on any item that ``signoff/pending`` does not list.
+The routing check runs its own DRC on the routed shapes and traces every net,
+so it does not rest on the router's report, which the route stage writes
+without stopping the flow.
+
+Why nothing the requirements list is lost
+-----------------------------------------
+
+The early run executes the checks lock, sdc, constrained and exceptions in
+every mode and corner, with the committed SDC read as in a whole run. On the
+placed DEF it passed the same 19 constrained items and 3 exception items as
+the whole run of ``5e93736``. The SDC names only ports, clocks and library
+cells, so whether a constraint matches anything is settled by the ports and
+the netlist's paths. Cells added after placement (the clock trees, hold
+buffers, the scan reorder) are covered by the second early run on the routed
+DEF. The whole sign-off run (``make signoff``) still runs every check,
+constrained among them.
+
+Sign-off's help lists what an early run leaves to a whole run: slack, legal
+placement, clock latencies, reference pins and what a port delay counts from.
+CI's layout step judges slack and legal placement on the final DEF. The other
+three belong to the sdc and clocks checks, which the old CI did not run
+either.
+
+Times
+-----
+
+The probes ran on the base build, with sign-off held to 4 cores (``-j 4``)
+except for the constrained probe, partly beside one another and beside other
+runs on the machine, so they are rough. The clean run is ``.ci/run`` on a fresh clone
+of commit ``fdb9d42`` with an empty environment, ``build/`` inside the clone,
+and two steps at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - old CI, probes (s)
+     - new CI, clean run (s)
+   * - model
+     - 1.5
+     - 1.0
+   * - function
+     - 485 (with coverage)
+     - 373
+   * - flow, synthesis to GDS (sum of the stages)
+     - 194
+     - 172
+   * - layout without constrained
+     - 741
+     - 651
+   * - constrained on the extracted layout
+     - 1,687
+     - not run
+   * - early, placed DEF
+     - 281
+     - 296
+   * - early, routed DEF
+     - 269 (not in the old CI)
+     - 322
+   * - floorplan
+     - 64
+     - 73
+   * - own checks
+     - 132
+     - 101
+   * - whole CI
+     - 2,398 (last landing, one step at a time)
+     - 1,097
+
+The clean run's ``build/signoff/ci_times.txt``::
+
+   model 1.00 s 38092 KB
+   function 372.70 s 1061788 KB
+   own-checks 101.02 s 1481540 KB
+   early 296.18 s 1151028 KB
+   layout 651.46 s 6933132 KB
+   floorplan 73.02 s 199696 KB
+   early-routed 321.53 s 1655496 KB
+
+It ended with ``ci: every step passed``. Coverage reached 97.9% of lines and
+97.3% of branches, and the benches caught 30 of 30 mutants and 19 of 20 in
+control logic (the survivor is a stuck condition on ``u_packer.write_step[6]``
+in ``rtl/packer.sv``). Setup slack was +57 ps (``func``, SS) and hold slack +6.9 ps
+(FF), with 0 open nets and 0 routing violations. The longer lane was the
+function step, the own checks and both early runs (1,091 s). Two steps at a
+time used 5.4 cores on average, and can use 8. With ``CI_JOBS=1`` the steps
+add up to about 1,990 s on 4 cores, which was not run as a whole. The largest
+step took 6.9 GB. The machine's free memory fell to 9.0 GB while a whole
+sign-off run of another build started beside it.
+
+Not checked
+-----------
+
+The choice rests on sign-off's help and on the passing runs above. No fault
+was planted to show the early run failing on an unconstrained endpoint,
+because sign-off's checks are not tested by the project. The clone's lock
+check had nothing to compare, because the clone has no ``../shared/lock``.
+It passed in the working checkout.
