@@ -75,6 +75,39 @@ router's violation count; area is standard-cell area in um2.
      - 0 router, 1 deck
      - 12,818
      - signoff-5e93736.rst
+   * - 630e20e
+     - trial layout: keep-out 42.120 um, router from M2 (the route change of ea76955)
+     - final and GDS
+     - 73,898
+     - +37.9 (sign-off)
+     - 0
+     - -0.4 (sign-off, shift at FF, ``scan_in[6]``)
+     - 0
+     - 0 router, 0 deck
+     - 12,744
+     - drc-trace.rst, keepout.rst
+   * - ea76955
+     - trial layout with the scan input buffers
+     - final and GDS
+     - 73,933
+     - +57.1 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 12,799
+     - keepout.rst
+   * - 2fc3416
+     - whole sign-off run with --record, clean clone: SIGNOFF PASS
+     - sign-off
+     - 73,933
+     - +57.1 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 12,799
+     - signoff-2fc3416.rst
 
 ``layout.png`` is drawn by ``make image`` (``flow/image.tcl``) from the final
-DEF of commit ``5e93736`` and reduced to 600 pixels wide and 64 colours.
+DEF of commit ``2fc3416`` and reduced to 600 pixels wide and 64 colours.
