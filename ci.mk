@@ -55,9 +55,19 @@ ci-floorplan: repair | ci-flow
 ci-own: ci-flow
 	$(call ci_timed,own-checks) $(MAKE) --no-print-directory own-checks
 
-# a clean rebuild to GDS, the whole sign-off run, then the own checks
+# both revisions rebuilt from clean to GDS, then the whole sign-off run and the own checks of each; every step runs,
+# and the last line names those that failed
+SIGNOFF_ECO = signoff run signoff/smlc_eco.toml
+
 signoff:
 	$(MAKE) clean
+	rm -rf build/smlc_eco
 	$(MAKE) final image
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/$(DESIGN)
-	$(MAKE) own-checks
+	$(MAKE) eco-final eco-image
+	@failed=""; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/$(DESIGN) || failed="$$failed $(DESIGN)"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(SIGNOFF_ECO) --out $(SIGNOFF_OUT)/smlc_eco || failed="$$failed smlc_eco"; \
+	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: both revisions passed"

@@ -12,6 +12,7 @@ EQUIV_NETLIST ?= $(BUILD_DIR)/final.v
 EQUIV_DIR = $(CHECKS_DIR)/equiv
 EQUIV_REMOVED_PORTS = scan_out
 EQUIV_HOLD = scan_en=0
+FOUR_STATE_DESIGN ?= design.json
 
 .PHONY: own-checks scan-shift four-state targets equiv
 
@@ -34,8 +35,8 @@ scan-shift:
 # RTL from x through both resets; FOUR_STATE_REPLACE takes --replace FILE=COPY
 four-state: SIM_TOP = four_state_tb
 four-state:
-	python3 checks/four_state.py --models $(MACRO_MODELS) $(ICG_MODEL) --harness checks/four_state.sv \
-	  --out $(CHECKS_DIR)/four_state --sim "$(SIM_RUN)" $(FOUR_STATE_REPLACE)
+	python3 checks/four_state.py --design $(FOUR_STATE_DESIGN) --models $(MACRO_MODELS) $(ICG_MODEL) \
+	  --harness checks/four_state.sv --out $(CHECKS_DIR)/four_state --sim "$(SIM_RUN)" $(FOUR_STATE_REPLACE)
 
 targets:
 	python3 checks/targets.py --def $(TARGETS_DEF) --reports $(TARGETS_REPORTS)
@@ -53,3 +54,23 @@ equiv:
 	  || { tail -20 $(EQUIV_DIR)/ref.log; echo "equiv: FAIL: reference"; false; }
 	$(EQUIV_JOB) --netlist $(EQUIV_NETLIST) --remove-ports $(EQUIV_REMOVED_PORTS) --hold $(EQUIV_HOLD) \
 	  --threads $(THREADS) --out $(EQUIV_DIR)
+
+# the second revision: its build folder and its patched sources
+.PHONY: eco-own-checks eco-four-state eco-targets
+
+eco-own-checks:
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="eco-scan-shift eco-four-state eco-targets eco-equiv"
+
+# the second revision's make files come later in the Makefile, so their folders are named in the recipes only
+eco-four-state: eco-source
+	$(MAKE) --no-print-directory four-state FOUR_STATE_DESIGN=$(ECO_DESIGN) CHECKS_DIR=$(ECO_DIR)/checks
+
+# the clock tree and the synchronizers are the base's, frozen, so their reports are read from the base's folder
+eco-targets:
+	@test -f $(ECO_DIR)/final.def || { echo "targets: FAIL: $(ECO_DIR)/final.def does not exist"; false; }
+	rm -rf $(ECO_DIR)/checks/target_reports
+	mkdir -p $(ECO_DIR)/checks/target_reports
+	cp $(ECO_DIR)/reports/final_summary.txt $(ECO_DIR)/reports/scan_chains.txt $(ECO_DIR)/checks/target_reports/
+	cp $(ECO_BASE_DIR)/reports/scan_swap.txt $(ECO_BASE_DIR)/reports/cts_latency.txt $(ECO_BASE_DIR)/reports/cts_skew.txt \
+	  $(ECO_DIR)/checks/target_reports/
+	$(MAKE) --no-print-directory targets TARGETS_DEF=$(ECO_DIR)/final.def TARGETS_REPORTS=$(ECO_DIR)/checks/target_reports
