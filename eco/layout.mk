@@ -61,9 +61,9 @@ $(eval $(call eco_stage,9_fill.odb,$(ECO_DIR)/8_route.odb,fill,$(ECO_DIR)/report
   $(ECO_DIR)/reports/eco_counts.txt))
 $(eval $(call eco_stage,final.odb,$(ECO_DIR)/9_fill.odb,final,))
 
-# added and moved cells against the limit; over it, the report is kept under another name and the flow stops before fill
-$(call eco_moved,$(call stamp,eco_counts,flow/eco_counts.py $(ECO_DIR)/8_route.odb $$(ECO_BASE_DIR)/final.def))
-$(ECO_DIR)/reports/eco_counts.txt: $(ECO_DIR)/stamps/eco_counts.sum
+# added and moved cells against the limit, counted on every call; over it, the report is kept under another name
+# and the flow stops before fill, which reads the report by content
+$(ECO_DIR)/reports/eco_counts.txt: $(ECO_DIR)/8_route.odb FORCE
 	rm -f $(ECO_DIR)/reports/eco_counts_over_limit.txt
 	python3 flow/eco_counts.py --base $(ECO_BASE_DIR)/final.def --eco $(ECO_DIR)/8_route.def \
 	  --limit $(ECO_CELL_LIMIT) --report $@ > $(ECO_DIR)/logs/eco_counts.log 2>&1 \
