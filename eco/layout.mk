@@ -71,7 +71,7 @@ $(ECO_DIR)/reports/eco_counts.txt: $(ECO_DIR)/8_route.odb FORCE
 	@cat $(ECO_DIR)/logs/eco_counts.log
 
 # layout stream, as the base's
-$(call eco_moved,$(call stamp,eco_gds,$(ECO_DIR)/final.odb flow/gds.py $(ECO_MACRO_LEFS)))
+$(call eco_moved,$(call stamp,eco_gds,$(ECO_DIR)/final.odb flow/gds.py $$(ECO_MACRO_LEFS)))
 $(ECO_DIR)/final.gds: private BUILD_DIR = $(ECO_DIR)
 $(ECO_DIR)/final.gds: $(ECO_DIR)/stamps/eco_gds.sum
 	$(call timed,gds) python3 flow/gds.py --def $(ECO_DIR)/final.def --tech $(KLAYOUT_TECH) \
