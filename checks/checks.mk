@@ -59,7 +59,7 @@ equiv:
 .PHONY: eco-own-checks eco-four-state eco-targets
 
 eco-own-checks:
-	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="eco-scan-shift eco-four-state eco-targets eco-equiv"
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="eco-scan-shift eco-four-state eco-targets eco-equiv eco-equiv-synth"
 
 # the second revision's make files come later in the Makefile, so their folders are named in the recipes only
 eco-four-state: eco-source

@@ -9,7 +9,7 @@ ECO_CHECKS_DIR = $(ECO_DIR)/checks
 
 export ECO_BASE_DIR
 
-.PHONY: eco-synth eco-patch eco-route eco-counts eco-final eco-gds eco-image eco-equiv eco-scan-shift
+.PHONY: eco-synth eco-patch eco-route eco-counts eco-final eco-gds eco-image eco-equiv eco-equiv-synth eco-scan-shift
 
 eco-synth: $(ECO_DIR)/synth.v
 eco-patch: $(ECO_DIR)/eco_patch.tcl
@@ -90,7 +90,10 @@ eco-scan-shift: $(ECO_DIR)/final.odb
 	  SCAN_REPORTS="$(ECO_DIR)/reports/scan_chains.txt $(ECO_DIR)/reports/scan_order.txt"
 
 eco-equiv: private EQUIV_DIR = $(ECO_CHECKS_DIR)/equiv
-eco-equiv: $(ECO_DIR)/final.odb $(ECO_DIR)/synth.v
+eco-equiv: private ECO_EQUIV_NETLIST = $(ECO_DIR)/final.v
+eco-equiv-synth: private EQUIV_DIR = $(ECO_CHECKS_DIR)/equiv_synth
+eco-equiv-synth: private ECO_EQUIV_NETLIST = $(ECO_DIR)/synth.v
+eco-equiv eco-equiv-synth: $(ECO_DIR)/final.odb $(ECO_DIR)/synth.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	BUILD_DIR=$(EQUIV_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" $(EQUIV_SYNTH) $(abspath $(EQUIV_DIR))/in/stages \
@@ -99,5 +102,5 @@ eco-equiv: $(ECO_DIR)/final.odb $(ECO_DIR)/synth.v
 	  || echo "equiv: note: $(ECO_DIR)/synth.v differs from this synthesis, so the hints fit the netlist less"
 	$(EQUIV_REF) $(ECO_RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; echo "equiv: FAIL: reference"; false; }
-	$(EQUIV_JOB) --design $(ECO_DESIGN) --netlist $(ECO_DIR)/final.v --remove-ports $(EQUIV_REMOVED_PORTS) \
+	$(EQUIV_JOB) --design $(ECO_DESIGN) --netlist $(ECO_EQUIV_NETLIST) --remove-ports $(EQUIV_REMOVED_PORTS) \
 	  --hold $(EQUIV_HOLD) --threads $(THREADS) --out $(EQUIV_DIR)
