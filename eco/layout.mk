@@ -104,3 +104,7 @@ eco-equiv eco-equiv-synth: $(ECO_DIR)/final.odb $(ECO_DIR)/synth.v
 	  || { tail -20 $(EQUIV_DIR)/ref.log; echo "equiv: FAIL: reference"; false; }
 	$(EQUIV_JOB) --design $(ECO_DESIGN) --netlist $(ECO_EQUIV_NETLIST) --remove-ports $(EQUIV_REMOVED_PORTS) \
 	  --hold $(EQUIV_HOLD) --threads $(THREADS) --out $(EQUIV_DIR)
+
+# the floorplan is frozen, so the revision's floorplan settings are the base's
+$(ECO_DIR)/reports/floorplan_settings.json: $(ECO_BASE_DIR)/reports/floorplan_settings.json | $(ECO_DIR)/logs
+	cp $< $@
