@@ -22,3 +22,27 @@ smlc,setup_slack_ns,0.057075
 smlc,synth_cells,64277
 smlc,timed_endpoints,81801
 smlc,wire_length_um,662930
+smlc_eco,bench_read_line_cycles,5
+smlc_eco,bench_read_line_cycles_four_ids,5
+smlc_eco,bench_read_line_cycles_four_ids_from_ns,3647
+smlc_eco,bench_read_line_cycles_four_ids_to_ns,4387
+smlc_eco,bench_read_line_cycles_from_ns,1903
+smlc_eco,bench_read_line_cycles_one_id,5
+smlc_eco,bench_read_line_cycles_one_id_from_ns,1301
+smlc_eco,bench_read_line_cycles_one_id_to_ns,2041
+smlc_eco,bench_read_line_cycles_to_ns,4863
+smlc_eco,bench_write_line_cycles,5.17
+smlc_eco,cell_area_um2,12807.4
+smlc_eco,core_area_um2,28784.9
+smlc_eco,die_area_um2,29537.9
+smlc_eco,eco_cells,83
+smlc_eco,excepted_endpoints,15490
+smlc_eco,exceptions,19
+smlc_eco,hold_slack_ns,0.008422
+smlc_eco,max_delays_ns,10.7407
+smlc_eco,period_ns,0.7407
+smlc_eco,power_mw,244.64
+smlc_eco,setup_slack_ns,0.05619
+smlc_eco,synth_cells,64195
+smlc_eco,timed_endpoints,81821
+smlc_eco,wire_length_um,663829
