@@ -108,6 +108,17 @@ router's violation count; area is standard-cell area in um2.
      - 0 router, 0 deck
      - 12,799
      - signoff-2fc3416.rst
+   * - aeae1ab
+     - second revision: ECO on the base layout, whole sign-off run with --record, clean clone
+     - sign-off
+     - 74,005
+     - +56.2 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 12,807
+     - eco-layout.rst, signoff-eco-aeae1ab.rst
 
 ``layout.png`` is drawn by ``make image`` (``flow/image.tcl``) from the final
 DEF of commit ``2fc3416`` and reduced to 600 pixels wide and 64 colours.
