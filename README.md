@@ -41,7 +41,15 @@ PASS with 27 checks passed, and the project's own checks passed on the same
 build ([runs/signoff-2fc3416.rst](runs/signoff-2fc3416.rst)). The RTL is
 frozen at `7c22835` with the outline below.
 
-The second revision is **not yet signed off**: its ECO is being closed, and its column below is filled as its runs are recorded.
+The second revision is **not signed off**: its whole sign-off run at
+`aeae1ab` passed 27 checks and left one open, equiv, where the command's proof
+leaves three CRC registers that the ECO does not touch undecided between the
+ECO netlist and the resynthesized patched netlist. The item stands in
+`signoff/pending` as a tool item; the equivalence tool proves both netlists
+equal to the patched RTL, which stands in for it
+([runs/signoff-eco-aeae1ab.rst](runs/signoff-eco-aeae1ab.rst)). The ECO added
+83 cells and moved none, against the limit of 300
+([runs/eco-layout.rst](runs/eco-layout.rst)).
 
 Known weaknesses of the design and of the tests are listed in the
 specification (section Known weaknesses) and in the review table. Sign-off
@@ -54,25 +62,25 @@ the review table) changes no output and survives.
 
 | target | base revision | second revision |
 |---|---|---|
-| link_clk 1.35 GHz at SS, 0.63 V, 100 C with 5% OCV, 22 ps setup uncertainty | setup +57.1 ps (func, SS); +137 to +574 ps in the other modes and corners (2fc3416) | not yet judged |
-| hold at FF (and SS, TT), 8 ps uncertainty | +6.9 ps worst, func and shift at FF (2fc3416) | not yet judged |
-| apb_clk 100 MHz, asynchronous; scan shift 100 MHz | met in both modes at every corner (2fc3416) | not yet judged |
-| modes func and shift, full scan, clock gating | 19,056 scan flops on 8 chains, shift through every chain passes (2fc3416) | not yet judged |
-| PHY 260 ps, AXI 370 ps, APB 4 ns from the mean clock arrival | met; port skew 9.2 ps (2fc3416) | not yet judged |
-| SLVT at most 28% of cells | 5.8% of 73,933 cells (2fc3416) | not yet judged |
-| static IR drop at most 3% per rail, 3 mW per macro | 2.95% (20.7 mV), estimate (2fc3416) | not yet judged |
-| 3:2 outline from 63% of the core less the keep-out, fixed at RTL freeze | die 210.384 x 140.400 um (29,538 um2, goal 29,530 to 29,545); 64.0% placed (2fc3416) | not yet judged |
-| PHY south (west four fifths), AXI north, APB and sideband west; SE keep-out a fifth of the width, no cells, signals on M6 and M7 only | keep-out 42.120 um; floorplan check passes, 1,773 items (2fc3416) | not yet judged |
-| signals on M1 to M7, M8 and M9 power only | met; no signal wire on M1 (2fc3416) | not yet judged |
-| no global-route overflow in any macro channel; every SRAM pin connected, no violation at macro edges | overflow 0; router violations 0; no opens (2fc3416) | not yet judged |
-| DRC and LVS | both pass, 0 markers beyond stock blocks (2fc3416) | not yet judged |
-| pick in one cycle | assertion in sched holds in every bench run (2fc3416) | not yet judged |
+| link_clk 1.35 GHz at SS, 0.63 V, 100 C with 5% OCV, 22 ps setup uncertainty | setup +57.1 ps (func, SS); +137 to +574 ps in the other modes and corners (2fc3416) | setup +56.2 ps (func, SS); +135 to +574 ps in the other modes and corners (aeae1ab) |
+| hold at FF (and SS, TT), 8 ps uncertainty | +6.9 ps worst, func and shift at FF (2fc3416) | +8.4 ps worst, func and shift at FF (aeae1ab) |
+| apb_clk 100 MHz, asynchronous; scan shift 100 MHz | met in both modes at every corner (2fc3416) | met in both modes at every corner (aeae1ab) |
+| modes func and shift, full scan, clock gating | 19,056 scan flops on 8 chains, shift through every chain passes (2fc3416) | 19,061 scan flops on 8 chains (the five new flops in chain 2), shift through every chain passes (aeae1ab) |
+| PHY 260 ps, AXI 370 ps, APB 4 ns from the mean clock arrival | met; port skew 9.2 ps (2fc3416) | met; port skew 9.2 ps (aeae1ab) |
+| SLVT at most 28% of cells | 5.8% of 73,933 cells (2fc3416) | 5.8% of 74,005 cells (aeae1ab) |
+| static IR drop at most 3% per rail, 3 mW per macro | 2.95% (20.7 mV), estimate (2fc3416) | 2.95% (20.7 mV), estimate (aeae1ab) |
+| 3:2 outline from 63% of the core less the keep-out, fixed at RTL freeze | die 210.384 x 140.400 um (29,538 um2, goal 29,530 to 29,545); 64.0% placed (2fc3416) | the base's outline, frozen (aeae1ab) |
+| PHY south (west four fifths), AXI north, APB and sideband west; SE keep-out a fifth of the width, no cells, signals on M6 and M7 only | keep-out 42.120 um; floorplan check passes, 1,773 items (2fc3416) | the base's pins and keep-out, frozen (aeae1ab) |
+| signals on M1 to M7, M8 and M9 power only | met; no signal wire on M1 (2fc3416) | met; no signal wire on M1 (aeae1ab) |
+| no global-route overflow in any macro channel; every SRAM pin connected, no violation at macro edges | overflow 0; router violations 0; no opens (2fc3416) | router violations 0; no opens (aeae1ab) |
+| DRC and LVS | both pass, 0 markers beyond stock blocks (2fc3416) | both pass, 0 markers beyond stock blocks (aeae1ab) |
+| pick in one cycle | assertion in sched holds in every bench run (2fc3416) | assertion in sched, with the guard's own two assertions, holds in every bench run (aeae1ab) |
 | retry symbol to first replayed flit at most 8 cycles without contention | 6 cycles pin to pin; 7 to 8 behind a write already sent (bench link_errors) | same RTL path |
-| read_line_cycles at most 5.0 | 5.00 (2fc3416) | not yet judged |
+| read_line_cycles at most 5.0 | 5.00 (2fc3416) | 5.00 (aeae1ab) |
 | OT entries 48 to 160 | 160 (64,277 synthesized cells) | 160 |
-| coverage 90% of lines and branches; mutants | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (2fc3416) | not yet judged |
-| equivalence of the final netlist with the RTL | proved (sign-off equiv and rtl; own check in 24 s) (2fc3416) | not yet judged |
-| ECO: at most 300 cells added or moved; macros, grid and clock tree frozen; new flops on existing clock leaves and scan chains | none (base) | not yet judged |
+| coverage 90% of lines and branches; mutants | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (2fc3416) | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (aeae1ab) |
+| equivalence of the final netlist with the RTL | proved (sign-off equiv and rtl; own check in 24 s) (2fc3416) | sign-off equiv leaves 3 CRC registers undecided (pending, tool item); the equivalence tool proves the final and the resynthesized netlist equal to the patched RTL (aeae1ab) |
+| ECO: at most 300 cells added or moved; macros, grid and clock tree frozen; new flops on existing clock leaves and scan chains | none (base) | 83 added, 0 moved, 0 resized, 11 removed; frozen check passes (ports, pins, pin order, outline, placement, clock tree, M8 and M9) (aeae1ab) |
 
 ## Building and testing
 
