@@ -831,6 +831,10 @@ The design as built has the weaknesses below.
 - A single packet-accepted can wait until the next status falls due (about
   250 flits) while packets fill every outbound flit, since only four
   queued acceptances force a control flit.
+- In the second revision the guard changes the order only while the gates
+  slow the pick. At the full pick rate class 3 cannot refill the head of its
+  queue fast enough for more than about three grants in a row, so lower
+  classes already get slots, and the count rarely reaches 16.
 
 Revisions
 ---------
@@ -842,5 +846,7 @@ revision, and the change is kept as a patch on it. The guard adds a 5-bit
 counter and about 60 gates among the command queue macros. Macros, power
 grid and clock tree stay as frozen, at most 300 cells are added or moved,
 and the new flops join existing clock leaves and scan chains. The ECO
-revision is proved equivalent to the changed RTL and is signed off against
-the same limits.
+revision is proved equivalent to the changed RTL by the equivalence tool and
+is judged by sign-off against the same limits. Sign-off's own comparison of
+its netlist with the changed RTL's synthesis leaves three CRC registers of
+``rx`` undecided, which the revision does not touch.
