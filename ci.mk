@@ -70,4 +70,4 @@ signoff:
 	$(SIGNOFF_ECO) --out $(SIGNOFF_OUT)/smlc_eco || failed="$$failed smlc_eco"; \
 	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff: both revisions passed"
+	echo "signoff: no run failed; each verdict above says whether it is PASS or OPEN"
