@@ -35,14 +35,16 @@ were model-checked before their RTL; the models and what they found are in
 
 ## Status
 
-The base revision is **signed off**: the whole sign-off run of commit
-`2fc3416` (a fresh clone, clean build, `signoff run --record`) gave SIGNOFF
-PASS with 27 checks passed, and the project's own checks passed on the same
-build ([runs/signoff-2fc3416.rst](runs/signoff-2fc3416.rst)). The RTL is
+The base revision is **signed off**: `make signoff` on a clean checkout of
+commit `2d70fe6` gave SIGNOFF PASS with 29 checks passed, lock and record
+among them, and the project's own checks passed on the same build
+([runs/make-signoff-2d70fe6.rst](runs/make-signoff-2d70fe6.rst)). Its
+figures below come from the run of `2fc3416`, which recorded them, and the
+run of `2d70fe6` repeated them ([runs/signoff-2fc3416.rst](runs/signoff-2fc3416.rst)). The RTL is
 frozen at `7c22835` with the outline below.
 
-The second revision is **not signed off**: its whole sign-off run at
-`aeae1ab` passed 27 checks and left one open, equiv, where the command's proof
+The second revision is **not signed off**: the same `make signoff` run gave
+SIGNOFF OPEN with 29 checks passed and one open, equiv, where the command's proof
 leaves three CRC registers that the ECO does not touch undecided between the
 ECO netlist and the resynthesized patched netlist. The item stands in
 `signoff/pending` as a tool item; the equivalence tool proves both netlists
