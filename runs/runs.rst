@@ -130,6 +130,17 @@ router's violation count; area is standard-cell area in um2.
      - 0 router, 0 deck
      - 12,799 and 12,807
      - make-signoff-2d70fe6.rst
+   * - 2d70fe6
+     - release bars (--release) on both revisions: PASS (base), FAIL (second, on its open tool item)
+     - sign-off
+     - 73,933 and 74,005
+     - +57.1 and +56.2 (sign-off)
+     - 0
+     - +6.9 and +8.4 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 12,799 and 12,807
+     - release-1.0.rst
 
 ``layout.png`` is drawn by ``make image`` (``flow/image.tcl``) from the final
 DEF of commit ``2fc3416`` and reduced to 600 pixels wide and 64 colours.

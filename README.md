@@ -60,6 +60,18 @@ on its written reason without verifying it. Power and drop rest on the
 register files' typical-only Liberty and are estimates. One mutant (M-95 in
 the review table) changes no output and survives.
 
+## Release 1.0
+
+Release 1.0 is commit `2d70fe6`. The base revision passed `make signoff` on a
+clean checkout and the release bars (`signoff run --release`: SIGNOFF PASS).
+The second revision is delivered with it but is not signed off: the release
+bars fail it on its open equiv item alone, with 29 checks passed
+([runs/release-1.0.rst](runs/release-1.0.rst)). What stays open: that item;
+the mutant M-95, which changes no output; the reset-assertion crossing taken
+on its reason; the estimates that rest on the register files' typical-only
+Liberty; and the known weaknesses in the specification and the hand-off
+views' limits in the integration notes.
+
 ## Targets
 
 | target | base revision | second revision |
