@@ -32,6 +32,13 @@ equal to the patched RTL. Three attempts were made on it (the default
 resynthesis, four times the patience, and a resynthesis that builds each
 operator as the base's run did), and none closed it.
 
+``make handoff THREADS=4`` then built every view of both revisions in the
+same checkout (GDS, LEF, Liberty at the slow and fast corners, netlist, one
+SPEF for both corners, the SDC of each mode, the pin order and the scan
+chains). For each revision the timing models matched the flat block on 32
+arcs within 1 ps, and the LEF check found no fault. The two pin order files
+are the same, as the frozen check of the second revision requires.
+
 What stays open with the release:
 
 - the second revision's equiv item, as above;
