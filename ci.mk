@@ -61,7 +61,7 @@ SIGNOFF_ECO = signoff run signoff/smlc_eco.toml
 
 signoff:
 	$(MAKE) clean
-	rm -rf build/smlc_eco
+	rm -rf $(ECO_DIR)
 	$(MAKE) final image
 	$(MAKE) eco-final eco-image
 	@failed=""; \

@@ -9,7 +9,9 @@ SCAN_REPORTS ?= $(BUILD_DIR)/reports/scan_chains.txt $(BUILD_DIR)/reports/scan_o
 TARGETS_DEF ?= $(BUILD_DIR)/final.def
 TARGETS_REPORTS ?= $(BUILD_DIR)/reports
 EQUIV_NETLIST ?= $(BUILD_DIR)/final.v
-EQUIV_DIR = $(CHECKS_DIR)/equiv
+EQUIV_SYNTH_NETLIST ?= $(BUILD_DIR)/synth.v
+EQUIV_DESIGN ?= design.json
+EQUIV_DIR ?= $(CHECKS_DIR)/equiv
 EQUIV_REMOVED_PORTS = scan_out
 EQUIV_HOLD = scan_en=0
 FOUR_STATE_DESIGN ?= design.json
@@ -48,12 +50,12 @@ equiv:
 	mkdir -p $(EQUIV_DIR)/in
 	BUILD_DIR=$(EQUIV_DIR)/synth $(EQUIV_SYNTH) $(abspath $(EQUIV_DIR))/in/stages > $(EQUIV_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/synth.log; echo "equiv: FAIL: synthesis with stages"; false; }
-	@cmp -s $(EQUIV_DIR)/synth/synth.v $(BUILD_DIR)/synth.v \
-	  || echo "equiv: note: $(BUILD_DIR)/synth.v differs from this synthesis, so the hints fit the netlist less"
+	@cmp -s $(EQUIV_DIR)/synth/synth.v $(EQUIV_SYNTH_NETLIST) \
+	  || echo "equiv: note: $(EQUIV_SYNTH_NETLIST) differs from this synthesis, so the hints fit the netlist less"
 	$(EQUIV_REF) $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; echo "equiv: FAIL: reference"; false; }
-	$(EQUIV_JOB) --netlist $(EQUIV_NETLIST) --remove-ports $(EQUIV_REMOVED_PORTS) --hold $(EQUIV_HOLD) \
-	  --threads $(THREADS) --out $(EQUIV_DIR)
+	$(EQUIV_JOB) --design $(EQUIV_DESIGN) --netlist $(EQUIV_NETLIST) --remove-ports $(EQUIV_REMOVED_PORTS) \
+	  --hold $(EQUIV_HOLD) --threads $(THREADS) --out $(EQUIV_DIR)
 
 # the second revision: its build folder and its patched sources
 .PHONY: eco-own-checks eco-four-state eco-targets

@@ -89,21 +89,11 @@ eco-scan-shift: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/final.v CHECKS_DIR=$(ECO_CHECKS_DIR) \
 	  SCAN_REPORTS="$(ECO_DIR)/reports/scan_chains.txt $(ECO_DIR)/reports/scan_order.txt"
 
-eco-equiv: private EQUIV_DIR = $(ECO_CHECKS_DIR)/equiv
-eco-equiv: private ECO_EQUIV_NETLIST = $(ECO_DIR)/final.v
-eco-equiv-synth: private EQUIV_DIR = $(ECO_CHECKS_DIR)/equiv_synth
-eco-equiv-synth: private ECO_EQUIV_NETLIST = $(ECO_DIR)/synth.v
+# the base's equivalence job, on the patched sources
 eco-equiv eco-equiv-synth: $(ECO_DIR)/final.odb $(ECO_DIR)/synth.v
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	BUILD_DIR=$(EQUIV_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" $(EQUIV_SYNTH) $(abspath $(EQUIV_DIR))/in/stages \
-	  > $(EQUIV_DIR)/synth.log 2>&1 || { tail -20 $(EQUIV_DIR)/synth.log; echo "equiv: FAIL: synthesis with stages"; false; }
-	@cmp -s $(EQUIV_DIR)/synth/synth.v $(ECO_DIR)/synth.v \
-	  || echo "equiv: note: $(ECO_DIR)/synth.v differs from this synthesis, so the hints fit the netlist less"
-	$(EQUIV_REF) $(ECO_RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
-	  || { tail -20 $(EQUIV_DIR)/ref.log; echo "equiv: FAIL: reference"; false; }
-	$(EQUIV_JOB) --design $(ECO_DESIGN) --netlist $(ECO_EQUIV_NETLIST) --remove-ports $(EQUIV_REMOVED_PORTS) \
-	  --hold $(EQUIV_HOLD) --threads $(THREADS) --out $(EQUIV_DIR)
+	$(MAKE) --no-print-directory equiv RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DESIGN=$(ECO_DESIGN) \
+	  EQUIV_SYNTH_NETLIST=$(ECO_DIR)/synth.v EQUIV_DIR=$(ECO_CHECKS_DIR)/$(subst -,_,$(subst eco-,,$@)) \
+	  EQUIV_NETLIST=$(if $(filter eco-equiv,$@),$(ECO_DIR)/final.v,$(ECO_DIR)/synth.v)
 
 # the floorplan is frozen, so the revision's floorplan settings are the base's
 $(ECO_DIR)/reports/floorplan_settings.json: $(ECO_BASE_DIR)/reports/floorplan_settings.json | $(ECO_DIR)/logs
