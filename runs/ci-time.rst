@@ -182,5 +182,5 @@ Not checked
 The choice rests on sign-off's help and on the passing runs above. No fault
 was planted to show the early run failing on an unconstrained endpoint,
 because sign-off's checks are not tested by the project. The clone's lock
-check had nothing to compare, because the clone has no ``../shared/lock``.
-It passed in the working checkout.
+check had nothing to compare, because no locked copy of the limits lay beside
+the clone. It passed in the working checkout.
