@@ -9,13 +9,15 @@ ECO_CHECKS_DIR = $(ECO_DIR)/checks
 
 export ECO_BASE_DIR
 
-.PHONY: eco-synth eco-patch eco-route eco-counts eco-final eco-gds eco-image eco-equiv eco-equiv-synth eco-scan-shift
+.PHONY: eco-synth eco-patch eco-reference eco-route eco-counts eco-final eco-gds eco-image eco-equiv eco-equiv-synth \
+  eco-scan-shift
 
 eco-synth: $(ECO_DIR)/synth.v
 eco-patch: $(ECO_DIR)/eco_patch.tcl
+eco-reference: $(ECO_DIR)/reference.v
 eco-route: $(ECO_DIR)/8_route.odb
 eco-counts: $(ECO_DIR)/reports/eco_counts.txt
-eco-final: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds
+eco-final: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/reference.v
 eco-gds: $(ECO_DIR)/final.gds
 eco-image: $(ECO_DIR)/final.png
 
@@ -44,6 +46,21 @@ $(ECO_DIR)/eco_patch.tcl: $(ECO_DIR)/stamps/eco_patch.sum
 	  --out $@ --report $(ECO_DIR)/reports/eco_patch.txt > $(ECO_DIR)/logs/eco_patch.log 2>&1 \
 	  || (tail -20 $(ECO_DIR)/logs/eco_patch.log; false)
 	@tail -1 $(ECO_DIR)/logs/eco_patch.log
+
+# the synthesis netlist that sign-off compares the layout with: the base's own synthesis netlist with the same kind
+# of patch, so that every gate outside the guard's cone is the base's. A flat resynthesis rebuilds gates far from the
+# change, and sign-off's proof could not decide three CRC registers against it. The netlist stands only once the
+# equivalence checker proves it equal to the patched RTL.
+$(call eco_moved,$(call stamp,eco_reference,flow/eco_patch.py $(ECO_DIR)/synth.v $$(ECO_BASE_DIR)/synth.v \
+  $$(ECO_RTL_FILES) checks/checks.mk))
+$(ECO_DIR)/reference.v: $(ECO_DIR)/stamps/eco_reference.sum | $(ECO_DIR)/logs
+	rm -f $@
+	python3 flow/eco_patch.py --layout $(ECO_BASE_DIR)/synth.v --synth $(ECO_DIR)/synth.v \
+	  --lef $(CELL_LEFS) $(ECO_MACRO_LEFS) --liberty $(SLOW_LIBS) $(MACRO_LIBS) \
+	  --netlist $@ --report $(ECO_DIR)/reports/reference_patch.txt > $(ECO_DIR)/logs/eco_reference.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/eco_reference.log; rm -f $@; false; }
+	@tail -1 $(ECO_DIR)/logs/eco_reference.log
+	$(ECO_EQUIV) EQUIV_NETLIST=$@ EQUIV_DIR=$(ECO_CHECKS_DIR)/equiv_synth || { rm -f $@; false; }
 
 # layout stages in the revision's folder: its own patch and shift repair, then the base's antenna check,
 # fill and final views
@@ -89,11 +106,15 @@ eco-scan-shift: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/final.v CHECKS_DIR=$(ECO_CHECKS_DIR) \
 	  SCAN_REPORTS="$(ECO_DIR)/reports/scan_chains.txt $(ECO_DIR)/reports/scan_order.txt"
 
-# the base's equivalence job, on the patched sources
-eco-equiv eco-equiv-synth: $(ECO_DIR)/final.odb $(ECO_DIR)/synth.v
-	$(MAKE) --no-print-directory equiv RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DESIGN=$(ECO_DESIGN) \
-	  EQUIV_SYNTH_NETLIST=$(ECO_DIR)/synth.v EQUIV_DIR=$(ECO_CHECKS_DIR)/$(subst -,_,$(subst eco-,,$@)) \
-	  EQUIV_NETLIST=$(if $(filter eco-equiv,$@),$(ECO_DIR)/final.v,$(ECO_DIR)/synth.v)
+# the base's equivalence job, on the patched sources: the final netlist, and the synthesis netlist of sign-off
+ECO_EQUIV = $(MAKE) --no-print-directory equiv RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DESIGN=$(ECO_DESIGN) \
+  EQUIV_SYNTH_NETLIST=$(ECO_DIR)/synth.v
+
+eco-equiv: $(ECO_DIR)/final.odb
+	$(ECO_EQUIV) EQUIV_NETLIST=$(ECO_DIR)/final.v EQUIV_DIR=$(ECO_CHECKS_DIR)/equiv
+
+eco-equiv-synth: $(ECO_DIR)/reference.v
+	$(ECO_EQUIV) EQUIV_NETLIST=$(ECO_DIR)/reference.v EQUIV_DIR=$(ECO_CHECKS_DIR)/equiv_synth
 
 # the floorplan is frozen, so the revision's floorplan settings are the base's
 $(ECO_DIR)/reports/floorplan_settings.json: $(ECO_BASE_DIR)/reports/floorplan_settings.json | $(ECO_DIR)/logs

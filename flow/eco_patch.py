@@ -213,7 +213,9 @@ class Netlist:
         self.cells = {}
         self.inputs = []
         self.outputs = []
+        self.declarations = []
         text = re.sub(r"//[^\n]*|/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
+        self.header = text[text.index("module"):text.index(");") + 2]
         body = text[text.index(");") + 2:text.rindex("endmodule")]
         statement = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
         pin = re.compile(r"\.(\w+)\s*\(")
@@ -223,6 +225,7 @@ class Netlist:
                 continue
             if words[0] in ("input", "output"):
                 (self.inputs if words[0] == "input" else self.outputs).extend(declared(words[1]))
+                self.declarations.append(" ".join(part.split()))
                 continue
             if words[0] == "assign":
                 fail(f"{path}: assign statements are not read")
@@ -666,6 +669,7 @@ class Patch:
         patched = Netlist.__new__(Netlist)
         patched.library = self.library
         patched.inputs, patched.outputs = self.layout.inputs, self.layout.outputs
+        patched.header, patched.declarations = self.layout.header, self.layout.declarations
         patched.cells = {name: [master, dict(pins)] for name, (master, pins) in self.layout.cells.items()}
         ties = 0
 
@@ -713,6 +717,17 @@ class Patch:
                     loads[target].append((name, pin))
             else:
                 patched.cells[edit[1]][1][edit[2]] = net_of(edit[3])
+        patched.index()
+        return patched
+
+    def reference_netlist(self):
+        """The patched netlist without the swept gates, each new register on the clock net of its base neighbours."""
+        patched = self.patched()
+        for register in self.registers:
+            neighbour = register["clock_neighbours"][0]
+            patched.cells[register["name"]][1]["CLK"] = self.layout.cells[neighbour][1]["CLK"]
+        for name in self.removed:
+            del patched.cells[name]
         patched.index()
         return patched
 
@@ -764,6 +779,51 @@ class Patch:
         return sorted(name for name in removed if name in self.layout.cells and name not in self.unloaded)
 
 
+def verilog_name(name):
+    if re.match(r"^[A-Za-z_][\w$]*$", name):
+        return name
+    return "\\" + name + " "
+
+
+def write_verilog(netlist, path, title):
+    """The netlist as the synthesis writes it: port buses as declared, every other net a scalar wire."""
+    ports = set(netlist.inputs) | set(netlist.outputs)
+
+    def net(name):
+        if name in ports or name.startswith("1'b"):
+            return name
+        return verilog_name(name)
+
+    wires = set()
+    lines = [f"// {title}", netlist.header]
+    lines += [f"  {declaration};" for declaration in netlist.declarations]
+    body = []
+    for name, (master, pins) in sorted(netlist.cells.items()):
+        buses = defaultdict(dict)
+        for pin, value in pins.items():
+            found = re.match(r"^(\w+)\[(\d+)\]$", pin)
+            if found:
+                buses[found.group(1)][int(found.group(2))] = value
+            else:
+                buses[pin][None] = value
+            if value not in ports and not value.startswith("1'b"):
+                wires.add(value)
+        connections = []
+        for pin, values in sorted(buses.items()):
+            if None in values:
+                connections.append(f"    .{pin}({net(values[None])})")
+                continue
+            if sorted(values) != list(range(len(values))):
+                fail(f"{name}: pin {pin} is not connected bit for bit")
+            items = ", ".join(net(values[index]) for index in reversed(range(len(values))))
+            connections.append(f"    .{pin}({{ {items} }})")
+        body.append(f"  {master} {verilog_name(name)} (\n" + ",\n".join(connections) + "\n  );")
+    lines += [f"  wire {verilog_name(name)};" for name in sorted(wires)]
+    lines += body
+    lines.append("endmodule")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 def database_name(name):
     """Escaped Verilog names keep their brackets escaped in the database."""
     if re.match(r"^[A-Za-z_][\w$]*(\[\d+\])?$", name):
@@ -777,7 +837,8 @@ def main():
     parser.add_argument("--synth", required=True, help="the new revision's netlist")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", help="the patch as Tcl lists, for the layout script")
+    parser.add_argument("--netlist", help="the base netlist with the patch applied, as Verilog")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -809,7 +870,11 @@ def main():
         "eco_removed": [database_name(name) for name in patch.removed],
     }
     text = "".join(f"set {name} {{\n" + "".join(f"  {tcl(item)}\n" for item in items) + "}\n" for name, items in lists.items())
-    Path(args.out).write_text(f"# written by flow/eco_patch.py from {args.synth} and {args.layout}\n" + text)
+    if args.out:
+        Path(args.out).write_text(f"# written by flow/eco_patch.py from {args.synth} and {args.layout}\n" + text)
+    if args.netlist:
+        write_verilog(patch.reference_netlist(), args.netlist,
+                      f"written by flow/eco_patch.py: {args.layout} with the patch that {args.synth} asks for")
     summary = (f"changed_inputs {len(patch.changed)} redriven_nets {len(patch.redrive)} "
                f"edits {len(patch.edits)} new_gates {len(patch.cells)} new_registers {len(patch.registers)} "
                f"removed {len(patch.removed)}")

@@ -9,8 +9,12 @@ patience = 3
 [vars]
 base = "build/smlc"
 
+# synth is the base revision's synthesis netlist with the guard's patch applied (flow/eco_patch.py), so that every
+# gate outside the guard's cone is the base's own; make builds it only once the equivalence checker has proved it
+# equal to the patched RTL (make eco-equiv-synth). The flat resynthesis of the patched RTL (build/smlc_eco/synth.v)
+# serves only to find the patch.
 [files]
-synth = "build/smlc_eco/synth.v"
+synth = "build/smlc_eco/reference.v"
 def = "build/smlc_eco/final.def"
 gds = "build/smlc_eco/final.gds"
 
