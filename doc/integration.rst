@@ -195,8 +195,16 @@ The run records are delivered with the views.
    * - ``smlc_slow.lib``
      - slow (SS, 0.63 V, 100 C)
      - timing model of functional mode, written in a session with only the
-       slow libraries, the final database and its parasitics
+       slow libraries, the final database and its parasitics, with the
+       block's derates in every arc
    * - ``smlc_fast.lib``
+     - fast (FF)
+     - the same, in a session of its own with only the fast libraries
+   * - ``smlc_shift_slow.lib``
+     - slow (SS, 0.63 V, 100 C)
+     - timing model of scan shift, written as ``smlc_slow.lib`` is but
+       from the ``shift`` constraints
+   * - ``smlc_shift_fast.lib``
      - fast (FF)
      - the same, in a session of its own with only the fast libraries
    * - ``smlc.v``
@@ -243,83 +251,157 @@ The pin order file has one row a signal pin, edge by edge.
 Timing models
 ~~~~~~~~~~~~~
 
-Each model is written from a copy of the ``func`` constraints without the
-``set_driving_cell`` line, because the model would otherwise add the
-clock port's driver to every arc. Its arcs start at the pins, and the top
-gives them its own input slews. The models describe functional mode only:
-``scan_in``, ``scan_en`` and ``test_mode`` have no arcs and ``scan_out`` is
-constant. Scan shift at the top must be timed on the netlist and SPEF with
-``smlc_shift.sdc``.
+Each model is written from a copy of its mode's constraints without the
+``set_driving_cell`` line, because the model would otherwise add the clock
+port's driver to every arc. Its arcs start at the pins, and the top gives
+them its own input slews. The cell is ``smlc`` in all four models and the
+library takes the file's name (``smlc_slow``, ``smlc_shift_fast``), so a top
+reads the pair of models of the mode that it times.
 
-The clock tree delays stand in the models as clock tree paths, which count
-only where the top's clocks are propagated. The setup and hold arcs include
-the block's derates of 5% late and early, but the clock-to-output arcs and
-the clock tree paths do not. The top must therefore apply its cell delay
-derate to the model as to its other cells. Without it, the clock-to-output
-arcs are 5% short, by 18 to 23 ps at the slow corner and 11 to 13 ps at the
-fast, which is optimistic for setup and for hold at the top. The writer also
-leaves out the exceptions between ``link_clk`` and ``apb_clk`` (it warns that
-the model may then be too tight), and the reset ports appear as setup arcs
-to the clocks rather than as the maximum delays of the block's constraints.
+In the functional models ``scan_in``, ``scan_en`` and ``test_mode`` have no
+arcs and ``scan_out`` is constant. In the shift models ``test_mode`` and
+``scan_en`` are held at 1, as in ``smlc_shift.sdc``, and have no arcs
+either. ``scan_in[k]`` has setup and hold arcs and ``scan_out[k]`` has
+clock-to-output arcs to the clock of chain k, which is ``link_clk`` for
+chains 0 to 6 and ``apb_clk`` for chain 7. The functional ports keep their
+arcs in the shift models. Neither model times the change of ``scan_en``
+between shift and capture.
 
-Each build reads both models back into the timer, in a top that holds only
-the model, with ``link_clk`` propagated and the block's derates applied, and
-compares them with the flat block at the same corner. Both sides get input
-and output delays of 0 on the compared ports, a 4 fF load and no clock
-uncertainty. The target fails if any compared value differs by more than
-1 ps. The ports compared are ``phy_rx_data[0]``, ``phy_rx_data[127]``,
-``phy_pwr_ack[1]`` and ``axi_wdata[0]`` for setup and hold, and
-``phy_tx_data[0]``, ``phy_tx_data[127]``, ``phy_pwr_req[0]`` and
-``axi_rdata[0]`` for late and early clock-to-output. On the base revision
-of commit 87b853d the setup and hold needs agreed exactly and the
-clock-to-output arcs within 0.3 ps. Some of the values:
+Every arc includes the block's derates of 1.05 late and 0.95 early on cells
+and nets. The writer gives the setup and hold arcs with the derates applied,
+but the clock-to-output arcs and the clock tree paths without them, so the
+build scales the written model with ``flow/handoff.py derate`` and notes
+this in the first line of the delivered file. Each clock-to-output arc is
+written as two timing groups between the same pins, with the early times in
+the group that carries an ``sdf_cond``. The delay tables of the late group
+are scaled by 1.05 and those of the early group by 0.95. The early group
+therefore never exceeds the late one, and a timer that takes the larger
+delay for late analysis and the smaller for early analysis gets both right.
+``max_clock_tree_path`` is scaled by 1.05 and ``min_clock_tree_path`` by
+0.95. Transition tables, pulse widths and the minimum period are kept as
+written.
+
+A single factor per side is exact only where every cell and net of an arc
+has that derate. The build fails if the constraints give cells and nets
+different factors, or if the worst late or early path to any output passes
+a cell with a derate of its own. The register files have one (1.10 and
+0.90), and since no port path passes through them, every arc carries the
+block's derate.
+
+The top must not derate the model again. A design-wide derate at the top is
+overridden on the model by a factor of 1 on its cell, for example::
+
+   set_timing_derate -late 1.0 -cell_delay [get_lib_cells smlc_slow/smlc]
+   set_timing_derate -early 1.0 -cell_delay [get_lib_cells smlc_slow/smlc]
+
+The top's wires up to the pins are derated by the top as usual. The writer
+also leaves out the exceptions between ``link_clk`` and ``apb_clk`` (it
+warns that the model may then be too tight), and the reset ports appear as
+setup arcs to the clocks rather than as the maximum delays of the block's
+constraints.
+
+Each build reads every model back into the timer, in a top that holds only
+the model, with the clocks propagated and no derate, and compares it with
+the flat block in the same mode at the same corner. Both sides get input and
+output delays of 0 on the compared ports, a 4 fF load and no clock
+uncertainty. The clock tree latency of each clock is compared as its
+earliest and latest arrival at the registers, which for the model is its
+clock tree path. The target fails if any compared value differs by more
+than 1 ps. The result is ``timing_check.txt`` in the revision's work folder.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Mode
+     - Setup and hold
+     - Late and early clock-to-output
+   * - ``func``
+     - ``phy_rx_data[0]``, ``phy_rx_data[127]``, ``phy_pwr_ack[1]``,
+       ``axi_wdata[0]``
+     - ``phy_tx_data[0]``, ``phy_tx_data[127]``, ``phy_pwr_req[0]``,
+       ``axi_rdata[0]``
+   * - ``shift``
+     - ``scan_in[0]``, ``scan_in[6]``, ``scan_in[7]``, ``phy_rx_data[0]``
+     - ``scan_out[0]``, ``scan_out[6]``, ``scan_out[7]``, ``phy_tx_data[0]``
+
+On both revisions all 80 values agreed within 0.34 ps, and the setup and
+hold needs and the clock tree latencies within 0.01 ps. Some of the base
+revision's values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
      - Value
      - Flat block
      - Model
-   * - slow
+   * - ``func``
+     - slow
      - setup need of ``phy_rx_data[0]``
-     - -62.85 ps
-     - -62.85 ps
-   * - slow
-     - hold need of ``phy_rx_data[0]``
-     - 151.52 ps
-     - 151.52 ps
-   * - slow
+     - -91.36 ps
+     - -91.36 ps
+   * - ``func``
+     - slow
      - late clock-to-output of ``phy_tx_data[0]``
-     - 410.14 ps
-     - 410.30 ps
-   * - slow
+     - 410.75 ps
+     - 410.91 ps
+   * - ``func``
+     - slow
      - early clock-to-output of ``phy_tx_data[0]``
-     - 351.48 ps
-     - 351.20 ps
-   * - fast
-     - setup need of ``phy_rx_data[0]``
-     - -60.93 ps
-     - -60.93 ps
-   * - fast
-     - hold need of ``phy_rx_data[0]``
-     - 109.42 ps
-     - 109.42 ps
-   * - fast
+     - 353.07 ps
+     - 352.91 ps
+   * - ``func``
+     - slow
+     - latest and earliest ``link_clk`` arrival
+     - 305.81, 203.09 ps
+     - 305.80, 203.09 ps
+   * - ``func``
+     - fast
      - late clock-to-output of ``phy_tx_data[0]``
-     - 236.07 ps
-     - 236.16 ps
-   * - fast
+     - 232.32 ps
+     - 232.38 ps
+   * - ``func``
+     - fast
      - early clock-to-output of ``phy_tx_data[0]``
-     - 204.15 ps
-     - 204.04 ps
+     - 201.97 ps
+     - 201.85 ps
+   * - ``shift``
+     - slow
+     - setup and hold need of ``scan_in[0]``
+     - -88.97, 168.51 ps
+     - -88.97, 168.51 ps
+   * - ``shift``
+     - slow
+     - setup and hold need of ``scan_in[7]``
+     - 77.60, -24.48 ps
+     - 77.60, -24.48 ps
+   * - ``shift``
+     - slow
+     - late and early clock-to-output of ``scan_out[0]``
+     - 469.59, 405.40 ps
+     - 469.71, 405.22 ps
+   * - ``shift``
+     - slow
+     - late and early clock-to-output of ``scan_out[7]``
+     - 238.50, 202.73 ps
+     - 238.77, 202.69 ps
+   * - ``shift``
+     - fast
+     - late and early clock-to-output of ``scan_out[0]``
+     - 266.53, 232.61 ps
+     - 266.70, 232.54 ps
+   * - ``shift``
+     - fast
+     - setup and hold need of ``scan_in[7]``
+     - 34.92, -4.76 ps
+     - 34.92, -4.76 ps
 
-The APB ports, the reset ports, the arcs to ``apb_clk`` and the models'
-minimum periods and pin capacitances are not compared.
+The APB ports, the reset ports, the models'
+minimum periods, pulse widths and pin capacitances are not compared.
 
-In the flat block of that commit 675 drivers have no parasitics. Each is an
-output with no load (668 unused adder carry outputs and seven other cells),
-and none is on a timed path.
+In the flat block 673 drivers have no parasitics. Each is the carry output
+(``CON``) of a full adder, which has no load and is on no timed path.
 
 LEF abstract
 ~~~~~~~~~~~~

@@ -68,33 +68,182 @@ def read_arcs(path):
     return values
 
 
-# model against flat block, arc by arc
+# model against flat block, arc by arc, in every mode and corner
 def compare_timing(args):
     failures = 0
     rows = []
-    for corner in args.corners:
-        flat = read_arcs(f"{args.work}/flat_{corner}.txt")
-        model = read_arcs(f"{args.work}/model_{corner}.txt")
-        if set(flat) != set(model):
-            failures += fail(f"{corner}: the model has the arcs {sorted(model)}, the flat block {sorted(flat)}")
-            continue
-        if len(flat) < 2:
-            failures += fail(f"{corner}: no arcs were measured")
-            continue
-        for (kind, port), value in flat.items():
-            if kind == "period":
+    kinds = {"setup", "hold", "late", "early", "tree_late", "tree_early"}
+    for mode in args.modes:
+        for corner in args.corners:
+            flat = read_arcs(f"{args.work}/flat_{mode}_{corner}.txt")
+            model = read_arcs(f"{args.work}/model_{mode}_{corner}.txt")
+            if set(flat) != set(model):
+                failures += fail(f"{mode} {corner}: the model has the arcs {sorted(model)}, the flat block {sorted(flat)}")
                 continue
-            difference = model[(kind, port)] - value
-            verdict = "ok" if abs(difference) <= args.tolerance else "FAIL"
-            failures += verdict == "FAIL"
-            rows.append((corner, kind, port, value, model[(kind, port)], difference, verdict))
+            missing = kinds - {kind for kind, _ in flat}
+            if missing:
+                failures += fail(f"{mode} {corner}: no {', '.join(sorted(missing))} values were measured")
+                continue
+            for (kind, name), value in flat.items():
+                if kind == "period":
+                    if model[(kind, name)] != value:
+                        failures += fail(f"{mode} {corner}: {name} has a period of {model[(kind, name)]} in the model")
+                    continue
+                difference = model[(kind, name)] - value
+                verdict = "ok" if abs(difference) <= args.tolerance else "FAIL"
+                failures += verdict == "FAIL"
+                rows.append((mode, corner, kind, name, value, model[(kind, name)], difference, verdict))
     with open(args.out, "w") as out:
-        out.write(f"{'corner':6} {'arc':6} {'port':18} {'flat_ps':>9} {'model_ps':>9} {'diff_ps':>8}\n")
-        for corner, kind, port, flat, model, difference, verdict in rows:
-            out.write(f"{corner:6} {kind:6} {port:18} {flat:9.2f} {model:9.2f} {difference:+8.2f} {verdict}\n")
+        out.write(f"{'mode':5} {'corner':6} {'arc':10} {'port':18} {'flat_ps':>9} {'model_ps':>9} {'diff_ps':>8}\n")
+        for mode, corner, kind, name, flat, model, difference, verdict in rows:
+            out.write(f"{mode:5} {corner:6} {kind:10} {name:18} {flat:9.2f} {model:9.2f} {difference:+8.2f} {verdict}\n")
         out.write(f"{len(rows)} arcs, tolerance {args.tolerance} ps, {failures} failed\n")
     print(open(args.out).read(), end="")
     return 1 if failures else 0
+
+
+# derates of the constraints: the block-wide factor of each side, and the library cells that have their own
+def read_derates(path):
+    factors = {"late": {}, "early": {}}
+    own = []
+    with open(path) as sdc:
+        for number, line in enumerate(sdc, 1):
+            if not re.match(r"\s*set_timing_derate\b", line):
+                continue
+            objects = re.search(r"\[\s*get_lib_cells\s+(\S+?)\s*\]\s*$", line)
+            words = (line[:objects.start()] if objects else line).split()[1:]
+            sides = [word[1:] for word in words if word in ("-late", "-early")]
+            kinds = [word[1:-len("_delay")] for word in words if word in ("-cell_delay", "-net_delay")]
+            numbers = [word for word in words if re.fullmatch(r"\d+(\.\d*)?", word)]
+            if len(sides) != 1 or len(numbers) != 1 or len(kinds) > 1 or len(words) != 2 + len(kinds) \
+                    or "[" in line and not objects:
+                raise ValueError(f"{path}:{number}: can't apply '{line.strip()}' to the model")
+            if objects:
+                own.append((objects.group(1).split("/")[-1], sides[0], float(numbers[0])))
+            else:
+                for kind in kinds or ["cell", "net"]:
+                    factors[sides[0]][kind] = float(numbers[0])
+    result = {}
+    for side, kinds in factors.items():
+        if set(kinds) != {"cell", "net"} or kinds["cell"] != kinds["net"]:
+            raise ValueError(f"{path}: the {side} derate is {kinds or 'missing'}; one factor must serve cells and nets")
+        result[side] = kinds["cell"]
+    return result, own
+
+
+DELAY_TYPES = {"combinational", "combinational_rise", "combinational_fall", "rising_edge", "falling_edge",
+               "three_state_enable", "three_state_disable", "preset", "clear"}
+CHECK_PREFIXES = ("setup_", "hold_", "recovery_", "removal_", "skew_", "non_seq_", "nochange_", "min_pulse_width",
+                  "minimum_period")
+TREE_TYPES = {"max_clock_tree_path": "late", "min_clock_tree_path": "early"}
+
+
+def parse_groups(lines):
+    root = {"name": "", "attributes": {}, "children": [], "values": []}
+    stack = [root]
+    inside_values = False
+    for index, line in enumerate(lines):
+        header = re.match(r"\s*(\w+)\s*\(([^)]*)\)\s*\{\s*$", line)
+        attribute = re.match(r"\s*(\w+)\s*:\s*(.*?)\s*;\s*$", line)
+        if inside_values or re.match(r"\s*values\s*\(", line):
+            stack[-1]["values"].append(index)
+            inside_values = not line.rstrip().endswith(");")
+        elif header:
+            group = {"name": header.group(1), "argument": header.group(2).strip('" '), "attributes": {},
+                     "children": [], "values": []}
+            stack[-1]["children"].append(group)
+            stack.append(group)
+        elif re.match(r"\s*\}\s*$", line):
+            if len(stack) == 1:
+                raise ValueError(f"line {index + 1}: a group closes that never opened")
+            stack.pop()
+        elif attribute:
+            stack[-1]["attributes"][attribute.group(1)] = attribute.group(2).strip('"')
+    if len(stack) != 1 or inside_values:
+        raise ValueError("the file ends inside a group")
+    return root
+
+
+def scale_values(lines, indices, factor):
+    def scale(match):
+        return format(float(match.group(0)) * factor, ".3f")
+
+    for index in indices:
+        lines[index] = re.sub(r'"[^"]*"', lambda quoted: re.sub(r"-?\d+(\.\d*)?([eE][-+]?\d+)?", scale,
+                                                               quoted.group(0)), lines[index])
+
+
+# delay arcs and clock tree paths of the written model, scaled by the derate of the side each serves
+# the writer puts a delay arc's early times in a second timing group with an sdf_cond; its setup and hold arcs carry the
+# derates already
+def derate_model(args):
+    try:
+        factors, own = read_derates(args.sdc)
+    except ValueError as error:
+        return fail(str(error))
+    with open(args.path_cells) as file:
+        path_cells = file.read().split()
+    if not path_cells:
+        return fail(f"{args.path_cells} names no library cell")
+    for pattern, side, factor in own:
+        for cell in path_cells:
+            if fnmatch.fnmatchcase(cell, pattern):
+                return fail(f"a path to an output passes {cell}, whose {side} derate of {factor} the model can't carry")
+    with open(args.liberty) as file:
+        lines = file.readlines()
+    try:
+        root = parse_groups(lines)
+    except ValueError as error:
+        return fail(f"{args.liberty}: {error}")
+
+    counts = {"late": 0, "early": 0, "tree": 0, "check": 0}
+
+    def walk(group, pin):
+        if group["name"] == "pin":
+            pin = group["argument"]
+        timings = [child for child in group["children"] if child["name"] == "timing"]
+        sides = {}
+        for timing in timings:
+            kind = timing["attributes"].get("timing_type", "combinational")
+            tables = [child for child in timing["children"] if child["name"] in ("cell_rise", "cell_fall")]
+            if kind in TREE_TYPES:
+                side = TREE_TYPES[kind]
+                counts["tree"] += 1
+            elif kind in DELAY_TYPES:
+                side = "early" if "sdf_cond" in timing["attributes"] else "late"
+                key = (timing["attributes"].get("related_pin"), kind, timing["attributes"].get("timing_sense"))
+                sides.setdefault(key, []).append(side)
+                counts[side] += 1
+            elif kind.startswith(CHECK_PREFIXES):
+                counts["check"] += 1
+                continue
+            else:
+                raise ValueError(f"pin {pin}: a timing group of type {kind}")
+            if not tables:
+                raise ValueError(f"pin {pin}: a {kind} group without delay tables")
+            for table in tables:
+                scale_values(lines, table["values"], factors[side])
+        for key, found in sides.items():
+            if sorted(found) != ["early", "late"]:
+                raise ValueError(f"pin {pin}: the {key[1]} arc from {key[0]} comes as {found}, not as a late and an "
+                                 "early group")
+        for child in group["children"]:
+            walk(child, pin)
+
+    try:
+        walk(root, None)
+    except ValueError as error:
+        return fail(f"{args.liberty}: {error}")
+    if not counts["late"] or not counts["tree"]:
+        return fail(f"{args.liberty}: no delay arcs or clock tree paths found")
+    note = (f"/* generated by flow/handoff.py derate from {args.liberty}: delay arcs and clock tree paths scaled by "
+            f"{factors['late']} late and {factors['early']} early, the derates of {args.sdc} */\n")
+    with open(args.out, "w") as out:
+        out.write(note)
+        out.writelines(lines)
+    print(f"{args.out}: {counts['late']} late and {counts['early']} early delay arcs, {counts['tree']} clock tree "
+          f"paths scaled, {counts['check']} checks kept")
+    return 0
 
 
 def read_lef(path):
@@ -202,9 +351,15 @@ def main():
     wrapper.add_argument("--out", required=True)
     timing = commands.add_parser("timing")
     timing.add_argument("--work", required=True)
+    timing.add_argument("--modes", nargs="+", required=True)
     timing.add_argument("--corners", nargs="+", required=True)
     timing.add_argument("--tolerance", type=float, required=True)
     timing.add_argument("--out", required=True)
+    derate = commands.add_parser("derate")
+    derate.add_argument("--liberty", required=True)
+    derate.add_argument("--sdc", required=True)
+    derate.add_argument("--path-cells", required=True)
+    derate.add_argument("--out", required=True)
     lef = commands.add_parser("lef")
     lef.add_argument("--lef", required=True)
     lef.add_argument("--pins", required=True)
@@ -213,7 +368,8 @@ def main():
     lef.add_argument("--supply-layer", required=True)
     lef.add_argument("--covered", nargs="+", required=True)
     args = parser.parse_args()
-    action = {"sdc": derive_sdc, "wrapper": write_wrapper, "timing": compare_timing, "lef": check_lef}[args.command]
+    action = {"sdc": derive_sdc, "wrapper": write_wrapper, "timing": compare_timing, "derate": derate_model,
+              "lef": check_lef}[args.command]
     sys.exit(action(args))
 
 

@@ -1,3 +1,4 @@
+set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set work $::env(HANDOFF_WORK)
 
@@ -7,29 +8,21 @@ read_liberty -corner $corner $::env(HANDOFF_LIBERTY)
 read_verilog $work/wrapper.v
 link_design $::env(DESIGN)_wrapper
 
-# the flat block's clock period, from its own arcs file
-set flat [open $work/flat_$corner.txt]
-lassign [gets $flat] kind clock period
-close $flat
-if {$kind ne "period"} {
-  error "$work/flat_$corner.txt does not start with the clock period"
-}
-create_clock -name $clock -period $period [get_ports $clock]
-# the model's clock tree latency counts only for a propagated clock, as at a top after its own tree
-set_propagated_clock [get_clocks $clock]
-
-# the block's derates on every cell, as a top applies its own to the model too; the model's setup and hold arcs hold
-# them already, but its clock-to-output arcs and clock tree delays come without them
-set constraints [open $work/func_model.sdc]
-set derates 0
-foreach line [split [read $constraints] \n] {
-  if {[regexp {^\s*set_timing_derate\s[^\[]*$} $line]} {
-    eval $line
-    incr derates
+# the flat block's clocks, from its own arcs file
+set flat [open $work/flat_${mode}_${corner}.txt]
+foreach line [split [read $flat] \n] {
+  if {[lindex $line 0] eq "period"} {
+    lassign $line kind clock period
+    create_clock -name $clock -period $period [get_ports $clock]
   }
 }
-close $constraints
-puts "model check: $derates derates of the whole block applied"
+close $flat
+if {![llength [all_clocks]]} {
+  error "$work/flat_${mode}_${corner}.txt names no clock period"
+}
+# the model's clock tree latency counts only for a propagated clock, as at a top after its own tree
+set_propagated_clock [all_clocks]
 
+# no derate here, because the model's arcs carry the block's own
 source flow/handoff_arcs.tcl
-write_arcs $work/model_$corner.txt
+write_arcs $work/model_${mode}_${corner}.txt
