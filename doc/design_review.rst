@@ -418,6 +418,26 @@ constraint or a test.
      - medium
      - Two buffers before the first flop of each chain.
      - sign-off slack
+   * - CL-7
+     - Sign-off's equiv left ``u_rx.response_crc[1]``, ``[5]`` and ``[11]``
+       undecided between the second revision's netlist and a flat synthesis
+       of the patched RTL, whose CRC-16 XOR network synthesis had built
+       another way than the base's.
+     - high
+     - The reference is the base's synthesis netlist with the guard's
+       patch, kept only when the equivalence tool proves it equal to the
+       patched RTL. A guard counting to 15 was refused.
+     - sign-off equiv of ``smlc_eco`` (Runs, reference netlist record)
+   * - CL-8
+     - The hand-off timing models gave the scan ports no arcs, and their
+       clock-to-output arcs and clock tree paths lacked the 5% derates that
+       their setup and hold arcs held, 18 to 23 ps short at the slow corner
+       for a top that does not derate the model.
+     - medium
+     - Shift-mode models at both corners, and every delay arc scaled by the
+       derate of the side it serves.
+     - hand-off model check, 80 values a revision (Runs, hand-off models
+       record)
 
 Second revision
 ---------------

@@ -847,6 +847,6 @@ counter and about 60 gates among the command queue macros. Macros, power
 grid and clock tree stay as frozen, at most 300 cells are added or moved,
 and the new flops join existing clock leaves and scan chains. The ECO
 revision is proved equivalent to the changed RTL by the equivalence tool and
-is judged by sign-off against the same limits. Sign-off's own comparison of
-its netlist with the changed RTL's synthesis leaves three CRC registers of
-``rx`` undecided, which the revision does not touch.
+is judged by sign-off against the same limits. Sign-off compares its netlist
+with the base revision's synthesis netlist carrying the same patch, which
+the equivalence tool proves equal to the changed RTL.

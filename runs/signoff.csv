@@ -43,6 +43,6 @@ smlc_eco,max_delays_ns,10.7407
 smlc_eco,period_ns,0.7407
 smlc_eco,power_mw,244.64
 smlc_eco,setup_slack_ns,0.05619
-smlc_eco,synth_cells,64195
+smlc_eco,synth_cells,64319
 smlc_eco,timed_endpoints,81821
 smlc_eco,wire_length_um,663829
