@@ -138,11 +138,12 @@ tree paths were not checked in it. In the router's timer, a top with the
 block's derates set design-wide and a factor of 1 on the model's cell gave
 exactly the values of a top without derate (functional mode, slow corner).
 
-``make handoff-smlc_eco`` was not run, because it would have run the second
-revision's patch step again: ``flow/eco_patch.py`` in the checkout differs
-from the one that its layout was built with. The same scripts were run on
-its final database outside the build folder instead, and all 80 values
-agreed within 0.34 ps.
+For the second revision the same scripts were first run on its final
+database outside the build folder, while its patch step was being changed,
+and all 80 values agreed within 0.34 ps. ``make handoff-smlc_eco`` then ran
+once the layout was current, and passed with 0 of 80 values failed. Both
+revisions' views were built again by ``make handoff`` in the checkout of
+release 1.1 (``release-1.1.rst``).
 
 Not checked
 -----------

@@ -141,6 +141,40 @@ router's violation count; area is standard-cell area in um2.
      - 0 router, 0 deck
      - 12,799 and 12,807
      - release-1.0.rst
+   * - 348c808
+     - second revision against the reference netlist: --only equiv, rtl, size, frozen, then the whole sign-off run with --record: SIGNOFF PASS
+     - sign-off
+     - 74,005
+     - +56.2 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 12,807
+     - eco-reference.rst
+   * - e5f7030
+     - make signoff on a clean checkout, both revisions: PASS (base), PASS (second)
+     - sign-off
+     - 73,933 and 74,005
+     - +57.1 and +56.2 (sign-off)
+     - 0
+     - +6.9 and +8.4 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 12,799 and 12,807
+     - make-signoff-1.1.rst
+   * - e5f7030
+     - release bars (--release) on both revisions: PASS (base), PASS (second); hand-off views of both
+     - sign-off
+     - 73,933 and 74,005
+     - +57.1 and +56.2 (sign-off)
+     - 0
+     - +6.9 and +8.4 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 12,799 and 12,807
+     - release-1.1.rst, handoff-models.rst
 
 ``layout.png`` is drawn by ``make image`` (``flow/image.tcl``) from the final
-DEF of commit ``2fc3416`` and reduced to 600 pixels wide and 64 colours.
+DEF of the release 1.1 build (commit ``e5f7030``) and reduced to 600 pixels wide and 64 colours;
+``floorplan.png`` is drawn by ``make floorplan-image`` from the same DEF.

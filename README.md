@@ -13,9 +13,8 @@ The floorplan: register-file pairs (pin edge dark) in the north and south
 bands with their channels (hatched), the keep-out in the southeast,
 standard-cell density in green and the pins of each edge. `make
 floorplan-image` draws it from the final DEF; `runs/floorplan.png` is that
-picture for commit `87b853d`, whose floorplan differs from the signed-off one
-only by the keep-out's 54 nm. The routed layout is in
-[runs/layout.png](runs/layout.png).
+picture from the build of release 1.1 (commit `e5f7030`). The routed layout
+of the same build is in [runs/layout.png](runs/layout.png).
 
 The block is delivered in two revisions. The base revision picks the next
 packet by strict priority of the four class queues. The second revision adds
@@ -35,21 +34,22 @@ were model-checked before their RTL; the models and what they found are in
 
 ## Status
 
-The base revision is **signed off**: `make signoff` on a clean checkout of
-commit `2d70fe6` gave SIGNOFF PASS with 29 checks passed, lock and record
-among them, and the project's own checks passed on the same build
-([runs/make-signoff-2d70fe6.rst](runs/make-signoff-2d70fe6.rst)). Its
-figures below come from the run of `2fc3416`, which recorded them, and the
-run of `2d70fe6` repeated them ([runs/signoff-2fc3416.rst](runs/signoff-2fc3416.rst)). The RTL is
-frozen at `7c22835` with the outline below.
+Both revisions are **signed off**. `make signoff` on a clean checkout of
+commit `e5f7030` gave SIGNOFF PASS for the base revision and for the second
+revision, 29 checks passed each, lock and record among them, and the
+project's own checks passed on the same build
+([runs/make-signoff-1.1.rst](runs/make-signoff-1.1.rst)). The base's figures
+below come from the run of `2fc3416`, which recorded them, and the second
+revision's from the run of `348c808`
+([runs/excerpts/signoff-eco-record-348c808.txt](runs/excerpts/signoff-eco-record-348c808.txt));
+the run of `e5f7030` repeated both. The RTL is frozen at `7c22835` with the
+outline below.
 
-The second revision is **not signed off**: the same `make signoff` run gave
-SIGNOFF OPEN with 29 checks passed and one open, equiv, where the command's proof
-leaves three CRC registers that the ECO does not touch undecided between the
-ECO netlist and the resynthesized patched netlist. The item stands in
-`signoff/pending` as a tool item; the equivalence tool proves both netlists
-equal to the patched RTL, which stands in for it
-([runs/signoff-eco-aeae1ab.rst](runs/signoff-eco-aeae1ab.rst)). The ECO added
+Sign-off compares the second revision's final netlist with the base's
+synthesis netlist carrying the guard's patch, which the equivalence tool
+proves equal to the patched RTL before the build keeps it. Against a flat
+resynthesis of the patched RTL, the comparison had left three CRC registers
+undecided ([runs/eco-reference.rst](runs/eco-reference.rst)). The ECO added
 83 cells and moved none, against the limit of 300
 ([runs/eco-layout.rst](runs/eco-layout.rst)).
 
@@ -60,41 +60,47 @@ on its written reason without verifying it. Power and drop rest on the
 register files' typical-only Liberty and are estimates. One mutant (M-95 in
 the review table) changes no output and survives.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `2d70fe6`. The base revision passed `make signoff` on a
-clean checkout and the release bars (`signoff run --release`: SIGNOFF PASS).
-The second revision is delivered with it but is not signed off: the release
-bars fail it on its open equiv item alone, with 29 checks passed
-([runs/release-1.0.rst](runs/release-1.0.rst)). What stays open: that item;
-the mutant M-95, which changes no output; the reset-assertion crossing taken
-on its reason; the estimates that rest on the register files' typical-only
+Release 1.1 is commit `e5f7030`. Both revisions passed `make signoff` on a
+clean checkout and the release bars (`signoff run --release`: SIGNOFF PASS
+on each), and `make handoff` built the views of both in the same checkout
+([runs/release-1.1.rst](runs/release-1.1.rst)). The second revision's ECO
+added 83 cells and moved none (limit 300), and its final netlist is proved
+equal to the patched RTL by sign-off's equiv and rtl checks and by the
+equivalence tool. The hand-off now has timing models of scan shift as well as
+of function, with the block's derates in every arc. What stays open: the
+mutant M-95, which changes no output; the reset-assertion crossing taken on
+its reason; the estimates that rest on the register files' typical-only
 Liberty; and the known weaknesses in the specification and the hand-off
 views' limits in the integration notes.
+
+Release 1.0 (commit `2d70fe6`) signed off the base revision alone
+([runs/release-1.0.rst](runs/release-1.0.rst)).
 
 ## Targets
 
 | target | base revision | second revision |
 |---|---|---|
-| link_clk 1.35 GHz at SS, 0.63 V, 100 C with 5% OCV, 22 ps setup uncertainty | setup +57.1 ps (func, SS); +137 to +574 ps in the other modes and corners (2fc3416) | setup +56.2 ps (func, SS); +135 to +574 ps in the other modes and corners (aeae1ab) |
-| hold at FF (and SS, TT), 8 ps uncertainty | +6.9 ps worst, func and shift at FF (2fc3416) | +8.4 ps worst, func and shift at FF (aeae1ab) |
-| apb_clk 100 MHz, asynchronous; scan shift 100 MHz | met in both modes at every corner (2fc3416) | met in both modes at every corner (aeae1ab) |
-| modes func and shift, full scan, clock gating | 19,056 scan flops on 8 chains, shift through every chain passes (2fc3416) | 19,061 scan flops on 8 chains (the five new flops in chain 2), shift through every chain passes (aeae1ab) |
-| PHY 260 ps, AXI 370 ps, APB 4 ns from the mean clock arrival | met; port skew 9.2 ps (2fc3416) | met; port skew 9.2 ps (aeae1ab) |
-| SLVT at most 28% of cells | 5.8% of 73,933 cells (2fc3416) | 5.8% of 74,005 cells (aeae1ab) |
-| static IR drop at most 3% per rail, 3 mW per macro | 2.95% (20.7 mV), estimate (2fc3416) | 2.95% (20.7 mV), estimate (aeae1ab) |
-| 3:2 outline from 63% of the core less the keep-out, fixed at RTL freeze | die 210.384 x 140.400 um (29,538 um2, goal 29,530 to 29,545); 64.0% placed (2fc3416) | the base's outline, frozen (aeae1ab) |
-| PHY south (west four fifths), AXI north, APB and sideband west; SE keep-out a fifth of the width, no cells, signals on M6 and M7 only | keep-out 42.120 um; floorplan check passes, 1,773 items (2fc3416) | the base's pins and keep-out, frozen (aeae1ab) |
-| signals on M1 to M7, M8 and M9 power only | met; no signal wire on M1 (2fc3416) | met; no signal wire on M1 (aeae1ab) |
-| no global-route overflow in any macro channel; every SRAM pin connected, no violation at macro edges | overflow 0; router violations 0; no opens (2fc3416) | router violations 0; no opens (aeae1ab) |
-| DRC and LVS | both pass, 0 markers beyond stock blocks (2fc3416) | both pass, 0 markers beyond stock blocks (aeae1ab) |
-| pick in one cycle | assertion in sched holds in every bench run (2fc3416) | assertion in sched, with the guard's own two assertions, holds in every bench run (aeae1ab) |
+| link_clk 1.35 GHz at SS, 0.63 V, 100 C with 5% OCV, 22 ps setup uncertainty | setup +57.1 ps (func, SS); +137 to +574 ps in the other modes and corners (2fc3416) | setup +56.2 ps (func, SS); +135 to +574 ps in the other modes and corners (348c808) |
+| hold at FF (and SS, TT), 8 ps uncertainty | +6.9 ps worst, func and shift at FF (2fc3416) | +8.4 ps worst, func and shift at FF (348c808) |
+| apb_clk 100 MHz, asynchronous; scan shift 100 MHz | met in both modes at every corner (2fc3416) | met in both modes at every corner (348c808) |
+| modes func and shift, full scan, clock gating | 19,056 scan flops on 8 chains, shift through every chain passes (2fc3416) | 19,061 scan flops on 8 chains (the five new flops in chain 2), shift through every chain passes (348c808) |
+| PHY 260 ps, AXI 370 ps, APB 4 ns from the mean clock arrival | met; port skew 9.2 ps (2fc3416) | met; port skew 9.2 ps (348c808) |
+| SLVT at most 28% of cells | 5.8% of 73,933 cells (2fc3416) | 5.8% of 74,005 cells (348c808) |
+| static IR drop at most 3% per rail, 3 mW per macro | 2.95% (20.7 mV), estimate (2fc3416) | 2.95% (20.7 mV), estimate (348c808) |
+| 3:2 outline from 63% of the core less the keep-out, fixed at RTL freeze | die 210.384 x 140.400 um (29,538 um2, goal 29,530 to 29,545); 64.0% placed (2fc3416) | the base's outline, frozen (348c808) |
+| PHY south (west four fifths), AXI north, APB and sideband west; SE keep-out a fifth of the width, no cells, signals on M6 and M7 only | keep-out 42.120 um; floorplan check passes, 1,773 items (2fc3416) | the base's pins and keep-out, frozen (348c808) |
+| signals on M1 to M7, M8 and M9 power only | met; no signal wire on M1 (2fc3416) | met; no signal wire on M1 (348c808) |
+| no global-route overflow in any macro channel; every SRAM pin connected, no violation at macro edges | overflow 0; router violations 0; no opens (2fc3416) | router violations 0; no opens (348c808) |
+| DRC and LVS | both pass, 0 markers beyond stock blocks (2fc3416) | both pass, 0 markers beyond stock blocks (348c808) |
+| pick in one cycle | assertion in sched holds in every bench run (2fc3416) | assertion in sched, with the guard's own two assertions, holds in every bench run (348c808) |
 | retry symbol to first replayed flit at most 8 cycles without contention | 6 cycles pin to pin; 7 to 8 behind a write already sent (bench link_errors) | same RTL path |
-| read_line_cycles at most 5.0 | 5.00 (2fc3416) | 5.00 (aeae1ab) |
+| read_line_cycles at most 5.0 | 5.00 (2fc3416) | 5.00 (348c808) |
 | OT entries 48 to 160 | 160 (64,277 synthesized cells) | 160 |
-| coverage 90% of lines and branches; mutants | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (2fc3416) | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (aeae1ab) |
-| equivalence of the final netlist with the RTL | proved (sign-off equiv and rtl; own check in 24 s) (2fc3416) | sign-off equiv leaves 3 CRC registers undecided (pending, tool item); the equivalence tool proves the final and the resynthesized netlist equal to the patched RTL (aeae1ab) |
-| ECO: at most 300 cells added or moved; macros, grid and clock tree frozen; new flops on existing clock leaves and scan chains | none (base) | 83 added, 0 moved, 0 resized, 11 removed; frozen check passes (ports, pins, pin order, outline, placement, clock tree, M8 and M9) (aeae1ab) |
+| coverage 90% of lines and branches; mutants | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (2fc3416) | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (348c808) |
+| equivalence of the final netlist with the RTL | proved (sign-off equiv and rtl; own check in 24 s) (2fc3416) | proved against the patched RTL (sign-off equiv, 19,082 of 19,082 registers, and rtl; own checks of the final and the reference netlist) (348c808) |
+| ECO: at most 300 cells added or moved; macros, grid and clock tree frozen; new flops on existing clock leaves and scan chains | none (base) | 83 added, 0 moved, 0 resized, 11 removed; frozen check passes (ports, pins, pin order, outline, placement, clock tree, M8 and M9) (348c808) |
 
 ## Building and testing
 
@@ -114,9 +120,9 @@ project's sign-off. Only its verdict SIGNOFF PASS counts as signed off. Rumur
 | `make signoff` | a clean rebuild of both revisions to GDS, the whole sign-off run of each, then the own checks of each |
 | `make model` | the Murphi models of the link and of the OT pipeline (outside CI) |
 | `make -f tb/bench.mk bench` | the twelve testbench runs in Verilator |
-| `make eco-final` | the second revision: its patched sources, synthesis, the ECO on the base's routed database, fill and GDS in `build/smlc_eco/` |
+| `make eco-final` | the second revision: its patched sources, synthesis, the ECO on the base's routed database, fill and GDS in `build/smlc_eco/`, and the reference netlist for sign-off, kept once it is proved equal to the patched RTL |
 | `make eco-bench` | the twelve testbench runs on the second revision's sources |
-| `make handoff` | the hand-off views of both revisions (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC, pin order) with the model and LEF read-back; `make handoff-smlc` builds the base alone |
+| `make handoff` | the hand-off views of both revisions (GDS, LEF, Liberty timing models of function and of scan shift at the slow and fast corners, netlist, SPEF, SDC, pin order) with the model and LEF read-back; `make handoff-smlc` builds the base alone |
 | `make floorplan-image` | the floorplan picture |
 
 `build/` should be a link to a folder outside the checkout; CI starts with
