@@ -33,7 +33,8 @@ same checkout: GDS, LEF, timing models of function and of scan shift at the
 slow and fast corners, netlist, one SPEF for both corners, the SDC of each
 mode, the pin order and the scan chains. For each revision the four timing
 models matched the flat block on 80 values within 1 ps
-(``handoff-models.rst``), and the LEF check found no fault.
+(``handoff-models.rst``), and the LEF check found no fault. The two pin
+order files are the same, as the second revision's frozen check requires.
 
 What stays open with the release:
 
