@@ -176,6 +176,16 @@ add up to about 1,990 s on 4 cores, which was not run as a whole. The largest
 step took 6.9 GB. The machine's free memory fell to 9.0 GB while a whole
 sign-off run of another build started beside it.
 
+Release 1.1
+-----------
+
+``.ci/run`` from a fresh clone of ``c88b863`` with an empty ``HOME`` passed in
+1,078 s (17 min 58 s) at ``THREADS=4``, two steps at a time, with the same
+steps and about the same times (function 431 s, own checks 107 s, early 233 s,
+layout 644 s, floorplan 66 s, early on the routed DEF 297 s). A make signoff
+of another checkout had ended before it started, and the hand-off views of
+that checkout were built beside it.
+
 Not checked
 -----------
 
