@@ -36,7 +36,7 @@ were model-checked before their RTL; the models and what they found are in
 
 Both revisions are **signed off**. `make signoff` on a clean checkout of
 commit `e5f7030` gave SIGNOFF PASS for the base revision and for the second
-revision, 29 checks passed each, lock and record among them, and the
+revision, with 29 and 30 checks passed, lock and record among them, and the
 project's own checks passed on the same build
 ([runs/make-signoff-1.1.rst](runs/make-signoff-1.1.rst)). The base's figures
 below come from the run of `2fc3416`, which recorded them, and the second
