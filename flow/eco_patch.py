@@ -841,6 +841,8 @@ def main():
     parser.add_argument("--netlist", help="the base netlist with the patch applied, as Verilog")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+    if not args.out and not args.netlist:
+        parser.error("give --out, --netlist or both")
 
     library = Library(args.lef, args.liberty)
     layout = Netlist(args.layout, library)
