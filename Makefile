@@ -1,7 +1,11 @@
 DESIGN = smlc
-BUILD_DIR ?= build/$(DESIGN)
+LEVEL ?= smlc
+BUILD_DIR ?= build/$(LEVEL)
 THREADS ?= 4
 OT_ENTRIES ?= 160
+
+# a speed grade of the base revision lays the same RTL out again with settings of its own (make LEVEL=smlc_1500)
+-include flow/$(LEVEL).mk
 
 all: final
 
@@ -32,19 +36,22 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*
 # scan flops come only from the scan swap
 SYNTH_DONT_USE = $(DONT_USE) SDF*
 
+# the database that the final stage writes out: the filled one, or that of a speed grade's threshold swap
+FINAL_INPUT ?= 9_fill
+
 SDC_FILE = constraints/func.sdc
 SHIFT_SDC_FILE = constraints/shift.sdc
 
-export DESIGN BUILD_DIR THREADS OT_ENTRIES RTL_FILES PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS TECH_LEF CELL_LEFS \
-       KIT_MACRO_LEFS MACRO_LEFS DONT_USE SYNTH_DONT_USE SDC_FILE SHIFT_SDC_FILE
+export DESIGN LEVEL BUILD_DIR THREADS OT_ENTRIES RTL_FILES PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS TECH_LEF CELL_LEFS \
+       KIT_MACRO_LEFS MACRO_LEFS DONT_USE SYNTH_DONT_USE SDC_FILE SHIFT_SDC_FILE FINAL_INPUT
 
 GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 timed = /usr/bin/time -f "%e s %M KB" -o $(BUILD_DIR)/logs/$(1).time
-STAGES = synth floorplan pdn scan place repair cts shift route antenna fill final gds
+STAGES = synth floorplan pdn scan place repair cts shift route antenna fill swap final gds
 
-.PHONY: all $(STAGES) times image check clean FORCE
+.PHONY: all $(STAGES) times image check path-causes grid-study clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -57,6 +64,7 @@ shift: $(BUILD_DIR)/7_shift.odb
 route: $(BUILD_DIR)/8_route.odb
 antenna: $(BUILD_DIR)/reports/antenna_summary.txt
 fill: $(BUILD_DIR)/9_fill.odb
+swap: $(BUILD_DIR)/9_swap.odb
 final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 gds: $(BUILD_DIR)/final.gds
 
@@ -67,9 +75,10 @@ $(BUILD_DIR)/logs:
 # a stage's stamp holds a checksum of the files it reads, by content, and of the settings it is given; it is rewritten only
 # when that sum changes, so a stage runs again when what it reads changes, never because a new checkout gave files new dates
 SETTINGS = $(foreach name,DESIGN OT_ENTRIES RTL_FILES PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS TECH_LEF CELL_LEFS \
-             KIT_MACRO_LEFS MACRO_LEFS DONT_USE SYNTH_DONT_USE SDC_FILE SHIFT_SDC_FILE GDS_FILES KLAYOUT_TECH,$(name)=$($(name)))
+             KIT_MACRO_LEFS MACRO_LEFS DONT_USE SYNTH_DONT_USE SDC_FILE SHIFT_SDC_FILE GDS_FILES KLAYOUT_TECH \
+             LINK_PERIOD_PS LEVEL_SETTINGS,$(name)=$($(name)))
 STAMPS = $(BUILD_DIR)/stamps
-LAYOUT_INPUTS = flow/libraries.tcl flow/settings.tcl $(SDC_FILE)
+LAYOUT_INPUTS = flow/libraries.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(SDC_FILE)
 
 define stamp
 $(STAMPS)/$(1).sum: $(2) FORCE | $(BUILD_DIR)/logs
@@ -105,7 +114,8 @@ $(eval $(call stage,7_shift.odb,$(BUILD_DIR)/7_cts.odb,shift,$(SHIFT_SDC_FILE)))
 $(eval $(call stage,8_route.odb,$(BUILD_DIR)/7_shift.odb,route,))
 $(eval $(call stage,reports/antenna_summary.txt,$(BUILD_DIR)/8_route.odb,antenna,))
 $(eval $(call stage,9_fill.odb,$(BUILD_DIR)/8_route.odb,fill,$(BUILD_DIR)/reports/antenna_summary.txt))
-$(eval $(call stage,final.odb,$(BUILD_DIR)/9_fill.odb,final,))
+$(eval $(call stage,9_swap.odb,$(BUILD_DIR)/9_fill.odb,swap,))
+$(eval $(call stage,final.odb,$(BUILD_DIR)/$(FINAL_INPUT).odb,final,))
 
 # layout stream, merged by KLayout from the cells' own layouts; the register files have none and stay empty
 $(eval $(call stamp,gds,$(BUILD_DIR)/final.odb flow/gds.py $(MACRO_LEFS)))
@@ -130,11 +140,37 @@ check: $(BUILD_DIR)/6_repair.odb
 	python3 checks/floorplan_check.py --def $(BUILD_DIR)/6_repair.def --settings $(BUILD_DIR)/reports/floorplan_settings.json \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS)
 
+# the worst path of each endpoint within PATH_WINDOW_PS of failing on the final layout, with its depth, wire share and cause
+PATH_WINDOW_PS ?= 0
+PATH_REPORT ?= $(BUILD_DIR)/reports/path_causes.txt
+path-causes:
+	PATH_WINDOW_PS=$(PATH_WINDOW_PS) PATH_REPORT=$(PATH_REPORT) $(PNR) flow/path_causes.tcl > $(BUILD_DIR)/logs/path_causes.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/logs/path_causes.log; false)
+	@grep '^# ' $(PATH_REPORT)
+
+# static drop of the placed grid with a sign-off power report's instance power, the share of each layer, and candidate
+# grids below M9 (make grid-study GRID_POWER=build/signoff/smlc/power/instances.tsv GRID_POWER_SCALE=1.111)
+GRID_POWER ?= build/signoff/$(LEVEL)/power/instances.tsv
+GRID_POWER_SCALE ?= 1
+GRID_NET ?= VDD
+grid-study:
+	GRID_DB=$(BUILD_DIR)/6_repair.odb GRID_NET=$(GRID_NET) GRID_POWER=$(GRID_POWER) GRID_POWER_SCALE=$(GRID_POWER_SCALE) \
+	  GRID_OUT=$(BUILD_DIR)/reports/grid_study_$(GRID_NET).txt $(PNR) flow/grid_study.tcl > $(BUILD_DIR)/logs/grid_study.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/logs/grid_study.log; false)
+	@cat $(BUILD_DIR)/reports/grid_study_$(GRID_NET).txt
+
 times:
 	@for stage in $(STAGES); do test -f $(BUILD_DIR)/logs/$$stage.time && echo "$$stage $$(cat $(BUILD_DIR)/logs/$$stage.time)"; done; true
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# a speed grade's description for sign-off and its bench: the base's, at the grade's link_clk period
+ifdef LINK_PERIOD_PS
+final: $(BUILD_DIR)/design.json
+$(BUILD_DIR)/design.json: design.json flow/grade_design.py | $(BUILD_DIR)/logs
+	python3 flow/grade_design.py --period-ps $(LINK_PERIOD_PS) design.json > $@
+endif
 -include ci.mk
 -include checks/checks.mk
 

@@ -1,7 +1,12 @@
 # functional mode, times in ps, loads in fF
 
 # link_clk
-create_clock -name link_clk -period 740.7 [get_ports link_clk]
+# 1.35 GHz; a speed grade gives its own period in LINK_PERIOD_PS, and every bound of one period below follows it
+set link_period 740.7
+if {[info exists ::env(LINK_PERIOD_PS)]} {
+  set link_period $::env(LINK_PERIOD_PS)
+}
+create_clock -name link_clk -period $link_period [get_ports link_clk]
 set_clock_uncertainty -setup 22 [get_clocks link_clk]
 set_clock_uncertainty -hold 8 [get_clocks link_clk]
 
@@ -65,20 +70,20 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # resets
 # link_rst_n asserts at any time and reaches only the clear pins of its synchronizer, so it is bounded to one link_clk period without a hold check
-set_max_delay -ignore_clock_latency 740.7 -from [get_ports link_rst_n]
+set_max_delay -ignore_clock_latency $link_period -from [get_ports link_rst_n]
 # hold at the synchronizer is meaningless for an asynchronous assertion
 set_false_path -hold -from [get_ports link_rst_n]
 # apb_rst_n likewise reaches only its own synchronizer's clear pins
-set_max_delay -ignore_clock_latency 740.7 -from [get_ports apb_rst_n]
+set_max_delay -ignore_clock_latency $link_period -from [get_ports apb_rst_n]
 # hold at the synchronizer is meaningless for an asynchronous assertion
 set_false_path -hold -from [get_ports apb_rst_n]
 
 # crossings between apb_clk and link_clk
 # the toggle handshakes carry a held word and its toggle, which two synchronizer flops take into the other domain; the word
 # must settle within one link_clk period so that it is stable before the synchronized toggle loads it
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks apb_clk] -to [get_clocks link_clk]
+set_max_delay -ignore_clock_latency $link_period -from [get_clocks apb_clk] -to [get_clocks link_clk]
 # the link side status word and the acknowledge toggle go back to apb_clk the same way, and are bounded alike
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks link_clk] -to [get_clocks apb_clk]
+set_max_delay -ignore_clock_latency $link_period -from [get_clocks link_clk] -to [get_clocks apb_clk]
 # the clocks are asynchronous, so no hold relation exists between them; the synchronizers handle any arrival
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks link_clk]
 # the clocks are asynchronous, so no hold relation exists between them; the synchronizers handle any arrival

@@ -60,11 +60,16 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports {link_rst_n apb_rst_n
 set_false_path -hold -from [get_ports {link_rst_n apb_rst_n}]
 
 # crossings between apb_clk and link_clk
+# the functional link_clk period, as in func.sdc
+set link_period 740.7
+if {[info exists ::env(LINK_PERIOD_PS)]} {
+  set link_period $::env(LINK_PERIOD_PS)
+}
 # the toggle handshakes carry a held word and its toggle, which two synchronizer flops take into the other domain; the word
 # must settle within one functional link_clk period so that it is stable before the synchronized toggle loads it
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks apb_clk] -to [get_clocks link_clk]
+set_max_delay -ignore_clock_latency $link_period -from [get_clocks apb_clk] -to [get_clocks link_clk]
 # the link side status word and the acknowledge toggle go back to apb_clk the same way, and are bounded alike
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks link_clk] -to [get_clocks apb_clk]
+set_max_delay -ignore_clock_latency $link_period -from [get_clocks link_clk] -to [get_clocks apb_clk]
 # the clocks are asynchronous, so no hold relation exists between them; the synchronizers handle any arrival
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks link_clk]
 # the clocks are asynchronous, so no hold relation exists between them; the synchronizers handle any arrival

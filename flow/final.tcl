@@ -1,5 +1,6 @@
 source flow/libraries.tcl
-load_stage 9_fill 1
+# the filled database, or the one after a speed grade's threshold swap
+load_stage $::env(FINAL_INPUT) 1
 
 # hand-off views, written before extraction, which drops the router's patches
 write_db $build/final.odb

@@ -1,4 +1,8 @@
 source flow/settings.tcl
+# a speed grade's own values replace the base revision's
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+  source $::env(LEVEL_SETTINGS)
+}
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 

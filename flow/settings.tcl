@@ -12,8 +12,11 @@ set tap_distance 25
 
 # power grid
 set strap_pitch 5.4
+set m5_pitch $strap_pitch
+set m6_pitch $strap_pitch
 set mesh_pitch 10.8
 set mesh_offset 5.0
+set m7_pitch $mesh_pitch
 
 # placement
 set place_density 0.62
