@@ -76,3 +76,49 @@ eco-targets:
 	cp $(ECO_BASE_DIR)/reports/scan_swap.txt $(ECO_BASE_DIR)/reports/cts_latency.txt $(ECO_BASE_DIR)/reports/cts_skew.txt \
 	  $(ECO_DIR)/checks/target_reports/
 	$(MAKE) --no-print-directory targets TARGETS_DEF=$(ECO_DIR)/final.def TARGETS_REPORTS=$(ECO_DIR)/checks/target_reports
+
+# speed grades
+# link_clk insertion delay at the port registers of the final layout in BUILD_DIR, one session per corner
+LATENCY_CORNERS = slow fast
+LATENCY_REPORTS = $(foreach corner,$(LATENCY_CORNERS),$(BUILD_DIR)/reports/latency_$(corner).txt)
+DROP_IN_BASE ?= build/smlc
+DROP_IN_TOLERANCE_PS ?= 5
+
+.PHONY: latency drop-in drop-in-latency drop-in-floorplan
+
+latency: $(BUILD_DIR)/reports/latency.txt
+	@cat $<
+
+$(BUILD_DIR)/reports/latency.txt: $(LATENCY_REPORTS)
+	cat $^ > $@
+
+$(LATENCY_REPORTS): $(BUILD_DIR)/reports/latency_%.txt: FORCE
+	@test -f $(BUILD_DIR)/final.odb -a -f $(BUILD_DIR)/final.spef \
+	  || { echo "latency: FAIL: $(BUILD_DIR) has no final.odb and final.spef"; false; }
+	@mkdir -p $(@D) $(BUILD_DIR)/logs
+	rm -f $@ $(BUILD_DIR)/reports/latency.txt
+	LATENCY_CORNER=$* LATENCY_DIR=$(BUILD_DIR) LATENCY_REPORT=$@ \
+	  $(PNR) -log $(BUILD_DIR)/logs/latency_$*.log checks/insertion_delay.tcl > /dev/null 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/logs/latency_$*.log; false)
+
+# a speed grade keeps the base's outline, pins, keep-out and M9 straps, and its link_clk insertion delay at the port
+# registers within DROP_IN_TOLERANCE_PS
+# both parts run, and the last line names those that failed
+drop-in:
+	@failed=""; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) drop-in-latency || failed="$$failed latency"; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) drop-in-floorplan || failed="$$failed floorplan"; \
+	if [ -n "$$failed" ]; then echo "drop-in: FAIL:$$failed"; exit 1; fi; \
+	echo "drop-in: PASS"
+
+# the base is measured as it was built, at its own level and without the period and settings that the grade exports
+drop-in-latency: latency
+	env -u LINK_PERIOD_PS -u LEVEL_SETTINGS $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) latency \
+	  LEVEL=$(notdir $(DROP_IN_BASE)) BUILD_DIR=$(DROP_IN_BASE)
+	@python3 checks/insertion_delay.py compare --base $(DROP_IN_BASE)/reports/latency.txt \
+	  --grade $(BUILD_DIR)/reports/latency.txt --tolerance-ps $(DROP_IN_TOLERANCE_PS) > $(BUILD_DIR)/reports/drop_in.txt; \
+	  status=$$?; cat $(BUILD_DIR)/reports/drop_in.txt; exit $$status
+
+drop-in-floorplan:
+	python3 checks/floorplan_check.py --def $(BUILD_DIR)/6_repair.def --settings $(BUILD_DIR)/reports/floorplan_settings.json \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --reference $(DROP_IN_BASE)/final.def

@@ -4,6 +4,8 @@ import fnmatch
 import json
 import re
 import sys
+from collections import Counter
+from itertools import zip_longest
 from pathlib import Path
 
 UPRIGHT = {"N", "FN"}
@@ -69,16 +71,36 @@ def read_def(path):
             components[name] = {"master": master, "status": "UNPLACED"}
     design["components"] = components
 
+    unparsed = []
+    design["unparsed"] = unparsed
+
     pins = {}
-    for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);", parts.get("PINS", ""), re.M | re.S):
+    pin_text = parts.get("PINS", "")
+    for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);", pin_text, re.M | re.S):
         name, net, rest = match.groups()
+        name = name.replace("\\", "")
         layer = re.search(r"\+ LAYER (\S+)", rest)
         place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (\S+) (\S+) \)", rest)
-        pins[name.replace("\\", "")] = {
+        direction = re.search(r"\+ DIRECTION (\S+)", rest)
+        ports = []
+        for port in re.split(r"\+ PORT\b", rest)[1:] or [rest]:
+            if re.search(r"\+ (POLYGON|VIA)\b", port):
+                unparsed.append(f"pin {name} has a polygon or via shape")
+            shapes = [(shape[0], tuple(int(value) / units for value in shape[1:])) for shape in
+                      re.findall(r"\+ LAYER (\S+)[^(]*\( (\S+) (\S+) \) \( (\S+) (\S+) \)", port)]
+            port_place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (\S+) (\S+) \) (\S+)", port)
+            ports.append({"shapes": sorted(shapes),
+                          "place": (int(port_place.group(1)) / units, int(port_place.group(2)) / units,
+                                    port_place.group(3)) if port_place else None})
+        pins[name] = {
             "net": net, "layer": layer.group(1) if layer else None,
             "x": int(place.group(1)) / units if place else None,
             "y": int(place.group(2)) / units if place else None,
+            "direction": direction.group(1) if direction else None, "ports": ports,
             "supply": "+ USE POWER" in rest or "+ USE GROUND" in rest}
+    entries = len(re.findall(r"^\s*- ", pin_text, re.M))
+    if entries != len(pins):
+        unparsed.append(f"{entries - len(pins)} pins")
     design["pins"] = pins
 
     blockages = []
@@ -87,6 +109,9 @@ def read_def(path):
         kind = "placement" if match.group(1) == "PLACEMENT" else "routing"
         box = [int(match.group(index)) / units for index in range(4, 8)]
         blockages.append({"kind": kind, "layer": match.group(2), "soft": "SOFT" in match.group(3), "box": box})
+    shapes = len(re.findall(r"\b(?:RECT|POLYGON)\b", parts.get("BLOCKAGES", "")))
+    if shapes != len(blockages):
+        unparsed.append(f"{shapes - len(blockages)} blockage shapes")
     design["blockages"] = blockages
 
     nets = {}
@@ -108,6 +133,29 @@ def read_def(path):
     for match in re.finditer(r"(?:ROUTED|NEW) (M\d+)", parts.get("SPECIALNETS", "")):
         supply_layers.add(match.group(1))
     design["supply_layers"] = supply_layers
+
+    # supply straps on M9; a segment with one point is a via
+    special_wires = []
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", parts.get("SPECIALNETS", ""), re.M | re.S):
+        name, rest = match.groups()
+        read = 0
+        for layer, width, segment in re.findall(
+                r"(?:ROUTED|NEW|FIXED|COVER) (M9) (\d+)(.*?)(?=\bNEW\b|\+ (?!SHAPE|STYLE|MASK)|$)", rest, re.S):
+            read += 1
+            shape = re.search(r"\+ SHAPE (\S+)", segment)
+            points = []
+            x = y = None
+            for px, py in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", segment):
+                x = x if px == "*" else int(px) / units
+                y = y if py == "*" else int(py) / units
+                points.append((x, y))
+            if len(points) > 1:
+                special_wires.append({"net": name, "layer": layer, "width": int(width) / units,
+                                      "shape": shape.group(1) if shape else None, "points": tuple(points)})
+        mentioned = len(re.findall(r"(?<!\w)M9(?!\w)", rest))
+        if mentioned != read:
+            unparsed.append(f"{mentioned - read} M9 shapes of {name}")
+    design["special_wires"] = special_wires
     return design
 
 
@@ -350,11 +398,137 @@ def check_layers(check, design, settings):
     check.expect(signal <= set(settings["signal_layers"]), f"signal wires on {sorted(signal - set(settings['signal_layers']))}")
 
 
+def point(x, y):
+    return f"({x:.3f}, {y:.3f})"
+
+
+def describe_box(box):
+    return f"{point(box[0], box[1])} to {point(box[2], box[3])}"
+
+
+def describe_places(ports):
+    places = [f"{point(*port['place'][:2])} {port['place'][2]}" if port["place"] else "unplaced" for port in ports]
+    return " and ".join(places) or "no port"
+
+
+def describe_shapes(ports):
+    shapes = [f"{layer} {describe_box(box)}" for port in ports for layer, box in port["shapes"]]
+    return " and ".join(shapes) or "no shape"
+
+
+def differ(check, what, differences):
+    shown = "; ".join(differences[:3])
+    more = f"; {len(differences) - 3} more" if len(differences) > 3 else ""
+    check.expect(not differences, f"{what} ({len(differences)}): {shown}{more}")
+
+
+def pair_up(reference_items, items):
+    # equal items cancel, and the rest pair in sorted order, with None where one side runs out
+    missing = sorted((Counter(reference_items) - Counter(items)).elements())
+    extra = sorted((Counter(items) - Counter(reference_items)).elements())
+    return list(zip_longest(missing, extra))
+
+
+def keepout_blockages(design):
+    die = design["die"]
+    return [(blockage["kind"], blockage["layer"] or "", tuple(blockage["box"])) for blockage in design["blockages"]
+            if not blockage["soft"] and blockage["box"][2] >= die[2] and blockage["box"][1] <= die[1]]
+
+
+def describe_blockage(blockage):
+    if blockage is None:
+        return "none"
+    kind, layer, box = blockage
+    return f"{layer} {kind} blockage {describe_box(box)}" if layer else f"{kind} blockage {describe_box(box)}"
+
+
+def describe_strap(strap):
+    if strap is None:
+        return "no strap"
+    width, points = strap
+    return f"{width:.3f} wide from {point(*points[0])} to {point(*points[-1])}"
+
+
+def check_reference(check, design, reference):
+    die, base_die = design["die"], reference["die"]
+    check.expect(die == base_die, f"die {describe_box(base_die)} in the reference, {describe_box(die)} here")
+
+    # signal pins
+    signal = {name: pin for name, pin in design["pins"].items() if not pin["supply"]}
+    base_signal = {name: pin for name, pin in reference["pins"].items() if not pin["supply"]}
+    check.expect(bool(base_signal), "the reference has no signal pins")
+    differ(check, "signal pins of the reference missing here", sorted(set(base_signal) - set(signal)))
+    differ(check, "signal pins not in the reference", sorted(set(signal) - set(base_signal)))
+    directions, layers, positions, shapes = [], [], [], []
+    for name in sorted(set(base_signal) & set(signal)):
+        pin, base = signal[name], base_signal[name]
+        if pin["direction"] != base["direction"]:
+            directions.append(f"{name} {base['direction']} in the reference, {pin['direction']} here")
+        pin_layers = sorted({layer for port in pin["ports"] for layer, _ in port["shapes"]})
+        base_layers = sorted({layer for port in base["ports"] for layer, _ in port["shapes"]})
+        if pin_layers != base_layers:
+            layers.append(f"{name} on {'/'.join(base_layers) or 'no layer'} in the reference, "
+                          f"{'/'.join(pin_layers) or 'no layer'} here")
+        if [port["place"] for port in pin["ports"]] != [port["place"] for port in base["ports"]]:
+            positions.append(f"{name} at {describe_places(base['ports'])} in the reference, "
+                             f"{describe_places(pin['ports'])} here")
+        if pin_layers == base_layers and \
+                [port["shapes"] for port in pin["ports"]] != [port["shapes"] for port in base["ports"]]:
+            shapes.append(f"{name} {describe_shapes(base['ports'])} in the reference, {describe_shapes(pin['ports'])} here")
+    differ(check, "signal pin directions unlike the reference", directions)
+    differ(check, "signal pin layers unlike the reference", layers)
+    differ(check, "signal pin positions unlike the reference", positions)
+    differ(check, "signal pin shapes unlike the reference", shapes)
+
+    # supply pins
+    supply = {name: pin for name, pin in design["pins"].items() if pin["supply"]}
+    base_supply = {name: pin for name, pin in reference["pins"].items() if pin["supply"]}
+    check.expect(bool(base_supply), "the reference has no supply pins")
+    differ(check, "supply pins of the reference missing here", sorted(set(base_supply) - set(supply)))
+    differ(check, "supply pins not in the reference", sorted(set(supply) - set(base_supply)))
+    positions, shapes = [], []
+    for name in sorted(set(base_supply) & set(supply)):
+        pin, base = supply[name], base_supply[name]
+        if [port["place"] for port in pin["ports"]] != [port["place"] for port in base["ports"]]:
+            positions.append(f"{name} at {describe_places(base['ports'])} in the reference, "
+                             f"{describe_places(pin['ports'])} here")
+        base_shapes = [shape for port in base["ports"] for shape in port["shapes"]]
+        pin_shapes = [shape for port in pin["ports"] for shape in port["shapes"]]
+        for old, new in pair_up(base_shapes, pin_shapes):
+            old_text = f"{old[0]} {describe_box(old[1])}" if old else "no shape"
+            new_text = f"{new[0]} {describe_box(new[1])}" if new else "no shape"
+            shapes.append(f"{name} {old_text} in the reference, {new_text} here")
+    differ(check, "supply pin positions unlike the reference", positions)
+    differ(check, "supply pin shapes unlike the reference", shapes)
+
+    # keep-out in the southeast corner
+    base_keepout = keepout_blockages(reference)
+    check.expect(bool(base_keepout), "the reference has no blockage in the southeast corner")
+    differ(check, "keep-out blockages unlike the reference",
+           [f"{describe_blockage(old)} in the reference, {describe_blockage(new)} here"
+            for old, new in pair_up(base_keepout, keepout_blockages(design))])
+
+    # M9 straps
+    straps = 0
+    for net in ("VDD", "VSS"):
+        base_straps = [(wire["width"], wire["points"]) for wire in reference["special_wires"] if wire["net"] == net]
+        check.expect(bool(base_straps), f"the reference has no M9 straps of {net}")
+        here = [(wire["width"], wire["points"]) for wire in design["special_wires"] if wire["net"] == net]
+        differ(check, f"M9 straps of {net} unlike the reference",
+               [f"{describe_strap(old)} in the reference, {describe_strap(new)} here"
+                for old, new in pair_up(base_straps, here)])
+        straps += len(base_straps)
+    print(f"reference: die, {len(base_signal)} signal pins, {len(base_supply)} supply pins, "
+          f"{len(base_keepout)} keep-out blockages and {straps} M9 straps compared")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="holds a placed DEF to the floorplan and scan targets")
+    parser = argparse.ArgumentParser(description="holds a placed DEF to the floorplan and scan targets, "
+                                                 "and to the layout it must drop in for")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--reference", help="final DEF of the layout that this one must drop in for")
     arguments = parser.parse_args()
 
     settings = json.loads(Path(arguments.settings).read_text())
@@ -371,6 +545,11 @@ def main():
     check_macros(check, design, masters, settings)
     check_chains(check, design, masters, settings)
     check_layers(check, design, settings)
+    check.expect(not design["unparsed"], f"DEF items not read: {', '.join(design['unparsed'][:5])}")
+    if arguments.reference:
+        reference = read_def(arguments.reference)
+        check.expect(not reference["unparsed"], f"reference DEF items not read: {', '.join(reference['unparsed'][:5])}")
+        check_reference(check, design, reference)
 
     for failure in check.failures:
         print(f"FAIL {failure}")
