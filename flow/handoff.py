@@ -139,18 +139,19 @@ TREE_TYPES = {"max_clock_tree_path": "late", "min_clock_tree_path": "early"}
 
 
 def parse_groups(lines):
-    root = {"name": "", "attributes": {}, "children": [], "values": []}
+    root = {"name": "", "attributes": {}, "complex": {}, "children": [], "values": []}
     stack = [root]
     inside_values = False
     for index, line in enumerate(lines):
         header = re.match(r"\s*(\w+)\s*\(([^)]*)\)\s*\{\s*$", line)
         attribute = re.match(r"\s*(\w+)\s*:\s*(.*?)\s*;\s*$", line)
+        complex_attribute = re.match(r"\s*(\w+)\s*\((.*)\)\s*;\s*$", line)
         if inside_values or re.match(r"\s*values\s*\(", line):
             stack[-1]["values"].append(index)
             inside_values = not line.rstrip().endswith(");")
         elif header:
             group = {"name": header.group(1), "argument": header.group(2).strip('" '), "attributes": {},
-                     "children": [], "values": []}
+                     "complex": {}, "children": [], "values": []}
             stack[-1]["children"].append(group)
             stack.append(group)
         elif re.match(r"\s*\}\s*$", line):
@@ -159,6 +160,8 @@ def parse_groups(lines):
             stack.pop()
         elif attribute:
             stack[-1]["attributes"][attribute.group(1)] = attribute.group(2).strip('"')
+        elif complex_attribute:
+            stack[-1]["complex"][complex_attribute.group(1)] = complex_attribute.group(2)
     if len(stack) != 1 or inside_values:
         raise ValueError("the file ends inside a group")
     return root
@@ -251,7 +254,6 @@ def read_lef(path):
     pins = {}
     obstructions = {}
     pin = None
-    use = None
     layer = None
     in_obstruction = False
     with open(path) as lef:
@@ -262,10 +264,12 @@ def read_lef(path):
             if fields[0] == "SIZE":
                 size = (float(fields[1]), float(fields[3]))
             elif fields[0] == "PIN":
-                pin, use = fields[1], "SIGNAL"
-                pins[pin] = {"use": use, "rects": []}
+                pin = fields[1]
+                pins[pin] = {"use": "SIGNAL", "direction": None, "rects": []}
             elif fields[0] == "USE" and pin:
                 pins[pin]["use"] = fields[1]
+            elif fields[0] == "DIRECTION" and pin:
+                pins[pin]["direction"] = fields[1]
             elif fields[0] == "OBS":
                 in_obstruction = True
             elif fields[0] == "LAYER":
@@ -340,6 +344,150 @@ def check_lef(args):
     return 1 if failures else 0
 
 
+# a speed grade's constraints, whose default link_clk period is the grade's, so they time at it without LINK_PERIOD_PS
+def set_period(args):
+    with open(args.sdc) as source:
+        text = source.read()
+    text, count = re.subn(r"^(set\s+link_period\s+)\d+(\.\d*)?[ \t]*$", rf"\g<1>{args.period_ps:g}", text, flags=re.M)
+    if not count:
+        return fail(f"{args.sdc}: no 'set link_period' line to give the period of {args.period_ps:g} ps")
+    with open(args.out, "w") as out:
+        out.write(text)
+    print(f"{args.out}: {count} link_period line set to {args.period_ps:g} ps in {args.sdc}")
+    return 0
+
+
+def numbers(text):
+    quoted = " ".join(re.findall(r'"([^"]*)"', text))
+    return [float(value) for value in quoted.replace(",", " ").split()]
+
+
+# clock tree path tables of one clock pin: (arc, edge) to the latency at each input slew
+def tree_tables(path, clock):
+    with open(path) as file:
+        lines = file.readlines()
+    root = parse_groups(lines)
+    libraries = [group for group in root["children"] if group["name"] == "library"]
+    if len(libraries) != 1:
+        raise ValueError(f"{path}: {len(libraries)} library groups")
+    library = libraries[0]
+    templates = {group["argument"]: group["complex"].get("index_1") for group in library["children"]
+                 if group["name"] == "lu_table_template"}
+    pins = [pin for cell in library["children"] if cell["name"] == "cell"
+            for pin in cell["children"] if pin["name"] == "pin" and pin["argument"] == clock]
+    if len(pins) != 1:
+        raise ValueError(f"{path}: {len(pins)} pins named {clock}")
+    tables = {}
+    for timing in pins[0]["children"]:
+        arc = timing["attributes"].get("timing_type")
+        if timing["name"] != "timing" or arc not in TREE_TYPES:
+            continue
+        for table in timing["children"]:
+            if table["name"] not in ("cell_rise", "cell_fall"):
+                continue
+            edge = table["name"][len("cell_"):]
+            slews = numbers(table["complex"].get("index_1") or templates.get(table["argument"]) or "")
+            values = [value for index in table["values"] for value in numbers(lines[index])]
+            if (arc, edge) in tables or not slews or len(slews) != len(values):
+                raise ValueError(f"{path}: can't read the {edge} {arc} table of {clock}")
+            tables[(arc, edge)] = dict(zip(slews, values))
+    if not tables:
+        raise ValueError(f"{path}: {clock} has no clock tree paths")
+    return tables
+
+
+def pin_order(path):
+    with open(path) as file:
+        rows = list(csv.DictReader(file))
+    if not rows or "pin" not in rows[0]:
+        raise ValueError(f"{path}: no pin order rows")
+    return rows
+
+
+# a speed grade against the base as a drop-in: outline, pins, pin order and clock insertion delay
+def compare_grade(args):
+    differences = []
+    rows = []
+    try:
+        base_size, base_pins, _ = read_lef(f"{args.base}/{args.design}.lef")
+        grade_size, grade_pins, _ = read_lef(f"{args.grade}/{args.design}.lef")
+        base_order = pin_order(f"{args.base}/{args.design}_pins.csv")
+        grade_order = pin_order(f"{args.grade}/{args.design}_pins.csv")
+        tables = [(model, tree_tables(f"{args.base}/{model}.lib", args.clock),
+                   tree_tables(f"{args.grade}/{model}.lib", args.clock)) for model in args.models]
+    except (OSError, ValueError) as error:
+        return fail(str(error))
+
+    if not base_size or base_size != grade_size:
+        differences.append(("SIZE", base_size, grade_size))
+
+    def rects(shapes):
+        return ", ".join(f"{layer} {' '.join(f'{value:g}' for value in rect)}" for layer, rect in shapes)
+
+    def shape(pin):
+        return f"{pin['direction']} {rects(sorted(pin['rects']))}"
+
+    counts = {}
+    for kind, uses in (("signal", {"SIGNAL"}), ("supply", {"POWER", "GROUND"})):
+        base = {name: pin for name, pin in base_pins.items() if pin["use"] in uses}
+        grade = {name: pin for name, pin in grade_pins.items() if pin["use"] in uses}
+        if not base:
+            differences.append((f"{kind} pins", "none", len(grade)))
+        for name in sorted(set(base) | set(grade)):
+            if name not in base or name not in grade:
+                differences.append((f"{kind} pin {name}", "present" if name in base else "absent",
+                                    "present" if name in grade else "absent"))
+            elif kind == "signal" and shape(base[name]) != shape(grade[name]):
+                differences.append((f"pin {name}", shape(base[name]), shape(grade[name])))
+            elif kind == "supply" and (base[name]["use"], sorted(base[name]["rects"])) != \
+                    (grade[name]["use"], sorted(grade[name]["rects"])):
+                only_base = sorted(set(base[name]["rects"]) - set(grade[name]["rects"]))
+                only_grade = sorted(set(grade[name]["rects"]) - set(base[name]["rects"]))
+                differences.append((f"supply pin {name}",
+                                    f"{base[name]['use']} {rects(only_base) or 'no other shapes'}",
+                                    f"{grade[name]['use']} {rects(only_grade) or 'no other shapes'}"))
+        counts[kind] = len(base)
+
+    base_rows = {row["pin"]: ",".join(row.values()) for row in base_order}
+    grade_rows = {row["pin"]: ",".join(row.values()) for row in grade_order}
+    for name in sorted(set(base_rows) | set(grade_rows)):
+        if base_rows.get(name) != grade_rows.get(name):
+            differences.append((f"pin order {name}", base_rows.get(name, "no row"), grade_rows.get(name, "no row")))
+    if base_order != grade_order and base_rows == grade_rows:
+        differences.append(("pin order", "base order of rows", "another order of rows"))
+
+    for model, base, grade in tables:
+        if set(base) != set(grade):
+            differences.append((f"{model} {args.clock} tree tables", sorted(base), sorted(grade)))
+            continue
+        for (arc, edge), base_values in sorted(base.items()):
+            grade_values = grade[(arc, edge)]
+            slews = sorted(set(base_values) & set(grade_values))
+            name = f"{model} {arc} {edge}"
+            if not slews:
+                differences.append((f"{name} slews", sorted(base_values), sorted(grade_values)))
+                continue
+            slew = max(slews, key=lambda point: abs(grade_values[point] - base_values[point]))
+            difference = grade_values[slew] - base_values[slew]
+            verdict = "ok" if abs(difference) <= args.tolerance else "FAIL"
+            rows.append((model, arc, edge, slew, base_values[slew], grade_values[slew], difference, len(slews),
+                         verdict))
+            if verdict == "FAIL":
+                differences.append((f"{name} at {slew:g} ps slew", base_values[slew], grade_values[slew]))
+
+    print(f"{'model':16} {'arc':20} {'edge':4} {'slew_ps':>8} {'base_ps':>8} {'grade_ps':>8} {'diff_ps':>8} "
+          f"{'slews':>5}")
+    for model, arc, edge, slew, base_value, grade_value, difference, count, verdict in rows:
+        print(f"{model:16} {arc:20} {edge:4} {slew:8.2f} {base_value:8.2f} {grade_value:8.2f} {difference:+8.2f} "
+              f"{count:5} {verdict}")
+    for name, base_value, grade_value in differences:
+        print(f"FAIL: {name}: base {base_value}, grade {grade_value}")
+    print(f"{args.grade} against {args.base}: {'FAIL' if differences else 'pass'}, {len(differences)} differences in "
+          f"the size, {counts['signal']} signal and {counts['supply']} supply pins, {len(base_order)} pin order rows "
+          f"and {len(rows)} {args.clock} tree tables (tolerance {args.tolerance} ps)")
+    return 1 if differences else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -367,9 +515,20 @@ def main():
     lef.add_argument("--edge-layers", nargs="+", required=True)
     lef.add_argument("--supply-layer", required=True)
     lef.add_argument("--covered", nargs="+", required=True)
+    period = commands.add_parser("period")
+    period.add_argument("--sdc", required=True)
+    period.add_argument("--period-ps", type=float, required=True)
+    period.add_argument("--out", required=True)
+    compare = commands.add_parser("compare")
+    compare.add_argument("--base", required=True)
+    compare.add_argument("--grade", required=True)
+    compare.add_argument("--design", required=True)
+    compare.add_argument("--models", nargs="+", required=True)
+    compare.add_argument("--clock", required=True)
+    compare.add_argument("--tolerance", type=float, required=True)
     args = parser.parse_args()
     action = {"sdc": derive_sdc, "wrapper": write_wrapper, "timing": compare_timing, "derate": derate_model,
-              "lef": check_lef}[args.command]
+              "lef": check_lef, "period": set_period, "compare": compare_grade}[args.command]
     sys.exit(action(args))
 
 
