@@ -5,9 +5,32 @@ load_stage 6_repair
 set_wire_rc -clock -layer M5
 set_routing_resources
 
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels
 set_propagated_clock [all_clocks]
+
+# a speed grade gives the top levels of the link_clk tree its largest buffer, to keep the base's insertion delay
+if {$clock_trunk_levels > 0} {
+  source flow/port_latency.tcl
+  foreach level [lrange [tree_levels] 0 [expr {$clock_trunk_levels - 1}]] {
+    foreach inst $level {
+      $inst swapMaster [[ord::get_db] findMaster $clock_trunk_buffer]
+    }
+  }
+}
+
+# a speed grade clocks the registers that a late input reaches one buffer later, as useful skew for that input
+if {[llength $late_clock_ports]} {
+  source flow/port_latency.tcl
+  set loads [dict create]
+  foreach pin [port_registers [get_ports $late_clock_ports] {}] {
+    dict lappend loads [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  }
+  set count 0
+  dict for {net pins} $loads {
+    insert_buffer -buffer_cell $late_clock_buffer -load_pins $pins -buffer_name late_clock_$count -net_name late_clock_net_$count
+    incr count
+  }
+}
 
 # chains follow the tree's leaves
 source flow/scan_order.tcl
@@ -16,12 +39,12 @@ source flow/scan_order.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}$setup_repair_options
 detailed_placement
 
 # hold; the timer here checks the SI pins under scan_en = 0 as well, so this also covers the shift paths
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$hold_repair_options
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -29,7 +29,7 @@ repair_design
 detailed_placement
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}$setup_repair_options
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -7,18 +7,18 @@ set reports $build/reports
 file delete -force $reports/route_congestion.rpt $reports/route_congestion_repair.rpt $reports/route_drc.rpt
 
 set_routing_resources
-global_route -congestion_report_file $reports/route_congestion.rpt
+global_route -congestion_report_file $reports/route_congestion.rpt {*}$global_route_options
 
 estimate_parasitics -global_routing
 # setup repair also resizes cells on paths that meet, which costs hold buffers, so it runs only on a miss
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -repair_tns 100
+if {[sta::worst_slack -max] < $setup_repair_below} {
+  repair_timing -setup -repair_tns 100 {*}$route_setup_repair_options
 }
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$hold_repair_options
 detailed_placement
 check_placement
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt {*}$global_route_options
 
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
 

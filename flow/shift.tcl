@@ -4,7 +4,7 @@ estimate_parasitics -placement
 
 # scan shift: the scan inputs are timed in this mode alone, so their hold into the first flop of each chain is repaired here
 # the placement estimate read scan_in hold 10 ps better than the extracted layout did, hence 15 ps
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 15 {*}$hold_repair_options
 
 # scan inputs: each chain's first flop sits behind a clock gate, later than the mean arrival that the port is timed from,
 # and the extracted layout read that hold up to 15 ps worse than this estimate, so two more buffers go before each
