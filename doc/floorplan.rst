@@ -276,6 +276,94 @@ every pair, sign-off read 2.95% (20.7 mV) on the worst rail
 (commit ``5e93736``). That figure rests on the register files' typical view
 and is an estimate.
 
+Speed grade 1.5 GHz
+~~~~~~~~~~~~~~~~~~~
+
+The grade (level ``smlc_1500``) keeps the M9 straps, which are the block's
+supply pins, and the M8 mesh under them, and changes the grid below. Its
+register files are taken at 3.33 mW each in the IR limits, and at equal
+activity its logic draws 1.5 / 1.35 = 1.11 times the base's current. On
+the base's grid the worst rail would then drop about 20.66 x 1.11 = 23.0 mV
+against 21 mV, so the grid from the M9 straps down to the worst node needs at
+least 1 - 21 / 23.0 = 9% less resistance.
+
+Where the resistance lies was measured on the base's placed layout with
+``make grid-study`` (``flow/grid_study.tcl``): static drop on ``VDD`` with
+the instance power of the base's sign-off workload scaled by 1.111, fed over
+the whole M9 straps, with sign-off's resistance per square and per cut. Each
+group of layers is made ideal in turn, and the drop falls by that group's
+share. The model reads 18.8 mV where sign-off would read 23.0 mV, so only
+its ratios are used. The worst node is the east column of command-queue
+macros, as in sign-off's analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Made ideal
+     - Worst drop
+     - Share
+   * - nothing (base grid)
+     - 18.82 mV
+     -
+   * - M5 straps and V5
+     - 8.45 mV
+     - 55%
+   * - M6 straps and V6
+     - 11.66 mV
+     - 38%
+   * - all cuts
+     - 13.86 mV
+     - 26%
+   * - macro M4 stripes and V4
+     - 15.18 mV
+     - 19%
+   * - M7 straps and V7
+     - 17.20 mV
+     - 9%
+   * - M8 and V8
+     - 18.67 mV
+     - 1%
+   * - M1 and M2 rails
+     - 18.81 mV
+     - 0%
+
+The drop is that of the M5 and M6 straps that carry each register file's
+current out of its M4 stripes, so the candidates halve the pitch of one of
+them, or add M7 straps between the M9 pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - Worst drop
+     - Less than the base grid
+     - Tracks taken in a pin channel
+   * - M5 straps every 2.7 um
+     - 11.24 mV
+     - 40%
+     - 42 of 292 M5 tracks (21 now)
+   * - M6 straps every 2.7 um
+     - 10.89 mV
+     - 42%
+     - 150 of 525 M6 tracks (75 now), also over every macro
+   * - M7 straps every 5.4 um
+     - 15.83 mV
+     - 16%
+     - about 50 of 219 M7 tracks (25 now)
+
+A pair of M5 straps (0.12 um each, 0.072 um apart) takes about 8 tracks of
+0.048 um with its spacing, and a pair of M6 straps (0.288 um, 0.096 um apart)
+about 12 tracks of 0.064 um. The grade takes M5 straps every 2.7 um for each
+net. A 14.04 um pin channel then keeps 250 of its 292 M5 tracks, against the
+channel's 220 or so vertical nets that also have a third of M3 and most of
+M7, while M6, the one horizontal layer over the macros, keeps all of its
+tracks. Halving the M6 pitch gives the same drop but takes twice as many
+tracks from that layer, and M7 straps give too little. M6 stays at 5.4 um, M7
+at 10.8 um under the M9 straps, and M8 and M9 as the base's. The M2 to M5
+stacks land on every M5 strap, so the rows get twice as many; the router
+left no violation at them. Sign-off's drop on the grade is in the targets
+table of the README.
+
 Routing
 -------
 
