@@ -1,9 +1,10 @@
-# checks run on every landing: function with coverage, flow at full size, layout and early sign-off, own checks
-SIGNOFF = signoff run signoff/$(DESIGN).toml
+# checks run on every landing: function with coverage, flow at full size, layout and early sign-off, own checks, the
+# speed grade's flow and layout checks, and the released base's checksums
+SIGNOFF = signoff run signoff/$(LEVEL).toml
 SIGNOFF_OUT = build/signoff
 
-# two steps run side by side, each on THREADS cores
-CI_JOBS ?= 2
+# three steps run side by side, each on THREADS cores
+CI_JOBS ?= 3
 CI_SIGNOFF = $(SIGNOFF) -j $(THREADS)
 CI_TIMES = $(SIGNOFF_OUT)/ci_times.txt
 ci_timed = /usr/bin/time -a -o $(CI_TIMES) -f "$(1) %e s %M KB"
@@ -18,7 +19,9 @@ ci_timed = /usr/bin/time -a -o $(CI_TIMES) -f "$(1) %e s %M KB"
 # the constrained check on the extracted layout is left to the whole sign-off: alone it takes 25 to 28 minutes, and the
 # early runs hold the same constraints to the same two netlists with ideal clocks
 
-.PHONY: ci ci-steps ci-model ci-function ci-flow ci-layout ci-early ci-early-routed ci-floorplan ci-own signoff
+.PHONY: ci ci-steps ci-model ci-function ci-flow ci-layout ci-early ci-early-routed ci-floorplan ci-own signoff \
+        ci-grade-flow ci-grade-layout ci-grade-early ci-grade-early-routed ci-grade-floorplan ci-grade-equiv ci-released \
+        release-sums
 
 ci:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -28,7 +31,8 @@ ci:
 	@$(MAKE) --no-print-directory times
 	@echo "ci: every step passed"
 
-ci-steps: ci-model ci-function ci-layout ci-own ci-early ci-early-routed ci-floorplan
+ci-steps: ci-model ci-function ci-layout ci-own ci-early ci-early-routed ci-floorplan ci-released \
+          ci-grade-layout ci-grade-early ci-grade-early-routed ci-grade-floorplan ci-grade-equiv
 
 ci-model:
 	$(call ci_timed,model) python3 -m pytest -q tests
@@ -55,19 +59,59 @@ ci-floorplan: repair | ci-flow
 ci-own: ci-flow
 	$(call ci_timed,own-checks) $(MAKE) --no-print-directory own-checks
 
-# both revisions rebuilt from clean to GDS, then the whole sign-off run and the own checks of each; every step runs,
+# the released base rebuilds byte for byte: its final layout and netlist against the sums of release 1.1
+RELEASED_SUMS = runs/release-1.1.sha256
+ci-released: ci-flow
+	$(call ci_timed,released) sha256sum --check --strict $(RELEASED_SUMS)
+
+# writes the sums that ci-released holds the base to; run only on the build of a release
+release-sums:
+	sha256sum $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v > $(RELEASED_SUMS)
+
+# the speed grade, in its own build folder with its own period and settings
+GRADE = smlc_1500
+GRADE_MAKE = $(MAKE) --no-print-directory LEVEL=$(GRADE)
+GRADE_DIR = build/$(GRADE)
+GRADE_SIGNOFF = signoff run signoff/$(GRADE).toml -j $(THREADS)
+
+ci-grade-flow:
+	$(call ci_timed,grade-flow) $(GRADE_MAKE) final
+
+ci-grade-layout: ci-grade-flow
+	$(call ci_timed,grade-layout) $(GRADE_SIGNOFF) --only placement,macros,grid,routing,slack --out $(SIGNOFF_OUT)/ci_grade_layout
+
+ci-grade-early: ci-grade-flow
+	$(call ci_timed,grade-early) $(GRADE_SIGNOFF) --early $(GRADE_DIR)/6_repair.def --out $(SIGNOFF_OUT)/ci_grade_early
+
+ci-grade-early-routed: ci-grade-flow
+	$(call ci_timed,grade-early-routed) $(GRADE_SIGNOFF) --early $(GRADE_DIR)/final.def --out $(SIGNOFF_OUT)/ci_grade_early_routed
+
+# the grade's floorplan targets, its pins, keep-out and M9 straps against the base's final layout, and its insertion
+# delay at the port registers against the base's
+ci-grade-floorplan: ci-grade-flow ci-flow
+	$(call ci_timed,grade-floorplan) $(GRADE_MAKE) drop-in
+
+ci-grade-equiv: ci-grade-flow
+	$(call ci_timed,grade-equiv) $(GRADE_MAKE) equiv CHECKS_DIR=$(GRADE_DIR)/checks
+
+# every level rebuilt from clean to GDS, then the whole sign-off run and the own checks of each; every step runs,
 # and the last line names those that failed
 SIGNOFF_ECO = signoff run signoff/smlc_eco.toml
+GRADE_OWN_CHECKS = $(GRADE_MAKE) own-checks CHECKS_DIR=$(GRADE_DIR)/checks
 
 signoff:
 	$(MAKE) clean
-	rm -rf $(ECO_DIR)
+	rm -rf $(ECO_DIR) $(GRADE_DIR)
 	$(MAKE) final image
 	$(MAKE) eco-final eco-image
+	$(GRADE_MAKE) final image
 	@failed=""; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/$(DESIGN) || failed="$$failed $(DESIGN)"; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/$(LEVEL) || failed="$$failed $(LEVEL)"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(SIGNOFF_ECO) --out $(SIGNOFF_OUT)/smlc_eco || failed="$$failed smlc_eco"; \
 	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
+	signoff run signoff/$(GRADE).toml --out $(SIGNOFF_OUT)/$(GRADE) || failed="$$failed $(GRADE)"; \
+	$(GRADE_OWN_CHECKS) || failed="$$failed $(GRADE)-own-checks"; \
+	$(GRADE_MAKE) drop-in || failed="$$failed $(GRADE)-drop-in"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: no run failed; each verdict above says whether it is PASS or OPEN"
