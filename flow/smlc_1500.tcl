@@ -19,8 +19,10 @@ set hold_repair_options {-setup_margin 10}
 # and 6 to 9 ps at the fast one than the base's at the port registers, and a threshold swap gains mostly at the slow one
 set clock_trunk_levels 2
 # the registers behind axi_rready are clocked one buffer later: its load enables reach about 270 registers along the
-# north edge, and that path missed the 275 ps left inside the block by up to 12 ps
+# north edge, and that path missed the 275 ps left inside the block by up to 12 ps; a BUFx4 there added 31 to 47 ps,
+# which put 39 port registers over sign-off's 5% of the period from the mean, so the buffer is a BUFx12
 set late_clock_ports {axi_rready}
+set late_clock_buffer BUFx12_ASAP7_75t_L
 
 # threshold swap after routing
 # mean clock arrival in ps at the port registers of the released base, late at the slow corner and early at the fast one,
