@@ -490,6 +490,66 @@ patch.
      - Class 3 leaves the asserted contest while the guard is due.
      - every run, sched assertions
 
+Speed grade
+-----------
+
+The plan for the 1.5 GHz speed grade of the base revision (``smlc_1500``)
+was reviewed against the whole design, with the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - The grade builds its own clock tree, so the insertion delay at the
+       port registers moves. The block's share of each port budget is spent,
+       so 20 ps later outputs reach the PHY 20 ps late on the top's fixed
+       260 ps, and 20 ps earlier takes 20 ps off the inputs and off hold at
+       FF. A comparison of the LEF alone misses it.
+     - high
+     - The mean ``link_clk`` insertion delay at the PHY and AXI port
+       registers stays within 5 ps of the base's at SS and FF; the hand-off
+       comparison holds the timing models' clock latencies to the base's.
+     - ``make drop-in`` on the grade's layout (Runs, speed grade closing
+       record), the hand-off comparison
+   * - SG-2
+     - The released grid drops 20.7 of 21 mV, and 11% more current gives
+       23 mV. The M9 straps are the supply pins, which a drop-in freezes,
+       and M5 and M6 straps take tracks in the channels that the 128-bit
+       buses cross. The top's IR also changes with the grade's current.
+     - medium
+     - M9 frozen and compared; the grid below it derived with the tracks it
+       leaves (Floorplan and power grid, section Speed grade 1.5 GHz); the
+       grade's current in the integration notes.
+     - sign-off ir and routing on the grade, the floorplan comparison,
+       the hand-off comparison
+   * - SG-3
+     - The customer has not approved the starvation guard, and its counter
+       would sit in the one-cycle pick with 74 ps less period.
+     - medium
+     - The grade is the strict-priority pick only; the guard revision of
+       the grade is a job of its own; the grade's records give the pick's
+       worst slack.
+     - the pick's slack in the speed grade's records (+54 ps on the
+       released layout at 0.6667 ns, +78 ps on the grade's layout)
+   * - SG-4
+     - Selecting the period in one place would edit the released scripts
+       and constraints, where the one-period bound of 740.7 ps was typed:
+       either the released files change, or the grade inherits a bound 74
+       ps looser than its period, and a changed base moves the ECO's count
+       and proof.
+     - medium
+     - The constraints take the period, and every one-period bound, from
+       the level; released scripts change only where the rebuilt base keeps
+       release 1.1's checksums of its final DEF and netlist.
+     - the checksum step of CI (``runs/release-1.1.sha256``); sign-off's
+       sdc and exceptions checks on the grade
+
 Runs
 ----
 

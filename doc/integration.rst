@@ -165,13 +165,74 @@ class then waits for as long as class 3 has lines to pick. The base revision
 suits a chip that relies on strict priority. The views of one revision must
 not be mixed with those of the other.
 
+Speed grade 1.5 GHz
+-------------------
+
+``smlc_1500`` is the base revision laid out again for ``link_clk`` at
+0.6667 ns (1.5 GHz), with the same RTL, so it has the strict-priority pick
+of the base and no starvation guard. It is a drop-in for ``smlc``: the
+outline, the keep-out, every signal pin (side, layer, position and order),
+the M9 supply straps and the set of views are the base's, and the mean
+``link_clk`` insertion delay at the PHY and at the AXI port registers lies
+within 5 ps of the base's at the slow and the fast corner. The top's side
+of the 260 ps and 370 ps budgets therefore stays as it is, and the top needs
+no retiming of its side of the ports to take either. ``make drop-in
+LEVEL=smlc_1500`` checks the layout, and the hand-off comparison checks the
+views (Hand-off views). What changes at the top is the clock and the supply
+current, which the top's own IR share must allow for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``smlc``
+     - ``smlc_1500``
+   * - ``link_clk``
+     - 0.7407 ns
+     - 0.6667 ns
+   * - workload power, sign-off estimate
+     - 244.6 mW
+     - 271.7 mW
+   * - supply current at 0.7 V
+     - 349 mA
+     - 388 mA
+
+The registers keep their reset values, which count ``link_clk`` cycles and
+so mean 10% less time in the grade. These values keep the base's times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Reset value
+     - Time at 1.35 GHz
+     - Value at 1.5 GHz for the same time
+   * - ``STANDBY_IDLE``
+     - 0x400 (1,024)
+     - 758.5 ns
+     - 0x472 (1,138), 758.7 ns
+   * - ``SLEEP_IDLE``
+     - 0x4000 (16,384)
+     - 12,136 ns
+     - 0x471B (18,203), 12,136 ns
+   * - ``TIMEOUT``
+     - 0x800 (2,048)
+     - 1,517 ns
+     - 0x8E3 (2,275), 1,517 ns
+
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both revisions from their final
-databases, those of ``smlc`` into ``build/smlc/handoff/`` and those of
-``smlc_eco`` into ``build/smlc_eco/handoff/``. ``make handoff-smlc`` and
-``make handoff-smlc_eco`` build one revision. A revision whose final database
+``make handoff`` builds the views of both revisions and of the speed grade
+from their final databases, those of ``smlc`` into ``build/smlc/handoff/``,
+those of ``smlc_eco`` into ``build/smlc_eco/handoff/`` and those of
+``smlc_1500`` into ``build/smlc_1500/handoff/``. ``make handoff-smlc``,
+``make handoff-smlc_eco`` and ``make handoff-smlc_1500`` build one. The
+grade's views are written at its period, its SDC files carry that period,
+and its views are compared with the base's: the LEF size, signal pins,
+supply pins and pin order must be equal, and the ``link_clk`` clock tree
+path tables of its four timing models within 5 ps of the base's
+(``compare_check.txt`` in ``build/smlc_1500/handoff_work/``). A revision whose final database
 does not exist yet makes the target fail. Each view is rebuilt when the
 content of what it is made from changes, and the views are never committed.
 The run records are delivered with the views.

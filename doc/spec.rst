@@ -649,6 +649,16 @@ clock arrival at the port registers.
      - 22 ps
      - 370 ps
      - 348.7 ps
+   * - ``phy_*``, speed grade
+     - 666.7 ps
+     - 22 ps
+     - 260 ps
+     - 384.7 ps
+   * - ``axi_*``, speed grade
+     - 666.7 ps
+     - 22 ps
+     - 370 ps
+     - 274.7 ps
    * - ``apb_*``, ``irq``
      - 10 ns
      - 22 ps
@@ -850,3 +860,12 @@ revision is proved equivalent to the changed RTL by the equivalence tool and
 is judged by sign-off against the same limits. Sign-off compares its netlist
 with the base revision's synthesis netlist carrying the same patch, which
 the equivalence tool proves equal to the changed RTL.
+
+A speed grade of the base revision, ``smlc_1500``, runs the same RTL with
+``link_clk`` at 0.6667 ns (1.5 GHz) under the same limits otherwise, and is
+laid out again as a drop-in for the base: outline, keep-out, signal pins,
+M9 supply straps and the ``link_clk`` insertion delay at the port registers
+are the base's (Integration notes, Speed grade 1.5 GHz). Its latencies in
+cycles are those of the base. The register values count ``link_clk``
+cycles, so their reset values mean 10% less time in the grade. It has the
+strict-priority pick only.

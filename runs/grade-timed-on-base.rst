@@ -1,5 +1,5 @@
 Speed grade 1.5 GHz: the released layout timed at 0.6667 ns
-==========================================================
+===========================================================
 
 Before any layout of the grade, the released base layout (release 1.1, the
 build whose ``final.def`` and ``final.v`` match ``runs/release-1.1.sha256``)

@@ -175,6 +175,64 @@ router's violation count; area is standard-cell area in um2.
      - 12,799 and 12,807
      - release-1.1.rst, handoff-models.rst
 
+   * - 4b24d87
+     - released base layout timed at 0.6667 ns with the speed grade's constraints: sign-off --only slack
+     - sign-off
+     - 73,933
+     - -16.9 (sign-off)
+     - -121
+     - +6.9 (sign-off)
+     - 0
+     - 0 router
+     - 12,799
+     - grade-timed-on-base.rst
+   * - 4b24d87 and after (working tree)
+     - speed grade run 1: the base's settings at 666.7 ps
+     - final
+     - 75,117
+     - -24.6
+     - -1,473
+     - +11.1
+     - 1 edge
+     - 0 router
+     - 12,848
+     - grade-closure.rst
+   * - 4b24d87 and after (working tree)
+     - speed grade runs 2 to 6: M5 straps at 2.7 um, swap stage, repair margins, trunk sizing, late clock for axi_rready
+     - final
+     - 74,893 to 75,338
+     - -23.1 to -0.4
+     - -1,114 to -0.4
+     - +6.5 to +10.6
+     - 1 to 2 edges
+     - 0 router
+     - 12,849 to 12,901
+     - grade-closure.rst
+   * - 20896f6
+     - speed grade with timing-driven placement: whole sign-off run with --record: FAIL (port skew 36.0 ps of 33.3; bench, coverage, mutants, gatesim on the testbench fault)
+     - sign-off
+     - 75,879
+     - +11.0 (sign-off)
+     - 0
+     - +1.7 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 12,875
+     - grade-closure.rst
+   * - f5000c9
+     - speed grade, axi_rready registers clocked later by a BUFx12: whole sign-off run with --record: OPEN (bench, coverage, mutants, gatesim on the testbench fault)
+     - sign-off
+     - 75,321
+     - +17.7 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 12,832
+     - grade-closure.rst
+
 ``layout.png`` is drawn by ``make image`` (``flow/image.tcl``) from the final
 DEF of the release 1.1 build (commit ``e5f7030``) and reduced to 600 pixels wide and 64 colours;
 ``floorplan.png`` is drawn by ``make floorplan-image`` from the same DEF.
+``layout-1500.png`` is drawn the same way from the final DEF of the speed
+grade's build of ``f5000c9``.

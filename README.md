@@ -5,7 +5,8 @@ processor. It is an AXI4 slave (128-bit data, 40-bit address, 8-bit ID) that
 turns reads and writes into packets for a low-power DRAM buffer die on a
 four-lane link, keeps every packet in a replay buffer until the die accepts
 it, and returns read data and write responses in AXI order. It runs at
-1.35 GHz in ASAP7 with 20 register-file macros and about 74,000 placed cells.
+1.35 GHz in ASAP7 with 20 register-file macros and about 74,000 placed cells,
+and a speed grade of the base revision runs the same RTL at 1.5 GHz.
 
 ![floorplan](runs/floorplan.png)
 
@@ -22,6 +23,14 @@ a starvation guard to the pick (Interface specification, section Second
 revision) as a functional ECO on the base revision's routed database: the
 change is a patch in [eco/](eco/), and the ECO's scripts are in `flow/eco*`.
 [doc/integration.rst](doc/integration.rst) says how to choose one.
+
+The speed grade `smlc_1500` lays the base revision's frozen RTL out again for
+`link_clk` at 0.6667 ns (`make LEVEL=smlc_1500`; its settings are in
+`flow/smlc_1500.mk` and `flow/smlc_1500.tcl`). It is a drop-in for the base:
+the same outline, keep-out, signal pins, M9 supply straps and view set, and
+the same `link_clk` insertion delay at the port registers within 5 ps. It has
+the strict-priority pick only; the starvation guard is not in it. Its routed
+layout is in [runs/layout-1500.png](runs/layout-1500.png).
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports, registers and
 link format in [doc/interface.rst](doc/interface.rst), the floorplan, power
@@ -44,6 +53,23 @@ revision's from the run of `348c808`
 ([runs/excerpts/signoff-eco-record-348c808.txt](runs/excerpts/signoff-eco-record-348c808.txt));
 the run of `e5f7030` repeated both. The RTL is frozen at `7c22835` with the
 outline below.
+
+The speed grade `smlc_1500` is **not signed off**. Its whole sign-off run
+(build of `f5000c9`) ended SIGNOFF OPEN with 24 checks passed, its timing at
+0.6667 ns among them (setup +17.7 ps, hold +6.2 ps, port skew 28.3 ps of
+33.3), and four checks open on one fault of the locked testbench: at the
+grade's period the die model's own status-spacing check fails in run
+`registers`, which passes at the base's period, so bench, coverage, mutants
+and gate-level simulation can't pass
+([runs/grade-closure.rst](runs/grade-closure.rst)). The fault stands in
+`signoff/pending` until the testbench is mended. The grade's drop-in check
+passes: outline, pins, keep-out and M9 straps equal the base's, and the
+mean `link_clk` insertion delay at the PHY and AXI port registers lies
+within -4.3 to +2.8 ps of the base's at SS and FF. The released layout
+timed at 0.6667 ns before the grade missed by 16.9 ps in 13 endpoints
+([runs/grade-timed-on-base.rst](runs/grade-timed-on-base.rst)), and the
+grid below M9 was derived for the grade's current (Floorplan and power
+grid, section Speed grade 1.5 GHz).
 
 Sign-off compares the second revision's final netlist with the base's
 synthesis netlist carrying the guard's patch, which the equivalence tool
@@ -80,27 +106,27 @@ Release 1.0 (commit `2d70fe6`) signed off the base revision alone
 
 ## Targets
 
-| target | base revision | second revision |
-|---|---|---|
-| link_clk 1.35 GHz at SS, 0.63 V, 100 C with 5% OCV, 22 ps setup uncertainty | setup +57.1 ps (func, SS); +137 to +574 ps in the other modes and corners (2fc3416) | setup +56.2 ps (func, SS); +135 to +574 ps in the other modes and corners (348c808) |
-| hold at FF (and SS, TT), 8 ps uncertainty | +6.9 ps worst, func and shift at FF (2fc3416) | +8.4 ps worst, func and shift at FF (348c808) |
-| apb_clk 100 MHz, asynchronous; scan shift 100 MHz | met in both modes at every corner (2fc3416) | met in both modes at every corner (348c808) |
-| modes func and shift, full scan, clock gating | 19,056 scan flops on 8 chains, shift through every chain passes (2fc3416) | 19,061 scan flops on 8 chains (the five new flops in chain 2), shift through every chain passes (e5f7030) |
-| PHY 260 ps, AXI 370 ps, APB 4 ns from the mean clock arrival | met; port skew 9.2 ps (2fc3416) | met; port skew 9.2 ps (348c808) |
-| SLVT at most 28% of cells | 5.8% of 73,933 cells (2fc3416) | 5.8% of 74,005 cells (e5f7030) |
-| static IR drop at most 3% per rail, 3 mW per macro | 2.95% (20.7 mV), estimate (2fc3416) | 2.95% (20.7 mV), estimate (348c808) |
-| 3:2 outline from 63% of the core less the keep-out, fixed at RTL freeze | die 210.384 x 140.400 um (29,538 um2, goal 29,530 to 29,545); 64.0% placed (2fc3416) | the base's outline, frozen (348c808) |
-| PHY south (west four fifths), AXI north, APB and sideband west; SE keep-out a fifth of the width, no cells, signals on M6 and M7 only | keep-out 42.120 um; floorplan check passes, 1,773 items (2fc3416) | the base's pins and keep-out, frozen (348c808) |
-| signals on M1 to M7, M8 and M9 power only | met; no signal wire on M1 (2fc3416) | met; no signal wire on M1 (348c808) |
-| no global-route overflow in any macro channel; every SRAM pin connected, no violation at macro edges | overflow 0; router violations 0; no opens (2fc3416) | router violations 0; no opens (348c808) |
-| DRC and LVS | both pass, 0 markers beyond stock blocks (2fc3416) | both pass, 0 markers beyond stock blocks (348c808) |
-| pick in one cycle | assertion in sched holds in every bench run (2fc3416) | assertion in sched, with the guard's own two assertions, holds in every bench run (348c808) |
-| retry symbol to first replayed flit at most 8 cycles without contention | 6 cycles pin to pin; 7 to 8 behind a write already sent (bench link_errors) | same RTL path |
-| read_line_cycles at most 5.0 | 5.00 (2fc3416) | 5.00 (348c808) |
-| OT entries 48 to 160 | 160 (64,277 synthesized cells) | 160 |
-| coverage 90% of lines and branches; mutants | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (2fc3416) | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (348c808) |
-| equivalence of the final netlist with the RTL | proved (sign-off equiv and rtl; own check in 24 s) (2fc3416) | proved against the patched RTL (sign-off equiv, 19,082 of 19,082 registers, and rtl) (348c808); own checks of the final and the reference netlist pass (e5f7030) |
-| ECO: at most 300 cells added or moved; macros, grid and clock tree frozen; new flops on existing clock leaves and scan chains | none (base) | 83 added, 0 moved, 0 resized, 11 removed; frozen check passes (ports, pins, pin order, outline, placement, clock tree, M8 and M9) (348c808) |
+| target | base revision | second revision | speed grade smlc_1500 |
+|---|---|---|---|
+| link_clk 1.35 GHz (the speed grade 1.5 GHz) at SS, 0.63 V, 100 C with 5% OCV, 22 ps setup uncertainty | setup +57.1 ps (func, SS); +137 to +574 ps in the other modes and corners (2fc3416) | setup +56.2 ps (func, SS); +135 to +574 ps in the other modes and corners (348c808) | 1.5 GHz: setup +17.7 ps (func, SS); +93.8 to +512 ps in the other modes and corners (f5000c9) |
+| hold at FF (and SS, TT), 8 ps uncertainty | +6.9 ps worst, func and shift at FF (2fc3416) | +8.4 ps worst, func and shift at FF (348c808) | +6.2 ps worst, func and shift at FF (f5000c9) |
+| apb_clk 100 MHz, asynchronous; scan shift 100 MHz | met in both modes at every corner (2fc3416) | met in both modes at every corner (348c808) | met in both modes at every corner (f5000c9) |
+| modes func and shift, full scan, clock gating | 19,056 scan flops on 8 chains, shift through every chain passes (2fc3416) | 19,061 scan flops on 8 chains (the five new flops in chain 2), shift through every chain passes (e5f7030) | 19,056 scan flops on 8 chains, shift through every chain passes (20896f6) |
+| PHY 260 ps, AXI 370 ps, APB 4 ns from the mean clock arrival | met; port skew 9.2 ps (2fc3416) | met; port skew 9.2 ps (348c808) | met; port skew 28.3 ps of 33.3 (f5000c9); mean insertion delay at the port registers -4.3 and -4.2 ps at SS, +2.5 and +2.8 ps at FF from the base's (drop-in check, f5000c9) |
+| SLVT at most 28% of cells | 5.8% of 73,933 cells (2fc3416) | 5.8% of 74,005 cells (e5f7030) | 7.5% of 75,321 cells (f5000c9) |
+| static IR drop at most 3% per rail, 3 mW per macro (the speed grade 3.33 mW) | 2.95% (20.7 mV), estimate (2fc3416) | 2.95% (20.7 mV), estimate (348c808) | 2.34% (16.4 mV) at 3.33 mW per macro and 271.7 mW, estimate (f5000c9) |
+| 3:2 outline from 63% of the core less the keep-out, fixed at RTL freeze | die 210.384 x 140.400 um (29,538 um2, goal 29,530 to 29,545); 64.0% placed (2fc3416) | the base's outline, frozen (348c808) | the base's outline; drop-in check passes (f5000c9) |
+| PHY south (west four fifths), AXI north, APB and sideband west; SE keep-out a fifth of the width, no cells, signals on M6 and M7 only | keep-out 42.120 um; floorplan check passes, 1,773 items (2fc3416) | the base's pins and keep-out, frozen (348c808) | the base's pins, keep-out and M9 straps, compared item by item, 1,794 items (f5000c9) |
+| signals on M1 to M7, M8 and M9 power only | met; no signal wire on M1 (2fc3416) | met; no signal wire on M1 (348c808) | met; no signal wire on M1 (f5000c9) |
+| no global-route overflow in any macro channel; every SRAM pin connected, no violation at macro edges | overflow 0; router violations 0; no opens (2fc3416) | router violations 0; no opens (348c808) | overflow 0; router violations 0; no opens (f5000c9) |
+| DRC and LVS | both pass, 0 markers beyond stock blocks (2fc3416) | both pass, 0 markers beyond stock blocks (348c808) | both pass, 0 markers beyond stock blocks (f5000c9) |
+| pick in one cycle | assertion in sched holds in every bench run (2fc3416) | assertion in sched, with the guard's own two assertions, holds in every bench run (348c808) | same RTL; the pick's paths keep +78 ps at 0.6667 ns (f5000c9) |
+| retry symbol to first replayed flit at most 8 cycles without contention | 6 cycles pin to pin; 7 to 8 behind a write already sent (bench link_errors) | same RTL path | same RTL path |
+| read_line_cycles at most 5.0 | 5.00 (2fc3416) | 5.00 (348c808) | 5.00 at 0.6667 ns (f5000c9) |
+| OT entries 48 to 160 | 160 (64,277 synthesized cells) | 160 | 160 |
+| coverage 90% of lines and branches; mutants | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (2fc3416) | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (348c808) | not measured: run registers stops on the locked testbench's fault at 0.6667 ns (listed in signoff/pending); the same RTL and bench as the base |
+| equivalence of the final netlist with the RTL | proved (sign-off equiv and rtl; own check in 24 s) (2fc3416) | proved against the patched RTL (sign-off equiv, 19,082 of 19,082 registers, and rtl) (348c808); own checks of the final and the reference netlist pass (e5f7030) | proved (sign-off equiv and rtl, f5000c9; own check in 28 s, 20896f6) |
+| ECO: at most 300 cells added or moved; macros, grid and clock tree frozen; new flops on existing clock leaves and scan chains | none (base) | 83 added, 0 moved, 0 resized, 11 removed; frozen check passes (ports, pins, pin order, outline, placement, clock tree, M8 and M9) (348c808) | none (base revision, strict-priority pick) |
 
 ## Building and testing
 
@@ -113,16 +139,19 @@ project's sign-off. Only its verdict SIGNOFF PASS counts as signed off. Rumur
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`, two steps at a time (`CI_JOBS`), each on `THREADS` cores: reference-model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow at full size to GDS, sign-off's placement, macro, grid, routing and slack checks on the final DEF, its early check on the placed and on the routed DEF, the floorplan check and the own checks; step times in `build/signoff/ci_times.txt` |
+| `make ci` | the test command, run by `.ci/run`, three steps at a time (`CI_JOBS`), each on `THREADS` cores: reference-model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow at full size to GDS for the base and for the speed grade, sign-off's placement, macro, grid, routing and slack checks on each final DEF, its early check on each placed and routed DEF, the floorplan check, the own checks, the grade's drop-in check and equivalence check, and the base's final DEF and netlist against the checksums of release 1.1; step times in `build/signoff/ci_times.txt` |
 | `make` | the flow from RTL to the routed database in `build/smlc/` |
 | `make final image` | fill, the final database, netlist, DEF, SPEF, GDS and the layout picture |
+| `make final LEVEL=smlc_1500` | the same for the speed grade, in `build/smlc_1500/`, with the threshold swap stage after fill |
+| `make drop-in LEVEL=smlc_1500` | the grade's floorplan, pins, keep-out and M9 straps against the base's final layout, and its insertion delay at the port registers within 5 ps of the base's at SS and FF |
+| `make path-causes`, `make grid-study` | the worst path of each endpoint near failing, sorted by cause; the static drop of the placed grid with a sign-off power report, and candidate strap pitches |
 | `make own-checks` | scan shift through every chain, four-state reset simulation, the targets that sign-off does not measure, and the equivalence check |
-| `make signoff` | a clean rebuild of both revisions to GDS, the whole sign-off run of each, then the own checks of each |
+| `make signoff` | a clean rebuild of both revisions and of the speed grade to GDS, the whole sign-off run of each, then the own checks of each and the grade's drop-in check |
 | `make model` | the Murphi models of the link and of the OT pipeline (outside CI) |
 | `make -f tb/bench.mk bench` | the twelve testbench runs in Verilator |
 | `make eco-final` | the second revision: its patched sources, synthesis, the ECO on the base's routed database, fill and GDS in `build/smlc_eco/`, and the reference netlist for sign-off, kept once it is proved equal to the patched RTL |
 | `make eco-bench` | the twelve testbench runs on the second revision's sources |
-| `make handoff` | the hand-off views of both revisions (GDS, LEF, Liberty timing models of function and of scan shift at the slow and fast corners, netlist, SPEF, SDC, pin order) with the model and LEF read-back; `make handoff-smlc` builds the base alone |
+| `make handoff` | the hand-off views of both revisions and of the speed grade (GDS, LEF, Liberty timing models of function and of scan shift at the slow and fast corners, netlist, SPEF, SDC, pin order) with the model and LEF read-back, and the grade's views compared with the base's; `make handoff-smlc` builds the base alone |
 | `make floorplan-image` | the floorplan picture |
 
 `build/` should be a link to a folder outside the checkout; CI starts with
