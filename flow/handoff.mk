@@ -27,7 +27,7 @@ handoff_stamp = $(eval $(subst $(STAMPS)/,$(1)/stamps/,$(call stamp,$(2),$(3))))
 # the views' stamps sum only these settings, and the period only for a grade, so that a make at any level finds the
 # views of every revision current
 HANDOFF_SETTINGS = DESIGN PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS SDC_FILE SHIFT_SDC_FILE
-$(foreach revision,$(REVISIONS),$(eval $(HANDOFF_ROOT)/$(revision)/handoff_work/stamps/%.sum: SETTINGS := \
+$(foreach revision,$(REVISIONS),$(eval $(HANDOFF_ROOT)/$(revision)/handoff_work/stamps/%.sum: private SETTINGS := \
   $(foreach name,$(HANDOFF_SETTINGS) $(if $(filter $(revision),$(HANDOFF_GRADES)),LINK_PERIOD_PS),$(name)=$($(name)))))
 
 # a grade's sessions run at the period that its level sets, and the others never at one from the caller's environment
