@@ -162,6 +162,28 @@ extraction, have +78.1 ps (into ``u_sched``, from ``u_replay.pick_allow``)
 and +97.8 ps (out of it). That is what the starvation guard's counter can
 take in the grade's pick (review finding SG-3).
 
+Hand-off views
+--------------
+
+``make handoff-smlc_1500`` on the build of ``f5000c9`` wrote the grade's
+views at its period, and its own read-back passed (80 arcs within 1.0 ps, and
+the LEF check). The comparison with the base's views found the LEF size, the
+798 signal pins, the two supply pins and the pin order equal, and failed on
+the timing models' ``link_clk`` clock tree paths in 14 table values::
+
+   smlc_slow        max_clock_tree_path  fall     0.00   323.17   330.83    +7.67     7 FAIL
+   smlc_slow        min_clock_tree_path  rise   160.00   233.44   209.37   -24.07     7 FAIL
+   smlc_fast        min_clock_tree_path  rise   160.00   140.15   128.71   -11.45     7 FAIL
+
+These are the earliest and the latest register of the whole tree. The
+grade's tree outside the port registers is faster than the base's (two trunk
+levels on BUFx16f, one level in SLVT), and its ``axi_rready`` registers are
+clocked 26 ps later, so the extremes moved while the mean at the port
+registers, which sets the port budgets at the top, stayed within -4.3 to +2.8
+ps (the drop-in check). The miss is listed in ``signoff/pending`` as
+``handoff_compare_smlc_1500``. Keeping the extremes too would need a tree
+whose spread, not only whose port registers, follows the base's.
+
 Testbench at 0.6667 ns
 ----------------------
 
@@ -195,3 +217,4 @@ What is weak
   by design, so a later change to that tree must keep them under 33.3 ps.
 - The flow's WNS varied by 30 ps between runs with small changes; the
   settings were judged each by a whole run, not by several seeds.
+- The hand-off comparison fails on the models' clock tree extremes (above).

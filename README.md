@@ -65,7 +65,10 @@ and gate-level simulation can't pass
 `signoff/pending` until the testbench is mended. The grade's drop-in check
 passes: outline, pins, keep-out and M9 straps equal the base's, and the
 mean `link_clk` insertion delay at the PHY and AXI port registers lies
-within -4.3 to +2.8 ps of the base's at SS and FF. The released layout
+within -4.3 to +2.8 ps of the base's at SS and FF. The hand-off comparison finds the
+LEF, pins and pin order equal, and fails on the timing models' clock tree
+extremes (the earliest register of the whole tree is up to 24 ps earlier
+than the base's), which stands in `signoff/pending` too. The released layout
 timed at 0.6667 ns before the grade missed by 16.9 ps in 13 endpoints
 ([runs/grade-timed-on-base.rst](runs/grade-timed-on-base.rst)), and the
 grid below M9 was derived for the grade's current (Floorplan and power
