@@ -1,6 +1,6 @@
 DESIGN = smlc
 LEVEL ?= smlc
-BUILD_DIR ?= build/$(LEVEL)
+BUILD_DIR = build/$(LEVEL)
 THREADS ?= 4
 OT_ENTRIES ?= 160
 

@@ -8,10 +8,11 @@ set_routing_resources
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels
 set_propagated_clock [all_clocks]
 
-# a speed grade gives the top levels of the link_clk tree its largest buffer, to keep the base's insertion delay
+# a speed grade gives the top levels of the link_clk tree below the root its largest buffer, to keep the base's
+# insertion delay; the root stays the base's, since it alone sets how the tree's delay follows the clock's input slew
 if {$clock_trunk_levels > 0} {
   source flow/port_latency.tcl
-  foreach level [lrange [tree_levels] 0 [expr {$clock_trunk_levels - 1}]] {
+  foreach level [lrange [tree_levels] 1 $clock_trunk_levels] {
     foreach inst $level {
       $inst swapMaster [[ord::get_db] findMaster $clock_trunk_buffer]
     }

@@ -15,14 +15,10 @@ set setup_repair_below 10
 set hold_repair_options {-setup_margin 10}
 
 # clock tree
-# the two top levels take the largest buffer: the routed tree of the grade came out 9 to 12 ps slower at the slow corner
-# and 6 to 9 ps at the fast one than the base's at the port registers, and a threshold swap gains mostly at the slow one
-set clock_trunk_levels 2
-# the registers behind axi_rready are clocked one buffer later: its load enables reach about 270 registers along the
-# north edge, and that path missed the 275 ps left inside the block by up to 12 ps; a BUFx4 there added 31 to 47 ps,
-# which put 39 port registers over sign-off's 5% of the period from the mean, so the buffer is a BUFx12
-set late_clock_ports {axi_rready}
-set late_clock_buffer BUFx12_ASAP7_75t_L
+# the level below the root takes the largest buffer: the grade's routed tree came out 9 to 12 ps slower at the slow
+# corner and 6 to 9 ps at the fast one than the base's at the port registers, and a threshold swap gains mostly at the
+# slow one; the root stays the base's BUFx12, or the timing models' clock latency follows the input slew otherwise
+set clock_trunk_levels 1
 
 # threshold swap after routing
 # mean clock arrival in ps at the port registers of the released base, late at the slow corner and early at the fast one,

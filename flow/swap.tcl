@@ -34,8 +34,9 @@ proc swap {inst} {
 
 # port registers
 # their mean link_clk arrival, late at the slow corner and early at the fast one, is held to the released base's, so the
-# ports keep their budgets at the top; where the grade is late, whole levels of the tree move to SLVT from the root down,
-# which moves every register alike and leaves the skew, and so every path's slack, as it was
+# ports keep their budgets at the top; where the grade is late, whole levels of the tree move to SLVT from the top down,
+# which moves every register alike and leaves the skew, and so every path's slack, as it was; the root stays the base's
+# cell, because it alone sets how the tree's delay follows the clock's input slew, which the timing models carry
 source flow/port_latency.tcl
 set reports $build/reports
 set summary [open $reports/swap_summary.txt w]
@@ -44,7 +45,7 @@ report_latency $summary routed $groups $port_latency_targets
 set error [latency_error $groups $port_latency_targets]
 set levels_swapped 0
 set buffers_swapped 0
-foreach level [tree_levels] {
+foreach level [lrange [tree_levels] 1 end] {
   if {$error <= $port_latency_tolerance} break
   set changed {}
   foreach inst $level {
