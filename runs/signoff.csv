@@ -32,19 +32,19 @@ smlc_1500,bench_read_line_cycles_one_id_from_ns,1174
 smlc_1500,bench_read_line_cycles_one_id_to_ns,1840
 smlc_1500,bench_read_line_cycles_to_ns,4383
 smlc_1500,bench_write_line_cycles,5.24
-smlc_1500,cell_area_um2,12832
+smlc_1500,cell_area_um2,12847.9
 smlc_1500,core_area_um2,28784.9
 smlc_1500,die_area_um2,29537.9
 smlc_1500,excepted_endpoints,15470
 smlc_1500,exceptions,19
-smlc_1500,hold_slack_ns,0.006208
+smlc_1500,hold_slack_ns,0.004874
 smlc_1500,max_delays_ns,10.6667
 smlc_1500,period_ns,0.6667
-smlc_1500,power_mw,271.744
-smlc_1500,setup_slack_ns,0.017652
+smlc_1500,power_mw,271.466
+smlc_1500,setup_slack_ns,0.003233
 smlc_1500,synth_cells,64399
 smlc_1500,timed_endpoints,81801
-smlc_1500,wire_length_um,653734
+smlc_1500,wire_length_um,652101
 smlc_eco,bench_read_line_cycles,5
 smlc_eco,bench_read_line_cycles_four_ids,5
 smlc_eco,bench_read_line_cycles_four_ids_from_ns,3647
