@@ -536,7 +536,7 @@ was reviewed against the whole design, with the cases below.
        the grade is a job of its own; the grade's records give the pick's
        worst slack.
      - the pick's slack in the speed grade's records (+54 ps on the
-       released layout at 0.6667 ns, +78 ps on the grade's layout)
+       released layout at 0.6667 ns, +77 ps on the grade's layout)
    * - SG-4
      - Selecting the period in one place would edit the released scripts
        and constraints, where the one-period bound of 740.7 ps was typed:

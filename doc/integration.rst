@@ -192,7 +192,7 @@ current, which the top's own IR share must allow for.
      - 0.6667 ns
    * - workload power, sign-off estimate
      - 244.6 mW
-     - 271.7 mW
+     - 271.5 mW
    * - supply current at 0.7 V
      - 349 mA
      - 388 mA

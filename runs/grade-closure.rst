@@ -12,7 +12,9 @@ is in Floorplan and power grid, section Speed grade 1.5 GHz.
 Each run below went from synthesis to the final database in 4 to 5 minutes
 at four threads. Runs 1 to 6 ran from the working tree between commits
 ``4b24d87`` and ``6ed5f10``, with the change of each row on top of the one
-before; runs 11 and 13 are the builds of the commits named. WNS and TNS are the flow's own figures, on global routes
+before; runs 14 and 15 ran from the working tree on ``f5000c9``; runs 11,
+13 and 16 are the builds of the commits named. Run 16 is the grade as it
+stands. WNS and TNS are the flow's own figures, on global routes
 after detailed routing (route) and on extracted wires (final); the flow's
 extraction reads the port paths 2 to 6 ps worse than sign-off's. The port
 latency columns are the mean slow-corner late and fast-corner early arrival
@@ -100,10 +102,36 @@ measured as the swap stage measures them.
      - +9.2 (sign-off +6.2)
      - -4.3, -4.2 SS, +2.5, +2.8 FF (drop-in check)
      - none; sign-off OPEN on the locked testbench's fault alone (port skew 28.3 ps)
+   * - 14
+     - no later clock for the ``axi_rready`` registers
+     - +10.5 / 0
+     - 0
+     - +10.2
+     - +7.3
+     - -6.2 SS (AXI, drop-in check)
+     - the two BUFx16f levels alone made the whole tree 4 to 8 ps early
+   * - 15
+     - BUFx16f on the root alone
+     - +12.7 / 0
+     - 0
+     - +5.7
+     - +7.7
+     - +2.0, -3.0 SS, +4.3, +0.8 FF (drop-in check)
+     - hand-off comparison: the models' clock tree paths up to 19 ps off at
+       160 ps input slew, because the root's cell sets how the tree follows
+       the input slew
+   * - 16 (88eb01d)
+     - the root the base's BUFx12, BUFx16f on the level below it
+     - +11.9 / 0
+     - 0
+     - +3.2 (sign-off +3.2)
+     - +9.3 (sign-off +4.9)
+     - +1.7, -1.7 SS, +3.7, +1.3 FF (drop-in check); no swap needed
+     - none; the hand-off comparison passes
 
 Run 11 differs from run 6 by timing-driven placement alone. Its repair on
 placement ended at +13.3 ps where run 6's ended at -22.2 ps, and global
-routing left no edge over capacity. Run 13 is the grade as signed off.
+routing left no edge over capacity.
 
 Probes that were not kept: place densities of 0.60 and 0.58 (the placer
 raises any target below the cells' own density, and both runs equalled run
@@ -124,72 +152,71 @@ ps more than the base's, beside M5 straps that are twice as dense. A
 threshold swap of a whole tree level moves every register alike, so it
 leaves every path's slack as it was, but it gains about four times as much
 at the slow corner as at the fast one, which left the fast corner 6 to 8 ps
-late. Giving the two top levels (three buffers) the largest buffer right
-after the tree is built gains at both corners in the ratio of the cell
-delays, and the swap stage then trims the slow corner.
+late. Larger buffers gain at both corners in the ratio of the cell delays.
+The root must stay the base's BUFx12: it alone sets how the tree's delay
+follows the clock's input slew, which the timing models carry (run 15). So
+the grade puts BUFx16f on the level below the root (one buffer that feeds
+the whole tree), and the swap stage would move whole levels below the root
+to SLVT if the routed tree were still late; in run 16 it was not.
 
 The ``axi_rready`` path is the handshake into the load enables of the R skid
-and ``axi_rdata`` registers: about 270 registers along the north edge, from
-a pin at its east end, through an input buffer, a NAND and four buffers in
-series (230 ps against 275 ps inside the block). Its registers launch only
-into each other and onto the R outputs, which have over 150 ps in hand, so
-the tree gives them one more buffer (useful skew).
+and ``axi_rdata`` registers: about 270 registers along the north edge, from a
+pin at its east end, through an input buffer, a NAND and four buffers in
+series (230 ps against 275 ps inside the block). Runs 6 to 13 clocked those
+registers one buffer later, as useful skew. A BUFx4 there added 31 to 47 ps
+and failed sign-off's port skew (run 11), a BUFx12 added 25 to 27 ps and
+passed it (run 13), but the later registers moved the whole tree's extremes
+away from the base's. With timing-driven placement the path closes without
+skew (over 15 ps in hand by the flow's extraction in run 16), so the grade
+has none.
 
 Sign-off
 --------
 
-``signoff run signoff/smlc_1500.toml --record`` on the build of ``f5000c9``
-took 27 min 37 s and ended::
+The grade as it stands (run 16) was signed off by ``make signoff`` on a
+clean checkout of ``394a05a`` (``make-signoff-1.2.rst``): setup +3.2 ps
+(``func``, SS, ``axi_wdata[125]`` into the W skid register), hold +4.9 ps
+(FF, from ``u_packer.pack_write_data[91]`` to a replay register file's
+``wdata_in[27]``), port skew 6.4 ps of the 33.3 ps allowed, a static drop of
+2.34% (16.4 mV, ``VSS``, at the east command-queue macros) at 271.5 mW,
+75,554 cells and 7.1% SLVT, with no overflow and no router or DRC
+violation. The own checks and the drop-in check passed on the same build.
+Bench, coverage, mutants and gate-level simulation stay open on the locked
+testbench (below).
 
-   SIGNOFF OPEN smlc_1500 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+The earlier whole runs judged runs 11 and 13. That of ``20896f6`` failed
+port skew (36.0 ps) with the BUFx4 as the later clock buffer; that of
+``f5000c9`` gave SIGNOFF OPEN with setup +17.7 ps, hold +6.2 ps and port skew
+28.3 ps. Their check lines are in
+``runs/excerpts/signoff-smlc_1500-20896f6.txt`` and
+``runs/excerpts/signoff-smlc_1500-f5000c9.txt``.
 
-with setup +17.7 ps (``func``, SS, ``axi_arid[1]`` into the AR skid
-register), hold +6.2 ps (FF, from ``u_packer.pack_write_data[94]`` to a
-replay register file's ``wdata_in[30]``), port skew 28.3 ps of the 33.3 ps
-allowed, a static drop of 2.34% (16.4 mV, ``VSS``, at the east command-queue
-macros) at 271.7 mW, 75,321 cells and 7.5% SLVT. The check lines are in
-``runs/excerpts/signoff-smlc_1500-f5000c9.txt``, and those of the run of
-``20896f6``, which failed port skew, in
-``runs/excerpts/signoff-smlc_1500-20896f6.txt``. ``make drop-in
-LEVEL=smlc_1500`` passed: the floorplan comparison with the base's final
-layout (1,794 items) and the mean insertion delays (-4.34 and -4.20 ps at SS,
-+2.50 and +2.79 ps at FF for the PHY and AXI port registers). The own checks
-passed on the build of ``20896f6`` (scan shift through all eight chains,
-four-state reset, targets, equivalence in 28 s).
-
-The pick's worst paths at 0.6667 ns on this layout, by the flow's
-extraction, have +78.1 ps (into ``u_sched``, from ``u_replay.pick_allow``)
-and +97.8 ps (out of it). That is what the starvation guard's counter can
+The pick's worst paths at 0.6667 ns on run 16's layout, by the flow's
+extraction, have +76.7 ps (into ``u_sched``, from ``u_replay.pick_allow``)
+and +92.3 ps (out of it). That is what the starvation guard's counter can
 take in the grade's pick (review finding SG-3).
 
 Hand-off views
 --------------
 
-``make handoff-smlc_1500`` on the build of ``f5000c9`` wrote the grade's
-views at its period, and its own read-back passed (80 arcs within 1.0 ps, and
-the LEF check). The comparison with the base's views found the LEF size, the
-798 signal pins, the two supply pins and the pin order equal, and failed on
-the timing models' ``link_clk`` clock tree paths in 14 table values::
+``make handoff-smlc_1500`` writes the grade's views at its period, reads
+them back (80 arcs within 1.0 ps, and the LEF check) and compares them with
+the base's: LEF size, signal pins, supply pins and pin order must be equal,
+and the timing models' ``link_clk`` clock tree path tables within 5 ps. On
+the build of ``f5000c9`` (run 13) the comparison failed in 14 table values,
+up to -24.1 ps (slow, min rise at 160 ps input slew), because the tree
+outside the port registers was faster while the ``axi_rready`` registers
+were 26 ps later. On run 15 it failed in 16, up to -19.3 ps at 160 ps input
+slew, from the root's cell. On run 16, the grade as it stands, it passed::
 
-   smlc_slow        max_clock_tree_path  fall     0.00   323.17   330.83    +7.67     7 FAIL
-   smlc_slow        min_clock_tree_path  rise   160.00   233.44   209.37   -24.07     7 FAIL
-   smlc_fast        min_clock_tree_path  rise   160.00   140.15   128.71   -11.45     7 FAIL
-
-These are the earliest and the latest register of the whole tree. The
-grade's tree outside the port registers is faster than the base's (two trunk
-levels on BUFx16f, one level in SLVT), and its ``axi_rready`` registers are
-clocked 26 ps later, so the extremes moved while the mean at the port
-registers, which sets the port budgets at the top, stayed within -4.3 to +2.8
-ps (the drop-in check). The miss is listed in ``signoff/pending`` as
-``handoff_compare_smlc_1500``. Keeping the extremes too would need a tree
-whose spread, not only whose port registers, follows the base's.
+   build/smlc_1500/handoff against build/smlc/handoff: pass, 0 differences in the size, 798 signal and 2 supply pins, 798 pin order rows and 16 link_clk tree tables (tolerance 5.0 ps)
 
 Testbench at 0.6667 ns
 ----------------------
 
-The four open checks have one cause. At the grade's period the locked
-testbench's run ``registers`` stops on the die model's check of its own
-transmitter::
+The open checks have one cause but for one run. At the grade's period the
+locked testbench's run ``registers`` stops on the die model's check of its
+own transmitter::
 
    ERROR cycle 9339: die: own status spacing over 256 flits
    ...
@@ -204,17 +231,20 @@ of ``registers`` fail the same way on both netlists. The check judges the
 die model, not the block, whose own status cadence the die checks
 separately. The testbench is locked, so the fault is listed in
 ``signoff/pending`` and not mended; the grade is not signed off until the
-testbench is mended.
+testbench is mended. On run 16's final netlist, gate-level run
+``link_errors`` from one random start state also fails, on the number of
+uncontended retries it measured (four of the five it asks for), which
+``make-signoff-1.2.rst`` describes; it is listed too.
 
 What is weak
 ------------
 
-- Hold at FF is +6.2 ps at a register file's write data pin. Flat timing of
-  a top may read hold inside a block a few ps worse than the block alone.
+- Flat timing of a top may read hold inside a block a few ps worse than the
+  block alone, and the grade keeps 4.9 ps at FF.
 - The swap stage's level swaps trim the slow corner about four times as much
   as the fast one, so the fast corner rests on the tree's trunk sizing.
-- The ``axi_rready`` registers sit 15 to 28 ps after the mean clock arrival
-  by design, so a later change to that tree must keep them under 33.3 ps.
+- Setup has +3.2 ps (AXI W data inputs) and hold +4.9 ps (FF, the packer
+  into a replay register file) at sign-off on run 16: met, with little in
+  hand.
 - The flow's WNS varied by 30 ps between runs with small changes; the
   settings were judged each by a whole run, not by several seeds.
-- The hand-off comparison fails on the models' clock tree extremes (above).

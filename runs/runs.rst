@@ -231,8 +231,42 @@ router's violation count; area is standard-cell area in um2.
      - 12,832
      - grade-closure.rst
 
+   * - f5000c9 (working tree)
+     - speed grade runs 14 and 15: no later clock for axi_rready; BUFx16f on the root alone
+     - final
+     - 75,740 and 75,662
+     - +10.2 and +5.7
+     - 0
+     - +7.3 and +7.7
+     - 0
+     - 0 router
+     - 12,850 and 12,849
+     - grade-closure.rst
+   * - 88eb01d
+     - speed grade run 16: the root kept as the base's BUFx12, BUFx16f on the level below; sign-off --only slack: PASS; hand-off comparison with the base: pass
+     - final
+     - 75,554
+     - +3.2 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 0
+     - 0 router
+     - 12,848
+     - grade-closure.rst
+   * - 394a05a
+     - make signoff on a clean checkout, three levels: PASS (base), PASS (second), FAIL (speed grade: bench, coverage, mutants and gatesim on the locked testbench, one gatesim run not yet listed)
+     - sign-off
+     - 73,933, 74,005 and 75,554
+     - +57.1, +56.2 and +3.2 (sign-off)
+     - 0
+     - +6.9, +8.4 and +4.9 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 12,799, 12,807 and 12,848
+     - make-signoff-1.2.rst
+
 ``layout.png`` is drawn by ``make image`` (``flow/image.tcl``) from the final
 DEF of the release 1.1 build (commit ``e5f7030``) and reduced to 600 pixels wide and 64 colours;
 ``floorplan.png`` is drawn by ``make floorplan-image`` from the same DEF.
 ``layout-1500.png`` is drawn the same way from the final DEF of the speed
-grade's build of ``f5000c9``.
+grade's build of ``88eb01d``, the layout that ``394a05a`` signed off.

@@ -51,28 +51,32 @@ project's own checks passed on the same build
 below come from the run of `2fc3416`, which recorded them, and the second
 revision's from the run of `348c808`
 ([runs/excerpts/signoff-eco-record-348c808.txt](runs/excerpts/signoff-eco-record-348c808.txt));
-the run of `e5f7030` repeated both. The RTL is frozen at `7c22835` with the
-outline below.
+the run of `e5f7030` repeated both, and the run of `394a05a` repeated both
+again after the flow took options for the speed grade. The RTL is frozen at
+`7c22835` with the outline below.
 
-The speed grade `smlc_1500` is **not signed off**. Its whole sign-off run
-(build of `f5000c9`) ended SIGNOFF OPEN with 24 checks passed, its timing at
-0.6667 ns among them (setup +17.7 ps, hold +6.2 ps, port skew 28.3 ps of
-33.3), and four checks open on one fault of the locked testbench: at the
-grade's period the die model's own status-spacing check fails in run
-`registers`, which passes at the base's period, so bench, coverage, mutants
-and gate-level simulation can't pass
-([runs/grade-closure.rst](runs/grade-closure.rst)). The fault stands in
-`signoff/pending` until the testbench is mended. The grade's drop-in check
-passes: outline, pins, keep-out and M9 straps equal the base's, and the
-mean `link_clk` insertion delay at the PHY and AXI port registers lies
-within -4.3 to +2.8 ps of the base's at SS and FF. The hand-off comparison finds the
-LEF, pins and pin order equal, and fails on the timing models' clock tree
-extremes (the earliest register of the whole tree is up to 24 ps earlier
-than the base's), which stands in `signoff/pending` too. The released layout
-timed at 0.6667 ns before the grade missed by 16.9 ps in 13 endpoints
-([runs/grade-timed-on-base.rst](runs/grade-timed-on-base.rst)), and the
-grid below M9 was derived for the grade's current (Floorplan and power
-grid, section Speed grade 1.5 GHz).
+The speed grade `smlc_1500` is **not signed off**. `make signoff` on a clean
+checkout of `394a05a` rebuilt all three levels: the base and the second
+revision gave SIGNOFF PASS again (29 and 30 checks, their records matched),
+and the grade met every timing, layout, power and equivalence check at
+0.6667 ns (setup +3.2 ps, hold +4.9 ps, port skew 6.4 ps, static drop 2.34%)
+with its own checks and its drop-in check passing
+([runs/make-signoff-1.2.rst](runs/make-signoff-1.2.rst)). Its bench,
+coverage, mutant and gate-level checks stay open on the locked testbench:
+at the grade's period the die model's own status-spacing check fails in run
+`registers`, which passes at the base's period, and run `link_errors` on the
+final netlist from one random start state measures one uncontended retry
+fewer than the five it asks for. Both stand in `signoff/pending`. The
+grade is a drop-in: its outline, pins, keep-out and M9 straps equal the
+base's, the mean `link_clk` insertion delay at the PHY and AXI port
+registers lies within -1.7 to +3.7 ps of the base's at SS and FF, and its
+hand-off views match the base's (LEF, pins, pin order, and the timing
+models' clock tree paths within 5 ps). How the layout was closed is in
+[runs/grade-closure.rst](runs/grade-closure.rst), the released layout timed
+at 0.6667 ns before it in
+[runs/grade-timed-on-base.rst](runs/grade-timed-on-base.rst), and the grid
+below M9 was derived for the grade's current (Floorplan and power grid,
+section Speed grade 1.5 GHz).
 
 Sign-off compares the second revision's final netlist with the base's
 synthesis netlist carrying the guard's patch, which the equivalence tool
@@ -88,6 +92,18 @@ takes the reset assertion path of the crossings (an entry of kind `other`)
 on its written reason without verifying it. Power and drop rest on the
 register files' typical-only Liberty and are estimates. One mutant (M-95 in
 the review table) changes no output and survives.
+
+## Release 1.2
+
+Release 1.2 is not marked yet. It is to add the speed grade `smlc_1500`,
+which has the strict-priority pick only (the starvation guard is not in it),
+to the two revisions of release 1.1, which rebuild byte for byte
+(`runs/release-1.1.sha256`, checked in CI). `make signoff` on a clean checkout
+of `394a05a` passed for both revisions and left the grade open on the locked
+testbench's faults alone, and the grade's hand-off views and their
+comparison with the base's passed in the working build. The release bars
+(`signoff run --release`) and `make handoff` in a clean checkout were not
+run; the grade can't pass the bars while items of it stay open.
 
 ## Release 1.1
 
@@ -111,24 +127,24 @@ Release 1.0 (commit `2d70fe6`) signed off the base revision alone
 
 | target | base revision | second revision | speed grade smlc_1500 |
 |---|---|---|---|
-| link_clk 1.35 GHz (the speed grade 1.5 GHz) at SS, 0.63 V, 100 C with 5% OCV, 22 ps setup uncertainty | setup +57.1 ps (func, SS); +137 to +574 ps in the other modes and corners (2fc3416) | setup +56.2 ps (func, SS); +135 to +574 ps in the other modes and corners (348c808) | 1.5 GHz: setup +17.7 ps (func, SS); +93.8 to +512 ps in the other modes and corners (f5000c9) |
-| hold at FF (and SS, TT), 8 ps uncertainty | +6.9 ps worst, func and shift at FF (2fc3416) | +8.4 ps worst, func and shift at FF (348c808) | +6.2 ps worst, func and shift at FF (f5000c9) |
-| apb_clk 100 MHz, asynchronous; scan shift 100 MHz | met in both modes at every corner (2fc3416) | met in both modes at every corner (348c808) | met in both modes at every corner (f5000c9) |
-| modes func and shift, full scan, clock gating | 19,056 scan flops on 8 chains, shift through every chain passes (2fc3416) | 19,061 scan flops on 8 chains (the five new flops in chain 2), shift through every chain passes (e5f7030) | 19,056 scan flops on 8 chains, shift through every chain passes (20896f6) |
-| PHY 260 ps, AXI 370 ps, APB 4 ns from the mean clock arrival | met; port skew 9.2 ps (2fc3416) | met; port skew 9.2 ps (348c808) | met; port skew 28.3 ps of 33.3 (f5000c9); mean insertion delay at the port registers -4.3 and -4.2 ps at SS, +2.5 and +2.8 ps at FF from the base's (drop-in check, f5000c9) |
-| SLVT at most 28% of cells | 5.8% of 73,933 cells (2fc3416) | 5.8% of 74,005 cells (e5f7030) | 7.5% of 75,321 cells (f5000c9) |
-| static IR drop at most 3% per rail, 3 mW per macro (the speed grade 3.33 mW) | 2.95% (20.7 mV), estimate (2fc3416) | 2.95% (20.7 mV), estimate (348c808) | 2.34% (16.4 mV) at 3.33 mW per macro and 271.7 mW, estimate (f5000c9) |
-| 3:2 outline from 63% of the core less the keep-out, fixed at RTL freeze | die 210.384 x 140.400 um (29,538 um2, goal 29,530 to 29,545); 64.0% placed (2fc3416) | the base's outline, frozen (348c808) | the base's outline; drop-in check passes (f5000c9) |
-| PHY south (west four fifths), AXI north, APB and sideband west; SE keep-out a fifth of the width, no cells, signals on M6 and M7 only | keep-out 42.120 um; floorplan check passes, 1,773 items (2fc3416) | the base's pins and keep-out, frozen (348c808) | the base's pins, keep-out and M9 straps, compared item by item, 1,794 items (f5000c9) |
-| signals on M1 to M7, M8 and M9 power only | met; no signal wire on M1 (2fc3416) | met; no signal wire on M1 (348c808) | met; no signal wire on M1 (f5000c9) |
-| no global-route overflow in any macro channel; every SRAM pin connected, no violation at macro edges | overflow 0; router violations 0; no opens (2fc3416) | router violations 0; no opens (348c808) | overflow 0; router violations 0; no opens (f5000c9) |
-| DRC and LVS | both pass, 0 markers beyond stock blocks (2fc3416) | both pass, 0 markers beyond stock blocks (348c808) | both pass, 0 markers beyond stock blocks (f5000c9) |
-| pick in one cycle | assertion in sched holds in every bench run (2fc3416) | assertion in sched, with the guard's own two assertions, holds in every bench run (348c808) | same RTL; the pick's paths keep +78 ps at 0.6667 ns (f5000c9) |
+| link_clk 1.35 GHz (the speed grade 1.5 GHz) at SS, 0.63 V, 100 C with 5% OCV, 22 ps setup uncertainty | setup +57.1 ps (func, SS); +137 to +574 ps in the other modes and corners (2fc3416) | setup +56.2 ps (func, SS); +135 to +574 ps in the other modes and corners (348c808) | 1.5 GHz: setup +3.2 ps (func, SS); +82 to +512 ps in the other modes and corners (394a05a) |
+| hold at FF (and SS, TT), 8 ps uncertainty | +6.9 ps worst, func and shift at FF (2fc3416) | +8.4 ps worst, func and shift at FF (348c808) | +4.9 ps worst, func and shift at FF (394a05a) |
+| apb_clk 100 MHz, asynchronous; scan shift 100 MHz | met in both modes at every corner (2fc3416) | met in both modes at every corner (348c808) | met in both modes at every corner (394a05a) |
+| modes func and shift, full scan, clock gating | 19,056 scan flops on 8 chains, shift through every chain passes (2fc3416) | 19,061 scan flops on 8 chains (the five new flops in chain 2), shift through every chain passes (e5f7030) | 19,056 scan flops on 8 chains, shift through every chain passes (394a05a) |
+| PHY 260 ps, AXI 370 ps, APB 4 ns from the mean clock arrival | met; port skew 9.2 ps (2fc3416) | met; port skew 9.2 ps (348c808) | met; port skew 6.4 ps (394a05a); mean insertion delay at the port registers +1.7 and -1.7 ps at SS, +3.7 and +1.3 ps at FF from the base's (drop-in check, 394a05a) |
+| SLVT at most 28% of cells | 5.8% of 73,933 cells (2fc3416) | 5.8% of 74,005 cells (e5f7030) | 7.1% of 75,554 cells (394a05a) |
+| static IR drop at most 3% per rail, 3 mW per macro (the speed grade 3.33 mW) | 2.95% (20.7 mV), estimate (2fc3416) | 2.95% (20.7 mV), estimate (348c808) | 2.34% (16.4 mV) at 3.33 mW per macro and 271.5 mW, estimate (394a05a) |
+| 3:2 outline from 63% of the core less the keep-out, fixed at RTL freeze | die 210.384 x 140.400 um (29,538 um2, goal 29,530 to 29,545); 64.0% placed (2fc3416) | the base's outline, frozen (348c808) | the base's outline; drop-in check passes (394a05a) |
+| PHY south (west four fifths), AXI north, APB and sideband west; SE keep-out a fifth of the width, no cells, signals on M6 and M7 only | keep-out 42.120 um; floorplan check passes, 1,773 items (2fc3416) | the base's pins and keep-out, frozen (348c808) | the base's pins, keep-out and M9 straps, compared item by item, 1,794 items (394a05a) |
+| signals on M1 to M7, M8 and M9 power only | met; no signal wire on M1 (2fc3416) | met; no signal wire on M1 (348c808) | met; no signal wire on M1 (394a05a) |
+| no global-route overflow in any macro channel; every SRAM pin connected, no violation at macro edges | overflow 0; router violations 0; no opens (2fc3416) | router violations 0; no opens (348c808) | overflow 0; router violations 0; no opens (394a05a) |
+| DRC and LVS | both pass, 0 markers beyond stock blocks (2fc3416) | both pass, 0 markers beyond stock blocks (348c808) | both pass, 0 markers beyond stock blocks (394a05a) |
+| pick in one cycle | assertion in sched holds in every bench run (2fc3416) | assertion in sched, with the guard's own two assertions, holds in every bench run (348c808) | same RTL; the pick's paths keep +77 ps at 0.6667 ns (88eb01d) |
 | retry symbol to first replayed flit at most 8 cycles without contention | 6 cycles pin to pin; 7 to 8 behind a write already sent (bench link_errors) | same RTL path | same RTL path |
-| read_line_cycles at most 5.0 | 5.00 (2fc3416) | 5.00 (348c808) | 5.00 at 0.6667 ns (f5000c9) |
+| read_line_cycles at most 5.0 | 5.00 (2fc3416) | 5.00 (348c808) | 5.00 at 0.6667 ns (394a05a) |
 | OT entries 48 to 160 | 160 (64,277 synthesized cells) | 160 | 160 |
-| coverage 90% of lines and branches; mutants | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (2fc3416) | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (348c808) | not measured: run registers stops on the locked testbench's fault at 0.6667 ns (listed in signoff/pending); the same RTL and bench as the base |
-| equivalence of the final netlist with the RTL | proved (sign-off equiv and rtl; own check in 24 s) (2fc3416) | proved against the patched RTL (sign-off equiv, 19,082 of 19,082 registers, and rtl) (348c808); own checks of the final and the reference netlist pass (e5f7030) | proved (sign-off equiv and rtl, f5000c9; own check in 28 s, 20896f6) |
+| coverage 90% of lines and branches; mutants | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (2fc3416) | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (348c808) | not measured: run registers stops on the locked testbench's fault at 0.6667 ns (signoff/pending); the same RTL and bench as the base |
+| equivalence of the final netlist with the RTL | proved (sign-off equiv and rtl; own check in 24 s) (2fc3416) | proved against the patched RTL (sign-off equiv, 19,082 of 19,082 registers, and rtl) (348c808); own checks of the final and the reference netlist pass (e5f7030) | proved (sign-off equiv and rtl; own check, 394a05a) |
 | ECO: at most 300 cells added or moved; macros, grid and clock tree frozen; new flops on existing clock leaves and scan chains | none (base) | 83 added, 0 moved, 0 resized, 11 removed; frozen check passes (ports, pins, pin order, outline, placement, clock tree, M8 and M9) (348c808) | none (base revision, strict-priority pick) |
 
 ## Building and testing
