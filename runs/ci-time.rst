@@ -194,3 +194,36 @@ was planted to show the early run failing on an unconstrained endpoint,
 because sign-off's checks are not tested by the project. The clone's lock
 check had nothing to compare, because no locked copy of the limits lay beside
 the clone. It passed in the working checkout.
+
+Speed grade
+-----------
+
+CI now also runs the speed grade's flow to GDS, sign-off's placement, macro,
+grid, routing and slack checks on its final DEF, its early check on its
+placed and routed DEF, its drop-in check against the base (floorplan, pins,
+keep-out and M9 straps, and the port registers' insertion delay), the
+equivalence check of its final netlist, and the base's final DEF and
+netlist against ``runs/release-1.1.sha256``. Three steps run at a time
+(``CI_JOBS=3``, 12 cores at ``THREADS=4``).
+
+``.ci/run`` from a fresh clone of ``d7ffe4e`` with an empty ``HOME`` passed
+in 1,471 s (24 min 31 s), with every step passing::
+
+   model 1.12 s 37588 KB
+   grade-flow 321.68 s 2179012 KB
+   function 407.60 s 1062088 KB
+   own-checks 126.67 s 1458012 KB
+   early 266.66 s 1151148 KB
+   floorplan 66.78 s 204444 KB
+   released 0.09 s 3944 KB
+   early-routed 310.76 s 1655636 KB
+   layout 716.34 s 6933640 KB
+   grade-early 266.04 s 1156612 KB
+   grade-floorplan 105.24 s 1105452 KB
+   grade-equiv 34.48 s 1533416 KB
+   grade-early-routed 300.43 s 1658308 KB
+   grade-layout 721.38 s 7099612 KB
+
+The steps add up to about 3,600 s. The longest lane was the base's flow,
+its layout step and the grade's layout step. The clone's lock check had
+nothing to compare, because no locked copy of the limits lay beside it.
