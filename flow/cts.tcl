@@ -19,20 +19,6 @@ if {$clock_trunk_levels > 0} {
   }
 }
 
-# a speed grade clocks the registers that a late input reaches one buffer later, as useful skew for that input
-if {[llength $late_clock_ports]} {
-  source flow/port_latency.tcl
-  set loads [dict create]
-  foreach pin [port_registers [get_ports $late_clock_ports] {}] {
-    dict lappend loads [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
-  }
-  set count 0
-  dict for {net pins} $loads {
-    insert_buffer -buffer_cell $late_clock_buffer -load_pins $pins -buffer_name late_clock_$count -net_name late_clock_net_$count
-    incr count
-  }
-}
-
 # chains follow the tree's leaves
 source flow/scan_order.tcl
 

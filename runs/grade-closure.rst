@@ -168,7 +168,7 @@ and failed sign-off's port skew (run 11), a BUFx12 added 25 to 27 ps and
 passed it (run 13), but the later registers moved the whole tree's extremes
 away from the base's. With timing-driven placement the path closes without
 skew (over 15 ps in hand by the flow's extraction in run 16), so the grade
-has none.
+has none, and the clock tree stage no longer has the option.
 
 Sign-off
 --------
