@@ -482,6 +482,39 @@ keep-out needs an abstract with the keep-out cut from the outline or opened
 on M1 to M5, which is not delivered. The abstract has no antenna values on
 its pins, so the top's antenna check does not see the gates behind them.
 
+Hold margins
+~~~~~~~~~~~~
+
+Sign-off times each level alone, at FF with 8 ps of hold uncertainty. The
+worst hold slacks are thin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Worst hold at FF
+     - Path
+   * - ``smlc``
+     - +6.9 ps
+     - ``phy_pwr_ack[0]`` to its first register, a port path that the
+       timing models' hold arcs carry
+   * - ``smlc_eco``
+     - +8.4 ps
+     - the same port path
+   * - ``smlc_1500``
+     - +4.9 ps
+     - inside the block, from the write packer to a replay register file's
+       ``wdata_in`` pin, whose hold need comes from the typical-only view
+
+The figures are those of ``make signoff`` on a clean checkout of ``d4aee17``.
+A top that reads the block as its timing model sees the port arcs and none of
+the paths inside. A top that times the block flat from the delivered netlist
+and SPEF reads the inside paths with its own clock arrivals and parasitic
+reading, and a difference of a few picoseconds there can turn these margins
+negative. Such a flat run is not part of this project's checks; a top that
+makes one should take its hold misses inside the block back to the block, not
+mend them with its own buffers.
+
 Register file views
 -------------------
 
