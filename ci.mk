@@ -1,5 +1,5 @@
 # checks run on every landing: function with coverage, flow at full size, layout and early sign-off, own checks, the
-# speed grade's flow and layout checks, and the released base's checksums
+# speed grade's flow and layout checks, and the released levels' checksums
 SIGNOFF = signoff run signoff/$(LEVEL).toml
 SIGNOFF_OUT = build/signoff
 
@@ -59,14 +59,17 @@ ci-floorplan: repair | ci-flow
 ci-own: ci-flow
 	$(call ci_timed,own-checks) $(MAKE) --no-print-directory own-checks
 
-# the released base rebuilds byte for byte: its final layout and netlist against the sums of release 1.1
+# the released levels rebuild byte for byte: the base's final layout and netlist against the sums of release 1.1, and
+# the base's and the speed grade's against those of release 1.2
 RELEASED_SUMS = runs/release-1.1.sha256
-ci-released: ci-flow
-	$(call ci_timed,released) sha256sum --check --strict $(RELEASED_SUMS)
+RELEASE_SUMS = runs/release-1.2.sha256
+ci-released: ci-flow ci-grade-flow
+	$(call ci_timed,released) sha256sum --check --strict $(RELEASED_SUMS) $(RELEASE_SUMS)
 
-# writes the sums that ci-released holds the base to; run only on the build of a release
+# writes the sums of the current release, which ci-released holds the base and the grade to; run only on the build of
+# a release
 release-sums:
-	sha256sum $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v > $(RELEASED_SUMS)
+	sha256sum build/smlc/final.def build/smlc/final.v $(GRADE_DIR)/final.def $(GRADE_DIR)/final.v > $(RELEASE_SUMS)
 
 # the speed grade, in its own build folder with its own period and settings
 GRADE = smlc_1500
