@@ -516,7 +516,8 @@ was reviewed against the whole design, with the cases below.
        registers stays within 5 ps of the base's at SS and FF; the hand-off
        comparison holds the timing models' clock latencies to the base's.
      - ``make drop-in`` on the grade's layout (Runs, speed grade closing
-       record), the hand-off comparison
+       record), the hand-off comparison; both again in the release 1.2
+       record
    * - SG-2
      - The released grid drops 20.7 of 21 mV, and 11% more current gives
        23 mV. The M9 straps are the supply pins, which a drop-in freezes,
@@ -527,7 +528,7 @@ was reviewed against the whole design, with the cases below.
        leaves (Floorplan and power grid, section Speed grade 1.5 GHz); the
        grade's current in the integration notes.
      - sign-off ir and routing on the grade, the floorplan comparison,
-       the hand-off comparison
+       the hand-off comparison; all again in the release 1.2 record
    * - SG-3
      - The customer has not approved the starvation guard, and its counter
        would sit in the one-cycle pick with 74 ps less period.
@@ -547,8 +548,9 @@ was reviewed against the whole design, with the cases below.
      - The constraints take the period, and every one-period bound, from
        the level; released scripts change only where the rebuilt base keeps
        release 1.1's checksums of its final DEF and netlist.
-     - the checksum step of CI (``runs/release-1.1.sha256``); sign-off's
-       sdc and exceptions checks on the grade
+     - the checksum step of CI (``runs/release-1.1.sha256``, and
+       ``runs/release-1.2.sha256`` for the base and the grade); sign-off's
+       sdc and exceptions checks on the grade, in the release 1.2 record
 
 Runs
 ----

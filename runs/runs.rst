@@ -264,9 +264,21 @@ router's violation count; area is standard-cell area in um2.
      - 0 router, 0 deck
      - 12,799, 12,807 and 12,848
      - make-signoff-1.2.rst
+   * - d4aee17
+     - release 1.2: make signoff on a clean checkout, three levels: PASS (base), PASS (second), OPEN (speed grade, on the listed items of the locked testbench alone); release bars PASS (base), PASS (second), FAIL (speed grade, on the same listed items, since the bars let none stay open); make handoff of the three levels and the grade's comparison with the base: pass
+     - sign-off
+     - 73,933, 74,005 and 75,554
+     - +57.1, +56.2 and +3.2 (sign-off)
+     - 0
+     - +6.9, +8.4 and +4.9 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 12,799, 12,807 and 12,848
+     - release-1.2.rst
 
 ``layout.png`` is drawn by ``make image`` (``flow/image.tcl``) from the final
 DEF of the release 1.1 build (commit ``e5f7030``) and reduced to 600 pixels wide and 64 colours;
 ``floorplan.png`` is drawn by ``make floorplan-image`` from the same DEF.
 ``layout-1500.png`` is drawn the same way from the final DEF of the speed
-grade's build of ``88eb01d``, the layout that ``394a05a`` signed off.
+grade's build of ``88eb01d``, the layout that ``make signoff`` of ``394a05a``
+and of ``d4aee17`` rebuilt, by the checksums of its final DEF and netlist.

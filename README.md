@@ -51,26 +51,27 @@ project's own checks passed on the same build
 below come from the run of `2fc3416`, which recorded them, and the second
 revision's from the run of `348c808`
 ([runs/excerpts/signoff-eco-record-348c808.txt](runs/excerpts/signoff-eco-record-348c808.txt));
-the run of `e5f7030` repeated both, and the run of `394a05a` repeated both
-again after the flow took options for the speed grade. The RTL is frozen at
-`7c22835` with the outline below.
+the runs of `e5f7030`, `394a05a` and `d4aee17` repeated both, and the base's
+final DEF and netlist kept the checksums of release 1.1 in each. The RTL is
+frozen at `7c22835` with the outline below.
 
 The speed grade `smlc_1500` is **not signed off**. `make signoff` on a clean
-checkout of `394a05a` rebuilt all three levels: the base and the second
-revision gave SIGNOFF PASS again (29 and 30 checks, their records matched),
-and the grade met every timing, layout, power and equivalence check at
-0.6667 ns (setup +3.2 ps, hold +4.9 ps, port skew 6.4 ps, static drop 2.34%)
-with its own checks and its drop-in check passing
-([runs/make-signoff-1.2.rst](runs/make-signoff-1.2.rst)). Its bench,
-coverage, mutant and gate-level checks stay open on the locked testbench:
-at the grade's period the die model's own status-spacing check fails in run
-`registers`, which passes at the base's period, and run `link_errors` on the
-final netlist from one random start state measures one uncontended retry
-fewer than the five it asks for. Both stand in `signoff/pending`. The
-grade is a drop-in: its outline, pins, keep-out and M9 straps equal the
-base's, the mean `link_clk` insertion delay at the PHY and AXI port
-registers lies within -1.7 to +3.7 ps of the base's at SS and FF, and its
-hand-off views match the base's (LEF, pins, pin order, and the timing
+checkout of `d4aee17` rebuilt all three levels
+([runs/release-1.2.rst](runs/release-1.2.rst)): the base and the second
+revision gave SIGNOFF PASS again, and the grade met every timing, layout,
+power and equivalence check at 0.6667 ns (setup +3.2 ps, hold +4.9 ps, port
+skew 6.4 ps, static drop 2.34%) with its own checks and its drop-in check
+passing, the same figures and the same final DEF and netlist as the run of
+`394a05a` ([runs/make-signoff-1.2.rst](runs/make-signoff-1.2.rst)). Its
+bench, coverage, mutant and gate-level checks stay open on the locked
+testbench: at the grade's period the die model's own status-spacing check
+fails in run `registers`, which passes at the base's period, and run
+`link_errors` on the final netlist from one random start state measures one
+uncontended retry fewer than the five it asks for. Both stand in
+`signoff/pending`. The grade is a drop-in: its outline, pins, keep-out and M9
+straps equal the base's, the mean `link_clk` insertion delay at the PHY and
+AXI port registers lies within -1.7 to +3.7 ps of the base's at SS and FF,
+and its hand-off views match the base's (LEF, pins, pin order, and the timing
 models' clock tree paths within 5 ps). How the layout was closed is in
 [runs/grade-closure.rst](runs/grade-closure.rst), the released layout timed
 at 0.6667 ns before it in
@@ -91,19 +92,80 @@ specification (section Known weaknesses) and in the review table. Sign-off
 takes the reset assertion path of the crossings (an entry of kind `other`)
 on its written reason without verifying it. Power and drop rest on the
 register files' typical-only Liberty and are estimates. One mutant (M-95 in
-the review table) changes no output and survives.
+the review table) changes no output and survives. The worst hold margins
+are thin (+6.9, +8.4 and +4.9 ps at FF); the integration notes (section
+Hold margins) say where they lie and what a top that times the block flat
+should do with a miss.
+
+What sign-off's checks leave out, as its notes in the run of `d4aee17` state
+([runs/excerpts/make-signoff-d4aee17.txt](runs/excerpts/make-signoff-d4aee17.txt)):
+
+- DRC runs the deck on 66 of the die's 330 windows in a run, drawn by the
+  sign-off command, and does not judge the markers of the 15 rules (16 on
+  the grade) that the kit's stock blocks break too; a zero covers those
+  windows only.
+- The kit has no LVS deck: the check traces the GDS's metal and vias to the
+  cells' pins and extracts no device, and the register files are black boxes
+  taken as their LEF pins.
+- The equivalence checks compare the function with `scan_en` at 0 and leave
+  the scan outputs out; the scan path is run instead by the own scan-shift
+  simulation through every chain. Sign-off's rtl check rests 109 of about
+  60,460 compare points (105 on the grade) on 20,000 random cycles rather
+  than a proof; its equiv check notes no such point, and the own
+  equivalence check passes only when the equivalence tool ends with a
+  proof.
+- The crossings check looks at structure only; Gray coding, pulse widths
+  and the data's stability across a crossing are left to the testbench.
+- The routing check holds nets with a non-default rule (the clock tree's
+  nets, built at double spacing) to the LEF's spacing, not to their rule's.
+- Power takes its activity from a run without cell delays, so glitch power
+  is left out; the drop is static, with ideal supplies at the M9 pins. One
+  set of RC rules serves the slow and the fast corner.
+- The reset inputs `apb_rst_n` and `link_rst_n` are timed by their
+  `set_max_delay` alone, with no port budget, and neither the Liberty nor
+  the constraints limit fanout.
 
 ## Release 1.2
 
-Release 1.2 is not marked yet. It is to add the speed grade `smlc_1500`,
-which has the strict-priority pick only (the starvation guard is not in it),
-to the two revisions of release 1.1, which rebuild byte for byte
-(`runs/release-1.1.sha256`, checked in CI). `make signoff` on a clean checkout
-of `394a05a` passed for both revisions and left the grade open on the locked
-testbench's faults alone, and the grade's hand-off views and their
-comparison with the base's passed in the working build. The release bars
-(`signoff run --release`) and `make handoff` in a clean checkout were not
-run; the grade can't pass the bars while items of it stay open.
+Release 1.2 is commit `d4aee17`: the two revisions of release 1.1, signed
+off again, and the speed grade `smlc_1500`, released **not signed off**
+([runs/release-1.2.rst](runs/release-1.2.rst)). The grade has the
+strict-priority pick only; the starvation guard is not in it, and the pick's
+paths keep +76.7 ps at 0.6667 ns on its layout (the flow's extraction, run
+of `88eb01d`, the same layout), which bounds what a guard could take there
+later. `make signoff` on a clean checkout of `d4aee17` gave
+SIGNOFF PASS for the base and the second revision and left the grade open on
+the locked testbench's listed items alone; the release bars (`signoff run
+--release`) then gave SIGNOFF PASS for the base (29 checks) and the second
+revision (30 checks), and SIGNOFF FAIL for the grade on the same items
+(bench, coverage, mutants, gatesim), since the bars let no item stay open
+in `signoff/pending`. `make handoff` in the same checkout built the views of
+the three levels; the grade's timing models are at its period, and its
+comparison with the base's passed.
+
+The grade as a drop-in for the base, from that build:
+
+| item | base `smlc` | grade `smlc_1500` | difference |
+|---|---|---|---|
+| outline, keep-out, 798 signal and 2 supply pins, 38 M9 straps | | | 1,794 items compared, 0 differ |
+| mean `link_clk` insertion delay at the PHY port registers, SS | 270.59 ps | 272.29 ps | +1.70 ps |
+| the same at the AXI port registers, SS | 277.60 ps | 275.93 ps | -1.67 ps |
+| the same at the PHY port registers, FF | 161.75 ps | 165.44 ps | +3.69 ps |
+| the same at the AXI port registers, FF | 167.14 ps | 168.45 ps | +1.31 ps |
+| timing models' `link_clk` tree paths, 16 tables | | | -4.39 to -1.03 ps (limit 5 ps) |
+| LEF size, pins and pin order | | | 0 differences |
+| workload power, estimate | 244.6 mW | 271.5 mW | 349 mA and 388 mA at 0.7 V |
+
+The integration notes give the register values that keep the base's times
+at the grade's clock (section Speed grade 1.5 GHz). The base's final DEF and
+netlist kept the checksums of release 1.1, and `runs/release-1.2.sha256`
+holds those of the base and of the grade, both checked in CI. The commits
+after `d4aee17` add the records of the release and that CI step, and change
+no source, constraint or layout script of any level. What stays open is
+listed in the release record: the grade's items, the mutant M-95, the
+reset-assertion crossing taken on its reason, the estimates that rest on the
+register files' typical-only Liberty, the thin hold margins, and what
+sign-off's notes say its checks leave out.
 
 ## Release 1.1
 
@@ -125,7 +187,7 @@ Release 1.0 (commit `2d70fe6`) signed off the base revision alone
 
 ## Targets
 
-| target | base revision | second revision | speed grade smlc_1500 |
+| target | base revision | second revision | speed grade smlc_1500 (not signed off) |
 |---|---|---|---|
 | link_clk 1.35 GHz (the speed grade 1.5 GHz) at SS, 0.63 V, 100 C with 5% OCV, 22 ps setup uncertainty | setup +57.1 ps (func, SS); +137 to +574 ps in the other modes and corners (2fc3416) | setup +56.2 ps (func, SS); +135 to +574 ps in the other modes and corners (348c808) | 1.5 GHz: setup +3.2 ps (func, SS); +82 to +512 ps in the other modes and corners (394a05a) |
 | hold at FF (and SS, TT), 8 ps uncertainty | +6.9 ps worst, func and shift at FF (2fc3416) | +8.4 ps worst, func and shift at FF (348c808) | +4.9 ps worst, func and shift at FF (394a05a) |
@@ -138,13 +200,13 @@ Release 1.0 (commit `2d70fe6`) signed off the base revision alone
 | PHY south (west four fifths), AXI north, APB and sideband west; SE keep-out a fifth of the width, no cells, signals on M6 and M7 only | keep-out 42.120 um; floorplan check passes, 1,773 items (2fc3416) | the base's pins and keep-out, frozen (348c808) | the base's pins, keep-out and M9 straps, compared item by item, 1,794 items (394a05a) |
 | signals on M1 to M7, M8 and M9 power only | met; no signal wire on M1 (2fc3416) | met; no signal wire on M1 (348c808) | met; no signal wire on M1 (394a05a) |
 | no global-route overflow in any macro channel; every SRAM pin connected, no violation at macro edges | overflow 0; router violations 0; no opens (2fc3416) | router violations 0; no opens (348c808) | overflow 0; router violations 0; no opens (394a05a) |
-| DRC and LVS | both pass, 0 markers beyond stock blocks (2fc3416) | both pass, 0 markers beyond stock blocks (348c808) | both pass, 0 markers beyond stock blocks (394a05a) |
+| DRC and LVS | both pass, 0 markers beyond stock blocks, the deck on 66 of 330 windows a run; LVS traces metal to the cells' pins, no device extraction (2fc3416) | both pass, 0 markers beyond stock blocks (348c808) | both pass, 0 markers beyond stock blocks (394a05a) |
 | pick in one cycle | assertion in sched holds in every bench run (2fc3416) | assertion in sched, with the guard's own two assertions, holds in every bench run (348c808) | same RTL; the pick's paths keep +77 ps at 0.6667 ns (88eb01d) |
 | retry symbol to first replayed flit at most 8 cycles without contention | 6 cycles pin to pin; 7 to 8 behind a write already sent (bench link_errors) | same RTL path | same RTL path |
 | read_line_cycles at most 5.0 | 5.00 (2fc3416) | 5.00 (348c808) | 5.00 at 0.6667 ns (394a05a) |
 | OT entries 48 to 160 | 160 (64,277 synthesized cells) | 160 | 160 |
 | coverage 90% of lines and branches; mutants | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (2fc3416) | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (348c808) | not measured: run registers stops on the locked testbench's fault at 0.6667 ns (signoff/pending); the same RTL and bench as the base |
-| equivalence of the final netlist with the RTL | proved (sign-off equiv and rtl; own check in 24 s) (2fc3416) | proved against the patched RTL (sign-off equiv, 19,082 of 19,082 registers, and rtl) (348c808); own checks of the final and the reference netlist pass (e5f7030) | proved (sign-off equiv and rtl; own check, 394a05a) |
+| equivalence of the final netlist with the RTL | proved (sign-off equiv; own check in 24 s) (2fc3416); sign-off rtl passes with 109 of about 60,460 points on random cycles, not proved (d4aee17) | proved against the patched RTL (sign-off equiv, 19,082 of 19,082 registers) (348c808); own checks of the final and the reference netlist pass (e5f7030); sign-off rtl passes with 109 of 60,471 points on random cycles (d4aee17) | proved (sign-off equiv; own check, 394a05a); sign-off rtl passes with 105 points on random cycles (d4aee17) |
 | ECO: at most 300 cells added or moved; macros, grid and clock tree frozen; new flops on existing clock leaves and scan chains | none (base) | 83 added, 0 moved, 0 resized, 11 removed; frozen check passes (ports, pins, pin order, outline, placement, clock tree, M8 and M9) (348c808) | none (base revision, strict-priority pick) |
 
 ## Building and testing
@@ -158,7 +220,7 @@ project's sign-off. Only its verdict SIGNOFF PASS counts as signed off. Rumur
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`, three steps at a time (`CI_JOBS`), each on `THREADS` cores: reference-model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow at full size to GDS for the base and for the speed grade, sign-off's placement, macro, grid, routing and slack checks on each final DEF, its early check on each placed and routed DEF, the floorplan check, the own checks, the grade's drop-in check and equivalence check, and the base's final DEF and netlist against the checksums of release 1.1; step times in `build/signoff/ci_times.txt` |
+| `make ci` | the test command, run by `.ci/run`, three steps at a time (`CI_JOBS`), each on `THREADS` cores: reference-model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow at full size to GDS for the base and for the speed grade, sign-off's placement, macro, grid, routing and slack checks on each final DEF, its early check on each placed and routed DEF, the floorplan check, the own checks, the grade's drop-in check and equivalence check, and the final DEF and netlist of the base and of the grade against the checksums of releases 1.1 and 1.2; step times in `build/signoff/ci_times.txt` |
 | `make` | the flow from RTL to the routed database in `build/smlc/` |
 | `make final image` | fill, the final database, netlist, DEF, SPEF, GDS and the layout picture |
 | `make final LEVEL=smlc_1500` | the same for the speed grade, in `build/smlc_1500/`, with the threshold swap stage after fill |
