@@ -227,3 +227,33 @@ in 1,471 s (24 min 31 s), with every step passing::
 The steps add up to about 3,600 s. The longest lane was the base's flow,
 its layout step and the grade's layout step. The clone's lock check had
 nothing to compare, because no locked copy of the limits lay beside it.
+
+Release 1.2
+-----------
+
+CI's released step now checks ``runs/release-1.2.sha256`` as well, the base's
+and the grade's final DEF and netlist from the build of release 1.2, so it
+waits for both flows. A copy of the file with one altered sum made the check
+fail on that file before it was committed.
+
+``.ci/run`` from a fresh clone of ``0b02398`` with an empty ``HOME`` passed
+in 1,357 s (22 min 37 s), three steps at a time at ``THREADS=4``, with every
+step passing and the six sums matching::
+
+   model 1.37 s 37528 KB
+   grade-flow 299.69 s 2179428 KB
+   function 376.45 s 1062000 KB
+   own-checks 137.64 s 1494156 KB
+   early 246.55 s 1150924 KB
+   floorplan 61.29 s 204728 KB
+   released 0.32 s 3948 KB
+   early-routed 288.59 s 1655748 KB
+   layout 673.14 s 6933844 KB
+   grade-early 264.79 s 1157088 KB
+   grade-floorplan 86.39 s 1105472 KB
+   grade-equiv 32.12 s 1431988 KB
+   grade-early-routed 295.51 s 1658184 KB
+   grade-layout 662.13 s 7103344 KB
+
+No other run shared the machine. The clone's lock check had nothing to
+compare, because no locked copy of the limits lay beside it.
