@@ -61,15 +61,15 @@ ci-own: ci-flow
 
 # the released levels rebuild byte for byte: the base's final layout and netlist against the sums of release 1.1, and
 # the base's and the speed grade's against those of release 1.2
-RELEASED_SUMS = runs/release-1.1.sha256
-RELEASE_SUMS = runs/release-1.2.sha256
+RELEASED_SUMS = runs/release-1.1.sha256 runs/release-1.2.sha256
 ci-released: ci-flow ci-grade-flow
-	$(call ci_timed,released) sha256sum --check --strict $(RELEASED_SUMS) $(RELEASE_SUMS)
+	$(call ci_timed,released) sha256sum --check --strict $(RELEASED_SUMS)
 
-# writes the sums of the current release, which ci-released holds the base and the grade to; run only on the build of
+# writes the sums of the newest release, which ci-released holds the base and the grade to; run only on the build of
 # a release
 release-sums:
-	sha256sum build/smlc/final.def build/smlc/final.v $(GRADE_DIR)/final.def $(GRADE_DIR)/final.v > $(RELEASE_SUMS)
+	sha256sum build/smlc/final.def build/smlc/final.v $(GRADE_DIR)/final.def $(GRADE_DIR)/final.v \
+	  > $(lastword $(RELEASED_SUMS))
 
 # the speed grade, in its own build folder with its own period and settings
 GRADE = smlc_1500
