@@ -109,8 +109,8 @@ What sign-off's checks leave out, as its notes in the run of `d4aee17` state
   taken as their LEF pins.
 - The equivalence checks compare the function with `scan_en` at 0 and leave
   the scan outputs out; the scan path is run instead by the own scan-shift
-  simulation through every chain. Sign-off's rtl check rests 109 of about
-  60,460 compare points (105 on the grade) on 20,000 random cycles rather
+  simulation through every chain. Sign-off's rtl check rests 109 of 60,456
+  compare points (105 on the grade) on 20,000 random cycles rather
   than a proof; its equiv check notes no such point, and the own
   equivalence check passes only when the equivalence tool ends with a
   proof.
@@ -206,7 +206,7 @@ Release 1.0 (commit `2d70fe6`) signed off the base revision alone
 | read_line_cycles at most 5.0 | 5.00 (2fc3416) | 5.00 (348c808) | 5.00 at 0.6667 ns (394a05a) |
 | OT entries 48 to 160 | 160 (64,277 synthesized cells) | 160 | 160 |
 | coverage 90% of lines and branches; mutants | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (2fc3416) | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (348c808) | not measured: run registers stops on the locked testbench's fault at 0.6667 ns (signoff/pending); the same RTL and bench as the base |
-| equivalence of the final netlist with the RTL | proved (sign-off equiv; own check in 24 s) (2fc3416); sign-off rtl passes with 109 of about 60,460 points on random cycles, not proved (d4aee17) | proved against the patched RTL (sign-off equiv, 19,082 of 19,082 registers) (348c808); own checks of the final and the reference netlist pass (e5f7030); sign-off rtl passes with 109 of 60,471 points on random cycles (d4aee17) | proved (sign-off equiv; own check, 394a05a); sign-off rtl passes with 105 points on random cycles (d4aee17) |
+| equivalence of the final netlist with the RTL | proved (sign-off equiv; own check in 24 s) (2fc3416); sign-off rtl passes with 109 of 60,456 points on random cycles, not proved (d4aee17) | proved against the patched RTL (sign-off equiv, 19,082 of 19,082 registers) (348c808); own checks of the final and the reference netlist pass (e5f7030); sign-off rtl passes with 109 of 60,471 points on random cycles, not proved (d4aee17) | proved (sign-off equiv; own check, 394a05a); sign-off rtl passes with 105 of 60,456 points on random cycles, not proved (d4aee17) |
 | ECO: at most 300 cells added or moved; macros, grid and clock tree frozen; new flops on existing clock leaves and scan chains | none (base) | 83 added, 0 moved, 0 resized, 11 removed; frozen check passes (ports, pins, pin order, outline, placement, clock tree, M8 and M9) (348c808) | none (base revision, strict-priority pick) |
 
 ## Building and testing
