@@ -202,9 +202,9 @@ Release 1.0 (commit `2d70fe6`) signed off the base revision alone
 | no global-route overflow in any macro channel; every SRAM pin connected, no violation at macro edges | overflow 0; router violations 0; no opens (2fc3416) | router violations 0; no opens (348c808) | overflow 0; router violations 0; no opens (394a05a) |
 | DRC and LVS | both pass, 0 markers beyond stock blocks, the deck on 66 of 330 windows a run; LVS traces metal to the cells' pins, no device extraction (2fc3416) | both pass, 0 markers beyond stock blocks (348c808) | both pass, 0 markers beyond stock blocks (394a05a) |
 | pick in one cycle | assertion in sched holds in every bench run (2fc3416) | assertion in sched, with the guard's own two assertions, holds in every bench run (348c808) | same RTL; the pick's paths keep +77 ps at 0.6667 ns (88eb01d) |
-| retry symbol to first replayed flit at most 8 cycles without contention | 6 cycles pin to pin; 7 to 8 behind a write already sent (bench link_errors) | same RTL path | same RTL path |
+| retry symbol to first replayed flit at most 8 cycles without contention | 6 cycles pin to pin; 7 to 8 behind a write already sent (bench link_errors, whose bound of 8 held in the bench check of d4aee17) | same RTL path | same RTL path; on the final netlist from one random start the bench measured four uncontended retries where it asks for five (signoff/pending, d4aee17) |
 | read_line_cycles at most 5.0 | 5.00 (2fc3416) | 5.00 (348c808) | 5.00 at 0.6667 ns (394a05a) |
-| OT entries 48 to 160 | 160 (64,277 synthesized cells) | 160 | 160 |
+| OT entries 48 to 160 | 160 (64,297 synthesized cells, d4aee17) | 160 | 160 |
 | coverage 90% of lines and branches; mutants | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (2fc3416) | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (348c808) | not measured: run registers stops on the locked testbench's fault at 0.6667 ns (signoff/pending); the same RTL and bench as the base |
 | equivalence of the final netlist with the RTL | proved (sign-off equiv; own check in 24 s) (2fc3416); sign-off rtl passes with 109 of 60,456 points on random cycles, not proved (d4aee17) | proved against the patched RTL (sign-off equiv, 19,082 of 19,082 registers) (348c808); own checks of the final and the reference netlist pass (e5f7030); sign-off rtl passes with 109 of 60,471 points on random cycles, not proved (d4aee17) | proved (sign-off equiv; own check, 394a05a); sign-off rtl passes with 105 of 60,456 points on random cycles, not proved (d4aee17) |
 | ECO: at most 300 cells added or moved; macros, grid and clock tree frozen; new flops on existing clock leaves and scan chains | none (base) | 83 added, 0 moved, 0 resized, 11 removed; frozen check passes (ports, pins, pin order, outline, placement, clock tree, M8 and M9) (348c808) | none (base revision, strict-priority pick) |
