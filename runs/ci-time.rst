@@ -257,3 +257,9 @@ step passing and the six sums matching::
 
 No other run shared the machine. The clone's lock check had nothing to
 compare, because no locked copy of the limits lay beside it.
+
+After the released step's two sum files were put in one list, ``.ci/run``
+from a fresh clone of ``583727f`` with an empty ``HOME`` passed again in
+1,387 s (23 min 7 s), the same six sums matching; its slowest steps were
+the grade's layout (681 s) and the base's (667 s). The commit after it
+changes two report excerpts only.
