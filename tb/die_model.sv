@@ -117,6 +117,10 @@ module die_model
   longint unsigned quiet_until = 0;
 
   // directed faults
+  int retry_next = 0;
+  bit refuse_after_response = 0;
+  longint unsigned directed_refusal_at = 0;
+  int directed_refusal_answers = 0;
   bit spoil_packet_end = 0;
   bit starting_shaped = 0;
   bit retry_held = 0;
@@ -346,6 +350,12 @@ module die_model
       want_reset_echo = 1;
     end else if (symbol[10:8] == S1_LINK_REQUEST && symbol[7:5] == CMD_INPUT_STATUS) begin
       die_link_requests_received++;
+      if (directed_refusal_at != 0) begin
+        if (trace) $display("%0d die: link-request %0d cycles after the refusal that followed the link-response", cycle,
+                            cycle - directed_refusal_at);
+        directed_refusal_answers++;
+        directed_refusal_at = 0;
+      end
       want_link_response = 1;
       retry_pending = 0;
       not_accepted_pending = 0;
@@ -539,7 +549,8 @@ module die_model
       receive_error(CAUSE_CRC);
       return;
     end
-    if (buffer_used >= die_buffers || chance(inject_retry) || hold_next_retry) begin
+    if (buffer_used >= die_buffers || chance(inject_retry) || hold_next_retry || retry_next > 0) begin
+      if (retry_next > 0) retry_next--;
       if (buffer_used >= die_buffers && checking()) fail($sformatf("die: packet %0d arrived with no credit", ackid));
       if (hold_next_retry) begin
         hold_next_retry = 0;
@@ -800,7 +811,10 @@ module die_model
         retry_latency_count++;
         if (latency > retry_latency_max) retry_latency_max = latency;
         if (watch_retry_allowed > watch_retry_capture + 8) retry_latency_behind_write++;
-        else if (latency > retry_latency_clear_max) retry_latency_clear_max = latency;
+        else begin
+          retry_latency_clear_count++;
+          if (latency > retry_latency_clear_max) retry_latency_clear_max = latency;
+        end
         if (cycle > watch_retry_allowed && checking())
           fail($sformatf("die: first resent flit (ackID %0d) came %0d cycles after packet-retry captured at cycle %0d; meanwhile: %s",
                          ackid, latency, watch_retry_capture, watch_retry_log));
@@ -903,6 +917,8 @@ module die_model
     if (not_accepted_pending) begin
       not_accepted_pending = 0;
       die_not_accepted_sent++;
+      // rule 10: a packet-not-accepted sent while error-stopped counts for the status interval
+      sent_since_status = -1;
       return make_symbol(S0_NOT_ACCEPTED, rx_expected, not_accepted_cause);
     end
     if (retry_pending && !retry_held) begin
@@ -924,7 +940,14 @@ module die_model
         return make_symbol(S0_ACCEPTED, accept_ackid, 5'(buffer_status()));
       end
     end
-    if (allow_status && (sent_since_status >= die_status_interval || buffer_status() != advertised)) begin
+    // rules 5 and 10: while error-stopped, the packet-not-accepted goes again in place of each status
+    if (allow_status && rx_state == RX_ERROR && sent_since_status >= die_status_interval) begin
+      sent_since_status = -1;
+      die_not_accepted_sent++;
+      die_refusals_repeated++;
+      return make_symbol(S0_NOT_ACCEPTED, rx_expected, not_accepted_cause);
+    end
+    if (allow_status && rx_state != RX_ERROR && (sent_since_status >= die_status_interval || buffer_status() != advertised)) begin
       sent_since_status = -1;
       advertised = buffer_status();
       return make_symbol(S0_STATUS, rx_expected, 5'(buffer_status()));
@@ -1016,6 +1039,11 @@ module die_model
         die_link_responses++;
         die_link_response_end = cycle;
         if (!link_in_reset) die_smlc_ready = 1;
+        if (refuse_after_response) begin
+          refuse_after_response = 0;
+          force_events_at(3, cycle + 1, 1);
+          directed_refusal_at = cycle + 1;
+        end
       end
       return copy_flit;
     end
@@ -1040,6 +1068,9 @@ module die_model
     if (want_link_response) begin
       want_link_response = 0;
       accept_pending = 0;
+      // rule 5: the receiver leaves error-stopped with its answer, so a refusal forced between the
+      // link-request and the answer does not outlast it
+      rx_state = RX_NORMAL;
       copy_flit = control_flit(make_symbol(S0_LINK_RESPONSE, rx_expected, 5'(buffer_status())), 24'b0, 24'b0, 24'b0);
       copy_left = 4;
       copy_is_response = 1;
@@ -1131,6 +1162,13 @@ module die_model
     forced_at.push_back(cycle + 21);
   endfunction
 
+  // count forced events of one kind in consecutive cycles from cycle first
+  function automatic void force_events_at(int kind, longint unsigned first, int count);
+    forced_kind = kind;
+    forced_at.delete();
+    for (int k = 0; k < count; k++) forced_at.push_back(first + k);
+  endfunction
+
   // a run of forced events in consecutive cycles
   function automatic void force_run(int kind, int count);
     forced_kind = kind;
@@ -1158,7 +1196,10 @@ module die_model
       end
       default: begin
         rx_state = RX_ERROR;
+        not_accepted_cause = CAUSE_CRC;
         die_not_accepted_sent++;
+        // rule 10: sent while error-stopped, the packet-not-accepted counts for the status interval
+        sent_since_status = -1;
         flit = control_flit(make_symbol(S0_NOT_ACCEPTED, rx_expected, CAUSE_CRC), 24'b0, 24'b0, 24'b0);
       end
     endcase
@@ -1267,6 +1308,13 @@ module die_model
       if (checking()) fail("die: packet-not-accepted from the smlc not repeated within 256 flits after one was lost");
     end
     if (quiet_after_response && cycle > quiet_until) quiet_after_response = 0;
+
+    // rule 5: the wait for the link-response ends with its fifth copy, so a packet-not-accepted in the
+    // next flit is answered with a link-request, as any other (its fifth copy within 32 cycles)
+    if (directed_refusal_at != 0 && cycle > directed_refusal_at + 32) begin
+      directed_refusal_at = 0;
+      if (checking()) fail("die: no link-request from the smlc within 32 cycles of a packet-not-accepted sent in the flit after the fifth copy of the die's link-response");
+    end
 
     if (die_power_active) begin
       flit_has_retry = 0;

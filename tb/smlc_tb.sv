@@ -179,7 +179,13 @@ module smlc_tb;
     forever #(link_period / 2.0) link_clk = ~link_clk;
   end
 
-  always #5 apb_clk = ~apb_clk;
+  // +apb_phase_ns delays the first apb_clk edge against link_clk (0 by default)
+  real apb_phase = 0.0;
+  initial begin
+    void'($value$plusargs("apb_phase_ns=%f", apb_phase));
+    #(apb_phase);
+    forever #5 apb_clk = ~apb_clk;
+  end
 
   always @(posedge link_clk) cycle <= cycle + 1;
 
@@ -727,8 +733,13 @@ module smlc_tb;
 
     inject_retry = 40;
     phase("retries", 50);
-    if (retry_latency_count < 5) fail($sformatf("only %0d retry latencies measured", retry_latency_count));
     clear_injection();
+    // the random phase measures four to eleven latencies, as the start state falls; six retries of
+    // single reads on an idle link add one measurement each
+    directed_retries(6);
+    if (retry_latency_count < 5) fail($sformatf("only %0d retry latencies measured", retry_latency_count));
+    if (retry_latency_clear_count < 5)
+      fail($sformatf("only %0d retry latencies measured without contention", retry_latency_clear_count));
 
     inject_out_type = 60;
     inject_out_header = 20;
@@ -770,8 +781,9 @@ module smlc_tb;
     read_counter(REG_NOT_ACCEPTED, value);
     if (value == 0) fail("NOT_ACCEPTED is 0 after packet-not-accepted symbols");
     if (replays_with_new_symbols == 0) fail("no die packet was replayed with new symbols");
-    $display("retry latency: %0d measured, max %0d cycles, %0d behind a write packet or symbols in flight, max %0d without",
-             retry_latency_count, retry_latency_max, retry_latency_behind_write, retry_latency_clear_max);
+    $display("retry latency: %0d measured, max %0d cycles, %0d behind a write packet or symbols in flight, %0d without, max %0d without",
+             retry_latency_count, retry_latency_max, retry_latency_behind_write, retry_latency_clear_count,
+             retry_latency_clear_max);
     $display("replays with new symbols: %0d from the die, %0d from the smlc; %0d shaped data flits",
              replays_with_new_symbols, smlc_replays_with_new_symbols, shaped_data_flits);
   endtask
@@ -1149,6 +1161,52 @@ module smlc_tb;
       check_clear_latency($sformatf("clear %0d apb_clk cycles after an apb reset", k));
       u_apb.exact_wait = 1;
     end
+
+    directed_status_spacing();
+    directed_refusal_after_response();
+  endtask
+
+  // A run of 150 forced packet-not-accepted flits that starts 110 flits into the die's status interval,
+  // whatever the clock ratio: the die's stream must still carry a symbol that counts for the interval at
+  // least every 256 flits (rule 10), which its own check "die: own status spacing over 256 flits" judges.
+  task automatic directed_status_spacing();
+    write_config(REG_STANDBY_IDLE, 32'h0);
+    u_apb.write(REG_COUNT_CLEAR, 32'h1);
+    config_writes++;
+    repeat (20) @(posedge apb_clk);
+    wake_up();
+    while (u_die.sent_since_status != 110) @(posedge link_clk);
+    $display("forced refusals from %0d flits after the die's last status, cycle %0d", u_die.sent_since_status, cycle);
+    u_die.force_run(3, 150);
+    repeat (400) @(posedge link_clk);
+    u_apb.expect_read(REG_NOT_ACCEPTED, 32'h0000ffff, 32'd150);
+  endtask
+
+  // A packet-not-accepted in the flit right after the fifth copy of the die's link-response. The
+  // smlc's wait for the link-response ends with that copy, so rule 5 has it answer the refusal with a
+  // link-request; the die fails the run when none arrives within 32 cycles.
+  task automatic directed_refusal_after_response();
+    write_config(REG_STANDBY_IDLE, 32'h0);
+    wake_up();
+    repeat (20) @(posedge link_clk);
+    u_die.refuse_after_response = 1;
+    u_die.force_events_at(3, cycle + 2, 1);
+    repeat (600) @(posedge link_clk);
+    $display("refusal after the link-response: %0d answered by a link-request within 32 cycles",
+             u_die.directed_refusal_answers);
+    wake_up();
+  endtask
+
+  // packet-retry for single reads on an idle link, one at a time, so that each resend is measured
+  // without contention
+  task automatic directed_retries(int count);
+    for (int k = 0; k < count; k++) begin
+      u_die.retry_next = 1;
+      single(0, 8'h21, 40'h00_0000_2000 + 40'(64 * k), 3, 4, 2'b01, 4'h0);
+      u_axi.wait_idle(5000, "directed retry");
+      repeat (20) @(posedge link_clk);
+    end
+    $display("directed retries: %0d latencies measured without contention in all", retry_latency_clear_count);
   endtask
 
   // link_clk cycles from the end of a COUNT_CLEAR write to the clear in the link, found from forced
@@ -1254,6 +1312,9 @@ module smlc_tb;
       "apb_reset": test_apb_reset();
       "copy": test_copy();
       "registers": test_registers();
+      // the directed parts of registers alone
+      "status_spacing": directed_status_spacing();
+      "refusal_after_response": directed_refusal_after_response();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (20) @(posedge link_clk);
