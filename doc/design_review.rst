@@ -552,6 +552,66 @@ was reviewed against the whole design, with the cases below.
        ``runs/release-1.2.sha256`` for the base and the grade); sign-off's
        sdc and exceptions checks on the grade, in the release 1.2 record
 
+Bench faults
+------------
+
+Release 1.2 left the speed grade with two runs failing on the bench alone.
+Their traces and causes are in the run record of the bench faults' cause;
+the directed runs and their results before and after the fix are in the
+record of the bench fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BF-1
+     - In ``registers`` at 0.6667 ns a run of 150 forced packet-not-accepted
+       flits starts 117 flits after the die's last status. The die's
+       transmitter serves forced flits ahead of its status and its owed
+       link-response, and counts only status symbols for its interval, so
+       272 flits pass without one and the die fails its own check. At the
+       other periods the run starts 27 to 88 flits after a status. The die
+       also sent status symbols while error-stopped, where rule 5 has it
+       repeat its packet-not-accepted.
+     - medium (bench)
+     - The die counts a packet-not-accepted for its interval (rule 10),
+       repeats it in place of each status while error-stopped, and leaves
+       error-stopped when it sends the link-response (rule 5). The check and
+       its bound of 256 flits are unchanged.
+     - ``registers`` (directed part: 150 forced refusals from 110 flits
+       into the interval; ``+test=status_spacing`` alone), every run
+   * - BF-2
+     - ``link_errors`` asks five retry latencies from a random phase that
+       measures four from some start states (the grade's final netlist from
+       seed 2; the RTL from seeds 17 and 48 at both periods).
+     - low (bench)
+     - Six retries of single reads on an idle link follow the random phase,
+       and the run asks five latencies without contention as well as five
+       in all. The bound of 8 cycles is unchanged.
+     - ``link_errors`` on the RTL and, by sign-off's gate-level check, on
+       both netlists of every level from four starts
+   * - BF-3
+     - A packet-not-accepted in the flit right after the fifth copy of a
+       link-response is dropped by ``smlc``: the wait ends in the same cycle
+       in which the refusal is seen. Rule 5 ends the wait with the fifth
+       copy. Once the die repeats its refusal as rule 5 says (BF-1),
+       ``registers`` reads ``NOT_ACCEPTED`` = 5 for four events at every
+       period, since the fourth event always leaves right after the die's
+       link-response.
+     - low (latency: the die's repeat or the next timeout recovers the
+       link, within 256 flits)
+     - not fixed: the RTL of the released revisions is not changed in this
+       job; listed in Known weaknesses and in sign-off's pending list for
+       every level
+     - ``registers`` (directed part: a refusal in the flit after the fifth
+       copy, answered within 32 cycles; ``+test=refusal_after_response``
+       alone), which fails
+
 Runs
 ----
 
@@ -626,8 +686,9 @@ shows the error it exists to show) are in Protocol models, section Runs.
      - pass
    * - ``registers``
      - DR-10 (``RETRIES`` and ``NOT_ACCEPTED`` counted exactly,
-       ``CRC_ERRORS`` only required to be nonzero), M-90, M-93
-     - pass
+       ``CRC_ERRORS`` only required to be nonzero), M-90, M-93, BF-1, BF-3
+     - pass until the die was mended (BF-1); since then it fails on BF-3 at
+       every period (record of the bench fix)
    * - sign-off port timing
      - DR-11
      - pass

@@ -759,7 +759,10 @@ flit encoding and the split of bursts into line requests.
 
 The self-checking testbench drives AXI and APB, models the die as the link
 partner (with reordering, errors and power states), and checks each response
-against a memory model. Each run is selected with ``+test=NAME``.
+against a memory model. The die keeps the link rules itself, and its own
+checks judge its stream as well as that of ``smlc``. Each run is selected
+with ``+test=NAME``; ``+apb_phase_ns`` delays the first ``apb_clk`` edge
+against ``link_clk`` (0 by default).
 
 .. list-table::
    :header-rows: 1
@@ -796,7 +799,9 @@ against a memory model. Each run is selected with ``+test=NAME``.
        type bit included), in control and data flits and in data shaped
        like control flits, lost symbols and packets, acknowledgements held
        past ``TIMEOUT``, resent headers with new symbols, and the retry
-       latency checked against 8 cycles
+       latency checked against 8 cycles, at least five times without
+       contention (six of them from retries of single reads on an idle
+       link)
    * - ``power``
      - an idle count shorter than the round trip with a read outstanding,
        standby and sleep, exit on an AR in sleep and an AW in standby,
@@ -812,7 +817,13 @@ against a memory model. Each run is selected with ``+test=NAME``.
      - two 256-beat writes whose data comes from reads through the port
    * - ``registers``
      - reset values, access types, unmapped addresses, events 1, 5 and 13
-       cycles apart with counters and ``irq``, clears
+       cycles apart with counters and ``irq``, clears; then 150 forced
+       packet-not-accepted flits from 110 flits into the die's status
+       interval, and a packet-not-accepted in the flit after the fifth copy
+       of the die's link-response, which ``smlc`` must answer with a
+       link-request within 32 cycles (``status_spacing`` and
+       ``refusal_after_response`` run these two parts alone). The last part
+       fails on the RTL as it stands (Known weaknesses).
 
 Design review findings are mapped to these runs in the Design review, which
 also gives their results. Sign-off covers timing in both modes, the port
@@ -841,6 +852,17 @@ The design as built has the weaknesses below.
 - A single packet-accepted can wait until the next status falls due (about
   250 flits) while packets fill every outbound flit, since only four
   queued acceptances force a control flit.
+- ``smlc`` drops a packet-not-accepted that arrives in the flit right after
+  the fifth copy of a link-response. ``rx`` registers the link-response,
+  ``replay`` takes it a cycle later, and ``link_ctrl`` sees the refusal in
+  the same cycle as the end of the wait, so it leaves the wait without
+  acting on it. Rule 5 of the Interface specification ends the wait with
+  the fifth copy, so the block breaks that rule in this one-flit window.
+  The link recovers when the die sends its refusal again in place of its
+  next status (rule 5), up to 256 flits later, or at the next timeout, and
+  ``NOT_ACCEPTED`` counts both copies. Run ``registers`` fails on it on
+  every revision and the speed grade, and the RTL of the released revisions
+  is not changed for it.
 - In the second revision the guard changes the order only while the gates
   slow the pick. At the full pick rate class 3 cannot refill the head of its
   queue fast enough for more than about three grants in a row, so lower
