@@ -47,7 +47,12 @@ interleaving. The beats of one line are never interleaved.
 The PHY must meet the Interface specification (PHY, Power interface). It may
 corrupt a flit but never delete or insert one, and it follows the newest
 power request. The buffer die must keep the link rules of the Interface
-specification, rule 12 included.
+specification, rule 12 included. Rule 5's repeat matters more than it seems:
+``smlc`` drops a packet-not-accepted that arrives in the flit right after the
+fifth copy of the die's link-response (specification, Known weaknesses), and
+recovers only when the die sends that refusal again in place of its next
+status, or at the next timeout. A die that does not repeat its refusal while
+error-stopped would then hold the link until ``TIMEOUT`` expires.
 
 Port timing
 -----------
