@@ -275,6 +275,39 @@ router's violation count; area is standard-cell area in um2.
      - 0 router, 0 deck
      - 12,799, 12,807 and 12,848
      - release-1.2.rst
+   * - 6537deb
+     - cause of the grade's two bench faults, traced on release 1.2's bench: the die model starves its status behind forced flits and does not repeat its refusal while error-stopped (rules 5 and 10); the block drops a refusal right after a link-response (rule 5); link_errors asks five retries of a random phase that gives four from some starts
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench-faults-cause.rst
+   * - e725c5a
+     - mended bench: directed status spacing fails on release 1.2's die at 0.7407 and 0.6667 ns and passes; link_errors from seeds 17 and 48 fails on release 1.2's bench at both and passes; registers fails at both on the block's dropped refusal; 96 phase runs: 88 pass, registers fails at each phase on the same; gate-level link_errors 10 to 17 latencies on every level and start
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench-fix.rst
+   * - dd5b6cd
+     - make signoff on a clean checkout, three levels: OPEN (base, 25 passed), OPEN (second, 26), OPEN (speed grade, 25), each on bench, gatesim, coverage and mutants, on the listed block fault in registers alone; own checks and drop-in pass; final DEF and netlist sums of release 1.2
+     - sign-off
+     - 73,933, 74,005 and 75,554
+     - +57.1, +56.2 and +3.2 (sign-off)
+     - 0
+     - +6.9, +8.4 and +4.9 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 12,799, 12,807 and 12,848
+     - release-1.3.rst
 
 ``layout.png`` is drawn by ``make image`` (``flow/image.tcl``) from the final
 DEF of the release 1.1 build (commit ``e5f7030``) and reduced to 600 pixels wide and 64 colours;
