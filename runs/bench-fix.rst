@@ -91,12 +91,14 @@ purpose with ``+verilator+rand+reset+2 +verilator+seed+N``.
      - 0.7407 and 0.6667
      - FAIL at both: 4 measured
      - PASS at both: 10 measured
-   * - ``refusal_after_response`` (BF-3), as a part of ``registers``
+   * - ``refusal_after_response`` (BF-3), alone and as a part of
+       ``registers``
      - 0.7407 and 0.6667
      - no such case; release 1.2's die sends no refusal after its
        link-response on purpose
-     - FAIL at both: "die: no link-request from the smlc within 32 cycles of
-       a packet-not-accepted sent in the flit after the fifth copy of the
+     - FAIL at both, alone (cycles 457 and 458) and in ``registers``: "die:
+       no link-request from the smlc within 32 cycles of a
+       packet-not-accepted sent in the flit after the fifth copy of the
        die's link-response"; it stays failing (RTL unchanged)
 
 Signal trace of BF-3 (``registers`` at 0.7407 ns, a scratch copy of the
