@@ -308,6 +308,17 @@ router's violation count; area is standard-cell area in um2.
      - 0 router, 0 deck
      - 12,799, 12,807 and 12,848
      - release-1.3.rst
+   * - dd5b6cd
+     - release 1.3: release bars FAIL on all three levels (25, 26 and 25 passed), each on bench, gatesim, coverage and mutants on the block's dropped refusal in registers alone; make handoff of the three levels and the grade's comparison with the base: pass
+     - sign-off
+     - 73,933, 74,005 and 75,554
+     - +57.1, +56.2 and +3.2 (sign-off)
+     - 0
+     - +6.9, +8.4 and +4.9 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 12,799, 12,807 and 12,848
+     - release-1.3.rst
 
 ``layout.png`` is drawn by ``make image`` (``flow/image.tcl``) from the final
 DEF of the release 1.1 build (commit ``e5f7030``) and reduced to 600 pixels wide and 64 colours;

@@ -43,41 +43,58 @@ were model-checked before their RTL; the models and what they found are in
 
 ## Status
 
-Both revisions are **signed off**. `make signoff` on a clean checkout of
-commit `e5f7030` gave SIGNOFF PASS for the base revision and for the second
-revision, with 29 and 30 checks passed, lock and record among them, and the
-project's own checks passed on the same build
-([runs/make-signoff-1.1.rst](runs/make-signoff-1.1.rst)). The base's figures
-below come from the run of `2fc3416`, which recorded them, and the second
-revision's from the run of `348c808`
-([runs/excerpts/signoff-eco-record-348c808.txt](runs/excerpts/signoff-eco-record-348c808.txt));
-the runs of `e5f7030`, `394a05a` and `d4aee17` repeated both, and the base's
-final DEF and netlist kept the checksums of release 1.1 in each. The RTL is
-frozen at `7c22835` with the outline below.
+**No level is signed off in release 1.3.** The bench's die model was mended
+to keep the link rules in every state, and with it the bench found a fault
+of the block: `smlc` drops a packet-not-accepted that arrives in the flit
+right after the fifth copy of a link-response, where rule 5 of the Interface
+specification has it answer with a link-request (specification, Known
+weaknesses; review row BF-3). The link recovers when the die repeats the
+refusal in place of its next status, up to 256 flits later, so the effect is
+latency and a double count in `NOT_ACCEPTED`, but run `registers` fails on
+it on every level, on the RTL and on both netlists, and the coverage and
+mutant checks, which need every run to pass, cannot be measured. The RTL of
+the released revisions is not changed for it; a functional change of them
+would be a job of its own. Those items are listed in `signoff/pending` for
+every level, and every other check passes.
 
-The speed grade `smlc_1500` is **not signed off**. `make signoff` on a clean
-checkout of `d4aee17` rebuilt all three levels
-([runs/release-1.2.rst](runs/release-1.2.rst)): the base and the second
-revision gave SIGNOFF PASS again, and the grade met every timing, layout,
-power and equivalence check at 0.6667 ns (setup +3.2 ps, hold +4.9 ps, port
-skew 6.4 ps, static drop 2.34%) with its own checks and its drop-in check
-passing, the same figures and the same final DEF and netlist as the run of
-`394a05a` ([runs/make-signoff-1.2.rst](runs/make-signoff-1.2.rst)). Its
-bench, coverage, mutant and gate-level checks stay open on the locked
-testbench: at the grade's period the die model's own status-spacing check
-fails in run `registers`, which passes at the base's period, and run
-`link_errors` on the final netlist from one random start state measures one
-uncontended retry fewer than the five it asks for. Both stand in
-`signoff/pending`. The grade is a drop-in: its outline, pins, keep-out and M9
-straps equal the base's, the mean `link_clk` insertion delay at the PHY and
-AXI port registers lies within -1.7 to +3.7 ps of the base's at SS and FF,
-and its hand-off views match the base's (LEF, pins, pin order, and the timing
-models' clock tree paths within 5 ps). How the layout was closed is in
-[runs/grade-closure.rst](runs/grade-closure.rst), the released layout timed
-at 0.6667 ns before it in
+`make signoff` on a clean checkout of `dd5b6cd` rebuilt the three levels to
+the final DEF and netlist of release 1.2, byte for byte, and gave SIGNOFF
+OPEN for each: the base revision with 25 checks passed, the second revision
+with 26, and the speed grade `smlc_1500` with 25, open on bench, coverage,
+mutants and gatesim alone, each on the listed items of `registers`; the own
+checks passed on each and the grade's drop-in check passed
+([runs/release-1.3.rst](runs/release-1.3.rst)). The two bench faults that
+kept the grade open in release 1.2 are mended in the bench: the die model's
+status spacing at 0.6667 ns (BF-1) and the count of uncontended retries in
+`link_errors` from some start states (BF-2); their causes and directed runs
+are in [runs/bench-faults-cause.rst](runs/bench-faults-cause.rst) and
+[runs/bench-fix.rst](runs/bench-fix.rst).
+
+Every timing, layout, power and equivalence figure below is that of release
+1.2 and was repeated by the run of `dd5b6cd`. The base's figures come from
+the run of `2fc3416`, which recorded them, and the second revision's from
+the run of `348c808`
+([runs/excerpts/signoff-eco-record-348c808.txt](runs/excerpts/signoff-eco-record-348c808.txt));
+the grade's from the run of `394a05a`
+([runs/make-signoff-1.2.rst](runs/make-signoff-1.2.rst)). The RTL is frozen
+at `7c22835` with the outline below. The grade is a drop-in: its outline,
+pins, keep-out and M9 straps equal the base's, the mean `link_clk` insertion
+delay at the PHY and AXI port registers lies within -1.7 to +3.7 ps of the
+base's at SS and FF, and its hand-off views match the base's (LEF, pins, pin
+order, and the timing models' clock tree paths within 5 ps). How the layout
+was closed is in [runs/grade-closure.rst](runs/grade-closure.rst), the
+released layout timed at 0.6667 ns before it in
 [runs/grade-timed-on-base.rst](runs/grade-timed-on-base.rst), and the grid
 below M9 was derived for the grade's current (Floorplan and power grid,
 section Speed grade 1.5 GHz).
+
+Until release 1.3 both revisions were signed off: `make signoff` on a clean
+checkout of `e5f7030` (release 1.1) and of `d4aee17` (release 1.2) gave
+SIGNOFF PASS for the base and the second revision with the bench of those
+releases
+([runs/make-signoff-1.1.rst](runs/make-signoff-1.1.rst),
+[runs/release-1.2.rst](runs/release-1.2.rst)). That bench's die did not
+repeat its refusal while error-stopped, so the block's fault stayed hidden.
 
 Sign-off compares the second revision's final netlist with the base's
 synthesis netlist carrying the guard's patch, which the equivalence tool
@@ -92,13 +109,16 @@ specification (section Known weaknesses) and in the review table. Sign-off
 takes the reset assertion path of the crossings (an entry of kind `other`)
 on its written reason without verifying it. Power and drop rest on the
 register files' typical-only Liberty and are estimates. One mutant (M-95 in
-the review table) changes no output and survives. The worst hold margins
+the review table) changes no output and survived when mutants were last
+judged, with release 1.2's bench; with the mended bench they cannot be
+judged while `registers` fails. The worst hold margins
 are thin (+6.9, +8.4 and +4.9 ps at FF); the integration notes (section
 Hold margins) say where they lie and what a top that times the block flat
 should do with a miss.
 
-What sign-off's checks leave out, as its notes in the run of `d4aee17` state
-([runs/excerpts/make-signoff-d4aee17.txt](runs/excerpts/make-signoff-d4aee17.txt)):
+What sign-off's checks leave out, as its notes in the run of `dd5b6cd` state
+([runs/excerpts/make-signoff-dd5b6cd.txt](runs/excerpts/make-signoff-dd5b6cd.txt)),
+the same as in the run of `d4aee17`:
 
 - DRC runs the deck on 66 of the die's 330 windows in a run, drawn by the
   sign-off command, and does not judge the markers of the 15 rules (16 on
@@ -124,6 +144,35 @@ What sign-off's checks leave out, as its notes in the run of `d4aee17` state
 - The reset inputs `apb_rst_n` and `link_rst_n` are timed by their
   `set_max_delay` alone, with no port budget, and neither the Liberty nor
   the constraints limit fanout.
+
+## Release 1.3
+
+Release 1.3 is commit `dd5b6cd`: the layouts of release 1.2, byte for byte,
+with a mended bench, and **no level signed off**
+([runs/release-1.3.rst](runs/release-1.3.rst)). What changed is the bench
+alone: its die model keeps rules 5 and 10 of the Interface specification in
+every state, `registers` gained a directed run of forced refusals from late
+in the die's status interval and one of a refusal right after the die's
+link-response, `link_errors` measures at least five retry latencies without
+contention from any start state, and `+apb_phase_ns` sets the phase of
+`apb_clk` against `link_clk`. Every level misses on the same item, the
+block's dropped packet-not-accepted (BF-3):
+
+| level | `make signoff` of `dd5b6cd` | release bars | misses |
+|---|---|---|---|
+| base `smlc` | SIGNOFF OPEN, 25 passed | SIGNOFF FAIL, 25 passed (25 min 47 s) | `registers` on the bench and both netlists; coverage and mutants not measured |
+| second revision `smlc_eco` | SIGNOFF OPEN, 26 passed | SIGNOFF FAIL, 26 passed (23 min 55 s) | the same |
+| speed grade `smlc_1500` | SIGNOFF OPEN, 25 passed | SIGNOFF FAIL, 25 passed (26 min 1 s) | the same; release 1.2's two bench faults are mended |
+
+The release bars (`signoff run --release`) let no item stay open, so each
+level fails them on the same four checks (bench, gatesim, coverage, mutants)
+that `make signoff` left open. The own checks passed on every level and the
+grade's drop-in check passed. `make handoff` in the same checkout built the
+views of the three levels, with timing models within 1 ps of the flat block on
+80 arcs each, and the grade's comparison with the base passed (worst -4.39 ps
+on 16 tree tables against 5 ps), as in release 1.2. The final DEF and netlist
+of the base and the grade keep the sums of releases 1.1 and 1.2, which CI
+checks. The commits after `dd5b6cd` add records and documents only.
 
 ## Release 1.2
 
@@ -187,7 +236,7 @@ Release 1.0 (commit `2d70fe6`) signed off the base revision alone
 
 ## Targets
 
-| target | base revision | second revision | speed grade smlc_1500 (not signed off) |
+| target | base revision (not signed off in release 1.3) | second revision (not signed off in release 1.3) | speed grade smlc_1500 (not signed off) |
 |---|---|---|---|
 | link_clk 1.35 GHz (the speed grade 1.5 GHz) at SS, 0.63 V, 100 C with 5% OCV, 22 ps setup uncertainty | setup +57.1 ps (func, SS); +137 to +574 ps in the other modes and corners (2fc3416) | setup +56.2 ps (func, SS); +135 to +574 ps in the other modes and corners (348c808) | 1.5 GHz: setup +3.2 ps (func, SS); +82 to +512 ps in the other modes and corners (394a05a) |
 | hold at FF (and SS, TT), 8 ps uncertainty | +6.9 ps worst, func and shift at FF (2fc3416) | +8.4 ps worst, func and shift at FF (348c808) | +4.9 ps worst, func and shift at FF (394a05a) |
@@ -202,10 +251,10 @@ Release 1.0 (commit `2d70fe6`) signed off the base revision alone
 | no global-route overflow in any macro channel; every SRAM pin connected, no violation at macro edges | overflow 0; router violations 0; no opens (2fc3416) | router violations 0; no opens (348c808) | overflow 0; router violations 0; no opens (394a05a) |
 | DRC and LVS | both pass, 0 markers beyond stock blocks, the deck on 66 of 330 windows a run; LVS traces metal to the cells' pins, no device extraction (2fc3416) | both pass, 0 markers beyond stock blocks (348c808) | both pass, 0 markers beyond stock blocks (394a05a) |
 | pick in one cycle | assertion in sched holds in every bench run (2fc3416) | assertion in sched, with the guard's own two assertions, holds in every bench run (348c808) | same RTL; the pick's paths keep +77 ps at 0.6667 ns (88eb01d) |
-| retry symbol to first replayed flit at most 8 cycles without contention | 6 cycles pin to pin; 7 to 8 behind a write already sent (bench link_errors, whose bound of 8 held in the bench check of d4aee17) | same RTL path | same RTL path; on the final netlist from one random start the bench measured four uncontended retries where it asks for five (signoff/pending, d4aee17) |
+| retry symbol to first replayed flit at most 8 cycles without contention | 6 cycles pin to pin; 7 to 8 behind a write already sent; bench link_errors measured 14 latencies without contention, longest 7 cycles, and the gate-level runs 10 to 17 from every start, all within 8 (dd5b6cd) | same RTL path; the same in the gate-level runs (dd5b6cd) | same RTL path; 10 to 17 latencies without contention on both netlists from every start, within 8; the grade's final netlist from seed 2, which measured four in release 1.2, measured 10 (dd5b6cd) |
 | read_line_cycles at most 5.0 | 5.00 (2fc3416) | 5.00 (348c808) | 5.00 at 0.6667 ns (394a05a) |
 | OT entries 48 to 160 | 160 (64,297 synthesized cells, d4aee17) | 160 | 160 |
-| coverage 90% of lines and branches; mutants | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (2fc3416) | 97.9% lines, 97.3% branches; mutants 30 of 30 and 19 of 20 (348c808) | not measured: run registers stops on the locked testbench's fault at 0.6667 ns (signoff/pending); the same RTL and bench as the base |
+| coverage 90% of lines and branches; mutants | not measured with the mended bench: run registers fails on the block's dropped refusal (BF-3, signoff/pending, dd5b6cd); with release 1.2's bench 97.9% lines, 97.3% branches, mutants 30 of 30 and 19 of 20 (2fc3416) | not measured with the mended bench (BF-3, dd5b6cd); with release 1.2's bench 97.9% lines, 97.3% branches, mutants 30 of 30 and 19 of 20 (348c808) | not measured: run registers fails on BF-3 (dd5b6cd), as it stopped on the die model's fault in release 1.2 |
 | equivalence of the final netlist with the RTL | proved (sign-off equiv; own check in 24 s) (2fc3416); sign-off rtl passes with 109 of 60,456 points on random cycles, not proved (d4aee17) | proved against the patched RTL (sign-off equiv, 19,082 of 19,082 registers) (348c808); own checks of the final and the reference netlist pass (e5f7030); sign-off rtl passes with 109 of 60,471 points on random cycles, not proved (d4aee17) | proved (sign-off equiv; own check, 394a05a); sign-off rtl passes with 105 of 60,456 points on random cycles, not proved (d4aee17) |
 | ECO: at most 300 cells added or moved; macros, grid and clock tree frozen; new flops on existing clock leaves and scan chains | none (base) | 83 added, 0 moved, 0 resized, 11 removed; frozen check passes (ports, pins, pin order, outline, placement, clock tree, M8 and M9) (348c808) | none (base revision, strict-priority pick) |
 
