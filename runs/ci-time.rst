@@ -263,3 +263,35 @@ from a fresh clone of ``583727f`` with an empty ``HOME`` passed again in
 1,387 s (23 min 7 s), the same six sums matching; its slowest steps were
 the grade's layout (681 s) and the base's (667 s). The commit after it
 changes two report excerpts only.
+
+Release 1.3
+-----------
+
+With the mended bench, run ``registers`` fails on the block's dropped
+packet-not-accepted, which ``signoff/pending`` lists, so CI's function step
+ends SIGNOFF PARTIAL with bench, coverage and mutants open on that item
+alone and passes. ``.ci/run`` from a fresh clone of ``886d7fd`` with an
+empty ``HOME`` passed in 1,045 s (17 min 25 s), three steps at a time at
+``THREADS=4``, with every step passing and the six sums of releases 1.1 and
+1.2 matching::
+
+   model 1.12 s 37672 KB
+   function 150.97 s 1059328 KB
+   grade-flow 218.24 s 2179640 KB
+   own-checks 90.33 s 1498516 KB
+   early 179.67 s 1151340 KB
+   floorplan 49.10 s 204800 KB
+   released 0.31 s 3948 KB
+   early-routed 227.74 s 1655704 KB
+   grade-early 219.60 s 1156596 KB
+   layout 538.96 s 6934464 KB
+   grade-floorplan 93.46 s 1105328 KB
+   grade-equiv 31.44 s 1430364 KB
+   grade-early-routed 233.11 s 1658180 KB
+   grade-layout 590.92 s 7103500 KB
+
+The function step took 151 s, where it took 376 s with release 1.2's bench:
+the coverage and mutant checks stop at once while a run fails. The flow
+steps of this clone took less than those of earlier CI runs on the same
+inputs. No other run shared the machine. The clone's lock check had nothing
+to compare, because no locked copy of the limits lay beside it.
