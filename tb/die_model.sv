@@ -944,7 +944,6 @@ module die_model
     if (allow_status && rx_state == RX_ERROR && sent_since_status >= die_status_interval) begin
       sent_since_status = -1;
       die_not_accepted_sent++;
-      die_refusals_repeated++;
       return make_symbol(S0_NOT_ACCEPTED, rx_expected, not_accepted_cause);
     end
     if (allow_status && rx_state != RX_ERROR && (sent_since_status >= die_status_interval || buffer_status() != advertised)) begin
@@ -1162,7 +1161,7 @@ module die_model
     forced_at.push_back(cycle + 21);
   endfunction
 
-  // count forced events of one kind in consecutive cycles from cycle first
+  // forced events of one kind in consecutive cycles, the first at cycle first
   function automatic void force_events_at(int kind, longint unsigned first, int count);
     forced_kind = kind;
     forced_at.delete();
@@ -1171,9 +1170,7 @@ module die_model
 
   // a run of forced events in consecutive cycles
   function automatic void force_run(int kind, int count);
-    forced_kind = kind;
-    forced_at.delete();
-    for (int k = 0; k < count; k++) forced_at.push_back(cycle + 2 + k);
+    force_events_at(kind, cycle + 2, count);
   endfunction
 
   function automatic logic [127:0] forced_flit();

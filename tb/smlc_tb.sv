@@ -1171,8 +1171,7 @@ module smlc_tb;
   // least every 256 flits (rule 10), which its own check "die: own status spacing over 256 flits" judges.
   task automatic directed_status_spacing();
     write_config(REG_STANDBY_IDLE, 32'h0);
-    u_apb.write(REG_COUNT_CLEAR, 32'h1);
-    config_writes++;
+    write_config(REG_COUNT_CLEAR, 32'h1);
     repeat (20) @(posedge apb_clk);
     wake_up();
     while (u_die.sent_since_status != 110) @(posedge link_clk);
@@ -1190,7 +1189,7 @@ module smlc_tb;
     wake_up();
     repeat (20) @(posedge link_clk);
     u_die.refuse_after_response = 1;
-    u_die.force_events_at(3, cycle + 2, 1);
+    u_die.force_run(3, 1);
     repeat (600) @(posedge link_clk);
     $display("refusal after the link-response: %0d answered by a link-request within 32 cycles",
              u_die.directed_refusal_answers);

@@ -94,7 +94,6 @@ package smlc_tb_pkg;
   int die_crc_failures = 0;
   int die_retries_sent = 0;
   int die_not_accepted_sent = 0;
-  int die_refusals_repeated = 0;
   int die_retries_received = 0;
   int die_not_accepted_received = 0;
   int die_timeouts = 0;
