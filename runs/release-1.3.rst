@@ -17,7 +17,11 @@ in ``bench-fix.rst``.
 
 The commits after ``dd5b6cd`` add the records of the fix and of this release,
 the integration notes' paragraph on the die's repeat, and the README; they
-change no source, bench, constraint, limit, pending item or layout script.
+change no source, constraint, limit, pending item or layout script. One of
+them tidies the bench's code (``force_run`` built on ``force_events_at``, an
+unread counter removed, a configuration write through ``write_config``):
+the twelve runs and the two directed runs alone, at 0.7407 and 0.6667 ns,
+print the same logs before and after it.
 
 Make signoff on a clean checkout
 --------------------------------

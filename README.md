@@ -172,7 +172,9 @@ views of the three levels, with timing models within 1 ps of the flat block on
 80 arcs each, and the grade's comparison with the base passed (worst -4.39 ps
 on 16 tree tables against 5 ps), as in release 1.2. The final DEF and netlist
 of the base and the grade keep the sums of releases 1.1 and 1.2, which CI
-checks. The commits after `dd5b6cd` add records and documents only.
+checks. The commits after `dd5b6cd` add records and documents, and one tidies
+the bench's code without changing what any run prints (every run's log the
+same at both periods).
 
 ## Release 1.2
 
