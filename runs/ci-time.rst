@@ -295,3 +295,9 @@ the coverage and mutant checks stop at once while a run fails. The flow
 steps of this clone took less than those of earlier CI runs on the same
 inputs. No other run shared the machine. The clone's lock check had nothing
 to compare, because no locked copy of the limits lay beside it.
+
+After a commit that tidies the bench's code with identical run logs,
+``.ci/run`` from a fresh clone of ``4ea0656`` with an empty ``HOME`` passed
+again in 1,226 s (20 min 26 s), every step passing and the six sums
+matching; its function step took 190 s, the base's layout step 569 s and
+the grade's 665 s.

@@ -287,8 +287,8 @@ project's sign-off. Only its verdict SIGNOFF PASS counts as signed off. Rumur
 | `make floorplan-image` | the floorplan picture |
 
 `build/` should be a link to a folder outside the checkout; CI starts with
-none. A clean CI run of `886d7fd`, with the speed grade's steps and the
-checksums of releases 1.1 and 1.2, took 1,045 s with `THREADS=4`, three steps
+none. A clean CI run of `4ea0656`, with the speed grade's steps and the
+checksums of releases 1.1 and 1.2, took 1,226 s with `THREADS=4`, three steps
 at a time, its function step ending open on the listed `registers` item alone
 ([runs/ci-time.rst](runs/ci-time.rst)). The constrained check of the
 extracted layout runs only in `make signoff`. Each stage of the flow reruns only when the content of its inputs
