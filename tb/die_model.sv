@@ -121,6 +121,7 @@ module die_model
   bit refuse_after_response = 0;
   longint unsigned directed_refusal_at = 0;
   int directed_refusal_answers = 0;
+  int directed_refusals_sent = 0;
   bit spoil_packet_end = 0;
   bit starting_shaped = 0;
   bit retry_held = 0;
@@ -128,6 +129,38 @@ module die_model
   bit hold_after_response = 0;
   longint unsigned packets_held_until = 0;
   int read_header_run = 0;
+
+  // a corrupted flit right after the fifth copy of the die's link-request (input-status)
+  bit corrupt_after_request = 0;
+  longint unsigned directed_corrupt_at = 0;
+  int directed_corruptions_sent = 0;
+  longint unsigned corrupt_response_at = 0;
+  int corrupt_refusals_early = 0;
+  int corrupt_refusals_after = 0;
+  int corrupt_answers = 0;
+  int corrupt_answer_latency = -1;
+  int link_requests_sent = 0;
+
+  // a held link-response, and what the smlc does after it
+  int response_delay = 0;
+  longint unsigned response_due = 0;
+  bit response_delayed = 0;
+  bit response_sent_delayed = 0;
+  logic [4:0] response_ackid = '0;
+  bit judge_recovery = 0;
+  int recovery_timeout = 64;
+  bit smlc_waiting = 0;
+  longint unsigned smlc_request_at = 0;
+  bit response_open = 0;
+  bit response_open_delayed = 0;
+  longint unsigned response_end = 0;
+  int held_offset = 0;
+  int recovery_outcome = OUTCOME_NONE;
+  longint unsigned resumed_at = 0;
+  int refusals_at_resume = 0;
+  int requests_repeated = 0;
+  int request_gap = 0;
+  int headers_refused = 0;
 
   // same-ID order: the last request of each ID, and IDs whose match was ambiguous
   die_request last_read [logic [7:0]];
@@ -333,6 +366,16 @@ module die_model
   // receiver is stopped on, in place of a status symbol
   function automatic void refusal_seen(logic [23:0] symbol);
     if (repeat_wanted && cycle > refusal_lost_at) repeat_wanted = 0;
+    // a refusal seen less than three cycles after the corrupted flit left was chosen before it arrived
+    if (directed_corrupt_at != 0 && cycle >= directed_corrupt_at + 3) begin
+      if (corrupt_response_at != 0) corrupt_refusals_after++;
+      else begin
+        corrupt_refusals_early++;
+        if (checking())
+          fail($sformatf("die: packet-not-accepted from the smlc %0d cycles after the corrupted flit that followed the fifth copy of the die's link-request, before the smlc's link-response",
+                         cycle - directed_corrupt_at));
+      end
+    end
     if (smlc_refusing && symbol == smlc_refusal) begin
       refusal_repeats++;
       return;
@@ -340,6 +383,48 @@ module die_model
     smlc_refusing = 1;
     smlc_refusal = symbol;
     if (checking()) check_cause(symbol[20:16], symbol[15:11]);
+  endfunction
+
+  // Rules 5 and 9 after a link-request (input-status) from the smlc: it sends no packet until it takes
+  // a link-response, and then resends from that link-response's ackID. A new link-request with no packet
+  // before it is a wait that expired; after a resend it needs a refusal from the die or a packet older
+  // than TIMEOUT.
+  function automatic void recovery_request();
+    if (!judge_recovery) return;
+    if (smlc_waiting) begin
+      requests_repeated++;
+      request_gap = int'(cycle - smlc_request_at);
+    end
+    if (response_open) begin
+      response_open = 0;
+      if (response_open_delayed) recovery_outcome = OUTCOME_EXPIRED;
+    end
+    if (resumed_at != 0 && die_not_accepted_sent == refusals_at_resume && cycle <= resumed_at + recovery_timeout + 4 && checking())
+      fail($sformatf("die: link-request from the smlc %0d cycles after it resent from link-response(%0d), with no refusal or timeout since",
+                     cycle - resumed_at, response_ackid));
+    resumed_at = 0;
+    smlc_waiting = 1;
+    smlc_request_at = cycle;
+  endfunction
+
+  // the smlc sees the fifth link-response copy one cycle after the die sends it
+  function automatic void recovery_header(logic [4:0] ackid);
+    if (!judge_recovery) return;
+    if (smlc_waiting && !(response_end > smlc_request_at && cycle > response_end + 1)) begin
+      if (checking())
+        fail($sformatf("die: packet (ackID %0d) from the smlc %0d cycles after its link-request, before the link-response",
+                       ackid, cycle - smlc_request_at));
+      smlc_waiting = 0;
+      return;
+    end
+    smlc_waiting = 0;
+    if (!response_open) return;
+    response_open = 0;
+    if (response_open_delayed) recovery_outcome = OUTCOME_TAKEN;
+    if (ackid != response_ackid && checking())
+      fail($sformatf("die: first packet from the smlc after link-response(%0d) has ackID %0d", response_ackid, ackid));
+    resumed_at = cycle;
+    refusals_at_resume = die_not_accepted_sent;
   endfunction
 
   function automatic void five_copies(logic [23:0] symbol);
@@ -356,7 +441,11 @@ module die_model
         directed_refusal_answers++;
         directed_refusal_at = 0;
       end
+      recovery_request();
       want_link_response = 1;
+      response_due = cycle + response_delay;
+      response_delayed = response_delay > 0;
+      response_delay = 0;
       retry_pending = 0;
       not_accepted_pending = 0;
       rx_state = RX_NORMAL;
@@ -757,6 +846,11 @@ module die_model
       end
     end
 
+    if (is_header) begin
+      if (rx_state == RX_ERROR) headers_refused++;
+      recovery_header(ackid);
+    end
+
     // runs of read headers, for a fault raised while they leave
     if (is_header && !flit[127]) read_header_run++;
     else read_header_run = 0;
@@ -778,6 +872,9 @@ module die_model
         && (is_link_request(flit[111:88]) || flit[111:109] == S0_LINK_RESPONSE)) begin
       copy_run_length++;
       if (copy_run_length % 5 == 0 && flit[111:109] == S0_LINK_RESPONSE) smlc_refusing = 0;
+      if (copy_run_length % 5 == 0 && flit[111:109] == S0_LINK_RESPONSE && directed_corrupt_at != 0
+          && cycle > directed_corrupt_at && corrupt_response_at == 0)
+        corrupt_response_at = cycle;
       if (flit[111:109] == S0_LINK_RESPONSE && checking()) response_copy_seen(copy_run_length);
       // a held retry leaves in the flit after the fourth copy, so the die sends it before the fifth copy drops it
       if (retry_held && copy_run_length == 4 && is_link_request(flit[111:88]) && flit[95:93] == CMD_INPUT_STATUS) begin
@@ -1031,6 +1128,11 @@ module die_model
       if (copy_left == 0 && copy_is_request) begin
         request_end = cycle;
         request_unanswered = 1;
+        if (corrupt_after_request) begin
+          corrupt_after_request = 0;
+          force_events_at(2, cycle + 1, 1);
+          directed_corrupt_at = cycle + 1;
+        end
       end
       // the smlc can act on the echo only after its fifth copy
       if (copy_left == 0 && copy_is_echo) echo_owed = 0;
@@ -1038,6 +1140,12 @@ module die_model
         die_link_responses++;
         die_link_response_end = cycle;
         if (!link_in_reset) die_smlc_ready = 1;
+        if (judge_recovery) begin
+          response_open = 1;
+          response_open_delayed = response_sent_delayed;
+          response_end = cycle;
+          if (response_sent_delayed) held_offset = int'(cycle - smlc_request_at);
+        end
         if (refuse_after_response) begin
           refuse_after_response = 0;
           force_events_at(3, cycle + 1, 1);
@@ -1064,8 +1172,12 @@ module die_model
       if (trace) $display("%0d die sends link-request(reset)", cycle);
       return copy_flit;
     end
-    if (want_link_response) begin
+    // a held link-response also holds the die's link-request and packets
+    if (want_link_response && cycle >= response_due) begin
       want_link_response = 0;
+      response_sent_delayed = response_delayed;
+      response_delayed = 0;
+      response_ackid = rx_expected;
       accept_pending = 0;
       // rule 5: the receiver leaves error-stopped with its answer, so a refusal forced between the
       // link-request and the answer does not outlast it
@@ -1079,10 +1191,17 @@ module die_model
       last_ack_sent = rx_expected - 5'd1;
       return copy_flit;
     end
-    if (want_link_request) begin
+    if (want_link_request && !want_link_response) begin
       want_link_request = 0;
       awaiting_response = 1;
       link_request_sent = cycle;
+      link_requests_sent++;
+      if (corrupt_response_at != 0) begin
+        corrupt_answers++;
+        corrupt_answer_latency = int'(cycle - corrupt_response_at);
+        corrupt_response_at = 0;
+        directed_corrupt_at = 0;
+      end
       sent_since_status = -1;
       copy_flit = control_flit(make_symbol(S0_STATUS, rx_expected, 5'(buffer_status()), S1_LINK_REQUEST, CMD_INPUT_STATUS),
                                24'b0, 24'b0, 24'b0);
@@ -1095,7 +1214,7 @@ module die_model
     end
 
     // an overrun ignores the smlc's credit, so that it has to retry
-    if (!awaiting_response && cycle >= packets_held_until
+    if (!awaiting_response && !want_link_response && cycle >= packets_held_until
         && (credit - send_pointer > 0 || (window.size() < 31 && chance(inject_overrun)))) begin
       if (credit - send_pointer <= 0) retry_allowed_at = cycle;
       if (send_pointer < window.size()) begin
@@ -1187,6 +1306,7 @@ module die_model
         flit = control_flit(make_symbol(S0_STATUS, rx_expected, 5'(buffer_status())), 24'b0, 24'b0, 24'b0);
         flit[100] = ~flit[100];
         cause_allowed_at[CAUSE_CRC] = cycle;
+        if (directed_corrupt_at != 0 && cycle == directed_corrupt_at) directed_corruptions_sent++;
         injections++;
         last_injection = cycle;
         last_inbound_fault = cycle;
@@ -1195,6 +1315,7 @@ module die_model
         rx_state = RX_ERROR;
         not_accepted_cause = CAUSE_CRC;
         die_not_accepted_sent++;
+        if (directed_refusal_at != 0 && cycle == directed_refusal_at) directed_refusals_sent++;
         // rule 10: sent while error-stopped, the packet-not-accepted counts for the status interval
         sent_since_status = -1;
         flit = control_flit(make_symbol(S0_NOT_ACCEPTED, rx_expected, CAUSE_CRC), 24'b0, 24'b0, 24'b0);
@@ -1311,6 +1432,14 @@ module die_model
     if (directed_refusal_at != 0 && cycle > directed_refusal_at + 32) begin
       directed_refusal_at = 0;
       if (checking()) fail("die: no link-request from the smlc within 32 cycles of a packet-not-accepted sent in the flit after the fifth copy of the die's link-response");
+    end
+
+    // rule 5: the packet-not-accepted for a flit that follows the fifth copy of the die's link-request
+    // comes after the smlc's link-response, so the die's next link-request follows within 64 cycles
+    if (corrupt_response_at != 0 && cycle > corrupt_response_at + 64) begin
+      corrupt_response_at = 0;
+      directed_corrupt_at = 0;
+      if (checking()) fail("die: no link-request from the die within 64 cycles of the smlc's link-response, after a corrupted flit followed the fifth copy of the die's link-request");
     end
 
     if (die_power_active) begin

@@ -786,6 +786,9 @@ module smlc_tb;
              retry_latency_clear_max);
     $display("replays with new symbols: %0d from the die, %0d from the smlc; %0d shaped data flits",
              replays_with_new_symbols, smlc_replays_with_new_symbols, shaped_data_flits);
+
+    directed_response_at_expiry();
+    directed_error_after_request();
   endtask
 
   task automatic test_power();
@@ -936,6 +939,8 @@ module smlc_tb;
     if (value == 0) fail("TIMEOUTS is 0 after the wait for the reset echo expired");
     run_traffic(20, 50, 20, 24);
     u_axi.wait_idle(20000, "traffic after a reset with a corrupted reset copy");
+
+    directed_refusal_after_init();
   endtask
 
   task automatic test_apb_reset();
@@ -1183,16 +1188,213 @@ module smlc_tb;
 
   // A packet-not-accepted in the flit right after the fifth copy of the die's link-response. The
   // smlc's wait for the link-response ends with that copy, so rule 5 has it answer the refusal with a
-  // link-request; the die fails the run when none arrives within 32 cycles.
+  // link-request; the die fails the run when none arrives within 32 cycles. The part passes only when
+  // the refusal left in exactly that flit, once, and was answered once, and when the smlc sent two
+  // link-requests in all (one for the first refusal, one for the second).
   task automatic directed_refusal_after_response();
+    int requests;
     write_config(REG_STANDBY_IDLE, 32'h0);
     wake_up();
     repeat (20) @(posedge link_clk);
+    requests = die_link_requests_received;
+    u_die.directed_refusals_sent = 0;
+    u_die.directed_refusal_answers = 0;
     u_die.refuse_after_response = 1;
     u_die.force_run(3, 1);
     repeat (600) @(posedge link_clk);
-    $display("refusal after the link-response: %0d answered by a link-request within 32 cycles",
-             u_die.directed_refusal_answers);
+    requests = die_link_requests_received - requests;
+    $display("refusal after the link-response: %0d sent, %0d answered by a link-request within 32 cycles, %0d link-requests",
+             u_die.directed_refusals_sent, u_die.directed_refusal_answers, requests);
+    if (u_die.directed_refusals_sent != 1)
+      fail($sformatf("refusal after the link-response: sent %0d times in the flit after the fifth copy, not once",
+                     u_die.directed_refusals_sent));
+    if (u_die.directed_refusal_answers != 1)
+      fail($sformatf("refusal after the link-response: answered %0d times within 32 cycles, not once",
+                     u_die.directed_refusal_answers));
+    if (requests != 2)
+      fail($sformatf("refusal after the link-response: %0d link-requests from the smlc, not 2", requests));
+    wake_up();
+  endtask
+
+  // A packet-not-accepted in the flit right after the fifth copy of the die's link-response during link
+  // initialisation, after a link reset. The wait for the link-response ends with that copy, so the smlc
+  // answers the refusal with a link-request (input-status) before it goes up; the die fails the run when
+  // none arrives within 32 cycles. The smlc sends two link-requests (input-status) in all, one to
+  // initialise and one for the refusal.
+  task automatic directed_refusal_after_init();
+    int requests;
+    int resets;
+    write_config(REG_STANDBY_IDLE, 32'h0);
+    wake_up();
+    repeat (20) @(posedge link_clk);
+    requests = die_link_requests_received;
+    resets = die_link_resets;
+    u_die.directed_refusals_sent = 0;
+    u_die.directed_refusal_answers = 0;
+    u_die.refuse_after_response = 1;
+    link_reset_pulse(6);
+    wait_link_up(6000);
+    repeat (400) @(posedge link_clk);
+    requests = die_link_requests_received - requests;
+    $display("refusal after the link-response of initialisation: %0d sent, %0d answered by a link-request within 32 cycles, %0d link-requests, %0d die resets",
+             u_die.directed_refusals_sent, u_die.directed_refusal_answers, requests, die_link_resets - resets);
+    if (u_die.refuse_after_response) fail("refusal after the link-response of initialisation: no link-response from the die after the link reset");
+    if (die_link_resets != resets + 1)
+      fail($sformatf("refusal after the link-response of initialisation: %0d die resets, not 1", die_link_resets - resets));
+    if (u_die.directed_refusals_sent != 1)
+      fail($sformatf("refusal after the link-response of initialisation: sent %0d times in the flit after the fifth copy, not once",
+                     u_die.directed_refusals_sent));
+    if (u_die.directed_refusal_answers != 1)
+      fail($sformatf("refusal after the link-response of initialisation: answered %0d times within 32 cycles, not once",
+                     u_die.directed_refusal_answers));
+    if (requests != 2)
+      fail($sformatf("refusal after the link-response of initialisation: %0d link-requests from the smlc, not 2", requests));
+    use_pages(2);
+    use_ids(4);
+    run_traffic(20, 50, 20, 16);
+    u_axi.wait_idle(20000, "traffic after a refusal at link initialisation");
+  endtask
+
+  // One recovery: twelve single-line reads, a packet-not-accepted from the die once the first has been
+  // accepted, so that the die discards packets the smlc has sent, and the die's link-response held
+  // until its fifth copy leaves offset cycles after the fifth copy of the smlc's link-request.
+  task automatic held_recovery(int offset, int round, string what);
+    int reads;
+    int refusals;
+    int refused;
+    reads = die_read_requests;
+    refusals = die_not_accepted_sent;
+    refused = u_die.headers_refused;
+    u_die.recovery_outcome = OUTCOME_NONE;
+    u_die.held_offset = 0;
+    for (int k = 0; k < 12; k++)
+      single(0, 8'(8'h61 + k % 4), 40'h00_0074_0000 + 40'(4096 * (k % 4) + 64 * ((3 * round + k / 4) % 64)), 3, 4, 2'b01, 4'h0);
+    while (die_read_requests == reads) @(posedge link_clk);
+    u_die.response_delay = offset - 4;
+    u_die.force_run(3, 1);
+    u_axi.wait_idle(20000, what);
+    repeat (200) @(posedge link_clk);
+    if (die_not_accepted_sent != refusals + 1)
+      fail($sformatf("%s: %0d packet-not-accepted symbols from the die, not 1", what, die_not_accepted_sent - refusals));
+    if (u_die.headers_refused == refused)
+      fail($sformatf("%s: no packet of the smlc was discarded after the die's packet-not-accepted, so none was resent", what));
+  endtask
+
+  // A link-response whose fifth copy reaches the smlc in each cycle around the end of its wait, with
+  // TIMEOUT at its minimum of 64. A first recovery holds the link-response past the wait, which gives
+  // the gap between the fifth copies of the smlc's two link-requests. The sweep then moves the fifth
+  // link-response copy by one cycle per recovery over the 20 cycles that end 7 cycles before that gap,
+  // so that it never meets the second link-request's wait. Either outcome passes; the die's checks judge
+  // each, the sweep must see both, and TIMEOUTS must count exactly the repeated link-requests.
+  task automatic directed_response_at_expiry();
+    logic [31:0] saved_timeout;
+    int saved_stall;
+    int timeouts_before;
+    int timeouts_after;
+    int repeated;
+    int gap;
+    int taken;
+    int expired;
+    string outcomes;
+    saved_stall = valid_stall;
+    valid_stall = 0;
+    u_apb.read(REG_TIMEOUT, saved_timeout);
+    write_config(REG_STANDBY_IDLE, 32'h0);
+    write_config(REG_TIMEOUT, 32'(TIMEOUT_MIN));
+    repeat (20) @(posedge apb_clk);
+    wake_up();
+    read_counter(REG_TIMEOUTS, timeouts_before);
+    repeated = u_die.requests_repeated;
+    u_die.recovery_timeout = TIMEOUT_MIN;
+    u_die.judge_recovery = 1;
+
+    u_die.request_gap = 0;
+    held_recovery(3 * TIMEOUT_MIN, 0, "link-response held past the wait");
+    gap = u_die.request_gap;
+    if (u_die.recovery_outcome != OUTCOME_NONE || gap == 0)
+      fail($sformatf("link-response held past the wait: no second link-request from the smlc (outcome %0d)", u_die.recovery_outcome));
+    $display("link-response held past the wait: the smlc's next fifth link-request copy %0d cycles after the last", gap);
+
+    taken = 0;
+    expired = 0;
+    outcomes = "";
+    if (gap > 30) begin
+      for (int offset = gap - 26; offset <= gap - 7; offset++) begin
+        held_recovery(offset, offset, $sformatf("link-response at offset %0d", offset));
+        if (u_die.held_offset != offset)
+          fail($sformatf("link-response at offset %0d: its fifth copy left %0d cycles after the fifth link-request copy",
+                         offset, u_die.held_offset));
+        case (u_die.recovery_outcome)
+          OUTCOME_TAKEN: begin
+            taken++;
+            outcomes = {outcomes, $sformatf(" %0d:taken", offset)};
+          end
+          OUTCOME_EXPIRED: begin
+            expired++;
+            outcomes = {outcomes, $sformatf(" %0d:expired", offset)};
+          end
+          default: fail($sformatf("link-response at offset %0d: neither a resend nor a new link-request followed it", offset));
+        endcase
+      end
+    end
+    u_die.judge_recovery = 0;
+    $display("link-response around the end of the wait:%s", outcomes);
+    if (taken == 0 || expired == 0)
+      fail($sformatf("link-response around the end of the wait: %0d taken and %0d expired, so the sweep missed the last cycle of the wait",
+                     taken, expired));
+
+    repeat (20) @(posedge apb_clk);
+    read_counter(REG_TIMEOUTS, timeouts_after);
+    repeated = u_die.requests_repeated - repeated;
+    $display("link-response around the end of the wait: %0d link-requests repeated, TIMEOUTS up by %0d", repeated,
+             timeouts_after - timeouts_before);
+    if (timeouts_after - timeouts_before != repeated)
+      fail($sformatf("link-response around the end of the wait: TIMEOUTS up by %0d, but the smlc repeated %0d link-requests",
+                     timeouts_after - timeouts_before, repeated));
+    write_config(REG_TIMEOUT, saved_timeout);
+    repeat (20) @(posedge apb_clk);
+    valid_stall = saved_stall;
+    wake_up();
+  endtask
+
+  // A control flit that fails its CRC-16 right after the fifth copy of the die's link-request
+  // (input-status), which itself answers a first corrupted flit. The smlc answers the link-request and
+  // leaves error-stopped, and the second flit stops it again, so its packet-not-accepted must follow its
+  // link-response, since the die ignores refusals while it waits. The die fails the run when that
+  // refusal comes first, or when its own next link-request does not start within 64 cycles of the
+  // smlc's link-response. The die sends two link-requests in all.
+  task automatic directed_error_after_request();
+    int requests;
+    write_config(REG_STANDBY_IDLE, 32'h0);
+    wake_up();
+    repeat (20) @(posedge link_clk);
+    requests = u_die.link_requests_sent;
+    u_die.directed_corruptions_sent = 0;
+    u_die.corrupt_refusals_early = 0;
+    u_die.corrupt_refusals_after = 0;
+    u_die.corrupt_answers = 0;
+    u_die.corrupt_answer_latency = -1;
+    u_die.corrupt_after_request = 1;
+
+    // a status has just left, so no repeated refusal falls near the corrupted flit
+    while (u_die.watch_since_status != 0) @(posedge link_clk);
+    u_die.force_run(2, 1);
+    repeat (600) @(posedge link_clk);
+    requests = u_die.link_requests_sent - requests;
+    $display("corrupted flit after the die's link-request: %0d sent, %0d refusals before and %0d after the link-response, %0d link-requests answering %0d cycles after it, %0d link-requests in all",
+             u_die.directed_corruptions_sent, u_die.corrupt_refusals_early, u_die.corrupt_refusals_after,
+             u_die.corrupt_answers, u_die.corrupt_answer_latency, requests);
+    if (u_die.corrupt_after_request) fail("corrupted flit after the die's link-request: the die sent no link-request");
+    if (u_die.directed_corruptions_sent != 1)
+      fail($sformatf("corrupted flit after the die's link-request: sent %0d times in the flit after the fifth copy, not once",
+                     u_die.directed_corruptions_sent));
+    if (u_die.corrupt_refusals_after != 1)
+      fail($sformatf("corrupted flit after the die's link-request: %0d packet-not-accepted symbols after the smlc's link-response, not 1",
+                     u_die.corrupt_refusals_after));
+    if (u_die.corrupt_answers != 1)
+      fail($sformatf("corrupted flit after the die's link-request: %0d link-requests from the die within 64 cycles of the smlc's link-response, not 1",
+                     u_die.corrupt_answers));
+    if (requests != 2) fail($sformatf("corrupted flit after the die's link-request: %0d link-requests from the die, not 2", requests));
     wake_up();
   endtask
 
@@ -1314,6 +1516,10 @@ module smlc_tb;
       // the directed parts of registers alone
       "status_spacing": directed_status_spacing();
       "refusal_after_response": directed_refusal_after_response();
+      // the directed parts of link_reset and link_errors alone
+      "refusal_after_init": directed_refusal_after_init();
+      "response_at_expiry": directed_response_at_expiry();
+      "error_after_request": directed_error_after_request();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (20) @(posedge link_clk);

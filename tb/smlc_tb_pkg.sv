@@ -17,6 +17,11 @@ package smlc_tb_pkg;
   localparam logic [4:0] CAUSE_ACKID = 5'd2;
   localparam logic [4:0] CAUSE_FRAMING = 5'd3;
 
+  // what the smlc did after a held link-response
+  localparam int OUTCOME_NONE = 0;
+  localparam int OUTCOME_TAKEN = 1;
+  localparam int OUTCOME_EXPIRED = 2;
+
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
@@ -36,6 +41,7 @@ package smlc_tb_pkg;
   localparam logic [11:0] REG_NOT_ACCEPTED = 12'h038;
   localparam logic [11:0] REG_TIMEOUTS = 12'h03C;
   localparam logic [11:0] REG_COUNT_CLEAR = 12'h040;
+  localparam int TIMEOUT_MIN = 64;
 
   // bench state seen by every module
   longint unsigned cycle = 0;
