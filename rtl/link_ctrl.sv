@@ -70,8 +70,13 @@ module link_ctrl
           state_next = STATE_INIT_WAIT;
         end
       end
+      // A refusal in the flit after the fifth link-response copy meets resync_done in one
+      // cycle, because the response takes one more register. The wait has ended with that
+      // copy, so the refusal is answered with another link-request.
       STATE_INIT_WAIT: begin
-        if (resync_done) begin
+        if (resync_done && not_accepted_received) begin
+          state_next = STATE_INIT_STATUS;
+        end else if (resync_done) begin
           state_next = STATE_UP;
         end else if (wait_expired) begin
           state_next = STATE_INIT_RESET;
@@ -92,7 +97,9 @@ module link_ctrl
         end
       end
       STATE_RECOVER_WAIT: begin
-        if (resync_done) begin
+        if (resync_done && not_accepted_received) begin
+          state_next = STATE_RECOVER_REQUEST;
+        end else if (resync_done) begin
           state_next = STATE_UP;
         end else if (wait_expired) begin
           state_next = STATE_RECOVER_REQUEST;
@@ -128,8 +135,11 @@ module link_ctrl
         link_up <= 1'b1;
       end
       send_enable <= state_next == STATE_UP;
-      await_response <= state_next == STATE_INIT_ECHO || state_next == STATE_INIT_WAIT
-                        || state_next == STATE_RECOVER_WAIT;
+      // replay takes no response in the last cycle of the wait, since the wait expires
+      // there before resync_done could end it
+      await_response <= (state_next == STATE_INIT_ECHO || state_next == STATE_INIT_WAIT
+                         || state_next == STATE_RECOVER_WAIT)
+                        && !(state_next == state && wait_left == 16'd1);
       sequence_request <= (state_next == STATE_INIT_RESET && pwr_active)
                         || state_next == STATE_INIT_STATUS
                         || state_next == STATE_RECOVER_REQUEST;

@@ -220,16 +220,21 @@ module tx
   logic       accept_pending_next;
   logic [2:0] accept_count_next;
   logic       error_pending_next;
+  logic       error_held;
   logic       covered_next;
 
   // A link-response acknowledges every packet before its ackID, so it drops a waiting
   // acceptance, and answering a link-request drops a waiting retry or not-accepted. Sent
   // after the link-response, either would name a packet the die has freed.
+  // A refusal or retry raised after a link-request was answered waits until the
+  // link-response copies are planned, because the die ignores them while it waits for
+  // its link-response.
   assign consume = t2_normal | t2_read_header;
   assign accept_drop = consume | start_response;
   assign accept_pending_next = send_accept | (accept_pending & ~accept_drop);
+  assign error_held = response_pending | (sequence_active & ~sequence_is_request);
   assign error_pending_next = send_retry | send_not_accepted
-                            | (error_pending & ~consume & ~send_link_response);
+                            | (error_pending & ~(consume & ~error_held) & ~send_link_response);
 
   always_comb begin
     if (send_accept) begin
@@ -320,13 +325,13 @@ module tx
   // a packet-retry covers the acceptance waiting with it, which is dropped
   assign accept_live = accept_pending & ~(error_pending & ~error_refuse);
   assign accept_symbol = accept_live ? {accept_fields, accept_crc} : 24'd0;
-  assign error_symbol = error_pending ? {error_fields, error_crc} : 24'd0;
+  assign error_symbol = (error_pending & ~error_held) ? {error_fields, error_crc} : 24'd0;
 
   // in error-stopped the not-accepted stands in the status slot, unless slot 1 has it
   always_comb begin
-    if (!t2_status || (stopped && error_pending)) begin
+    if (!t2_status || (stopped && error_pending && !error_held)) begin
       status_symbol = 24'd0;
-    end else if (stopped) begin
+    end else if (stopped && !error_held) begin
       status_symbol = {error_fields, error_crc};
     end else begin
       status_symbol = {status_fields, status_crc};
