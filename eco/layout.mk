@@ -1,10 +1,16 @@
-# second revision's layout: the patched RTL carried into the base revision's routed database
+# second revision's layout: the patched RTL carried into the fixed base revision's routed database
+# the same rules carry the fix into each frozen layout (eco/fix.mk), with the base, its synthesis netlist and the
+# frozen layout that holds the clock tree and macro views given on make's command line
 ECO_DIR ?= build/smlc_eco
 ECO_DESIGN ?= $(ECO_DIR)/design.json
-ECO_BASE_DIR ?= build/smlc
+ECO_BASE_DIR ?= build/smlc_fix
+ECO_BASE_SYNTH ?= $(ECO_BASE_DIR)/reference.v
+ECO_TREE_DIR ?= build/smlc
 ECO_CELL_LIMIT ?= 300
+# new cells and nets of each ECO carry a prefix of its own, so that an ECO on a fixed layout meets no name of the fix
+ECO_PREFIX ?= eco
 ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN) 2>/dev/null)
-ECO_MACRO_LEFS = $(foreach m,$(MACROS),$(ECO_BASE_DIR)/views/$(m).lef)
+ECO_MACRO_LEFS = $(foreach m,$(MACROS),$(ECO_TREE_DIR)/views/$(m).lef)
 ECO_CHECKS_DIR = $(ECO_DIR)/checks
 
 export ECO_BASE_DIR
@@ -19,11 +25,12 @@ eco-route: $(ECO_DIR)/8_route.odb
 eco-counts: $(ECO_DIR)/reports/eco_counts.txt
 eco-final: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/reference.v
 eco-gds: $(ECO_DIR)/final.gds
-eco-image: $(ECO_DIR)/final.png
+eco-image: $(ECO_DIR)/final.png $(ECO_DIR)/eco_area.png
 
 # the stamp macro writes under BUILD_DIR, so its paths are moved into the revision's folder;
 # the base's files are named through ECO_BASE_DIR, which the move leaves alone
 eco_moved = $(eval $(subst $(BUILD_DIR)/,$(ECO_DIR)/,$(1)))
+$(ECO_DIR)/stamps/%.sum: private SETTINGS += ECO_PREFIX=$(ECO_PREFIX)
 
 $(ECO_DIR)/logs:
 	mkdir -p $@ $(ECO_DIR)/reports
@@ -43,21 +50,21 @@ $(ECO_DIR)/eco_patch.tcl: private BUILD_DIR = $(ECO_DIR)
 $(ECO_DIR)/eco_patch.tcl: $(ECO_DIR)/stamps/eco_patch.sum
 	$(call timed,eco_patch) python3 flow/eco_patch.py --layout $(ECO_BASE_DIR)/final.v --synth $(ECO_DIR)/synth.v \
 	  --lef $(CELL_LEFS) $(ECO_MACRO_LEFS) --liberty $(SLOW_LIBS) $(MACRO_LIBS) \
-	  --out $@ --report $(ECO_DIR)/reports/eco_patch.txt > $(ECO_DIR)/logs/eco_patch.log 2>&1 \
+	  --prefix $(ECO_PREFIX) --out $@ --report $(ECO_DIR)/reports/eco_patch.txt > $(ECO_DIR)/logs/eco_patch.log 2>&1 \
 	  || (tail -20 $(ECO_DIR)/logs/eco_patch.log; false)
 	@tail -1 $(ECO_DIR)/logs/eco_patch.log
 
-# the synthesis netlist that sign-off compares the layout with: the base's own synthesis netlist with the same kind
-# of patch, so that every gate outside the guard's cone is the base's. A flat resynthesis rebuilds gates far from the
+# the synthesis netlist that sign-off compares the layout with: the base's own synthesis netlist (for the guard, the
+# fixed base's reference) with the same kind of patch, so that every gate outside the change's cone is the base's. A flat resynthesis rebuilds gates far from the
 # change, and sign-off's proof could not decide three CRC registers against it. The netlist stands only once the
 # equivalence checker proves it equal to the patched RTL.
-$(call eco_moved,$(call stamp,eco_reference,flow/eco_patch.py $(ECO_DIR)/synth.v $$(ECO_BASE_DIR)/synth.v \
+$(call eco_moved,$(call stamp,eco_reference,flow/eco_patch.py $(ECO_DIR)/synth.v $$(ECO_BASE_SYNTH) \
   $$(ECO_RTL_FILES) checks/checks.mk))
 $(ECO_DIR)/reference.v: $(ECO_DIR)/stamps/eco_reference.sum | $(ECO_DIR)/logs
 	rm -f $@
-	python3 flow/eco_patch.py --layout $(ECO_BASE_DIR)/synth.v --synth $(ECO_DIR)/synth.v \
+	python3 flow/eco_patch.py --layout $(ECO_BASE_SYNTH) --synth $(ECO_DIR)/synth.v \
 	  --lef $(CELL_LEFS) $(ECO_MACRO_LEFS) --liberty $(SLOW_LIBS) $(MACRO_LIBS) \
-	  --netlist $@ --report $(ECO_DIR)/reports/reference_patch.txt > $(ECO_DIR)/logs/eco_reference.log 2>&1 \
+	  --prefix $(ECO_PREFIX) --netlist $@ --report $(ECO_DIR)/reports/reference_patch.txt > $(ECO_DIR)/logs/eco_reference.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/eco_reference.log; rm -f $@; false; }
 	@tail -1 $(ECO_DIR)/logs/eco_reference.log
 	$(ECO_EQUIV) EQUIV_NETLIST=$@ EQUIV_DIR=$(ECO_CHECKS_DIR)/equiv_synth || { rm -f $@; false; }
@@ -77,6 +84,8 @@ $(eval $(call eco_stage,reports/antenna_summary.txt,$(ECO_DIR)/8_route.odb,anten
 $(eval $(call eco_stage,9_fill.odb,$(ECO_DIR)/8_route.odb,fill,$(ECO_DIR)/reports/antenna_summary.txt \
   $(ECO_DIR)/reports/eco_counts.txt))
 $(eval $(call eco_stage,final.odb,$(ECO_DIR)/9_fill.odb,final,))
+# a grade's own final input is its threshold swap, which an ECO does not repeat
+$(ECO_DIR)/final.odb: private FINAL_INPUT = 9_fill
 
 # added and moved cells against the limit, counted on every call; over it, the report is kept under another name
 # and the flow stops before fill, which reads the report by content
@@ -95,6 +104,16 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/stamps/eco_gds.sum
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(ECO_MACRO_LEFS) --gds $(GDS_FILES) --allow-empty '^fakeregfile_' --out $@ \
 	  > $(ECO_DIR)/logs/gds.log 2>&1 || (tail -20 $(ECO_DIR)/logs/gds.log; false)
 	@tail -1 $(ECO_DIR)/logs/gds.log
+
+# the changed area: cells added, moved or resized against the base, over the final layout
+ECO_TITLE ?= $(notdir $(ECO_DIR)): cells changed against $(ECO_BASE_DIR)
+$(call eco_moved,$(call stamp,eco_area_image,$(ECO_DIR)/final.odb $(ECO_DIR)/reports/eco_counts.txt flow/eco_image.py \
+  flow/floorplan_image.py))
+$(ECO_DIR)/eco_area.png: $(ECO_DIR)/stamps/eco_area_image.sum
+	python3 flow/eco_image.py --def $(ECO_DIR)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(ECO_MACRO_LEFS) \
+	  --counts $(ECO_DIR)/reports/eco_counts.txt --title "$(ECO_TITLE)" --out $@ > $(ECO_DIR)/logs/eco_area_image.log 2>&1 \
+	  || (cat $(ECO_DIR)/logs/eco_area_image.log; false)
+	@tail -1 $(ECO_DIR)/logs/eco_area_image.log
 
 $(call eco_moved,$(call stamp,eco_image,$(ECO_DIR)/final.odb flow/image.tcl))
 $(ECO_DIR)/final.png: $(ECO_DIR)/stamps/eco_image.sum
@@ -117,5 +136,5 @@ eco-equiv-synth: $(ECO_DIR)/reference.v
 	$(ECO_EQUIV) EQUIV_NETLIST=$(ECO_DIR)/reference.v EQUIV_DIR=$(ECO_CHECKS_DIR)/equiv_synth
 
 # the floorplan is frozen, so the revision's floorplan settings are the base's
-$(ECO_DIR)/reports/floorplan_settings.json: $(ECO_BASE_DIR)/reports/floorplan_settings.json | $(ECO_DIR)/logs
+$(ECO_DIR)/reports/floorplan_settings.json: $(ECO_TREE_DIR)/reports/floorplan_settings.json | $(ECO_DIR)/logs
 	cp $< $@

@@ -42,8 +42,8 @@ proc patch_net {reference} {
     }
     tie {
       set master [expr {$name eq "1" ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
-      set tie [odb::dbInst_create $::block [$::db findMaster $master] "eco_tie_[incr ::ties]"]
-      set net [odb::dbNet_create $::block "eco_tie_net_$::ties"]
+      set tie [odb::dbInst_create $::block [$::db findMaster $master] "${::eco_prefix}_tie_[incr ::ties]"]
+      set net [odb::dbNet_create $::block "${::eco_prefix}_tie_net_$::ties"]
       [$tie findITerm [expr {$name eq "1" ? "H" : "L"}]] connect $net
       return $net
     }

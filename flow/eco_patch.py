@@ -9,7 +9,7 @@ from collections import defaultdict
 from pathlib import Path
 
 SEGMENT = 1024
-WIDTH = 3 * SEGMENT
+WIDTH = 4 * SEGMENT
 MASK = (1 << WIDTH) - 1
 NOT_SINKS = ("CLK", "rclk", "wclk", "SE", "SI")
 INSERTED_PORTS = re.compile(r"^scan_out\[")
@@ -294,15 +294,29 @@ class Netlist:
         return found
 
 
+def small_values(key):
+    """A quarter of the patterns in which each vector of registers or ports holds 0 to 3, its bits drawn together,
+    since random bits almost never bring a counter to the end of its count (a compare with 1, say)."""
+    kind, name = key[0], key[1]
+    vector = re.match(r"^(.*)\[(\d+)\]$", name)
+    base, index = (vector.group(1), int(vector.group(2))) if vector else (name, 0)
+    generator = random.Random(hashlib.blake2b(repr((kind, base)).encode(), digest_size=8).digest())
+    low, high = generator.getrandbits(SEGMENT), generator.getrandbits(SEGMENT)
+    value = (low, high)[index] if index < 2 else 0
+    if len(key) > 2 and key[2] == "QN":
+        value ^= (1 << SEGMENT) - 1
+    return value
+
+
 def leaf_value(key):
-    """Random values of a register, macro pin or port, the same in every netlist; a third of the bits at each of
-    one half, one eighth and seven eighths, so that wide gates see both values."""
+    """Values of a register, macro pin or port, the same in every netlist; a quarter of the bits at each of one
+    half, one eighth and seven eighths, so that wide gates see both values, and a quarter of small counts."""
     generator = random.Random(hashlib.blake2b(repr(key).encode(), digest_size=8).digest())
     draw = generator.getrandbits
     even = draw(SEGMENT)
     rare = draw(SEGMENT) & draw(SEGMENT) & draw(SEGMENT)
     common = draw(SEGMENT) | draw(SEGMENT) | draw(SEGMENT)
-    return even | (rare << SEGMENT) | (common << 2 * SEGMENT)
+    return even | (rare << SEGMENT) | (common << 2 * SEGMENT) | (small_values(key) << 3 * SEGMENT)
 
 
 def simulate(netlist, held=None, overrides=None):
@@ -364,8 +378,9 @@ def simulate(netlist, held=None, overrides=None):
 # the patch
 
 class Patch:
-    def __init__(self, layout, new):
+    def __init__(self, layout, new, prefix):
         self.layout, self.new = layout, new
+        self.prefix = prefix
         self.library = layout.library
         self.layout_registers = layout.registers()
         self.unloaded = {name for name, (master, pins) in layout.cells.items()
@@ -557,7 +572,7 @@ class Patch:
 
     def net_name(self):
         self.counter += 1
-        return f"eco_net_{self.counter}"
+        return f"{self.prefix}_net_{self.counter}"
 
     def add_gate(self, new_net, output, tainted):
         name, output_pin = self.new.driver[new_net]
@@ -566,7 +581,7 @@ class Patch:
             self.connections.append([self.made[name], output_pin, output])
             return
         self.counter += 1
-        cell = f"eco_{self.counter}"
+        cell = f"{self.prefix}_{self.counter}"
         self.made[name] = cell
         self.cells.append([cell, master])
         self.connections.append([cell, output_pin, output])
@@ -579,7 +594,7 @@ class Patch:
         if key in self.built and output is None:
             return self.built[key]
         self.counter += 1
-        cell = f"eco_{self.counter}"
+        cell = f"{self.prefix}_{self.counter}"
         result = output or ["new", self.net_name()]
         self.cells.append([cell, "INVx1_ASAP7_75t_L"])
         self.connections.append([cell, "A", source])
@@ -642,7 +657,7 @@ class Patch:
                 output = self.built[new_net] if not inverted and self.built.get(new_net, [None])[0] == "new" \
                     else ["new", self.net_name()]
                 self.counter += 1
-                cell = f"eco_{self.counter}"
+                cell = f"{self.prefix}_{self.counter}"
                 self.cells.append([cell, FORM_CELLS[kind]])
                 self.connections += [[cell, "A", ["net", net]], [cell, "B", operand], [cell, "Y", output]]
                 edits.append(["merge", net, output, cell])
@@ -678,8 +693,8 @@ class Patch:
             kind = reference[0]
             if kind == "tie":
                 ties += 1
-                net = f"eco_tie_net_{ties}"
-                patched.cells[f"eco_tie_{ties}"] = ["TIEHIx1_ASAP7_75t_L" if reference[1] == "1" else "TIELOx1_ASAP7_75t_L",
+                net = f"{self.prefix}_tie_net_{ties}"
+                patched.cells[f"{self.prefix}_tie_{ties}"] = ["TIEHIx1_ASAP7_75t_L" if reference[1] == "1" else "TIELOx1_ASAP7_75t_L",
                                                     {"H" if reference[1] == "1" else "L": net}]
                 return net
             return reference[1]
@@ -757,7 +772,7 @@ class Patch:
 
         def dead(name):
             master, pins = patched.cells[name]
-            if name in removed or name.startswith("eco_tie_") or (patched.leaf(name) and not master.startswith("TIE")):
+            if name in removed or name.startswith(f"{self.prefix}_tie_") or (patched.leaf(name) and not master.startswith("TIE")):
                 return False
             for pin, net in pins.items():
                 if self.library.is_output(master, pin):
@@ -840,6 +855,7 @@ def main():
     parser.add_argument("--out", help="the patch as Tcl lists, for the layout script")
     parser.add_argument("--netlist", help="the base netlist with the patch applied, as Verilog")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default="eco", help="of the names of new cells and nets, one for each ECO")
     args = parser.parse_args()
     if not args.out and not args.netlist:
         parser.error("give --out, --netlist or both")
@@ -847,7 +863,10 @@ def main():
     library = Library(args.lef, args.liberty)
     layout = Netlist(args.layout, library)
     new = Netlist(args.synth, library)
-    patch = Patch(layout, new)
+    patch = Patch(layout, new, args.prefix)
+    taken = [name for name in list(layout.cells) + list(layout.driver) if name.startswith(f"{args.prefix}_")]
+    if taken:
+        fail(f"{args.layout} already has names of prefix {args.prefix}, such as {taken[0]}: give each ECO its own")
     patch.solve()
 
     def reference(item):
@@ -872,6 +891,7 @@ def main():
         "eco_removed": [database_name(name) for name in patch.removed],
     }
     text = "".join(f"set {name} {{\n" + "".join(f"  {tcl(item)}\n" for item in items) + "}\n" for name, items in lists.items())
+    text += f"set eco_prefix {args.prefix}\n"
     if args.out:
         Path(args.out).write_text(f"# written by flow/eco_patch.py from {args.synth} and {args.layout}\n" + text)
     if args.netlist:
