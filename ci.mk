@@ -1,5 +1,6 @@
-# checks run on every landing: function with coverage, flow at full size, layout and early sign-off, own checks, the
-# speed grade's flow and layout checks, and the released levels' checksums
+# checks run on every landing: function with coverage, flow at full size with the fix carried into the frozen layouts,
+# layout and early sign-off, own checks, the speed grade's flow and layout checks, the second revision's flow, and the
+# released levels' checksums
 SIGNOFF = signoff run signoff/$(LEVEL).toml
 SIGNOFF_OUT = build/signoff
 
@@ -19,7 +20,7 @@ ci_timed = /usr/bin/time -a -o $(CI_TIMES) -f "$(1) %e s %M KB"
 # the constrained check on the extracted layout is left to the whole sign-off: alone it takes 25 to 28 minutes, and the
 # early runs hold the same constraints to the same two netlists with ideal clocks
 
-.PHONY: ci ci-steps ci-model ci-function ci-flow ci-layout ci-early ci-early-routed ci-floorplan ci-own signoff \
+.PHONY: ci ci-steps ci-model ci-function ci-flow ci-layout ci-early ci-early-routed ci-floorplan ci-own signoff ci-eco-flow \
         ci-grade-flow ci-grade-layout ci-grade-early ci-grade-early-routed ci-grade-floorplan ci-grade-equiv ci-released \
         release-sums
 
@@ -32,7 +33,7 @@ ci:
 	@echo "ci: every step passed"
 
 ci-steps: ci-model ci-function ci-layout ci-own ci-early ci-early-routed ci-floorplan ci-released \
-          ci-grade-layout ci-grade-early ci-grade-early-routed ci-grade-floorplan ci-grade-equiv
+          ci-grade-layout ci-grade-early ci-grade-early-routed ci-grade-floorplan ci-grade-equiv ci-eco-flow
 
 ci-model:
 	$(call ci_timed,model) python3 -m pytest -q tests
@@ -40,7 +41,7 @@ ci-model:
 ci-function:
 	$(call ci_timed,function) $(CI_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
 
-ci-flow: final
+ci-flow: fix-final
 
 ci-layout: ci-flow
 	$(call ci_timed,layout) $(CI_SIGNOFF) --only placement,macros,grid,routing,slack --out $(SIGNOFF_OUT)/ci_layout
@@ -49,36 +50,40 @@ ci-layout: ci-flow
 ci-early: repair | ci-flow
 	$(call ci_timed,early) $(CI_SIGNOFF) --early $(BUILD_DIR)/6_repair.def --out $(SIGNOFF_OUT)/ci_early
 
-# the tree, hold repair and scan reordering change the netlist after placement
+# the tree, hold repair, scan reordering and the fix change the netlist after placement
 ci-early-routed: ci-flow
-	$(call ci_timed,early-routed) $(CI_SIGNOFF) --early $(BUILD_DIR)/final.def --out $(SIGNOFF_OUT)/ci_early_routed
+	$(call ci_timed,early-routed) $(CI_SIGNOFF) --early $(FIX_DIR)/final.def --out $(SIGNOFF_OUT)/ci_early_routed
 
 ci-floorplan: repair | ci-flow
 	$(call ci_timed,floorplan) $(MAKE) --no-print-directory check
 
 ci-own: ci-flow
-	$(call ci_timed,own-checks) $(MAKE) --no-print-directory own-checks
+	$(call ci_timed,own-checks) $(MAKE) --no-print-directory fix-own-checks
 
-# the released levels rebuild byte for byte: the base's final layout and netlist against the sums of release 1.1, and
-# the base's and the speed grade's against those of release 1.2
-RELEASED_SUMS = runs/release-1.1.sha256 runs/release-1.2.sha256
-ci-released: ci-flow ci-grade-flow
+# the released levels rebuild byte for byte: the frozen base's final layout and netlist against the sums of release
+# 1.1, the frozen base's and the speed grade's against those of release 1.2, and from release 1.4 on the fixed levels
+# and the second revision against the newest release's
+FROZEN_SUMS_FILES = runs/release-1.1.sha256 runs/release-1.2.sha256
+RELEASED_SUMS = $(FROZEN_SUMS_FILES) $(wildcard runs/release-1.4.sha256)
+ci-released: ci-flow ci-grade-flow ci-eco-flow
 	$(call ci_timed,released) sha256sum --check --strict $(RELEASED_SUMS)
 
-# writes the sums of the newest release, which ci-released holds the base and the grade to; run only on the build of
-# a release
+# writes the sums of the newest release, which ci-released holds the fixed levels and the second revision to; run
+# only on the build of a release
+NEWEST_SUMS ?= runs/release-1.4.sha256
 release-sums:
-	sha256sum build/smlc/final.def build/smlc/final.v $(GRADE_DIR)/final.def $(GRADE_DIR)/final.v \
-	  > $(lastword $(RELEASED_SUMS))
+	sha256sum $(FIX_DIR)/final.def $(FIX_DIR)/final.v $(GRADE_FIX_DIR)/final.def $(GRADE_FIX_DIR)/final.v \
+	  $(ECO_DIR)/final.def $(ECO_DIR)/final.v > $(NEWEST_SUMS)
 
 # the speed grade, in its own build folder with its own period and settings
 GRADE = smlc_1500
 GRADE_MAKE = $(MAKE) --no-print-directory LEVEL=$(GRADE)
 GRADE_DIR = build/$(GRADE)
+GRADE_FIX_DIR = build/$(GRADE)_fix
 GRADE_SIGNOFF = signoff run signoff/$(GRADE).toml -j $(THREADS)
 
 ci-grade-flow:
-	$(call ci_timed,grade-flow) $(GRADE_MAKE) final
+	$(call ci_timed,grade-flow) $(GRADE_MAKE) fix-final
 
 ci-grade-layout: ci-grade-flow
 	$(call ci_timed,grade-layout) $(GRADE_SIGNOFF) --only placement,macros,grid,routing,slack --out $(SIGNOFF_OUT)/ci_grade_layout
@@ -87,36 +92,41 @@ ci-grade-early: ci-grade-flow
 	$(call ci_timed,grade-early) $(GRADE_SIGNOFF) --early $(GRADE_DIR)/6_repair.def --out $(SIGNOFF_OUT)/ci_grade_early
 
 ci-grade-early-routed: ci-grade-flow
-	$(call ci_timed,grade-early-routed) $(GRADE_SIGNOFF) --early $(GRADE_DIR)/final.def --out $(SIGNOFF_OUT)/ci_grade_early_routed
+	$(call ci_timed,grade-early-routed) $(GRADE_SIGNOFF) --early $(GRADE_FIX_DIR)/final.def --out $(SIGNOFF_OUT)/ci_grade_early_routed
 
 # the grade's floorplan targets, its pins, keep-out and M9 straps against the base's final layout, and its insertion
 # delay at the port registers against the base's
 ci-grade-floorplan: ci-grade-flow ci-flow
-	$(call ci_timed,grade-floorplan) $(GRADE_MAKE) drop-in
+	$(call ci_timed,grade-floorplan) $(GRADE_DROP_IN)
 
 ci-grade-equiv: ci-grade-flow
-	$(call ci_timed,grade-equiv) $(GRADE_MAKE) equiv CHECKS_DIR=$(GRADE_DIR)/checks
+	$(call ci_timed,grade-equiv) $(GRADE_MAKE) fix-equiv
 
-# every level rebuilt from clean to GDS, then the whole sign-off run and the own checks of each; every step runs,
-# and the last line names those that failed
+# the second revision on the fixed base, to its final database
+ci-eco-flow: ci-flow
+	$(call ci_timed,eco-flow) $(MAKE) --no-print-directory eco-final
+
+# every level rebuilt from clean to GDS, the frozen layouts first and the fix and the second revision on them, then
+# the whole sign-off run and the own checks of each; every step runs, and the last line names those that failed
 SIGNOFF_ECO = signoff run signoff/smlc_eco.toml
 # --record here writes the grade's figures from the clean build, after a change of the grade's layout
 GRADE_SIGNOFF_FLAGS ?=
-GRADE_OWN_CHECKS = $(GRADE_MAKE) own-checks CHECKS_DIR=$(GRADE_DIR)/checks
+# the fixed grade against the fixed base, with the grade's frozen placement
+GRADE_DROP_IN = $(GRADE_MAKE) drop-in DROP_IN_DIR=$(GRADE_FIX_DIR) DROP_IN_BASE=$(FIX_DIR)
 
 signoff:
 	$(MAKE) clean
-	rm -rf $(ECO_DIR) $(GRADE_DIR)
-	$(MAKE) final image
+	rm -rf $(ECO_DIR) $(GRADE_DIR) $(FIX_DIR) $(GRADE_FIX_DIR)
+	$(MAKE) final image fix-final fix-image
 	$(MAKE) eco-final eco-image
-	$(GRADE_MAKE) final image
+	$(GRADE_MAKE) final image fix-final fix-image
 	@failed=""; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/$(LEVEL) || failed="$$failed $(LEVEL)"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory fix-own-checks || failed="$$failed own-checks"; \
 	$(SIGNOFF_ECO) --out $(SIGNOFF_OUT)/smlc_eco || failed="$$failed smlc_eco"; \
 	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
 	signoff run signoff/$(GRADE).toml $(GRADE_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(GRADE) || failed="$$failed $(GRADE)"; \
-	$(GRADE_OWN_CHECKS) || failed="$$failed $(GRADE)-own-checks"; \
-	$(GRADE_MAKE) drop-in || failed="$$failed $(GRADE)-drop-in"; \
+	$(GRADE_MAKE) fix-own-checks || failed="$$failed $(GRADE)-own-checks"; \
+	$(GRADE_DROP_IN) || failed="$$failed $(GRADE)-drop-in"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: no run failed; each verdict above says whether it is PASS or OPEN"

@@ -67,13 +67,13 @@ eco-own-checks:
 eco-four-state: eco-source
 	$(MAKE) --no-print-directory four-state FOUR_STATE_DESIGN=$(ECO_DESIGN) CHECKS_DIR=$(ECO_DIR)/checks
 
-# the clock tree and the synchronizers are the base's, frozen, so their reports are read from the base's folder
+# the clock tree and the synchronizers are frozen, so their reports are read from the frozen layout's folder
 eco-targets:
 	@test -f $(ECO_DIR)/final.def || { echo "targets: FAIL: $(ECO_DIR)/final.def does not exist"; false; }
 	rm -rf $(ECO_DIR)/checks/target_reports
 	mkdir -p $(ECO_DIR)/checks/target_reports
 	cp $(ECO_DIR)/reports/final_summary.txt $(ECO_DIR)/reports/scan_chains.txt $(ECO_DIR)/checks/target_reports/
-	cp $(ECO_BASE_DIR)/reports/scan_swap.txt $(ECO_BASE_DIR)/reports/cts_latency.txt $(ECO_BASE_DIR)/reports/cts_skew.txt \
+	cp $(ECO_TREE_DIR)/reports/scan_swap.txt $(ECO_TREE_DIR)/reports/cts_latency.txt $(ECO_TREE_DIR)/reports/cts_skew.txt \
 	  $(ECO_DIR)/checks/target_reports/
 	$(MAKE) --no-print-directory targets TARGETS_DEF=$(ECO_DIR)/final.def TARGETS_REPORTS=$(ECO_DIR)/checks/target_reports
 
@@ -82,6 +82,9 @@ eco-targets:
 LATENCY_CORNERS = slow fast
 LATENCY_REPORTS = $(foreach corner,$(LATENCY_CORNERS),$(BUILD_DIR)/reports/latency_$(corner).txt)
 DROP_IN_BASE ?= build/smlc
+DROP_IN_BASE_LEVEL ?= smlc
+# the grade's final layout; its placement is the frozen one in BUILD_DIR
+DROP_IN_DIR ?= $(BUILD_DIR)
 DROP_IN_TOLERANCE_PS ?= 5
 
 .PHONY: latency drop-in drop-in-latency drop-in-floorplan
@@ -112,12 +115,13 @@ drop-in:
 	echo "drop-in: PASS"
 
 # the base is measured as it was built, at its own level and without the period and settings that the grade exports
-drop-in-latency: latency
+drop-in-latency:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) latency BUILD_DIR=$(DROP_IN_DIR)
 	env -u LINK_PERIOD_PS -u LEVEL_SETTINGS $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) latency \
-	  LEVEL=$(notdir $(DROP_IN_BASE)) BUILD_DIR=$(DROP_IN_BASE)
+	  LEVEL=$(DROP_IN_BASE_LEVEL) BUILD_DIR=$(DROP_IN_BASE)
 	@python3 checks/insertion_delay.py compare --base $(DROP_IN_BASE)/reports/latency.txt \
-	  --grade $(BUILD_DIR)/reports/latency.txt --tolerance-ps $(DROP_IN_TOLERANCE_PS) > $(BUILD_DIR)/reports/drop_in.txt; \
-	  status=$$?; cat $(BUILD_DIR)/reports/drop_in.txt; exit $$status
+	  --grade $(DROP_IN_DIR)/reports/latency.txt --tolerance-ps $(DROP_IN_TOLERANCE_PS) > $(DROP_IN_DIR)/reports/drop_in.txt; \
+	  status=$$?; cat $(DROP_IN_DIR)/reports/drop_in.txt; exit $$status
 
 drop-in-floorplan:
 	python3 checks/floorplan_check.py --def $(BUILD_DIR)/6_repair.def --settings $(BUILD_DIR)/reports/floorplan_settings.json \
