@@ -96,6 +96,9 @@ var
   resets: 0..RESETS;
   retries: 0..RETRIES;
 
+  -- smlc's last flit ended its wait for a link-response, for the checks only
+  wait_ended: boolean;
+
 -- window arithmetic
 
 function distance(low: ackid_t; high: ackid_t): 0..MOD-1;
@@ -312,6 +315,7 @@ begin
         free_window(s, d);
         w.next := 0;
         w.mode := UP;
+        if s = SMLC then wait_ended := true; endif;
       case INIT_SENT:
         if n = 0 then
           w.mode := UP;
@@ -464,6 +468,7 @@ begin
   errors := 0;
   resets := 0;
   retries := 0;
+  wait_ended := false;
 end;
 
 -- transmit rules
@@ -638,9 +643,13 @@ endruleset;
 
 procedure receive(s: side_t; look: symbol_t; n: ackid_t; full: boolean);
 var f: flit_r;
+    follows_response: boolean;
+    answered: boolean;
 begin
   f := channel[1 - s].flits[0];
   pop(1 - s);
+  follows_response := s = SMLC & wait_ended;
+  if s = SMLC then wait_ended := false; endif;
   alias w: side[s] do
 
     -- inside a packet
@@ -715,6 +724,15 @@ begin
         clear_run(s);
       endswitch;
     endif;
+
+    -- the fifth link-response copy ends the wait, so a refusal in the very
+    -- next flit is answered with a new link-request. Reaching it takes two
+    -- events, one that starts the wait and a fault after it.
+    answered := false;
+    if follows_response & (f.kind = CONTROL | f.kind = SHORT | f.kind = LONG) then
+      answered := f.symbol = NOT_ACCEPTED & w.mode = WAIT & w.request_due = LINK_REQUEST;
+    endif;
+    cover "refusal right after the link-response answered" ERRORS + RETRIES < 2 | answered;
 
   endalias;
 end;
