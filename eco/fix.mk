@@ -1,8 +1,11 @@
 # the fix carried into the frozen layouts of the base and of the grade: the second revision's rules run again, with
 # rtl/ as the new revision's sources (no patch) and the level's frozen layout as the base
+# The fix changes link_ctrl's await_response only in the last cycle of a 16-bit wait count, which random patterns
+# reach too rarely for the patch finder to see, so it adds patterns of small counts.
 FIX_DIR = build/$(LEVEL)_fix
 FIX_MAKE = $(MAKE) --no-print-directory ECO_DIR=$(FIX_DIR) ECO_BASE_DIR=$(BUILD_DIR) ECO_BASE_SYNTH=$(BUILD_DIR)/synth.v \
-  ECO_TREE_DIR=$(BUILD_DIR) ECO_PATCHES= ECO_PREFIX=fix
+  ECO_TREE_DIR=$(BUILD_DIR) ECO_PATCHES= ECO_PREFIX=fix ECO_PATCH_FLAGS=--small-counts \
+  ECO_FIND_FROZEN=
 
 .PHONY: fix-final fix-image fix-counts fix-own-checks fix-equiv fix-equiv-synth
 

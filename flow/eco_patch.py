@@ -9,7 +9,8 @@ from collections import defaultdict
 from pathlib import Path
 
 SEGMENT = 1024
-WIDTH = 4 * SEGMENT
+SEGMENTS = 3
+WIDTH = SEGMENTS * SEGMENT
 MASK = (1 << WIDTH) - 1
 NOT_SINKS = ("CLK", "rclk", "wclk", "SE", "SI")
 INSERTED_PORTS = re.compile(r"^scan_out\[")
@@ -295,8 +296,8 @@ class Netlist:
 
 
 def small_values(key):
-    """A quarter of the patterns in which each vector of registers or ports holds 0 to 3, its bits drawn together,
-    since random bits almost never bring a counter to the end of its count (a compare with 1, say)."""
+    """Patterns in which each vector of registers or ports holds 0 to 3, its bits drawn together, since random bits
+    almost never bring a counter to the end of its count (a compare with 1, say)."""
     kind, name = key[0], key[1]
     vector = re.match(r"^(.*)\[(\d+)\]$", name)
     base, index = (vector.group(1), int(vector.group(2))) if vector else (name, 0)
@@ -309,14 +310,17 @@ def small_values(key):
 
 
 def leaf_value(key):
-    """Values of a register, macro pin or port, the same in every netlist; a quarter of the bits at each of one
-    half, one eighth and seven eighths, so that wide gates see both values, and a quarter of small counts."""
+    """Values of a register, macro pin or port, the same in every netlist; a segment of bits at each of one half,
+    one eighth and seven eighths, so that wide gates see both values, and with --small-counts one of small counts."""
     generator = random.Random(hashlib.blake2b(repr(key).encode(), digest_size=8).digest())
     draw = generator.getrandbits
     even = draw(SEGMENT)
     rare = draw(SEGMENT) & draw(SEGMENT) & draw(SEGMENT)
     common = draw(SEGMENT) | draw(SEGMENT) | draw(SEGMENT)
-    return even | (rare << SEGMENT) | (common << 2 * SEGMENT) | (small_values(key) << 3 * SEGMENT)
+    value = even | (rare << SEGMENT) | (common << 2 * SEGMENT)
+    if SEGMENTS > 3:
+        value |= small_values(key) << 3 * SEGMENT
+    return value
 
 
 def simulate(netlist, held=None, overrides=None):
@@ -679,6 +683,39 @@ class Patch:
         self.verify()
         self.removed = self.sweep()
 
+    def move_to(self, target):
+        """Carry the patch to another netlist that holds the same logic where the patch reads and edits it, such as
+        the layout with an earlier, unrelated ECO: every cell and net that the patch names must be there, each net
+        that it moves must have the same loads, and every register it rewires the same input net."""
+        named = set()
+        for item in [reference for _, _, reference in self.connections] + [register["D"] for register in self.registers] \
+                + [edit[2] if edit[0] == "merge" else edit[3] for edit in self.edits]:
+            if item[0] in ("net", "drive"):
+                named.add(item[1])
+        for net in sorted(named):
+            if net not in target.driver:
+                fail(f"the patch reads net {net}, which the netlist it is carried to does not drive")
+        for edit in self.edits:
+            if edit[0] == "merge":
+                if sorted(self.layout.loads.get(edit[1], [])) != sorted(target.loads.get(edit[1], [])):
+                    fail(f"net {edit[1]} has other loads in the netlist the patch is carried to")
+            elif edit[1] not in target.cells or self.layout.cells[edit[1]][1].get(edit[2]) != target.cells[edit[1]][1].get(edit[2]):
+                fail(f"pin {edit[1]}/{edit[2]} differs in the netlist the patch is carried to")
+        for register in self.registers:
+            for name in register["clock_neighbours"][:1]:
+                if name not in target.cells:
+                    fail(f"clock neighbour {name} is not in the netlist the patch is carried to")
+        moved_from = set(self.removed)
+        self.layout = target
+        self.unloaded = {name for name, (master, pins) in target.cells.items()
+                         if not target.leaf(name) and not any(target.library.is_output(master, pin)
+                                                              and (net in target.outputs or target.loads.get(net))
+                                                              for pin, net in pins.items())}
+        self.removed = self.sweep()
+        if set(self.removed) != moved_from:
+            fail(f"the patch leaves other gates unloaded in the netlist it is carried to: "
+                 f"{sorted(set(self.removed) ^ moved_from)[:5]}")
+
     def patched(self):
         """The layout netlist with the patch applied, for simulation."""
         patched = Netlist.__new__(Netlist)
@@ -856,18 +893,31 @@ def main():
     parser.add_argument("--netlist", help="the base netlist with the patch applied, as Verilog")
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco", help="of the names of new cells and nets, one for each ECO")
+    parser.add_argument("--small-counts", action="store_true",
+                        help="add a quarter of patterns with small counts, for a change at the end of a count")
+    parser.add_argument("--apply-to", help="the netlist that takes the patch found against --layout, if another")
     args = parser.parse_args()
     if not args.out and not args.netlist:
         parser.error("give --out, --netlist or both")
 
+    # the segments set every value's width, so they are fixed before any cell function is compiled
+    if args.small_counts:
+        global SEGMENTS, WIDTH, MASK
+        SEGMENTS = 4
+        WIDTH = SEGMENTS * SEGMENT
+        MASK = (1 << WIDTH) - 1
     library = Library(args.lef, args.liberty)
     layout = Netlist(args.layout, library)
     new = Netlist(args.synth, library)
     patch = Patch(layout, new, args.prefix)
-    taken = [name for name in list(layout.cells) + list(layout.driver) if name.startswith(f"{args.prefix}_")]
+    target = Netlist(args.apply_to, library) if args.apply_to else layout
+    taken = [name for name in list(target.cells) + list(target.driver) if name.startswith(f"{args.prefix}_")]
     if taken:
-        fail(f"{args.layout} already has names of prefix {args.prefix}, such as {taken[0]}: give each ECO its own")
+        fail(f"{target is layout and args.layout or args.apply_to} already has names of prefix {args.prefix}, "
+             f"such as {taken[0]}: give each ECO its own")
     patch.solve()
+    if args.apply_to:
+        patch.move_to(target)
 
     def reference(item):
         if item[0] in ("net", "drive"):
@@ -904,7 +954,7 @@ def main():
     lines += [f"input {key[0]} {key[1]}" for key in patch.changed]
     lines += [f"register {register['name']}" for register in patch.registers]
     lines += [f"gate {cell} {master}" for cell, master in patch.cells]
-    lines += [f"removed {name} {layout.master(name)}" for name in patch.removed]
+    lines += [f"removed {name} {patch.layout.master(name)}" for name in patch.removed]
     Path(args.report).write_text("\n".join(lines) + "\n")
     print(f"eco_patch: {summary}")
 
