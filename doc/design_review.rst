@@ -605,12 +605,83 @@ record of the bench fix.
        link-response.
      - low (latency: the die's repeat or the next timeout recovers the
        link, within 256 flits)
-     - not fixed: the RTL of the released revisions is not changed in this
-       job; listed in Known weaknesses and in sign-off's pending list for
-       every level
+     - fixed in release 1.4 (Link event review, LE-0): the refusal that
+       meets the end of the wait is answered with a new link-request
      - ``registers`` (directed part: a refusal in the flit after the fifth
-       copy, answered within 32 cycles; ``+test=refusal_after_response``
-       alone), which fails
+       copy, sent and answered exactly once within 32 cycles;
+       ``+test=refusal_after_response`` alone)
+
+Link event review
+-----------------
+
+Before the fix of BF-3, ``link_ctrl``, ``replay``, ``rx`` and ``tx`` were
+read, apart from the work on the fix, for every pair of link events
+that can reach one state machine in one cycle (packet-not-accepted,
+packet-retry, packet-accepted, link-response, link-request, packet timeout,
+wait expiry, power-state change, sequence done), with a cycle trace of each.
+About 25 pairs were found correct or unable to arise. Four cases were found,
+besides BF-3 itself (LE-0 here). Each fixed case has a directed run that
+fails on the RTL of release 1.3 and passes on the fixed RTL (record of the
+link fix). What the reading did not reach is listed there too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LE-0
+     - BF-3: in recovery, a packet-not-accepted in the flit after the fifth
+       copy of the die's link-response reaches ``link_ctrl`` in the cycle of
+       ``resync_done``, which takes one more register, and the state goes
+       up without a new link-request.
+     - low (latency)
+     - In the wait, ``resync_done`` with a refusal goes back to the
+       link-request.
+     - ``registers`` (``refusal_after_response``)
+   * - LE-1
+     - The same in initialisation: a refusal right after the die's
+       link-response (0) meets ``resync_done`` in ``INIT_WAIT``, and the
+       link comes up without answering it (rules 5, 8 and 11).
+     - low (latency: the die's repeat within 256 flits)
+     - ``INIT_WAIT`` with ``resync_done`` and a refusal sends the
+       link-request (input-status) again and waits, so the link comes up
+       once, on the second link-response.
+     - ``link_reset`` (``refusal_after_init``)
+   * - LE-2
+     - A link-response whose fifth copy arrives in the last cycle of the
+       wait is taken by ``replay``, which rewinds and may resend a packet,
+       while ``link_ctrl`` counts the wait as expired in the same cycle,
+       sends a new link-request and counts a timeout (rules 5 and 9).
+     - low (one extra recovery round)
+     - ``replay`` takes no response in the last cycle of the wait
+       (``await_response`` falls a cycle early), so either the response
+       is taken or the wait expires.
+     - ``link_errors`` (``response_at_expiry``: 20 held responses around
+       the end of the wait, both outcomes required)
+   * - LE-3
+     - A flit that fails its check right after the die's fifth link-request
+       copy raises a packet-not-accepted that ``tx`` sends up to two flits
+       before its link-response copies. The die still waits for the
+       link-response and ignores it, and ``smlc`` stays error-stopped until
+       its repeat in place of a status, up to 254 flits later (rules 5 and
+       8).
+     - low (latency)
+     - ``tx`` holds a refusal or retry while a link-response is owed or its
+       copies are still to be planned, so it leaves after them.
+     - ``link_errors`` (``error_after_request``)
+   * - LE-4
+     - Link-request and link-response copies leave, and the sequence is
+       counted as sent, while the power state is not active. A refusal
+       that arrives around a standby request starts one.
+     - not a fault of the specification
+     - none: the Interface specification allows control flits while the
+       power state is not active; a die that ignored them would make the
+       wait expire and the link-request be sent again (Known weaknesses)
+     - no run; the testbench's die takes every flit
 
 Runs
 ----
@@ -669,14 +740,14 @@ shows the error it exists to show) are in Protocol models, section Runs.
      - DR-6
      - pass
    * - ``link_errors``
-     - DR-7, DR-12, SR-6, the link model's counterexamples and the waiting
-       sender's retry rule (Model counterexamples)
+     - DR-7, DR-12, SR-6, LE-2, LE-3, the link model's counterexamples and
+       the waiting sender's retry rule (Model counterexamples)
      - pass
    * - ``power``
      - SR-2
      - pass
    * - ``link_reset``
-     - DR-8, DR-9, SR-5
+     - DR-8, DR-9, SR-5, LE-1
      - pass
    * - ``apb_reset``
      - DR-9
@@ -687,8 +758,8 @@ shows the error it exists to show) are in Protocol models, section Runs.
    * - ``registers``
      - DR-10 (``RETRIES`` and ``NOT_ACCEPTED`` counted exactly,
        ``CRC_ERRORS`` only required to be nonzero), M-90, M-93, BF-1, BF-3
-     - pass until the die was mended (BF-1); since then it fails on BF-3 at
-       every period (record of the bench fix)
+     - pass on the fixed RTL (release 1.4); it failed on BF-3 from the
+       mended die (BF-1) until the fix
    * - sign-off port timing
      - DR-11
      - pass

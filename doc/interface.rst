@@ -612,7 +612,13 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
    packet-not-accepted. ``smlc`` takes a link-response only while it waits
    for one, and only when n lies between its oldest unacknowledged packet
    and its next packet to send. Otherwise the wait expires and the
-   link-request is sent again (rule 9).
+   link-request is sent again (rule 9). A link-response whose fifth copy
+   arrives in the last cycle of the wait is not taken, since the wait
+   expires in that cycle. The wait ends with the fifth copy, so a
+   packet-not-accepted in any later flit is answered with a new
+   link-request, in initialisation too. A packet-not-accepted or
+   packet-retry that ``smlc`` raises after it has answered a link-request
+   leaves after the copies of its link-response, where the die acts on it.
 6. **Five copies.** link-request and link-response are each sent in five
    consecutive identical control flits, in symbol slot 0 with the other
    slots empty. The copies of a burst are identical even when the sender's

@@ -801,7 +801,11 @@ against ``link_clk`` (0 by default).
        past ``TIMEOUT``, resent headers with new symbols, and the retry
        latency checked against 8 cycles, at least five times without
        contention (six of them from retries of single reads on an idle
-       link)
+       link); then the die's link-response held so that its fifth copy
+       lands on each of 20 cycles around the end of the wait
+       (``response_at_expiry``), and a corrupted flit right after the
+       fifth copy of the die's link-request, whose packet-not-accepted must
+       follow the link-response (``error_after_request``)
    * - ``power``
      - an idle count shorter than the round trip with a read outstanding,
        standby and sleep, exit on an AR in sleep and an AW in standby,
@@ -809,7 +813,9 @@ against ``link_clk`` (0 by default).
    * - ``link_reset``
      - link resets in mid-traffic with the configuration toggles at 0 and
        at 1, ``LINK_STATUS`` during the reset, an access in the first cycle
-       after it that reuses tag 0
+       after it that reuses tag 0; then a packet-not-accepted in the flit
+       after the fifth copy of the die's link-response during
+       initialisation, answered within 32 cycles (``refusal_after_init``)
    * - ``apb_reset``
      - APB resets in mid-traffic with the toggles at 0 and at 1, an access
        in the first cycle after each, an APB reset during a link reset
@@ -821,9 +827,8 @@ against ``link_clk`` (0 by default).
        packet-not-accepted flits from 110 flits into the die's status
        interval, and a packet-not-accepted in the flit after the fifth copy
        of the die's link-response, which ``smlc`` must answer with a
-       link-request within 32 cycles (``status_spacing`` and
-       ``refusal_after_response`` run these two parts alone). The last part
-       fails on the RTL as it stands (Known weaknesses).
+       link-request within 32 cycles, exactly once (``status_spacing`` and
+       ``refusal_after_response`` run these two parts alone)
 
 Design review findings are mapped to these runs in the Design review, which
 also gives their results. Sign-off covers timing in both modes, the port
@@ -852,17 +857,21 @@ The design as built has the weaknesses below.
 - A single packet-accepted can wait until the next status falls due (about
   250 flits) while packets fill every outbound flit, since only four
   queued acceptances force a control flit.
-- ``smlc`` drops a packet-not-accepted that arrives in the flit right after
-  the fifth copy of a link-response. ``rx`` registers the link-response,
-  ``replay`` takes it a cycle later, and ``link_ctrl`` sees the refusal in
-  the same cycle as the end of the wait, so it leaves the wait without
-  acting on it. Rule 5 of the Interface specification ends the wait with
-  the fifth copy, so the block breaks that rule in this one-flit window.
-  The link recovers when the die sends its refusal again in place of its
-  next status (rule 5), up to 256 flits later, or at the next timeout, and
-  ``NOT_ACCEPTED`` counts both copies. Run ``registers`` fails on it on
-  every revision and the speed grade, and the RTL of the released revisions
-  is not changed for it.
+- Link-request and link-response copies leave, and ``link_ctrl`` counts a
+  sequence as sent, also while the power state is not active. The
+  Interface specification allows control flits then, so this breaks no
+  rule, but a die that ignores its input until its PHY is active again
+  would miss the copies, and the link would wait ``TIMEOUT`` cycles before
+  it sends the link-request again. No run shows such a loss, because the
+  testbench's die takes every flit.
+- A refusal and a packet timeout one cycle apart give one link-request, and
+  the timeout that comes second is not counted in ``TIMEOUTS``. In the same
+  cycle both are counted.
+- ``rx`` keeps the record that the die's reset copies arrived until the next
+  link reset. If initialisation restarts after a wait expires, a
+  link-response that arrives before the die's new reset copies is taken
+  (rule 11 has it ignored). This needs a die that answers later than
+  ``TIMEOUT`` cycles, and no run reaches it.
 - In the second revision the guard changes the order only while the gates
   slow the pick. At the full pick rate class 3 cannot refill the head of its
   queue fast enough for more than about three grants in a row, so lower
@@ -873,15 +882,26 @@ Revisions
 
 Two revisions are delivered. The second adds a starvation guard to ``sched``
 as an ECO after netlist freeze, and its rule is given in the Interface
-specification, Second revision. The frozen RTL stays that of the base
-revision, and the change is kept as a patch on it. The guard adds a 5-bit
-counter and about 60 gates among the command queue macros. Macros, power
-grid and clock tree stay as frozen, at most 300 cells are added or moved,
-and the new flops join existing clock leaves and scan chains. The ECO
-revision is proved equivalent to the changed RTL by the equivalence tool and
-is judged by sign-off against the same limits. Sign-off compares its netlist
-with the base revision's synthesis netlist carrying the same patch, which
-the equivalence tool proves equal to the changed RTL.
+specification, Second revision. The change is kept as a patch on the RTL of
+the base revision. The guard adds a 5-bit counter and about 60 gates among
+the command queue macros. Macros, power grid and clock tree stay as frozen,
+at most 300 cells are added or moved, and the new flops join existing clock
+leaves and scan chains. The ECO revision is proved equivalent to the
+changed RTL by the equivalence tool and is judged by sign-off against the
+same limits. Sign-off compares its netlist with the base revision's
+reference netlist carrying the same patch, which the equivalence tool
+proves equal to the changed RTL.
+
+The link logic was fixed after netlist freeze, in release 1.4, for four
+cases in which two link events meet in one cycle (Design review, section
+Link event review): a refusal right after the die's link-response, in
+recovery and in initialisation, a link-response in the last cycle of the
+wait, and a refusal of the flit after the die's link-request. The RTL of
+record carries the fix. The layouts of releases 1.1 and 1.2 are built from
+the RTL at netlist freeze, and the fix is carried into them as a functional
+ECO with the same scripts as the second revision, so macros, power grid,
+clock tree and every cell outside the fix's cone stay where they are. The
+second revision is laid out on the fixed base.
 
 A speed grade of the base revision, ``smlc_1500``, runs the same RTL with
 ``link_clk`` at 0.6667 ns (1.5 GHz) under the same limits otherwise, and is
