@@ -141,8 +141,8 @@ $(4)/lef_check.txt: $(3)/$(DESIGN).lef $(3)/$(DESIGN)_pins.csv $(2)/reports/floo
 endef
 
 # revision $(1) in its folders under $(2), made by target $(3)
-handoff_revision_under = $(call handoff_revision,$(1),$(call handoff_folder,$(1)),$(call handoff_folder,$(1))/handoff,\
-  $(call handoff_folder,$(1))/handoff_work,$(3))
+handoff_revision_under = $(call handoff_revision,$(1),$(call handoff_folder,$(1)),$(call handoff_folder,$(1))/handoff,$(strip \
+  $(call handoff_folder,$(1)))/handoff_work,$(3))
 
 $(foreach revision,$(filter-out $(HANDOFF_GRADES),$(REVISIONS)),\
   $(eval $(call handoff_revision_under,$(revision),$(HANDOFF_ROOT),handoff-$(revision))))
