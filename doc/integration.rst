@@ -47,12 +47,13 @@ interleaving. The beats of one line are never interleaved.
 The PHY must meet the Interface specification (PHY, Power interface). It may
 corrupt a flit but never delete or insert one, and it follows the newest
 power request. The buffer die must keep the link rules of the Interface
-specification, rule 12 included. Rule 5's repeat matters more than it seems:
-``smlc`` drops a packet-not-accepted that arrives in the flit right after the
-fifth copy of the die's link-response (specification, Known weaknesses), and
-recovers only when the die sends that refusal again in place of its next
-status, or at the next timeout. A die that does not repeat its refusal while
-error-stopped would then hold the link until ``TIMEOUT`` expires.
+specification, rule 12 included. Rule 5's repeat matters: a refusal lost in
+a corrupted flit is recovered only when the die sends it again in place of
+its next status, and a die that does not repeat its refusal while
+error-stopped holds the link until ``TIMEOUT`` expires. Releases up to 1.3
+also dropped a refusal that arrived in the flit right after the fifth copy
+of the die's link-response, which only that repeat recovered; release 1.4
+answers it (specification, Revisions).
 
 Port timing
 -----------
@@ -162,7 +163,10 @@ the command scheduler as described in the Enkianthus-SMLC specification,
 section Revisions, and its rule is given in the Interface specification,
 section Second revision. Both have the same ports, pins, outline,
 macros, power grid and keep-out, and fit the same place in the chip.
-Their netlists, parasitics and timing models differ.
+Their netlists, parasitics and timing models differ. From release 1.4 both,
+and the speed grade, carry the fix of the link's refusal handling, made as a
+functional ECO on the layouts of release 1.2, so their pins, macros, grid
+and clock tree are those of release 1.2.
 
 The second revision should be chosen where class 3 traffic can keep the
 scheduler busy for long stretches, because in the base revision a lower
@@ -229,15 +233,17 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of both revisions and of the speed grade
-from their final databases, those of ``smlc`` into ``build/smlc/handoff/``,
-those of ``smlc_eco`` into ``build/smlc_eco/handoff/`` and those of
-``smlc_1500`` into ``build/smlc_1500/handoff/``. ``make handoff-smlc``,
+from their final databases, those of ``smlc`` into
+``build/smlc_fix/handoff/``, those of ``smlc_eco`` into
+``build/smlc_eco/handoff/`` and those of ``smlc_1500`` into
+``build/smlc_1500_fix/handoff/``; ``build/smlc`` and ``build/smlc_1500``
+hold the frozen layouts that the fix starts from. ``make handoff-smlc``,
 ``make handoff-smlc_eco`` and ``make handoff-smlc_1500`` build one. The
 grade's views are written at its period, its SDC files carry that period,
 and its views are compared with the base's: the LEF size, signal pins,
 supply pins and pin order must be equal, and the ``link_clk`` clock tree
 path tables of its four timing models within 5 ps of the base's
-(``compare_check.txt`` in ``build/smlc_1500/handoff_work/``). A revision whose final database
+(``compare_check.txt`` in ``build/smlc_1500_fix/handoff_work/``). A revision whose final database
 does not exist yet makes the target fail. Each view is rebuilt when the
 content of what it is made from changes, and the views are never committed.
 The run records are delivered with the views.
