@@ -319,6 +319,61 @@ router's violation count; area is standard-cell area in um2.
      - 0 router, 0 deck
      - 12,799, 12,807 and 12,848
      - release-1.3.rst
+   * - 9cb8a36
+     - RTL fix of the link event review, bench only (Verilator): 106 of 106 runs pass (12 runs, 2 periods, 4 apb_clk phases, and the directed parts alone), 74 on release 1.3's RTL; four-state simulator 24 of 24
+     - bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - link-fix.rst
+   * - 0eb22b9
+     - fix ECO on the frozen base: 108 patch gates, 142 repair buffers, 81 gates removed, none moved; reference proved
+     - final
+     - 74,102
+     - +43.1
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 12,813
+     - fix-eco.rst
+   * - 0eb22b9
+     - fix ECO on the frozen grade: 113 patch gates, 57 repair buffers, 76 removed, none moved; reference proved
+     - final
+     - 75,652
+     - +3.2
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 12,857
+     - fix-eco.rst
+   * - 2fa2db4
+     - second revision on the fixed base, patch found against a synthesis of the fixed RTL with the guard: 74 gates, two copied cones, -618 ps before repair; repair resized 3,117 and moved 168; 392 added and moved, over the limit, stopped
+     - route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - fix-eco.rst
+   * - 0eb22b9
+     - second revision on the fixed base, patch found against the frozen layout and carried by name: 48 gates, 5 flops, 11 nets, 84 added, none moved
+     - final
+     - 74,175
+     - +43.1
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 12,820
+     - fix-eco.rst
 
 ``layout.png`` is drawn by ``make image`` (``flow/image.tcl``) from the final
 DEF of the release 1.1 build (commit ``e5f7030``) and reduced to 600 pixels wide and 64 colours;

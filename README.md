@@ -271,17 +271,18 @@ project's sign-off. Only its verdict SIGNOFF PASS counts as signed off. Rumur
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`, three steps at a time (`CI_JOBS`), each on `THREADS` cores: reference-model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow at full size to GDS for the base and for the speed grade, sign-off's placement, macro, grid, routing and slack checks on each final DEF, its early check on each placed and routed DEF, the floorplan check, the own checks, the grade's drop-in check and equivalence check, and the final DEF and netlist of the base and of the grade against the checksums of releases 1.1 and 1.2; step times in `build/signoff/ci_times.txt` |
-| `make` | the flow from RTL to the routed database in `build/smlc/` |
-| `make final image` | fill, the final database, netlist, DEF, SPEF, GDS and the layout picture |
-| `make final LEVEL=smlc_1500` | the same for the speed grade, in `build/smlc_1500/`, with the threshold swap stage after fill |
+| `make ci` | the test command, run by `.ci/run`, three steps at a time (`CI_JOBS`), each on `THREADS` cores: reference-model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow at full size to GDS for the frozen base and the frozen speed grade with the fix carried into each, and the second revision on the fixed base, sign-off's placement, macro, grid, routing and slack checks on each fixed final DEF, its early check on each placed and each fixed routed DEF, the floorplan check, the own checks, the grade's drop-in check and equivalence check, and the frozen final DEF and netlist of the base and of the grade against the checksums of releases 1.1 and 1.2, and the fixed ones and the second revision's against those of release 1.4; step times in `build/signoff/ci_times.txt` |
+| `make` | the flow from the RTL at netlist freeze to the routed database in `build/smlc/` |
+| `make final image` | fill, the final database, netlist, DEF, SPEF, GDS and the layout picture of the frozen layout |
+| `make fix-final fix-image` | the fix carried into the frozen layout as a functional ECO, in `build/smlc_fix/`, with the reference netlist for sign-off, the final views and pictures of the layout and of the changed area |
+| `make final LEVEL=smlc_1500`, `make fix-final LEVEL=smlc_1500` | the same for the speed grade, in `build/smlc_1500/` with the threshold swap stage after fill, and in `build/smlc_1500_fix/` |
 | `make drop-in LEVEL=smlc_1500` | the grade's floorplan, pins, keep-out and M9 straps against the base's final layout, and its insertion delay at the port registers within 5 ps of the base's at SS and FF |
 | `make path-causes`, `make grid-study` | the worst path of each endpoint near failing, sorted by cause; the static drop of the placed grid with a sign-off power report, and candidate strap pitches |
-| `make own-checks` | scan shift through every chain, four-state reset simulation, the targets that sign-off does not measure, and the equivalence check |
-| `make signoff` | a clean rebuild of both revisions and of the speed grade to GDS, the whole sign-off run of each, then the own checks of each and the grade's drop-in check |
+| `make fix-own-checks` | on the fixed level: scan shift through every chain, four-state reset simulation, the targets that sign-off does not measure, and the equivalence checks of the final and of the reference netlist |
+| `make signoff` | a clean rebuild of the frozen base and grade, the fix on each and the second revision on the fixed base, to GDS, the whole sign-off run of each, then the own checks of each and the grade's drop-in check |
 | `make model` | the Murphi models of the link and of the OT pipeline (outside CI) |
 | `make -f tb/bench.mk bench` | the twelve testbench runs in Verilator |
-| `make eco-final` | the second revision: its patched sources, synthesis, the ECO on the base's routed database, fill and GDS in `build/smlc_eco/`, and the reference netlist for sign-off, kept once it is proved equal to the patched RTL |
+| `make eco-final` | the second revision: its patched sources, synthesis, the ECO on the fixed base's routed database, fill and GDS in `build/smlc_eco/`, and the reference netlist for sign-off, kept once it is proved equal to the patched RTL |
 | `make eco-bench` | the twelve testbench runs on the second revision's sources |
 | `make handoff` | the hand-off views of both revisions and of the speed grade (GDS, LEF, Liberty timing models of function and of scan shift at the slow and fast corners, netlist, SPEF, SDC, pin order) with the model and LEF read-back, and the grade's views compared with the base's; `make handoff-smlc` builds the base alone |
 | `make floorplan-image` | the floorplan picture |
