@@ -140,8 +140,8 @@ at both periods, 106 runs in all, with Verilator:
      - 106
      - none
 
-The twelve runs in the four-state simulator at both periods on the fixed
-RTL: 24 of 24 pass. ``NOT_ACCEPTED`` reads 4 for the four events 1, 5 and 13
+The twelve runs in the four-state simulator at both periods and the same
+four ``apb_clk`` phases on the fixed RTL: 96 of 96 pass. ``NOT_ACCEPTED`` reads 4 for the four events 1, 5 and 13
 cycles apart in ``registers``. Gate-level runs, coverage and mutants are
 sign-off's, in the record of the make signoff of release 1.4.
 

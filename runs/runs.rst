@@ -320,7 +320,7 @@ router's violation count; area is standard-cell area in um2.
      - 12,799, 12,807 and 12,848
      - release-1.3.rst
    * - 9cb8a36
-     - RTL fix of the link event review, bench only (Verilator): 106 of 106 runs pass (12 runs, 2 periods, 4 apb_clk phases, and the directed parts alone), 74 on release 1.3's RTL; four-state simulator 24 of 24
+     - RTL fix of the link event review, bench only (Verilator): 106 of 106 runs pass (12 runs, 2 periods, 4 apb_clk phases, and the directed parts alone), 74 on release 1.3's RTL; four-state simulator 96 of 96
      - bench
      - not run
      - not run
