@@ -39,6 +39,7 @@ def main():
     parser.add_argument("--hold", nargs="*", default=[], metavar="PORT=VALUE")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1800, help="wall-clock budget in seconds")
+    parser.add_argument("--golden", help="a netlist to compare with in place of the RTL's reference; no hints then")
     parser.add_argument("--out", required=True, help="the run's folder; the reference and stages lie in its in/")
     parser.add_argument("--run", required=True, help="command that takes the job file")
     args = parser.parse_args()
@@ -47,7 +48,13 @@ def main():
     # run in the real folder, with every input one folder below it
     folder = Path(args.out).resolve()
     inputs = folder / "in"
-    for needed in ("ref.v", "ref.v.boxes", "stages"):
+    if args.golden:
+        if not Path(args.golden).exists():
+            fail(f"{args.golden} is missing")
+        inputs.mkdir(parents=True, exist_ok=True)
+        (inputs / "ref.v").write_text(drop_ports(Path(args.golden).read_text(), args.remove_ports))
+        (inputs / "ref.v.boxes").write_text(f"/* no boxes: the golden is the netlist {args.golden} */\n")
+    for needed in ("ref.v", "ref.v.boxes") + (() if args.golden else ("stages",)):
         if not (inputs / needed).exists():
             fail(f"{inputs / needed} is missing")
     if not Path(args.netlist).exists():
@@ -57,7 +64,10 @@ def main():
     design = json.loads(Path(args.design).read_text())
     clocks = [clock["port"] for clock in design["clocks"]]
     constants = [hold.split("=", 1) for hold in args.hold]
-    job = Template(Path(args.template).read_text()).substitute(
+    template = Path(args.template).read_text()
+    if args.golden:
+        template = "".join(line for line in template.splitlines(keepends=True) if not line.startswith("hints:"))
+    job = Template(template).substitute(
         top=design["top"],
         liberty=", ".join(f"'{Path(path).resolve()}'" for path in args.liberty),
         clocks=", ".join(f"'{clock}'" for clock in clocks),
@@ -75,7 +85,7 @@ def main():
     print("\n".join(verdict or lines[-20:]))
     if result.returncode != 0:
         fail(f"exit {result.returncode} after {elapsed:.0f} s, log {log}")
-    print(f"equiv: PASS: {args.netlist} equals the RTL, clocks {' '.join(clocks)}, in {elapsed:.0f} s")
+    print(f"equiv: PASS: {args.netlist} equals {args.golden or 'the RTL'}, clocks {' '.join(clocks)}, in {elapsed:.0f} s")
 
 
 if __name__ == "__main__":
