@@ -100,7 +100,7 @@ ci-grade-floorplan: ci-grade-flow ci-flow
 	$(call ci_timed,grade-floorplan) $(GRADE_DROP_IN)
 
 ci-grade-equiv: ci-grade-flow
-	$(call ci_timed,grade-equiv) $(GRADE_MAKE) fix-equiv
+	$(call ci_timed,grade-equiv) $(GRADE_MAKE) fix-equiv fix-equiv-synth
 
 # the second revision on the fixed base, to its final database
 ci-eco-flow: ci-flow

@@ -16,7 +16,7 @@ EQUIV_REMOVED_PORTS = scan_out
 EQUIV_HOLD = scan_en=0
 FOUR_STATE_DESIGN ?= design.json
 
-.PHONY: own-checks scan-shift four-state targets equiv
+.PHONY: own-checks scan-shift four-state targets equiv equiv-netlist
 
 # every check runs, and the last line names those that failed
 OWN_CHECKS = scan-shift four-state targets equiv
@@ -56,6 +56,15 @@ equiv:
 	  || { tail -20 $(EQUIV_DIR)/ref.log; echo "equiv: FAIL: reference"; false; }
 	$(EQUIV_JOB) --design $(EQUIV_DESIGN) --netlist $(EQUIV_NETLIST) --remove-ports $(EQUIV_REMOVED_PORTS) \
 	  --hold $(EQUIV_HOLD) --threads $(THREADS) --out $(EQUIV_DIR)
+
+# one netlist against another, such as a final netlist against the reference netlist that is itself proved equal to
+# the RTL
+EQUIV_GOLDEN ?= $(BUILD_DIR)/reference.v
+equiv-netlist:
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_JOB) --design $(EQUIV_DESIGN) --golden $(EQUIV_GOLDEN) --netlist $(EQUIV_NETLIST) \
+	  --remove-ports $(EQUIV_REMOVED_PORTS) --hold $(EQUIV_HOLD) --threads $(THREADS) --out $(EQUIV_DIR)
 
 # the second revision: its build folder and its patched sources
 .PHONY: eco-own-checks eco-four-state eco-targets

@@ -170,8 +170,12 @@ eco-scan-shift: $(ECO_DIR)/final.odb
 ECO_EQUIV = $(MAKE) --no-print-directory equiv RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DESIGN=$(ECO_DESIGN) \
   EQUIV_SYNTH_NETLIST=$(ECO_DIR)/synth.v
 
-eco-equiv: $(ECO_DIR)/final.odb
-	$(ECO_EQUIV) EQUIV_NETLIST=$(ECO_DIR)/final.v EQUIV_DIR=$(ECO_CHECKS_DIR)/equiv
+# The final netlist is proved equal to the reference netlist, and the reference (make eco-equiv-synth) equal to the
+# RTL. A direct proof of the fixed base's final netlist against the fixed RTL, with hints from a synthesis of that
+# RTL, ended undecided after 823 s, since the netlist comes from the frozen synthesis and the hints fit another.
+eco-equiv: $(ECO_DIR)/final.odb $(ECO_DIR)/reference.v
+	$(MAKE) --no-print-directory equiv-netlist EQUIV_DESIGN=$(ECO_DESIGN) EQUIV_GOLDEN=$(ECO_DIR)/reference.v \
+	  EQUIV_NETLIST=$(ECO_DIR)/final.v EQUIV_DIR=$(ECO_CHECKS_DIR)/equiv
 
 eco-equiv-synth: $(ECO_DIR)/reference.v
 	$(ECO_EQUIV) EQUIV_NETLIST=$(ECO_DIR)/reference.v EQUIV_DIR=$(ECO_CHECKS_DIR)/equiv_synth
