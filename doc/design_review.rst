@@ -704,6 +704,13 @@ mutant check, which caught 30 of 30 mutants and 19 of 20 in control logic.
 The one left is M-95. The four-state simulator passes the same runs. Gate-level
 simulation was not repeated with the new bench.
 
+With the link fix and its directed parts (release 1.4), the twelve runs pass
+in the whole sign-off run of every level of ``make signoff`` at commit
+``7efd4fe``: bench 16 of 16, gate-level simulation of the reference and the
+final netlist from four starts each (24 of 24), coverage 98.0% of lines and
+97.4% of branches, and mutants 30 of 30 and 19 of 20 in control logic, M-95
+again the one left.
+
 The two Murphi models are run by ``make model`` outside CI. Their last
 results (every configuration passes, and each counterexample configuration
 shows the error it exists to show) are in Protocol models, section Runs.

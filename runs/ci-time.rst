@@ -301,3 +301,32 @@ After a commit that tidies the bench's code with identical run logs,
 again in 1,226 s (20 min 26 s), every step passing and the six sums
 matching; its function step took 190 s, the base's layout step 569 s and
 the grade's 665 s.
+
+Release 1.4 adds the fix's ECO on the base and on the grade and the second
+revision's flow on the fixed base to CI, and the checksums of the fixed
+levels and the second revision (``release-1.4.sha256``) beside the frozen
+layouts'. ``.ci/run`` from a fresh clone of ``001522c`` with an empty
+``HOME`` passed in 1,234 s (20 min 34 s), three steps at a time at
+``THREADS=4``, with every step passing and the twelve sums matching. It
+shared the machine with the last steps of ``make signoff`` and the own checks
+of its clean checkout::
+
+   model 0.76 s 37976 KB
+   function 347.29 s 1390668 KB
+   grade-flow 444.99 s 2179488 KB
+   own-checks 189.81 s 1631332 KB
+   early 188.04 s 1150856 KB
+   floorplan 35.87 s 204820 KB
+   early-routed 193.79 s 1655252 KB
+   layout 454.41 s 6938572 KB
+   eco-flow 204.59 s 1749396 KB
+   grade-early 162.98 s 1156108 KB
+   grade-floorplan 53.09 s 1106944 KB
+   grade-early-routed 196.13 s 1658076 KB
+   released 0.62 s 3944 KB
+   grade-equiv 74.31 s 1723680 KB
+   grade-layout 451.23 s 7107832 KB
+
+The function step now measures coverage and mutants again (347 s), and the
+grade's flow step includes its fix (445 s). The clone's lock check had
+nothing to compare, because no locked copy of the limits lay beside it.
