@@ -374,6 +374,28 @@ router's violation count; area is standard-cell area in um2.
      - 0
      - 12,820
      - fix-eco.rst
+   * - 7efd4fe
+     - release 1.4: make signoff from a clean checkout, SIGNOFF PASS on smlc, smlc_eco and smlc_1500 (30 passed each); own checks undecided on the direct proofs, passed with the two-step proof at 001522c; drop-in pass
+     - sign-off
+     - 74,102, 74,175 and 75,652
+     - +49.8, +49.8 and +2.8 (sign-off)
+     - 0
+     - +6.3, +5.8 and +4.9 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 12,813, 12,821 and 12,857
+     - release-1.4.rst
+   * - 001522c
+     - release 1.4: release bars SIGNOFF PASS on all three levels (30 passed each); make handoff of the three levels and the grade's comparison with the fixed base: pass; CI 1,234 s
+     - sign-off
+     - 74,102, 74,175 and 75,652
+     - +49.8, +49.8 and +2.8 (sign-off)
+     - 0
+     - +6.3, +5.8 and +4.9 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 12,813, 12,821 and 12,857
+     - release-1.4.rst
 
 ``layout.png`` is drawn by ``make image`` (``flow/image.tcl``) from the final
 DEF of the release 1.1 build (commit ``e5f7030``) and reduced to 600 pixels wide and 64 colours;

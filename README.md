@@ -22,7 +22,10 @@ packet by strict priority of the four class queues. The second revision adds
 a starvation guard to the pick (Interface specification, section Second
 revision) as a functional ECO on the base revision's routed database: the
 change is a patch in [eco/](eco/), and the ECO's scripts are in `flow/eco*`.
-[doc/integration.rst](doc/integration.rst) says how to choose one.
+[doc/integration.rst](doc/integration.rst) says how to choose one. From
+release 1.4 every level also carries a fix of the link's refusal handling,
+made after netlist freeze and carried into the released layouts as a
+functional ECO (`eco/fix/`, `eco/fix.mk`; section Status).
 
 The speed grade `smlc_1500` lays the base revision's frozen RTL out again for
 `link_clk` at 0.6667 ns (`make LEVEL=smlc_1500`; its settings are in
@@ -43,82 +46,65 @@ were model-checked before their RTL; the models and what they found are in
 
 ## Status
 
-**No level is signed off in release 1.3.** The bench's die model was mended
-to keep the link rules in every state, and with it the bench found a fault
-of the block: `smlc` drops a packet-not-accepted that arrives in the flit
-right after the fifth copy of a link-response, where rule 5 of the Interface
-specification has it answer with a link-request (specification, Known
-weaknesses; review row BF-3). The link recovers when the die repeats the
-refusal in place of its next status, up to 256 flits later, so the effect is
-latency and a double count in `NOT_ACCEPTED`, but run `registers` fails on
-it on every level, on the RTL and on both netlists, and the coverage and
-mutant checks, which need every run to pass, cannot be measured. The RTL of
-the released revisions is not changed for it; a functional change of them
-would be a job of its own. Those items are listed in `signoff/pending` for
-every level, and every other check passes.
+**Release 1.4 signs off all three levels.** `make signoff` on a clean
+checkout of `7efd4fe` gave SIGNOFF PASS for the base `smlc`, the second
+revision `smlc_eco` and the speed grade `smlc_1500`, with `signoff/pending`
+empty ([runs/release-1.4.rst](runs/release-1.4.rst)). Release 1.3 had found a
+fault of the block: a packet-not-accepted in the flit right after the fifth
+copy of the die's link-response was dropped (review row BF-3). A review of
+the link logic for events that meet in one cycle found three more cases
+([runs/link-review.rst](runs/link-review.rst)); `rtl/` carries the fix of all
+four, each with a directed run that fails on release 1.3's RTL
+([runs/link-fix.rst](runs/link-fix.rst)).
 
-`make signoff` on a clean checkout of `dd5b6cd` rebuilt the three levels to
-the final DEF and netlist of release 1.2, byte for byte, and gave SIGNOFF
-OPEN for each: the base revision with 25 checks passed, the second revision
-with 26, and the speed grade `smlc_1500` with 25, open on bench, coverage,
-mutants and gatesim alone, each on the listed items of `registers`; the own
-checks passed on each and the grade's drop-in check passed
-([runs/release-1.3.rst](runs/release-1.3.rst)). The two bench faults that
-kept the grade open in release 1.2 are mended in the bench: the die model's
-status spacing at 0.6667 ns (BF-1) and the count of uncontended retries in
-`link_errors` from some start states (BF-2); their causes and directed runs
-are in [runs/bench-faults-cause.rst](runs/bench-faults-cause.rst) and
-[runs/bench-fix.rst](runs/bench-fix.rst).
+The layouts of releases 1.1 and 1.2 stay as they were. `make` builds them
+from the RTL at netlist freeze, which is `rtl/` with `eco/fix/*.patch` taken
+back and held to the frozen RTL's checksums in `eco/fix/frozen_rtl.sha256`,
+and their final DEF and netlist keep the checksums of releases 1.1 and 1.2,
+which CI checks. `make fix-final` (`eco/fix.mk`) carries the fix into each of
+them as a functional ECO with the second revision's scripts: 250 cells added
+on the base and 174 on the grade, none moved, macros, grid and clock tree
+kept ([runs/fix-eco.rst](runs/fix-eco.rst)). The second revision is laid out
+on the fixed base: the guard's patch, found against the frozen layout as in
+release 1.2, adds 84 cells and moves none (limit 300).
 
-Every timing, layout, power and equivalence figure below is that of release
-1.2 and was repeated by the run of `dd5b6cd`. The base's figures come from
-the run of `2fc3416`, which recorded them, and the second revision's from
-the run of `348c808`
-([runs/excerpts/signoff-eco-record-348c808.txt](runs/excerpts/signoff-eco-record-348c808.txt));
-the grade's from the run of `394a05a`
-([runs/make-signoff-1.2.rst](runs/make-signoff-1.2.rst)). The RTL is frozen
-at `7c22835` with the outline below. The grade is a drop-in: its outline,
-pins, keep-out and M9 straps equal the base's, the mean `link_clk` insertion
-delay at the PHY and AXI port registers lies within -1.7 to +3.7 ps of the
-base's at SS and FF, and its hand-off views match the base's (LEF, pins, pin
-order, and the timing models' clock tree paths within 5 ps). How the layout
-was closed is in [runs/grade-closure.rst](runs/grade-closure.rst), the
-released layout timed at 0.6667 ns before it in
-[runs/grade-timed-on-base.rst](runs/grade-timed-on-base.rst), and the grid
-below M9 was derived for the grade's current (Floorplan and power grid,
-section Speed grade 1.5 GHz).
+Every figure in the table of targets is from the sign-off runs of that
+`make signoff` (`7efd4fe`), with the frozen layouts' outline and floorplan
+figures from earlier runs where the table says so. The fix costs the base
+7.3 ps of setup (+49.8 against +57.1 ps) and 0.6 ps of hold at FF (+6.3
+against +6.9 ps), and the grade 0.4 ps of setup (+2.8 against +3.2 ps). The
+grade is a drop-in for the base: its outline, pins, keep-out and M9 straps
+equal the base's, and its hand-off views match the base's (LEF, pins, pin
+order, and the timing models' clock tree paths within 5 ps). How its layout
+was closed is in [runs/grade-closure.rst](runs/grade-closure.rst).
 
-Until release 1.3 both revisions were signed off: `make signoff` on a clean
-checkout of `e5f7030` (release 1.1) and of `d4aee17` (release 1.2) gave
-SIGNOFF PASS for the base and the second revision with the bench of those
-releases
-([runs/make-signoff-1.1.rst](runs/make-signoff-1.1.rst),
-[runs/release-1.2.rst](runs/release-1.2.rst)). That bench's die did not
-repeat its refusal while error-stopped, so the block's fault stayed hidden.
-
-Sign-off compares the second revision's final netlist with the base's
-synthesis netlist carrying the guard's patch, which the equivalence tool
-proves equal to the patched RTL before the build keeps it. Against a flat
-resynthesis of the patched RTL, the comparison had left three CRC registers
-undecided ([runs/eco-reference.rst](runs/eco-reference.rst)). The ECO added
-83 cells and moved none, against the limit of 300
-([runs/eco-layout.rst](runs/eco-layout.rst)).
+Sign-off compares each fixed level's final netlist with its reference: the
+frozen synthesis netlist with the fix's patch (for the second revision, the
+fixed base's reference with the guard's patch), which the equivalence tool
+proves equal to the RTL before the build keeps it. The own checks prove the
+final netlist equal to that reference in a second step; in `make signoff` of
+`7efd4fe` the direct proof of the final netlist against the RTL ended
+undecided on the three fixed levels, and the two-step proof of `4181c64`
+passed on the same layouts (release record).
 
 Known weaknesses of the design and of the tests are listed in the
-specification (section Known weaknesses) and in the review table. Sign-off
-takes the reset assertion path of the crossings (an entry of kind `other`)
-on its written reason without verifying it. Power and drop rest on the
-register files' typical-only Liberty and are estimates. One mutant (M-95 in
-the review table) changes no output and survived when mutants were last
-judged, with release 1.2's bench; with the mended bench they cannot be
-judged while `registers` fails. The worst hold margins
-are thin (+6.9, +8.4 and +4.9 ps at FF); the integration notes (section
-Hold margins) say where they lie and what a top that times the block flat
-should do with a miss.
+specification (section Known weaknesses) and in the review table; the link
+review's fifth case (LE-4, sequences sent while the power state is not
+active) breaks no rule and is listed there, not changed. Sign-off takes the
+reset assertion path of the crossings (an entry of kind `other`) on its
+written reason without verifying it. Power and drop rest on the register
+files' typical-only Liberty and are estimates. One mutant (M-95 in the
+review table) changes no output and survives on every level. The worst hold
+margins are thin (+6.3, +5.8 and +4.9 ps at FF); the integration notes
+(section Hold margins) say where they lie and what a top that times the
+block flat should do with a miss. Of the fix's 250 added cells on the base,
+142 are buffers that the timing repair inserted for one endpoint, so the
+second revision differs from release 1.2's base by 334 added cells, the
+fix's and the guard's together; the guard alone adds 84 to the fixed base.
 
-What sign-off's checks leave out, as its notes in the run of `dd5b6cd` state
-([runs/excerpts/make-signoff-dd5b6cd.txt](runs/excerpts/make-signoff-dd5b6cd.txt)),
-the same as in the run of `d4aee17`:
+What sign-off's checks leave out, as its notes in the run of `7efd4fe` state
+([runs/excerpts/make-signoff-7efd4fe.txt](runs/excerpts/make-signoff-7efd4fe.txt)),
+the same as in the runs of `dd5b6cd` and `d4aee17`:
 
 - DRC runs the deck on 66 of the die's 330 windows in a run, drawn by the
   sign-off command, and does not judge the markers of the 15 rules (16 on
@@ -144,6 +130,32 @@ the same as in the run of `d4aee17`:
 - The reset inputs `apb_rst_n` and `link_rst_n` are timed by their
   `set_max_delay` alone, with no port budget, and neither the Liberty nor
   the constraints limit fanout.
+
+## Release 1.4
+
+Release 1.4 is commit `001522c`: the fix of the link's refusal handling,
+carried into the layouts of release 1.2, with **all three levels signed
+off** ([runs/release-1.4.rst](runs/release-1.4.rst)). Its checksums are in
+`runs/release-1.4.sha256`. `make signoff` ran on `7efd4fe`, whose sources,
+constraints and layout scripts are those of `001522c`; the commits between
+change the own equivalence check and its use in CI, a hand-off make fix,
+documents and records. The
+commits after `001522c` add records and documents only.
+
+| level | `make signoff` of `7efd4fe` | release bars | own checks |
+|---|---|---|---|
+| base `smlc` (fixed) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed (18 min 45 s) | PASS (two-step proof, `001522c`) |
+| second revision `smlc_eco` | SIGNOFF PASS, 30 passed; 84 added, 0 moved | SIGNOFF PASS, 30 passed (17 min 58 s) | PASS |
+| speed grade `smlc_1500` (fixed) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed (19 min 12 s) | PASS; drop-in PASS |
+
+`make signoff` ended on the own checks' direct proofs of the final netlists
+against the RTL, which the equivalence tool left undecided; the two-step
+proof of `4181c64` (final netlist against the reference, reference against
+the RTL) passed on the same layouts. `make handoff` in the same checkout
+built the views of the three levels, and the grade's comparison with the
+fixed base passed (16 tree tables within -4.4 to -1.0 ps against 5 ps). CI
+from a clean clone of `001522c` passed in 1,234 s
+([runs/ci-time.rst](runs/ci-time.rst)).
 
 ## Release 1.3
 
@@ -238,27 +250,30 @@ Release 1.0 (commit `2d70fe6`) signed off the base revision alone
 
 ## Targets
 
-| target | base revision (not signed off in release 1.3) | second revision (not signed off in release 1.3) | speed grade smlc_1500 (not signed off) |
+Figures from the sign-off runs of `make signoff` on a clean checkout of
+`7efd4fe` (release 1.4) unless a cell names another commit.
+
+| target | base revision | second revision | speed grade smlc_1500 |
 |---|---|---|---|
-| link_clk 1.35 GHz (the speed grade 1.5 GHz) at SS, 0.63 V, 100 C with 5% OCV, 22 ps setup uncertainty | setup +57.1 ps (func, SS); +137 to +574 ps in the other modes and corners (2fc3416) | setup +56.2 ps (func, SS); +135 to +574 ps in the other modes and corners (348c808) | 1.5 GHz: setup +3.2 ps (func, SS); +82 to +512 ps in the other modes and corners (394a05a) |
-| hold at FF (and SS, TT), 8 ps uncertainty | +6.9 ps worst, func and shift at FF (2fc3416) | +8.4 ps worst, func and shift at FF (348c808) | +4.9 ps worst, func and shift at FF (394a05a) |
-| apb_clk 100 MHz, asynchronous; scan shift 100 MHz | met in both modes at every corner (2fc3416) | met in both modes at every corner (348c808) | met in both modes at every corner (394a05a) |
-| modes func and shift, full scan, clock gating | 19,056 scan flops on 8 chains, shift through every chain passes (2fc3416) | 19,061 scan flops on 8 chains (the five new flops in chain 2), shift through every chain passes (e5f7030) | 19,056 scan flops on 8 chains, shift through every chain passes (394a05a) |
-| PHY 260 ps, AXI 370 ps, APB 4 ns from the mean clock arrival | met; port skew 9.2 ps (2fc3416) | met; port skew 9.2 ps (348c808) | met; port skew 6.4 ps (394a05a); mean insertion delay at the port registers +1.7 and -1.7 ps at SS, +3.7 and +1.3 ps at FF from the base's (drop-in check, 394a05a) |
-| SLVT at most 28% of cells | 5.8% of 73,933 cells (2fc3416) | 5.8% of 74,005 cells (e5f7030) | 7.1% of 75,554 cells (394a05a) |
-| static IR drop at most 3% per rail, 3 mW per macro (the speed grade 3.33 mW) | 2.95% (20.7 mV), estimate (2fc3416) | 2.95% (20.7 mV), estimate (348c808) | 2.34% (16.4 mV) at 3.33 mW per macro and 271.5 mW, estimate (394a05a) |
-| 3:2 outline from 63% of the core less the keep-out, fixed at RTL freeze | die 210.384 x 140.400 um (29,538 um2, goal 29,530 to 29,545); 64.0% placed (2fc3416) | the base's outline, frozen (348c808) | the base's outline; drop-in check passes (394a05a) |
-| PHY south (west four fifths), AXI north, APB and sideband west; SE keep-out a fifth of the width, no cells, signals on M6 and M7 only | keep-out 42.120 um; floorplan check passes, 1,773 items (2fc3416) | the base's pins and keep-out, frozen (348c808) | the base's pins, keep-out and M9 straps, compared item by item, 1,794 items (394a05a) |
-| signals on M1 to M7, M8 and M9 power only | met; no signal wire on M1 (2fc3416) | met; no signal wire on M1 (348c808) | met; no signal wire on M1 (394a05a) |
-| no global-route overflow in any macro channel; every SRAM pin connected, no violation at macro edges | overflow 0; router violations 0; no opens (2fc3416) | router violations 0; no opens (348c808) | overflow 0; router violations 0; no opens (394a05a) |
-| DRC and LVS | both pass, 0 markers beyond stock blocks, the deck on 66 of 330 windows a run; LVS traces metal to the cells' pins, no device extraction (2fc3416) | both pass, 0 markers beyond stock blocks (348c808) | both pass, 0 markers beyond stock blocks (394a05a) |
-| pick in one cycle | assertion in sched holds in every bench run (2fc3416) | assertion in sched, with the guard's own two assertions, holds in every bench run (348c808) | same RTL; the pick's paths keep +77 ps at 0.6667 ns (88eb01d) |
-| retry symbol to first replayed flit at most 8 cycles without contention | 6 cycles pin to pin; 7 to 8 behind a write already sent; bench link_errors measured 14 latencies without contention, longest 7 cycles, and the gate-level runs 10 to 17 from every start, all within 8 (dd5b6cd) | same RTL path; the same in the gate-level runs (dd5b6cd) | same RTL path; 10 to 17 latencies without contention on both netlists from every start, within 8; the grade's final netlist from seed 2, which measured four in release 1.2, measured 10 (dd5b6cd) |
-| read_line_cycles at most 5.0 | 5.00 (2fc3416) | 5.00 (348c808) | 5.00 at 0.6667 ns (394a05a) |
-| OT entries 48 to 160 | 160 (64,297 synthesized cells, d4aee17) | 160 | 160 |
-| coverage 90% of lines and branches; mutants | not measured with the mended bench: run registers fails on the block's dropped refusal (BF-3, signoff/pending, dd5b6cd); with release 1.2's bench 97.9% lines, 97.3% branches, mutants 30 of 30 and 19 of 20 (2fc3416) | not measured with the mended bench (BF-3, dd5b6cd); with release 1.2's bench 97.9% lines, 97.3% branches, mutants 30 of 30 and 19 of 20 (348c808) | not measured: run registers fails on BF-3 (dd5b6cd), as it stopped on the die model's fault in release 1.2 |
-| equivalence of the final netlist with the RTL | proved (sign-off equiv; own check in 24 s) (2fc3416); sign-off rtl passes with 109 of 60,456 points on random cycles, not proved (d4aee17) | proved against the patched RTL (sign-off equiv, 19,082 of 19,082 registers) (348c808); own checks of the final and the reference netlist pass (e5f7030); sign-off rtl passes with 109 of 60,471 points on random cycles, not proved (d4aee17) | proved (sign-off equiv; own check, 394a05a); sign-off rtl passes with 105 of 60,456 points on random cycles, not proved (d4aee17) |
-| ECO: at most 300 cells added or moved; macros, grid and clock tree frozen; new flops on existing clock leaves and scan chains | none (base) | 83 added, 0 moved, 0 resized, 11 removed; frozen check passes (ports, pins, pin order, outline, placement, clock tree, M8 and M9) (348c808) | none (base revision, strict-priority pick) |
+| link_clk 1.35 GHz (the speed grade 1.5 GHz) at SS, 0.63 V, 100 C with 5% OCV, 22 ps setup uncertainty | setup +49.8 ps (func, SS); +135 to +574 ps in the other modes and corners | setup +49.8 ps (func, SS); +134 to +574 ps in the other modes and corners | 1.5 GHz: setup +2.8 ps (func, SS); +82 to +512 ps in the other modes and corners |
+| hold at FF (and SS, TT), 8 ps uncertainty | +6.3 ps worst, func and shift at FF | +5.8 ps worst, func and shift at FF | +4.9 ps worst, func and shift at FF |
+| apb_clk 100 MHz, asynchronous; scan shift 100 MHz | met in both modes at every corner | met in both modes at every corner | met in both modes at every corner |
+| modes func and shift, full scan, clock gating | 19,056 scan flops on 8 chains, shift through every chain passes | 19,061 scan flops on 8 chains (the guard's five in chain 2), shift passes | 19,056 scan flops on 8 chains, shift passes |
+| PHY 260 ps, AXI 370 ps, APB 4 ns from the mean clock arrival | met; port skew 9.2 ps | met; port skew 9.1 ps | met; port skew 7.0 ps; insertion delay at the port registers within 5 ps of the base's (drop-in check) |
+| SLVT at most 28% of cells | 6.0% of 74,102 cells | 6.0% of 74,175 cells | 7.2% of 75,652 cells |
+| static IR drop at most 3% per rail, 3 mW per macro (the speed grade 3.33 mW) | 2.95% (20.7 mV), estimate | 2.95% (20.7 mV), estimate | 2.34% (16.4 mV) at 271.5 mW, estimate |
+| 3:2 outline from 63% of the core less the keep-out, fixed at RTL freeze | die 210.384 x 140.400 um (29,538 um2, goal 29,530 to 29,545); 64.1% placed | the base's outline, frozen | the base's outline; drop-in check |
+| PHY south (west four fifths), AXI north, APB and sideband west; SE keep-out a fifth of the width, no cells, signals on M6 and M7 only | keep-out 42.120 um; floorplan check passes, 1,773 items (2fc3416); frozen by the fix (sign-off frozen check) | the base's pins and keep-out, frozen | the base's pins, keep-out and M9 straps, compared item by item |
+| signals on M1 to M7, M8 and M9 power only | met; no signal wire on M1 | met; no signal wire on M1 | met; no signal wire on M1 |
+| no global-route overflow in any macro channel; every SRAM pin connected, no violation at macro edges | router violations 0; no opens | router violations 0; no opens | router violations 0; no opens |
+| DRC and LVS | both pass, 0 markers beyond stock blocks, the deck on 66 of 330 windows a run; LVS traces metal to the cells' pins, no device extraction | both pass, 0 markers beyond stock blocks | both pass, 0 markers beyond stock blocks |
+| pick in one cycle | assertion in sched holds in every bench run | assertion in sched, with the guard's two assertions, holds in every bench run | same RTL |
+| retry symbol to first replayed flit at most 8 cycles without contention | bench link_errors: 14 latencies without contention, longest 7 cycles; gate-level runs from four starts pass | the same | the same at 0.6667 ns |
+| read_line_cycles at most 5.0 | 5.00 | 5.00 | 5.00 at 0.6667 ns |
+| OT entries 48 to 160 | 160 (64,297 cells at netlist freeze) | 160 | 160 |
+| coverage 90% of lines and branches; mutants | 98.0% lines, 97.4% branches; mutants 30 of 30 and 19 of 20 (M-95 survives) | 98.0% lines, 97.4% branches; 30 of 30 and 19 of 20 (M-95) | 98.0% lines, 97.4% branches; 30 of 30 and 19 of 20 (M-95) |
+| equivalence of the final netlist with the RTL | sign-off equiv against the reference: pass; reference proved equal to the RTL, final proved equal to the reference (own checks, 4181c64); sign-off rtl passes with 109 of 60,456 points on random cycles, not proved | the same; rtl 109 of 60,471 points on random cycles | the same; rtl 105 of 60,456 points on random cycles |
+| ECO: at most 300 cells added or moved; macros, grid and clock tree frozen; new flops on existing clock leaves and scan chains | the fix: 250 added, 0 moved, 0 resized, 81 removed against the frozen layout; frozen check passes | the guard on the fixed base: 84 added, 0 moved, 0 resized, 11 removed (334 added against release 1.2's base, with the fix); frozen check passes (ports, pins, pin order, outline, placement, clock tree, M8 and M9) | the fix: 174 added, 0 moved, 76 removed; frozen check passes |
 
 ## Building and testing
 
@@ -288,9 +303,9 @@ project's sign-off. Only its verdict SIGNOFF PASS counts as signed off. Rumur
 | `make floorplan-image` | the floorplan picture |
 
 `build/` should be a link to a folder outside the checkout; CI starts with
-none. A clean CI run of `4ea0656`, with the speed grade's steps and the
-checksums of releases 1.1 and 1.2, took 1,226 s with `THREADS=4`, three steps
-at a time, its function step ending open on the listed `registers` item alone
+none. A clean CI run of `001522c`, with the fix on both frozen layouts, the
+second revision's flow and the checksums of releases 1.1, 1.2 and 1.4, took
+1,234 s with `THREADS=4`, three steps at a time
 ([runs/ci-time.rst](runs/ci-time.rst)). The constrained check of the
 extracted layout runs only in `make signoff`. Each stage of the flow reruns only when the content of its inputs
 changes. The runs that decided something are recorded in [runs/](runs/),
