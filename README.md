@@ -139,8 +139,8 @@ off** ([runs/release-1.4.rst](runs/release-1.4.rst)). Its checksums are in
 `runs/release-1.4.sha256`. `make signoff` ran on `7efd4fe`, whose sources,
 constraints and layout scripts are those of `001522c`; the commits between
 change the own equivalence check and its use in CI, a hand-off make fix,
-documents and records. The
-commits after `001522c` add records and documents only.
+documents and records. The commits after `001522c` add records and
+documents only.
 
 | level | `make signoff` of `7efd4fe` | release bars | own checks |
 |---|---|---|---|
