@@ -506,18 +506,20 @@ worst hold slacks are thin:
      - Worst hold at FF
      - Path
    * - ``smlc``
-     - +6.9 ps
+     - +6.3 ps
      - ``phy_pwr_ack[0]`` to its first register, a port path that the
        timing models' hold arcs carry
    * - ``smlc_eco``
-     - +8.4 ps
+     - +5.8 ps
      - the same port path
    * - ``smlc_1500``
      - +4.9 ps
      - inside the block, from the write packer to a replay register file's
        ``wdata_in`` pin, whose hold need comes from the typical-only view
 
-The figures are those of ``make signoff`` on a clean checkout of ``d4aee17``.
+The figures are those of ``make signoff`` on a clean checkout of ``7efd4fe``
+(release 1.4); in release 1.2 the port path had +6.9 and +8.4 ps, and the
+fix's ECO left it alone but for rerouted wires near it.
 A top that reads the block as its timing model sees the port arcs and none of
 the paths inside. A top that times the block flat from the delivered netlist
 and SPEF reads the inside paths with its own clock arrivals and parasitic

@@ -84,7 +84,7 @@ fixed base's reference with the guard's patch), which the equivalence tool
 proves equal to the RTL before the build keeps it. The own checks prove the
 final netlist equal to that reference in a second step; in `make signoff` of
 `7efd4fe` the direct proof of the final netlist against the RTL ended
-undecided on the three fixed levels, and the two-step proof of `4181c64`
+undecided on all three levels, and the two-step proof of `4181c64`
 passed on the same layouts (release record).
 
 Known weaknesses of the design and of the tests are listed in the
