@@ -518,8 +518,8 @@ worst hold slacks are thin:
        ``wdata_in`` pin, whose hold need comes from the typical-only view
 
 The figures are those of ``make signoff`` on a clean checkout of ``7efd4fe``
-(release 1.4); in release 1.2 the port path had +6.9 and +8.4 ps, and the
-fix's ECO left it alone but for rerouted wires near it.
+(release 1.4). In release 1.2 the port path had +6.9 and +8.4 ps; the fix
+leaves its cells unchanged, and the cause of the change was not traced.
 A top that reads the block as its timing model sees the port arcs and none of
 the paths inside. A top that times the block flat from the delivered netlist
 and SPEF reads the inside paths with its own clock arrivals and parasitic
