@@ -155,7 +155,9 @@ Not done or open
 - M-95 survives, as in every release: it changes no output.
 - The reset assertion crossing is taken on its written reason.
 - Power and drop rest on the register files' typical-only Liberty.
-- The hold margins are thin (+6.3, +5.8 and +4.9 ps at FF).
+- The hold margins are thin (+6.3, +5.8 and +4.9 ps at FF). The port path
+  of the base and the second revision lost 0.6 and 2.6 ps against release
+  1.2 although the fix leaves its cells alone; the cause was not traced.
 - LE-4 of the link review is listed, not changed.
 - The fix's repair inserted 142 buffers on the base for one endpoint; the
   second revision now differs from release 1.2's base by 334 added cells.
