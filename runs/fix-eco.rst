@@ -6,8 +6,10 @@ freeze. The layouts of releases 1.1 and 1.2 are closed, so the fix goes into
 each of them the way a late fix goes into a frozen block: as a functional ECO
 on the routed database, with macros, supply grid, clock tree and every cell
 outside the fix's cone where they are. The figures below are from the build
-of commit ``0eb22b9`` in ``/work/main`` (flow extraction, 4 threads); sign-off's
-figures are in the record of release 1.4.
+of commit ``0eb22b9`` (flow extraction, 4 threads), which ``make signoff`` of
+``7efd4fe`` rebuilt with the same final DEF and netlist sums; sign-off's
+figures (setup +49.8 and +2.8 ps, hold +6.3 and +4.9 ps at FF) are in the
+record of release 1.4.
 
 Frozen sources and how the ECO runs
 -----------------------------------
@@ -112,6 +114,19 @@ Against the frozen layout (``reports/eco_counts.txt``):
 
    smlc_fix       added 250 removed 81 resized 0 moved 0 added_and_moved 250 limit 300 PASS
    smlc_1500_fix  added 174 removed 76 resized 0 moved 0 added_and_moved 174 limit 300 PASS
+
+From ``build/smlc_fix/reports/eco_patch_setup.txt`` (before repair), the
+repair's log and the final summaries of the frozen and the fixed layout:
+
+.. code-block:: text
+
+       1   12.35  159.59  125.82 1005.04 ^ fix_214/Y (OA332x1_ASAP7_75t_L)
+       1   13.54  175.05  116.42 1121.45 ^ fix_204/Y (AO332x1_ASAP7_75t_L)
+                  176.21    8.42 1129.87 ^ u_tx.symbol_due$_SDFF_PP0_/D (SDFHx2_ASAP7_75t_L)
+                                 -171.24   slack (VIOLATED)
+   [INFO RSZ-0040] Inserted 142 buffers.
+   build/smlc/reports/final_summary.txt:     cells 73933 slvt_pct 5.8 ... worst_slack_ps 46.5 tns_ps 0.0 worst_hold_ps 11.1
+   build/smlc_fix/reports/final_summary.txt: cells 74102 slvt_pct 6.0 ... worst_slack_ps 43.1 tns_ps 0.0 worst_hold_ps 11.1
 
 The worst path on the global routes before repair of ``smlc`` ran from
 ``u_rx.link_response_ackid[0]`` through 18 gates to ``u_tx.symbol_due``, the
