@@ -273,6 +273,13 @@ class Netlist:
         master = self.master(name)
         return self.library.is_leaf(master)
 
+    def unloaded_gates(self):
+        """Gates whose outputs drive neither a port nor a pin."""
+        return {name for name, (master, pins) in self.cells.items()
+                if not self.leaf(name) and not any(self.library.is_output(master, pin)
+                                                   and (net in self.outputs or self.loads.get(net))
+                                                   for pin, net in pins.items())}
+
     def registers(self):
         found = defaultdict(list)
         for name, (master, _) in self.cells.items():
@@ -387,10 +394,7 @@ class Patch:
         self.prefix = prefix
         self.library = layout.library
         self.layout_registers = layout.registers()
-        self.unloaded = {name for name, (master, pins) in layout.cells.items()
-                         if not layout.leaf(name) and not any(layout.library.is_output(master, pin)
-                                                              and (net in layout.outputs or layout.loads.get(net))
-                                                              for pin, net in pins.items())}
+        self.unloaded = layout.unloaded_gates()
         self.new_registers = {key for key in new.registers() if key not in self.layout_registers}
         self.old_values = simulate(layout)
         self.neutral_values = simulate(new, {key: 0 for key in self.new_registers})
@@ -707,10 +711,7 @@ class Patch:
                     fail(f"clock neighbour {name} is not in the netlist the patch is carried to")
         moved_from = set(self.removed)
         self.layout = target
-        self.unloaded = {name for name, (master, pins) in target.cells.items()
-                         if not target.leaf(name) and not any(target.library.is_output(master, pin)
-                                                              and (net in target.outputs or target.loads.get(net))
-                                                              for pin, net in pins.items())}
+        self.unloaded = target.unloaded_gates()
         self.removed = self.sweep()
         if set(self.removed) != moved_from:
             fail(f"the patch leaves other gates unloaded in the netlist it is carried to: "
