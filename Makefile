@@ -96,14 +96,16 @@ $(STAMPS)/$(1).sum: $(2) FORCE | $(BUILD_DIR)/logs
 endef
 
 reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
+# shell loop that takes every fix back in the copy of the sources in folder $(1), newest first
+take_back_fixes = for patch in $(call reverse,$(FIX_PATCHES)); do \
+  echo "$$patch"; patch -R -p1 -d $(1) --batch --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; done
+
 $(eval $(call stamp,frozen_source,$(sort $(wildcard rtl/*.sv rtl/models/*.sv)) $(FIX_PATCHES) $(FROZEN_SUMS)))
 $(FROZEN_RTL_FILES) &: $(STAMPS)/frozen_source.sum
 	rm -rf $(FROZEN_SRC)
 	mkdir -p $(FROZEN_SRC)
 	cp -r rtl $(FROZEN_SRC)/
-	{ for patch in $(call reverse,$(FIX_PATCHES)); do \
-	    echo "$$patch"; patch -R -p1 -d $(FROZEN_SRC) --batch --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
-	  done; cd $(FROZEN_SRC) && sha256sum --check --strict $(abspath $(FROZEN_SUMS)); } \
+	{ $(call take_back_fixes,$(FROZEN_SRC)); cd $(FROZEN_SRC) && sha256sum --check --strict $(abspath $(FROZEN_SUMS)); } \
 	  > $(BUILD_DIR)/logs/frozen_source.log 2>&1 || { cat $(BUILD_DIR)/logs/frozen_source.log; rm -rf $(FROZEN_SRC); false; }
 
 $(eval $(call stamp,synth,$(FROZEN_RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT)))

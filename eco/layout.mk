@@ -67,9 +67,7 @@ $(ECO_FIND_DIR)/src/patch.log: $(ECO_DIR)/stamps/eco_find_source.sum $(ECO_DESIG
 	rm -rf $(ECO_FIND_DIR)/src
 	mkdir -p $(ECO_FIND_DIR)/src $(ECO_FIND_DIR)/logs
 	cp -r $(ECO_SRC)/rtl $(ECO_FIND_DIR)/src/
-	for patch in $(call reverse,$(FIX_PATCHES)); do \
-	  echo "$$patch"; patch -R -p1 -d $(ECO_FIND_DIR)/src --batch --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
-	done > $@.new 2>&1 || (cat $@.new; false)
+	{ $(call take_back_fixes,$(ECO_FIND_DIR)/src); } > $@.new 2>&1 || (cat $@.new; false)
 	mv $@.new $@
 
 $(call eco_moved,$(call stamp,eco_find_synth,$(ECO_FIND_DIR)/src/patch.log $$(ECO_FIND_RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT)))
