@@ -6,7 +6,7 @@ from pathlib import Path
 import klayout.db as db
 import klayout.lay as lay
 
-from floorplan_image import read_def, read_sizes
+from floorplan_image import insert_layer, read_def, read_sizes
 
 KINDS = ("added", "removed", "resized", "moved")
 CHANGES = ("added", "resized", "moved")
@@ -182,19 +182,10 @@ def main():
     view.show_layout(layout, False)
     view.clear_layers()
     for name, (fill, frame, pattern) in STYLES.items():
-        node = lay.LayerPropertiesNode()
-        node.source = f"{layout.get_info(layers[name]).layer}/0@1"
-        node.fill_color = int(fill[1:], 16)
-        node.frame_color = int(frame[1:], 16)
-        node.dither_pattern = pattern
-        node.width = 2 if name == "zoom" else 1
-        view.insert_layer(view.end_layers(), node)
+        insert_layer(view, layout, layers[name], frame, fill, pattern, 2 if name == "zoom" else 1)
 
     # the text layer's frame color draws a dot at each text origin, here on white
-    node = lay.LayerPropertiesNode()
-    node.source = f"{layout.get_info(text_layer).layer}/0@1"
-    node.frame_color = 0xffffff
-    view.insert_layer(view.end_layers(), node)
+    insert_layer(view, layout, text_layer, "#ffffff")
     view.max_hier()
 
     frame = db.DBox(zoom.left - PAD * pixel, min(zoom.bottom - 2.5 * PAD * pixel, y),

@@ -13,6 +13,19 @@ PIN_GROUPS = [("phy_rx_data", "PHY receive"), ("phy_tx_data", "PHY transmit"), (
 TILE = 4.32
 
 
+def insert_layer(view, layout, layer, frame, fill=None, pattern=None, width=None):
+    """Draw a layer of the picture with colours given as #rrggbb; without a fill only its frame shows."""
+    node = lay.LayerPropertiesNode()
+    node.source = f"{layout.get_info(layer).layer}/0@1"
+    if fill is not None:
+        node.fill_color = int(fill[1:], 16)
+        node.dither_pattern = pattern
+    node.frame_color = int(frame[1:], 16)
+    if width is not None:
+        node.width = width
+    view.insert_layer(view.end_layers(), node)
+
+
 def read_sizes(paths):
     sizes = {}
     for path in paths:
@@ -203,17 +216,8 @@ def main():
         if name not in layers:
             continue
         fill, frame, pattern = styles[name]
-        node = lay.LayerPropertiesNode()
-        node.source = f"{layout.get_info(layers[name]).layer}/0@1"
-        node.fill_color = int(fill[1:], 16)
-        node.frame_color = int(frame[1:], 16)
-        node.dither_pattern = pattern
-        node.width = 1
-        view.insert_layer(view.end_layers(), node)
-    node = lay.LayerPropertiesNode()
-    node.source = f"{layout.get_info(text_layer).layer}/0@1"
-    node.frame_color = 0
-    view.insert_layer(view.end_layers(), node)
+        insert_layer(view, layout, layers[name], frame, fill, pattern, 1)
+    insert_layer(view, layout, text_layer, "#000000")
     view.max_hier()
 
     # the west margin is wide enough for its label
