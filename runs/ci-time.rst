@@ -330,3 +330,10 @@ of its clean checkout::
 The function step now measures coverage and mutants again (347 s), and the
 grade's flow step includes its fix (445 s). The clone's lock check had
 nothing to compare, because no locked copy of the limits lay beside it.
+
+Three later commits make one function serve where the patch finder, the make
+files and the picture scripts repeated code, with the patches, references,
+frozen sources and pictures unchanged. ``.ci/run`` from a fresh clone of
+``693bac6`` with an empty ``HOME`` then passed in 1,062 s (17 min 42 s), alone
+on the machine, every step passing and the twelve sums matching; its
+function step took 297 s, the base's layout step 394 s and the grade's 417 s.

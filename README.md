@@ -140,7 +140,11 @@ off** ([runs/release-1.4.rst](runs/release-1.4.rst)). Its checksums are in
 constraints and layout scripts are those of `001522c`; the commits between
 change the own equivalence check and its use in CI, a hand-off make fix,
 documents and records. The commits after `001522c` add records and
-documents only.
+documents, and three that make one function serve where the patch finder,
+the make files and the two picture scripts repeated code; the patches,
+references, frozen sources and pictures of the current build come out byte
+for byte the same after them, and CI passed on the last of them
+([runs/ci-time.rst](runs/ci-time.rst)).
 
 | level | `make signoff` of `7efd4fe` | release bars | own checks |
 |---|---|---|---|
