@@ -15,14 +15,6 @@ include tools/tools.mk
 # sources
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# the layouts of the released revisions are built from the RTL at netlist freeze: a copy of rtl/ with each fix made
-# after the freeze taken back, newest first (eco/fix/*.patch, each from the frozen RTL to rtl/, written by git diff),
-# and held to the sums of the frozen files (eco/fix/frozen_rtl.sha256, written by sha256sum at the freeze)
-FIX_PATCHES = $(sort $(wildcard eco/fix/*.patch))
-FROZEN_SUMS = eco/fix/frozen_rtl.sha256
-FROZEN_SRC = $(BUILD_DIR)/src
-FROZEN_RTL_FILES = $(patsubst rtl/%,$(FROZEN_SRC)/rtl/%,$(RTL_FILES))
-
 # platform
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -95,21 +87,7 @@ $(STAMPS)/$(1).sum: $(2) FORCE | $(BUILD_DIR)/logs
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
-# shell loop that takes every fix back in the copy of the sources in folder $(1), newest first
-take_back_fixes = for patch in $(call reverse,$(FIX_PATCHES)); do \
-  echo "$$patch"; patch -R -p1 -d $(1) --batch --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; done
-
-$(eval $(call stamp,frozen_source,$(sort $(wildcard rtl/*.sv rtl/models/*.sv)) $(FIX_PATCHES) $(FROZEN_SUMS)))
-$(FROZEN_RTL_FILES) &: $(STAMPS)/frozen_source.sum
-	rm -rf $(FROZEN_SRC)
-	mkdir -p $(FROZEN_SRC)
-	cp -r rtl $(FROZEN_SRC)/
-	{ $(call take_back_fixes,$(FROZEN_SRC)); cd $(FROZEN_SRC) && sha256sum --check --strict $(abspath $(FROZEN_SUMS)); } \
-	  > $(BUILD_DIR)/logs/frozen_source.log 2>&1 || { cat $(BUILD_DIR)/logs/frozen_source.log; rm -rf $(FROZEN_SRC); false; }
-
-$(eval $(call stamp,synth,$(FROZEN_RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT)))
-$(BUILD_DIR)/synth.v: private RTL_FILES := $(FROZEN_RTL_FILES)
+$(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT)))
 $(BUILD_DIR)/synth.v: $(STAMPS)/synth.sum
 	$(call timed,synth) $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD_DIR)/logs/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/synth.log; false)
 	@tail -1 $(BUILD_DIR)/reports/synth_summary.txt
@@ -197,4 +175,4 @@ endif
 -include checks/checks.mk
 
 # second revision (the starvation guard) and the hand-off views
--include eco/source.mk eco/layout.mk eco/fix.mk flow/handoff.mk
+-include eco/source.mk eco/layout.mk flow/handoff.mk

@@ -1,6 +1,5 @@
-# checks run on every landing: function with coverage, flow at full size with the fix carried into the frozen layouts,
-# layout and early sign-off, own checks, the speed grade's flow and layout checks, the second revision's flow, and the
-# released levels' checksums
+# checks run on every landing: function with coverage, flow at full size, layout and early sign-off, own checks, the
+# speed grade's flow and layout checks, the second revision's flow, and the released levels' checksums
 SIGNOFF = signoff run signoff/$(LEVEL).toml
 SIGNOFF_OUT = build/signoff
 
@@ -41,7 +40,7 @@ ci-model:
 ci-function:
 	$(call ci_timed,function) $(CI_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
 
-ci-flow: fix-final
+ci-flow: final
 
 ci-layout: ci-flow
 	$(call ci_timed,layout) $(CI_SIGNOFF) --only placement,macros,grid,routing,slack --out $(SIGNOFF_OUT)/ci_layout
@@ -50,40 +49,35 @@ ci-layout: ci-flow
 ci-early: repair | ci-flow
 	$(call ci_timed,early) $(CI_SIGNOFF) --early $(BUILD_DIR)/6_repair.def --out $(SIGNOFF_OUT)/ci_early
 
-# the tree, hold repair, scan reordering and the fix change the netlist after placement
+# the tree, hold repair and scan reordering change the netlist after placement
 ci-early-routed: ci-flow
-	$(call ci_timed,early-routed) $(CI_SIGNOFF) --early $(FIX_DIR)/final.def --out $(SIGNOFF_OUT)/ci_early_routed
+	$(call ci_timed,early-routed) $(CI_SIGNOFF) --early $(BUILD_DIR)/final.def --out $(SIGNOFF_OUT)/ci_early_routed
 
 ci-floorplan: repair | ci-flow
 	$(call ci_timed,floorplan) $(MAKE) --no-print-directory check
 
 ci-own: ci-flow
-	$(call ci_timed,own-checks) $(MAKE) --no-print-directory fix-own-checks
+	$(call ci_timed,own-checks) $(MAKE) --no-print-directory own-checks
 
-# the released levels rebuild byte for byte: the frozen base's final layout and netlist against the sums of release
-# 1.1, the frozen base's and the speed grade's against those of release 1.2, and from release 1.4 on the fixed levels
-# and the second revision against the newest release's
-FROZEN_SUMS_FILES = runs/release-1.1.sha256 runs/release-1.2.sha256
-RELEASED_SUMS = $(FROZEN_SUMS_FILES) $(wildcard runs/release-1.4.sha256)
+# the released levels rebuild byte for byte: the final layouts and netlists of the base, the second revision and the
+# speed grade against the sums of the newest release
+RELEASED_SUMS = runs/release-1.5.sha256
 ci-released: ci-flow ci-grade-flow ci-eco-flow
 	$(call ci_timed,released) sha256sum --check --strict $(RELEASED_SUMS)
 
-# writes the sums of the newest release, which ci-released holds the fixed levels and the second revision to; run
-# only on the build of a release
-NEWEST_SUMS ?= runs/release-1.4.sha256
+# writes the sums that ci-released holds the levels to; run only on the build of a release
 release-sums:
-	sha256sum $(FIX_DIR)/final.def $(FIX_DIR)/final.v $(GRADE_FIX_DIR)/final.def $(GRADE_FIX_DIR)/final.v \
-	  $(ECO_DIR)/final.def $(ECO_DIR)/final.v > $(NEWEST_SUMS)
+	sha256sum $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(ECO_DIR)/final.def $(ECO_DIR)/final.v \
+	  $(GRADE_DIR)/final.def $(GRADE_DIR)/final.v > $(RELEASED_SUMS)
 
 # the speed grade, in its own build folder with its own period and settings
 GRADE = smlc_1500
 GRADE_MAKE = $(MAKE) --no-print-directory LEVEL=$(GRADE)
 GRADE_DIR = build/$(GRADE)
-GRADE_FIX_DIR = build/$(GRADE)_fix
 GRADE_SIGNOFF = signoff run signoff/$(GRADE).toml -j $(THREADS)
 
 ci-grade-flow:
-	$(call ci_timed,grade-flow) $(GRADE_MAKE) fix-final
+	$(call ci_timed,grade-flow) $(GRADE_MAKE) final
 
 ci-grade-layout: ci-grade-flow
 	$(call ci_timed,grade-layout) $(GRADE_SIGNOFF) --only placement,macros,grid,routing,slack --out $(SIGNOFF_OUT)/ci_grade_layout
@@ -92,41 +86,40 @@ ci-grade-early: ci-grade-flow
 	$(call ci_timed,grade-early) $(GRADE_SIGNOFF) --early $(GRADE_DIR)/6_repair.def --out $(SIGNOFF_OUT)/ci_grade_early
 
 ci-grade-early-routed: ci-grade-flow
-	$(call ci_timed,grade-early-routed) $(GRADE_SIGNOFF) --early $(GRADE_FIX_DIR)/final.def --out $(SIGNOFF_OUT)/ci_grade_early_routed
+	$(call ci_timed,grade-early-routed) $(GRADE_SIGNOFF) --early $(GRADE_DIR)/final.def --out $(SIGNOFF_OUT)/ci_grade_early_routed
 
 # the grade's floorplan targets, its pins, keep-out and M9 straps against the base's final layout, and its insertion
 # delay at the port registers against the base's
 ci-grade-floorplan: ci-grade-flow ci-flow
-	$(call ci_timed,grade-floorplan) $(GRADE_DROP_IN)
+	$(call ci_timed,grade-floorplan) $(GRADE_MAKE) drop-in
 
 ci-grade-equiv: ci-grade-flow
-	$(call ci_timed,grade-equiv) $(GRADE_MAKE) fix-equiv fix-equiv-synth
+	$(call ci_timed,grade-equiv) $(GRADE_MAKE) equiv CHECKS_DIR=$(GRADE_DIR)/checks
 
-# the second revision on the fixed base, to its final database
+# the second revision on the base, to its final database
 ci-eco-flow: ci-flow
 	$(call ci_timed,eco-flow) $(MAKE) --no-print-directory eco-final
 
-# every level rebuilt from clean to GDS, the frozen layouts first and the fix and the second revision on them, then
-# the whole sign-off run and the own checks of each; every step runs, and the last line names those that failed
+# every level rebuilt from clean to GDS, the second revision on the base, then the whole sign-off run and the own
+# checks of each; every step runs, and the last line names those that failed
 SIGNOFF_ECO = signoff run signoff/smlc_eco.toml
 # --record here writes the grade's figures from the clean build, after a change of the grade's layout
 GRADE_SIGNOFF_FLAGS ?=
-# the fixed grade against the fixed base, with the grade's frozen placement
-GRADE_DROP_IN = $(GRADE_MAKE) drop-in DROP_IN_DIR=$(GRADE_FIX_DIR) DROP_IN_BASE=$(FIX_DIR)
+GRADE_OWN_CHECKS = $(GRADE_MAKE) own-checks CHECKS_DIR=$(GRADE_DIR)/checks
 
 signoff:
 	$(MAKE) clean
-	rm -rf $(ECO_DIR) $(GRADE_DIR) $(FIX_DIR) $(GRADE_FIX_DIR)
-	$(MAKE) final image fix-final fix-image
+	rm -rf $(ECO_DIR) $(GRADE_DIR)
+	$(MAKE) final image
 	$(MAKE) eco-final eco-image
-	$(GRADE_MAKE) final image fix-final fix-image
+	$(GRADE_MAKE) final image
 	@failed=""; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/$(LEVEL) || failed="$$failed $(LEVEL)"; \
-	$(MAKE) --no-print-directory fix-own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(SIGNOFF_ECO) --out $(SIGNOFF_OUT)/smlc_eco || failed="$$failed smlc_eco"; \
 	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
 	signoff run signoff/$(GRADE).toml $(GRADE_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(GRADE) || failed="$$failed $(GRADE)"; \
-	$(GRADE_MAKE) fix-own-checks || failed="$$failed $(GRADE)-own-checks"; \
-	$(GRADE_DROP_IN) || failed="$$failed $(GRADE)-drop-in"; \
+	$(GRADE_OWN_CHECKS) || failed="$$failed $(GRADE)-own-checks"; \
+	$(GRADE_MAKE) drop-in || failed="$$failed $(GRADE)-drop-in"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: no run failed; each verdict above says whether it is PASS or OPEN"

@@ -76,13 +76,13 @@ eco-own-checks:
 eco-four-state: eco-source
 	$(MAKE) --no-print-directory four-state FOUR_STATE_DESIGN=$(ECO_DESIGN) CHECKS_DIR=$(ECO_DIR)/checks
 
-# the clock tree and the synchronizers are frozen, so their reports are read from the frozen layout's folder
+# the clock tree and the synchronizers are the base's, frozen, so their reports are read from the base's folder
 eco-targets:
 	@test -f $(ECO_DIR)/final.def || { echo "targets: FAIL: $(ECO_DIR)/final.def does not exist"; false; }
 	rm -rf $(ECO_DIR)/checks/target_reports
 	mkdir -p $(ECO_DIR)/checks/target_reports
 	cp $(ECO_DIR)/reports/final_summary.txt $(ECO_DIR)/reports/scan_chains.txt $(ECO_DIR)/checks/target_reports/
-	cp $(ECO_TREE_DIR)/reports/scan_swap.txt $(ECO_TREE_DIR)/reports/cts_latency.txt $(ECO_TREE_DIR)/reports/cts_skew.txt \
+	cp $(ECO_BASE_DIR)/reports/scan_swap.txt $(ECO_BASE_DIR)/reports/cts_latency.txt $(ECO_BASE_DIR)/reports/cts_skew.txt \
 	  $(ECO_DIR)/checks/target_reports/
 	$(MAKE) --no-print-directory targets TARGETS_DEF=$(ECO_DIR)/final.def TARGETS_REPORTS=$(ECO_DIR)/checks/target_reports
 
@@ -92,7 +92,7 @@ LATENCY_CORNERS = slow fast
 LATENCY_REPORTS = $(foreach corner,$(LATENCY_CORNERS),$(BUILD_DIR)/reports/latency_$(corner).txt)
 DROP_IN_BASE ?= build/smlc
 DROP_IN_BASE_LEVEL ?= smlc
-# the grade's final layout; its placement is the frozen one in BUILD_DIR
+# the grade's final layout
 DROP_IN_DIR ?= $(BUILD_DIR)
 DROP_IN_TOLERANCE_PS ?= 5
 

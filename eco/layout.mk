@@ -1,18 +1,15 @@
-# second revision's layout: the patched RTL carried into the fixed base revision's routed database
-# the same rules carry the fix into each frozen layout (eco/fix.mk), with the base, its synthesis netlist and the
-# frozen layout that holds the clock tree and macro views given on make's command line
+# second revision's layout: the patched RTL carried into the base revision's routed database
 ECO_DIR ?= build/smlc_eco
 ECO_DESIGN ?= $(ECO_DIR)/design.json
-ECO_BASE_DIR ?= build/smlc_fix
-ECO_BASE_SYNTH ?= $(ECO_BASE_DIR)/reference.v
-ECO_TREE_DIR ?= build/smlc
+ECO_BASE_DIR ?= build/smlc
+ECO_BASE_SYNTH ?= $(ECO_BASE_DIR)/synth.v
 ECO_CELL_LIMIT ?= 300
-# new cells and nets of each ECO carry a prefix of its own, so that an ECO on a fixed layout meets no name of the fix
+# new cells and nets of the ECO carry a prefix of their own
 ECO_PREFIX ?= eco
 # options of the patch finder for this ECO
 ECO_PATCH_FLAGS ?=
 ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN) 2>/dev/null)
-ECO_MACRO_LEFS = $(foreach m,$(MACROS),$(ECO_TREE_DIR)/views/$(m).lef)
+ECO_MACRO_LEFS = $(foreach m,$(MACROS),$(ECO_BASE_DIR)/views/$(m).lef)
 ECO_CHECKS_DIR = $(ECO_DIR)/checks
 
 export ECO_BASE_DIR
@@ -46,62 +43,25 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/eco_synth.sum | $(ECO_DIR)/logs
 	  || (tail -20 $(ECO_DIR)/logs/eco_synth.log; false)
 	@tail -1 $(ECO_DIR)/reports/synth_summary.txt
 
-# The guard's patch is found between the frozen layout and a synthesis of the frozen RTL with the guard, as in
-# release 1.2, and carried by name to the fixed base, whose logic differs only in link_ctrl and tx. Found against a
-# synthesis of the fixed RTL with the guard, which builds the pick another way, the patch grew from 48 to 74 gates,
-# copied the cones of two queue registers, and missed setup by 618 ps before repair. The fix's own patch is found
-# against the layout that takes it (ECO_FIND_FROZEN empty).
-ECO_FIND_FROZEN ?= 1
-ifneq ($(ECO_FIND_FROZEN),)
-ECO_FIND_DIR = $(ECO_DIR)/frozen
-ECO_FIND_SYNTH = $(ECO_FIND_DIR)/synth.v
-ECO_FIND_LAYOUT = $(ECO_TREE_DIR)/final.v
-ECO_FIND_REFERENCE = $(ECO_TREE_DIR)/synth.v
-ECO_APPLY_LAYOUT = --apply-to $(ECO_BASE_DIR)/final.v
-ECO_APPLY_REFERENCE = --apply-to $(ECO_BASE_SYNTH)
-ECO_FIND_RTL_FILES = $(patsubst $(ECO_SRC)/rtl/%,$(ECO_FIND_DIR)/src/rtl/%,$(ECO_RTL_FILES))
-
-# the revision's sources with every fix after netlist freeze taken back, newest first
-$(call eco_moved,$(call stamp,eco_find_source,$(ECO_SRC)/stamps/eco_source.sum $(FIX_PATCHES)))
-$(ECO_FIND_DIR)/src/patch.log: $(ECO_DIR)/stamps/eco_find_source.sum $(ECO_DESIGN)
-	rm -rf $(ECO_FIND_DIR)/src
-	mkdir -p $(ECO_FIND_DIR)/src $(ECO_FIND_DIR)/logs
-	cp -r $(ECO_SRC)/rtl $(ECO_FIND_DIR)/src/
-	{ $(call take_back_fixes,$(ECO_FIND_DIR)/src); } > $@.new 2>&1 || (cat $@.new; false)
-	mv $@.new $@
-
-$(call eco_moved,$(call stamp,eco_find_synth,$(ECO_FIND_DIR)/src/patch.log $$(ECO_FIND_RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT)))
-$(ECO_FIND_SYNTH): private BUILD_DIR = $(ECO_FIND_DIR)
-$(ECO_FIND_SYNTH): private RTL_FILES = $(ECO_FIND_RTL_FILES)
-$(ECO_FIND_SYNTH): $(ECO_DIR)/stamps/eco_find_synth.sum | $(ECO_DIR)/logs
-	$(call timed,eco_find_synth) $(SYNTH) $(SYNTH_SCRIPT) > $(ECO_DIR)/logs/eco_find_synth.log 2>&1 \
-	  || (tail -20 $(ECO_DIR)/logs/eco_find_synth.log; false)
-	@tail -1 $(ECO_FIND_DIR)/reports/synth_summary.txt
-else
-ECO_FIND_SYNTH = $(ECO_DIR)/synth.v
-ECO_FIND_LAYOUT = $(ECO_BASE_DIR)/final.v
-ECO_FIND_REFERENCE = $(ECO_BASE_SYNTH)
-endif
-
 # the patch: which base nets take the new logic, which gates and registers that takes, and which gates go
-$(call eco_moved,$(call stamp,eco_patch,flow/eco_patch.py $(ECO_FIND_SYNTH) $$(ECO_FIND_LAYOUT) $$(ECO_BASE_DIR)/final.v))
+$(call eco_moved,$(call stamp,eco_patch,flow/eco_patch.py $(ECO_DIR)/synth.v $$(ECO_BASE_DIR)/final.v))
 $(ECO_DIR)/eco_patch.tcl: private BUILD_DIR = $(ECO_DIR)
 $(ECO_DIR)/eco_patch.tcl: $(ECO_DIR)/stamps/eco_patch.sum
-	$(call timed,eco_patch) python3 flow/eco_patch.py --layout $(ECO_FIND_LAYOUT) --synth $(ECO_FIND_SYNTH) \
-	  $(ECO_APPLY_LAYOUT) --lef $(CELL_LEFS) $(ECO_MACRO_LEFS) --liberty $(SLOW_LIBS) $(MACRO_LIBS) \
+	$(call timed,eco_patch) python3 flow/eco_patch.py --layout $(ECO_BASE_DIR)/final.v --synth $(ECO_DIR)/synth.v \
+	  --lef $(CELL_LEFS) $(ECO_MACRO_LEFS) --liberty $(SLOW_LIBS) $(MACRO_LIBS) \
 	  --prefix $(ECO_PREFIX) $(ECO_PATCH_FLAGS) --out $@ --report $(ECO_DIR)/reports/eco_patch.txt > $(ECO_DIR)/logs/eco_patch.log 2>&1 \
 	  || (tail -20 $(ECO_DIR)/logs/eco_patch.log; false)
 	@tail -1 $(ECO_DIR)/logs/eco_patch.log
 
-# the synthesis netlist that sign-off compares the layout with: the base's own synthesis netlist (for the guard, the
-# fixed base's reference) with the same kind of patch, so that every gate outside the change's cone is the base's.
+# the synthesis netlist that sign-off compares the layout with: the base's own synthesis netlist with the same kind of
+# patch, so that every gate outside the guard's cone is the base's.
 # A flat resynthesis rebuilds gates far from the change, and sign-off's proof could not decide three CRC registers
 # against it. The netlist stands only once the equivalence checker proves it equal to the patched RTL.
-$(call eco_moved,$(call stamp,eco_reference,flow/eco_patch.py $(ECO_FIND_SYNTH) $$(ECO_FIND_REFERENCE) $$(ECO_BASE_SYNTH) \
+$(call eco_moved,$(call stamp,eco_reference,flow/eco_patch.py $(ECO_DIR)/synth.v $$(ECO_BASE_SYNTH) \
   $$(ECO_RTL_FILES) checks/checks.mk))
 $(ECO_DIR)/reference.v: $(ECO_DIR)/stamps/eco_reference.sum | $(ECO_DIR)/logs
 	rm -f $@
-	python3 flow/eco_patch.py --layout $(ECO_FIND_REFERENCE) --synth $(ECO_FIND_SYNTH) $(ECO_APPLY_REFERENCE) \
+	python3 flow/eco_patch.py --layout $(ECO_BASE_SYNTH) --synth $(ECO_DIR)/synth.v \
 	  --lef $(CELL_LEFS) $(ECO_MACRO_LEFS) --liberty $(SLOW_LIBS) $(MACRO_LIBS) \
 	  --prefix $(ECO_PREFIX) $(ECO_PATCH_FLAGS) --netlist $@ --report $(ECO_DIR)/reports/reference_patch.txt > $(ECO_DIR)/logs/eco_reference.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/eco_reference.log; rm -f $@; false; }
@@ -123,8 +83,6 @@ $(eval $(call eco_stage,reports/antenna_summary.txt,$(ECO_DIR)/8_route.odb,anten
 $(eval $(call eco_stage,9_fill.odb,$(ECO_DIR)/8_route.odb,fill,$(ECO_DIR)/reports/antenna_summary.txt \
   $(ECO_DIR)/reports/eco_counts.txt))
 $(eval $(call eco_stage,final.odb,$(ECO_DIR)/9_fill.odb,final,))
-# a grade's own final input is its threshold swap, which an ECO does not repeat
-$(ECO_DIR)/final.odb: private FINAL_INPUT = 9_fill
 
 # added and moved cells against the limit, counted on every call; over it, the report is kept under another name
 # and the flow stops before fill, which reads the report by content
@@ -168,9 +126,7 @@ eco-scan-shift: $(ECO_DIR)/final.odb
 ECO_EQUIV = $(MAKE) --no-print-directory equiv RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DESIGN=$(ECO_DESIGN) \
   EQUIV_SYNTH_NETLIST=$(ECO_DIR)/synth.v
 
-# The final netlist is proved equal to the reference netlist, and the reference (make eco-equiv-synth) equal to the
-# RTL. A direct proof of the fixed base's final netlist against the fixed RTL, with hints from a synthesis of that
-# RTL, ended undecided after 823 s, since the netlist comes from the frozen synthesis and the hints fit another.
+# the final netlist is proved equal to the reference netlist, and the reference (make eco-equiv-synth) equal to the RTL
 eco-equiv: $(ECO_DIR)/final.odb $(ECO_DIR)/reference.v
 	$(MAKE) --no-print-directory equiv-netlist EQUIV_DESIGN=$(ECO_DESIGN) EQUIV_GOLDEN=$(ECO_DIR)/reference.v \
 	  EQUIV_NETLIST=$(ECO_DIR)/final.v EQUIV_DIR=$(ECO_CHECKS_DIR)/equiv
@@ -179,5 +135,5 @@ eco-equiv-synth: $(ECO_DIR)/reference.v
 	$(ECO_EQUIV) EQUIV_NETLIST=$(ECO_DIR)/reference.v EQUIV_DIR=$(ECO_CHECKS_DIR)/equiv_synth
 
 # the floorplan is frozen, so the revision's floorplan settings are the base's
-$(ECO_DIR)/reports/floorplan_settings.json: $(ECO_TREE_DIR)/reports/floorplan_settings.json | $(ECO_DIR)/logs
+$(ECO_DIR)/reports/floorplan_settings.json: $(ECO_BASE_DIR)/reports/floorplan_settings.json | $(ECO_DIR)/logs
 	cp $< $@

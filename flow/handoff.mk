@@ -6,10 +6,6 @@ HANDOFF_MODES = func shift
 # the timing model's arcs agree with the flat block's to within this many ps
 HANDOFF_TOLERANCE = 1.0
 
-# the base and the grade hand off their frozen layouts with the fix carried in (eco/fix.mk)
-HANDOFF_FOLDERS = smlc=smlc_fix smlc_1500=smlc_1500_fix
-handoff_folder = $(HANDOFF_ROOT)/$(or $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_FOLDERS))),$(1))
-
 # speed grades of the base, each with a make include of its own level (flow/smlc_1500.mk)
 HANDOFF_GRADES = smlc_1500
 HANDOFF_BASE = smlc
@@ -31,7 +27,7 @@ handoff_stamp = $(eval $(subst $(STAMPS)/,$(1)/stamps/,$(call stamp,$(2),$(3))))
 # the views' stamps sum only these settings, and the period only for a grade, so that a make at any level finds the
 # views of every revision current
 HANDOFF_SETTINGS = DESIGN PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS SDC_FILE SHIFT_SDC_FILE
-$(foreach revision,$(REVISIONS),$(eval $(call handoff_folder,$(revision))/handoff_work/stamps/%.sum: private SETTINGS := \
+$(foreach revision,$(REVISIONS),$(eval $(HANDOFF_ROOT)/$(revision)/handoff_work/stamps/%.sum: private SETTINGS := \
   $(foreach name,$(HANDOFF_SETTINGS) $(if $(filter $(revision),$(HANDOFF_GRADES)),LINK_PERIOD_PS),$(name)=$($(name)))))
 
 # a grade's sessions run at the period that its level sets, and the others never at one from the caller's environment
@@ -141,8 +137,7 @@ $(4)/lef_check.txt: $(3)/$(DESIGN).lef $(3)/$(DESIGN)_pins.csv $(2)/reports/floo
 endef
 
 # revision $(1) in its folders under $(2), made by target $(3)
-handoff_revision_under = $(call handoff_revision,$(1),$(call handoff_folder,$(1)),$(call handoff_folder,$(1))/handoff,$(strip \
-  $(call handoff_folder,$(1)))/handoff_work,$(3))
+handoff_revision_under = $(call handoff_revision,$(1),$(2)/$(1),$(2)/$(1)/handoff,$(2)/$(1)/handoff_work,$(3))
 
 $(foreach revision,$(filter-out $(HANDOFF_GRADES),$(REVISIONS)),\
   $(eval $(call handoff_revision_under,$(revision),$(HANDOFF_ROOT),handoff-$(revision))))
@@ -158,12 +153,11 @@ handoff-views-$(1):
 	+$(MAKE) --no-print-directory LEVEL=$(1) HANDOFF_ROOT=$(HANDOFF_ROOT) handoff-views-$(1)
 endif
 
-handoff-$(1): $(call handoff_folder,$(1))/handoff_work/compare_check.txt
-	@echo "handoff-$(1): views in $(call handoff_folder,$(1))/handoff, a drop-in for those of $(HANDOFF_BASE)"
+handoff-$(1): $(HANDOFF_ROOT)/$(1)/handoff_work/compare_check.txt
+	@echo "handoff-$(1): views in $(HANDOFF_ROOT)/$(1)/handoff, a drop-in for those of $(HANDOFF_BASE)"
 
-$(call handoff_folder,$(1))/handoff_work/compare_check.txt: handoff-$(HANDOFF_BASE) handoff-views-$(1) flow/handoff.py
-	python3 flow/handoff.py compare --base $(call handoff_folder,$(HANDOFF_BASE))/handoff \
-	  --grade $(call handoff_folder,$(1))/handoff \
+$(HANDOFF_ROOT)/$(1)/handoff_work/compare_check.txt: handoff-$(HANDOFF_BASE) handoff-views-$(1) flow/handoff.py
+	python3 flow/handoff.py compare --base $(HANDOFF_ROOT)/$(HANDOFF_BASE)/handoff --grade $(HANDOFF_ROOT)/$(1)/handoff \
 	  --design $(DESIGN) --models $(HANDOFF_MODELS) --clock link_clk --tolerance $(HANDOFF_LATENCY_TOLERANCE) \
 	  > $$@ || (cat $$@; rm -f $$@; false)
 	@tail -1 $$@

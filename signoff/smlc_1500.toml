@@ -6,16 +6,12 @@ include = "signoff/smlc_1500.limits.toml"
 design = "build/smlc_1500/design.json"
 patience = 3
 
-# The layout is the frozen layout in $frozen with the fix of the refusal after a link-response carried in as a
-# functional ECO (eco/fix.mk). synth is the frozen synthesis netlist with the same patch (flow/eco_patch.py), which
-# make keeps only once the equivalence checker has proved it equal to the fixed RTL.
 [vars]
-build = "build/smlc_1500_fix"
-frozen = "build/smlc_1500"
+build = "build/smlc_1500"
 stage = "final"
 
 [files]
-synth = "$build/reference.v"
+synth = "$build/synth.v"
 def = "$build/$stage.def"
 gds = "$build/final.gds"
 
@@ -32,12 +28,12 @@ vars = { LINK_PERIOD_PS = "666.7" }
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
-lef = "$frozen/views/fakeregfile_128x64.lef"
+lef = "$build/views/fakeregfile_128x64.lef"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
-lef = "$frozen/views/fakeregfile_64x64.lef"
+lef = "$build/views/fakeregfile_64x64.lef"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -107,11 +103,3 @@ scheme = "other"
 from = ["link_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "reset assertion through the synchronizer's asynchronous clear: each flop it reaches is being reset while the reset is held, and release is synchronous"
-
-# What the fix keeps of the grade's frozen layout, as for the base (signoff/smlc.toml). The fix adds no register.
-[frozen]
-start = "$frozen/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M8", "V7", "M9", "V8"]
-except = ["_066548_", "_066675_", "_082581_", "_082582_", "_082583_", "_082584_", "_082585_", "_082586_", "_082587_", "_082588_", "_082589_", "_082590_", "_082591_", "_082592_", "_082593_", "_082594_", "_082595_", "_082596_", "_082597_", "_082598_", "_082601_", "_082602_", "_082603_", "_082604_", "_082605_", "_082606_", "_082607_", "_082608_", "_082609_", "_082610_", "_082611_", "_082612_", "_082613_", "_082614_", "_082615_", "_082616_", "_082617_", "_082618_", "_082619_", "_082620_", "_082621_", "_082622_", "_082623_", "_082624_", "_082625_", "_082626_", "_082627_", "_082628_", "_082629_", "_082630_", "_082631_", "_082632_", "_082633_", "_082634_", "_082635_", "_082636_", "_082637_", "_082638_", "_082639_", "_082640_", "_082641_", "_082642_", "_082701_", "_082711_", "_082713_", "_095090_", "_095094_", "_095108_", "_095109_", "_095110_", "_095112_", "_102176_", "_102910_", "_103702_", "_106698_", "_106699_"]
-reason = "gates of the frozen link controller and transmitter logic that the fix leaves without loads and removes; they are the removed lines of build/smlc_1500_fix/reports/eco_counts.txt, and must be renewed from it whenever the frozen layout or the fix changes"

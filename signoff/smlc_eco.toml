@@ -5,14 +5,12 @@ include = "signoff/smlc.limits.toml"
 design = "build/smlc_eco/design.json"
 patience = 3
 
-# the fixed base revision's build folder, and the frozen layout that holds its macro views; a copy of either serves
-# as well (-D base=FOLDER)
+# the base revision's build folder; a copy of it serves as well (-D base=FOLDER)
 [vars]
-base = "build/smlc_fix"
-frozen = "build/smlc"
+base = "build/smlc"
 
-# synth is the fixed base revision's reference netlist with the guard's patch applied (flow/eco_patch.py), so that
-# every gate outside the guard's cone is the base's own; make builds it only once the equivalence checker has proved it
+# synth is the base revision's synthesis netlist with the guard's patch applied (flow/eco_patch.py), so that every
+# gate outside the guard's cone is the base's own; make builds it only once the equivalence checker has proved it
 # equal to the patched RTL (make eco-equiv-synth). The flat resynthesis of the patched RTL (build/smlc_eco/synth.v)
 # serves only to find the patch.
 [files]
@@ -31,12 +29,12 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
-lef = "$frozen/views/fakeregfile_128x64.lef"
+lef = "$base/views/fakeregfile_128x64.lef"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
-lef = "$frozen/views/fakeregfile_64x64.lef"
+lef = "$base/views/fakeregfile_64x64.lef"
 
 [[inserted]]
 hold = { scan_en = 0 }
