@@ -51,7 +51,7 @@ KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 timed = /usr/bin/time -f "%e s %M KB" -o $(BUILD_DIR)/logs/$(1).time
 STAGES = synth floorplan pdn scan place repair cts shift route antenna fill swap final gds
 
-.PHONY: all $(STAGES) times image check path-causes grid-study clean FORCE
+.PHONY: all $(STAGES) times image check path-causes grid-study port-latency clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -158,6 +158,13 @@ grid-study:
 	  GRID_OUT=$(BUILD_DIR)/reports/grid_study_$(GRID_NET).txt $(PNR) flow/grid_study.tcl > $(BUILD_DIR)/logs/grid_study.log 2>&1 \
 	  || (tail -20 $(BUILD_DIR)/logs/grid_study.log; false)
 	@cat $(BUILD_DIR)/reports/grid_study_$(GRID_NET).txt
+
+# mean link_clk arrival at the PHY and AXI port registers of the filled layout, late at the slow corner and early at the
+# fast one, as a speed grade's swap stage measures it; on the base this gives the grade's port_latency_targets
+port-latency: $(BUILD_DIR)/9_fill.odb
+	$(PNR) -log $(BUILD_DIR)/logs/port_latency.log flow/port_latency_report.tcl > /dev/null 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/logs/port_latency.log; false)
+	@cat $(BUILD_DIR)/reports/port_latency.txt
 
 times:
 	@for stage in $(STAGES); do test -f $(BUILD_DIR)/logs/$$stage.time && echo "$$stage $$(cat $(BUILD_DIR)/logs/$$stage.time)"; done; true
