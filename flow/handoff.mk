@@ -105,9 +105,9 @@ $(eval $(call handoff_sdc,$(1),shift,$(SHIFT_SDC_FILE),$(3),$(4)))
 $(call handoff_copy,$(1),scan_chains,$(2)/reports/scan_chains.txt,$(3)/$(DESIGN)_scan_chains.txt,$(3),$(4))
 
 $(call handoff_stamp,$(4),handoff_$(1)_lef,$(2)/final.odb flow/handoff_lef.tcl)
-$(3)/$(DESIGN).lef: $(4)/stamps/handoff_$(1)_lef.sum | $(3) $(4)
-	HANDOFF_SOURCE=$(2) HANDOFF_LEF=$$@ $$(PNR) -log $(4)/lef.log flow/handoff_lef.tcl > /dev/null 2>&1 \
-	  || (tail -20 $(4)/lef.log; false)
+$(3)/$(DESIGN).lef $(4)/lef_keepout.txt &: $(4)/stamps/handoff_$(1)_lef.sum | $(3) $(4)
+	HANDOFF_SOURCE=$(2) HANDOFF_LEF=$(3)/$(DESIGN).lef HANDOFF_WORK=$(4) $$(PNR) -log $(4)/lef.log flow/handoff_lef.tcl \
+	  > /dev/null 2>&1 || (tail -20 $(4)/lef.log; false)
 
 $(call handoff_stamp,$(4),handoff_$(1)_pins,$(2)/final.odb flow/pin_order.tcl)
 $(3)/$(DESIGN)_pins.csv: $(4)/stamps/handoff_$(1)_pins.sum | $(3) $(4)
@@ -129,10 +129,12 @@ $(4)/timing_check.txt: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOF
 	python3 flow/handoff.py timing --work $(4) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
 	  --tolerance $(HANDOFF_TOLERANCE) --out $$@ || (rm -f $$@; false)
 
-$(4)/lef_check.txt: $(3)/$(DESIGN).lef $(3)/$(DESIGN)_pins.csv $(2)/reports/floorplan_settings.json flow/handoff.py
+$(4)/lef_check.txt: $(3)/$(DESIGN).lef $(4)/lef_keepout.txt $(3)/$(DESIGN)_pins.csv \
+  $(2)/reports/floorplan_settings.json flow/handoff.py
 	python3 flow/handoff.py lef --lef $(3)/$(DESIGN).lef --pins $(3)/$(DESIGN)_pins.csv \
 	  --settings $(2)/reports/floorplan_settings.json --edge-layers N=M5 S=M5 W=M4 --supply-layer M9 \
-	  --covered M1 M2 M3 M4 M5 M6 M7 M8 M9 > $$@ || (cat $$@; rm -f $$@; false)
+	  --covered M1 M2 M3 M4 M5 M6 M7 M8 M9 --keepout-layers $(4)/lef_keepout.txt --keepout-open M1 M2 M3 M4 M5 \
+	  > $$@ || (cat $$@; rm -f $$@; false)
 	@tail -1 $$@
 endef
 

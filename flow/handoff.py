@@ -287,13 +287,37 @@ def read_lef(path):
     return size, pins, obstructions
 
 
-def covers(rects, width, height):
-    xs = sorted({0.0, width, *(x for rect in rects for x in (rect[0], rect[2]))})
-    ys = sorted({0.0, height, *(y for rect in rects for y in (rect[1], rect[3]))})
+# whether the rects cover box, leaving out the part of it in hole
+def covers(rects, box, hole=None):
+    filled = rects + ([hole] if hole else [])
+    xs = sorted({box[0], box[2], *(x for rect in filled for x in (rect[0], rect[2]))})
+    ys = sorted({box[1], box[3], *(y for rect in filled for y in (rect[1], rect[3]))})
     grid = numpy.zeros((len(xs) - 1, len(ys) - 1), dtype=bool)
-    for x1, y1, x2, y2 in rects:
+    for x1, y1, x2, y2 in filled:
         grid[xs.index(x1):xs.index(x2), ys.index(y1):ys.index(y2)] = True
-    return grid[xs.index(0.0):xs.index(width), ys.index(0.0):ys.index(height)].all()
+    return grid[xs.index(box[0]):xs.index(box[2]), ys.index(box[1]):ys.index(box[3])].all()
+
+
+def overlaps(rect, box):
+    return rect[2] > box[0] and rect[0] < box[2] and rect[3] > box[1] and rect[1] < box[3]
+
+
+# the keep-out as the layout has it, and the metal layers that the block's wires cross it on
+def read_keepout(path):
+    box = None
+    crossed = {}
+    with open(path) as report:
+        for number, line in enumerate(report, 1):
+            fields = line.split()
+            if fields[:1] == ["keepout"] and len(fields) == 5:
+                box = tuple(float(value) for value in fields[1:])
+            elif len(fields) == 3 and fields[2].isdigit():
+                crossed.setdefault(fields[0], {})[fields[1]] = int(fields[2])
+            else:
+                raise ValueError(f"{path}:{number}: can't read '{line.rstrip()}'")
+    if not box:
+        raise ValueError(f"{path}: no keepout line")
+    return box, crossed
 
 
 # LEF abstract against the pin order and the floorplan's pin sides
@@ -303,7 +327,8 @@ def check_lef(args):
     if not size:
         return fail(f"{args.lef}: no SIZE")
     width, height = size
-    sides = json.load(open(args.settings))["pin_sides"]
+    settings = json.load(open(args.settings))
+    sides = settings["pin_sides"]
     layers = dict(item.split("=") for item in args.edge_layers)
     edge_names = {"N": "north", "S": "south", "W": "west", "E": "east"}
     with open(args.pins) as file:
@@ -336,10 +361,34 @@ def check_lef(args):
         if not pin or pin["use"] != use or {layer for layer, _ in pin["rects"]} != {args.supply_layer}:
             failures += fail(f"{name}: wanted a {use} pin on {args.supply_layer}")
 
+    # every layer in use is blocked outside the keep-out, and inside it exactly the layers that the block's wires cross
+    side = settings["keepout_um"]
+    keepout = (round(width - side, 6), 0.0, width, side)
     for layer in args.covered:
-        if not covers(obstructions.get(layer, []), width, height):
-            failures += fail(f"obstructions on {layer} don't cover the block")
+        if not covers(obstructions.get(layer, []), (0.0, 0.0, width, height), keepout):
+            failures += fail(f"obstructions on {layer} don't cover the block outside the keep-out")
+    try:
+        layout_keepout, crossed = read_keepout(args.keepout_layers)
+    except (OSError, ValueError) as error:
+        return fail(str(error))
+    if any(abs(edge - wanted) > 0.0005 for edge, wanted in zip(layout_keepout, keepout)):
+        failures += fail(f"the layout's keep-out is {layout_keepout}, the floorplan's {keepout}")
+    for layer in args.keepout_open:
+        if layer in crossed:
+            failures += fail(f"the layout has {sum(crossed[layer].values())} shapes on {layer} in the keep-out, "
+                             f"which must stay open on {' '.join(args.keepout_open)}")
+    for layer in sorted(set(obstructions) | set(crossed)):
+        rects = obstructions.get(layer, [])
+        if layer in crossed and not covers(rects, keepout):
+            failures += fail(f"obstructions on {layer} don't cover the keep-out, which the block crosses on it")
+        elif layer not in crossed and any(overlaps(rect, keepout) for rect in rects):
+            failures += fail(f"obstructions on {layer} reach into the keep-out, where the block has nothing on it")
+
     print(f"{args.lef}: {width} x {height} um, {len(signals)} signal pins, obstructions on {sorted(obstructions)}")
+    blocked = sorted(layer for layer, rects in obstructions.items() if covers(rects, keepout))
+    clear = sorted(layer for layer, rects in obstructions.items() if not any(overlaps(rect, keepout) for rect in rects))
+    print(f"{args.lef}: keep-out {side:.3f} um square, crossed on {sorted(crossed)} in the layout, obstructed on "
+          f"{blocked} and open on {clear} in the abstract")
     print(f"{args.lef}: {'FAIL' if failures else 'pass'}, {failures} faults")
     return 1 if failures else 0
 
@@ -515,6 +564,8 @@ def main():
     lef.add_argument("--edge-layers", nargs="+", required=True)
     lef.add_argument("--supply-layer", required=True)
     lef.add_argument("--covered", nargs="+", required=True)
+    lef.add_argument("--keepout-layers", required=True)
+    lef.add_argument("--keepout-open", nargs="+", required=True)
     period = commands.add_parser("period")
     period.add_argument("--sdc", required=True)
     period.add_argument("--period-ps", type=float, required=True)
