@@ -263,7 +263,8 @@ The run records are delivered with the views.
      - all
      - abstract written from the final database, with the outline, the
        signal pins on their edges, ``VDD`` and ``VSS`` on the M9 straps, and
-       obstructions over the whole outline on every layer in use
+       obstructions on every layer in use over the whole outline except the
+       keep-out, which is open on M1 to M5 (LEF abstract)
    * - ``smlc_slow.lib``
      - slow (SS, 0.63 V, 100 C)
      - timing model of functional mode, written in a session with only the
@@ -478,20 +479,76 @@ In the flat block 673 drivers have no parasitics. Each is the carry output
 LEF abstract
 ~~~~~~~~~~~~
 
-Each build also reads the LEF back. Every signal pin must be a single shape
-on the die edge that the floorplan assigns to its port, on M5 at the north
-and south edges and on M4 at the west edge, at the position and layer of the
-pin order file. ``VDD`` and ``VSS`` must be M9 pins, and the obstructions on
-M1 to M9 must cover the whole outline. On the base revision of commit
-87b853d the 798 signal pins (434 north, 261 south, 103 west) passed.
+Outside the keep-out, every layer that the block uses (M1 to M9 and the
+threshold implant layers) is obstructed over the whole outline, and the top
+connects to the pins only. Over the keep-out, a layer is obstructed on the
+whole square if the block's metal crosses the square on that layer, and is
+open otherwise. The layers are found in the final database when the abstract
+is written, from the signal wires and the power grid, vias included. A layer
+is blocked on the whole square rather than around each wire, because the
+router places the few signal wires that cross the square anew in every
+layout, and the abstract should not change with them.
 
-The abstract does not leave the keep-out open. It is part of the
-rectangular outline and is obstructed on every layer like the rest, because
-the block's M6, M8 and M9 straps and its M6 and M7 signals cross it. The
-block keeps M1 to M5 free there, but a top that places the PLL in the
-keep-out needs an abstract with the keep-out cut from the outline or opened
-on M1 to M5, which is not delivered. The abstract has no antenna values on
-its pins, so the top's antenna check does not see the gates behind them.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Crossing the keep-out
+     - Over the keep-out
+   * - M1 to M5, implant layers
+     - nothing
+     - open
+   * - M6, M7
+     - signal wires, grid straps
+     - obstructed
+   * - M8
+     - grid straps
+     - obstructed
+   * - M9
+     - grid straps, which are the ``VDD`` and ``VSS`` pins
+     - obstructed
+
+The PLL and its clamp can therefore be placed in the square and wired on M1
+to M5. Since M6 to M9 are obstructed over all of it, every wire to the PLL,
+its supply included, must enter the square on M1 to M5 across its south or
+east edge, which lie on the block's outline. Cut layers carry no
+obstructions anywhere, since a via needs metal on a layer beside it.
+
+Each build reads the LEF back. Every signal pin must be a single shape on
+the die edge that the floorplan assigns to its port, on M5 at the north and
+south edges and on M4 at the west edge, at the position and layer of the pin
+order file. ``VDD`` and ``VSS`` must be M9 pins. The obstructions on M1 to M9
+must cover the outline outside the keep-out. Over the keep-out, every layer
+that the final database has metal on must be obstructed on the whole square,
+no other layer may be obstructed there, and the database must have no metal
+on M1 to M5 there. The square's side comes from the floorplan settings and
+its position from the layout's placement blockage, and the two must agree.
+The result is ``lef_check.txt`` in the revision's work folder, beside
+``lef_keepout.txt`` with the shapes of each layer found in the square.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shapes in the keep-out
+     - ``smlc``
+     - ``smlc_1500``
+   * - M6, signal wires and grid
+     - 18 and 80
+     - 10 and 80
+   * - M7, signal wires and grid
+     - 18 and 104
+     - 10 and 104
+   * - M8, grid
+     - 72
+     - 72
+   * - M9, grid
+     - 40
+     - 40
+
+Both abstracts passed, with 798 signal pins each (434 north, 261 south, 103
+west), and they are the same file. The grade's comparison with the base
+leaves the obstructions out. The abstract has no antenna values on its pins,
+so the top's antenna check does not see the gates behind them.
 
 Hold margins
 ~~~~~~~~~~~~
