@@ -36,9 +36,10 @@ with the core margin m = 1.08 um. The core is then rounded up to whole sites
    * - core
      - 208.224 x 138.240 um, 1.08 um inside the die
    * - keep-out
-     - 42.066 um square in the southeast corner of the die
+     - 42.120 um square in the southeast corner of the die, a fifth of the
+       die width rounded up to whole sites and rows (780 sites, 156 rows)
    * - core less the keep-out
-     - 27,105 um2
+     - 27,101 um2
    * - utilization at the floorplan
      - 62.9%, the core being rounded up to whole sites and rows
 

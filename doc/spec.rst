@@ -620,7 +620,7 @@ floorplan stage solves for the 3:2 die whose core, 1.08 um inside it, less
 the keep-out square of a fifth of the die width, is 63% full, and rounds the
 core up to whole sites and rows. That gives a core of 208.224 x 138.240 um
 and a die of 210.384 x 140.400 um (29,538 um\ :sup:`2`) with a keep-out of
-42.066 um, and these are now fixed in the flow's settings. Later RTL changes
+42.120 um, and these are now fixed in the flow's settings. Later RTL changes
 need a reason from a report, a review or a failing test, named in the commit.
 
 Port budgets
