@@ -932,9 +932,10 @@ grant in which the gates are open, so a status or acknowledgement that the
 symbol-due gate waits for delays it as it delays any pick, and the count
 survives the wait.
 
-With class 3 and one lower class both busy, the lower class therefore gets
-at least one grant in every 17 while the gates are open. Lines of one ID and
-kind share one class queue, so the guard never changes their order on the
-link. The guard serves only the highest waiting lower class. While class 2
-also has lines waiting, every guard slot goes to class 2, and classes 1 and
-0 wait for as long as classes 3 and 2 have lines, as in the base revision.
+While the head of one lower class can go in every cycle, the lower class
+therefore gets at least one grant in every 17 while the gates are open.
+Lines of one ID and kind share one class queue, so the guard never changes
+their order on the link. The guard serves only the highest waiting lower
+class. While class 2 also has lines waiting, every guard slot goes to class
+2, and classes 1 and 0 wait for as long as classes 3 and 2 have lines, as in
+the base revision.
