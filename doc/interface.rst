@@ -355,7 +355,10 @@ ignore writes.
      - 0x00000010
      - [1:0] link state (0 reset or initialisation, 1 up, 2 recovery),
        [3:2] power state (0 active, 1 standby, 2 sleep, 3 in transition),
-       [4] link domain in reset
+       [4] link domain in reset. Recovery is shown from a
+       packet-not-accepted received or a packet timeout until the
+       link-response is taken, and not while the receiver of ``smlc`` is
+       error-stopped.
    * - 0x024
      - ``EVENTS``
      - W1C
@@ -378,13 +381,13 @@ ignore writes.
      - RO
      - 0
      - [15:0] received flits with a packet-retry that is acted on (link
-       rule 8), saturating
+       rule 8), before the link is up too, saturating
    * - 0x038
      - ``NOT_ACCEPTED``
      - RO
      - 0
      - [15:0] received flits with a packet-not-accepted that is acted on,
-       saturating
+       before the link is up too, saturating
    * - 0x03C
      - ``TIMEOUTS``
      - RO
@@ -585,9 +588,12 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
    the link-response.
 4. **Retry.** A receiver with no buffer for a packet (``smlc``: no free ROB
    line for a read response) sends packet-retry with its ackID, and then
-   discards every packet until that ackID arrives again. A packet-accepted
-   still waiting to be sent is dropped, because packet-retry(n)
-   acknowledges every packet before n. A sender that
+   discards every packet until that ackID arrives again. While ``smlc``
+   waits for it, a read response with another ackID is discarded without
+   error whatever its CRC-16, and a write response or control flit that
+   fails its CRC-16, or a type-11 flit, is refused as in rule 5. A
+   packet-accepted still waiting to be sent is dropped, because
+   packet-retry(n) acknowledges every packet before n. A sender that
    receives packet-retry(n) frees the slots before n and resends from n.
    ``smlc`` ignores a packet-retry that names no packet it has sent and not
    yet seen acknowledged, and after a packet-retry with buffer count 0 it
@@ -619,6 +625,8 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
    link-request, in initialisation too. A packet-not-accepted or
    packet-retry that ``smlc`` raises after it has answered a link-request
    leaves after the copies of its link-response, where the die acts on it.
+   After a link-response with buffer count 0 ``smlc`` resends nothing until
+   a symbol brings a count above 0, as after packet-retry (rule 4).
 6. **Five copies.** link-request and link-response are each sent in five
    consecutive identical control flits, in symbol slot 0 with the other
    slots empty. The copies of a burst are identical even when the sender's
@@ -635,7 +643,8 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
    unless the receiver is in error-stopped or the flit has type 11.
    ``smlc`` acts on them also when the header then fails its CRC-16 or its
    ackID check, and before the link is up.
-9. **Timeout.** Each packet has a send time. When the oldest unacknowledged
+9. **Timeout.** Each packet has a send time, which every send of it, a
+   resend included, sets again. When the oldest unacknowledged
    packet is older than ``TIMEOUT`` cycles, the sender sends link-request
    (input-status) and continues as in rule 5. If no link-response arrives
    within ``TIMEOUT`` cycles, it sends link-request again. Each timeout,
@@ -648,14 +657,17 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
     newest is sent), or when a status is owed because its buffer count has
     risen from 0 or the power state has returned to active. A resend waits
     for a due status only from 250 flits. At most 254 flits pass between
-    status symbols on ``phy_tx_data``. A control flit from ``smlc`` carries
-    a status whenever 192 flits have passed, and always while the power
-    state is not active. A link-request copy counts as a status, and a
-    link-response copy does not. While a receiver is in error-stopped, its
-    side sends packet-not-accepted in place of each status symbol, and that
-    symbol counts for the interval. ``smlc`` then lets its link-request
-    copies leave the count running, so the packet-not-accepted is repeated
-    at least every 254 flits.
+    status symbols on ``phy_tx_data``, counted in flits that the PHY
+    carries, so cycles in standby and sleep do not count. A control flit
+    from ``smlc`` carries a status whenever 192 flits have passed, and
+    always while the power state is not active. The one exception is a
+    packet flit withdrawn for a resend, which leaves as a control flit
+    without a status (Enkianthus-SMLC specification, Retry path). A
+    link-request copy counts as a status, and a link-response copy does not.
+    While a receiver is in error-stopped, its side sends packet-not-accepted
+    in place of each status symbol, and that symbol counts for the interval.
+    ``smlc`` then lets its link-request copies leave the count running, so
+    the packet-not-accepted is repeated at least every 254 flits.
 11. **Link reset.** While ``link_rst_n`` is asserted ``smlc`` sends idle
     flits. After it, once the PHY reports active, ``smlc`` sends
     link-request (reset) five times. The die then drops its replay buffer
@@ -669,7 +681,8 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
     link is up. If the die's reset copies or the link-response do not
     arrive within ``TIMEOUT`` cycles, ``smlc`` starts again with
     link-request (reset) and counts a timeout. The die never starts a link
-    reset of its own.
+    reset of its own. During initialisation ``smlc`` answers a link-request
+    (input-status) from the die with link-response (0, buffer count).
 12. **Die.** The die performs writes to one line in the order it accepts
     them. It resolves the predecessor tag of a chained read when the request
     arrives. If a request with that tag is outstanding at the die, the read
@@ -873,7 +886,9 @@ answering, transactions stay outstanding until a link reset.
      - ``CRC_ERRORS`` (once for each entry into error-stopped),
        ``EVENTS`` [0]
    * - inbound unexpected ackID
-     - packet-not-accepted (cause 2), error-stopped
+     - packet-not-accepted (cause 2), error-stopped. The ackID of a read
+       response is checked when its header arrives, so this holds even when
+       its CRC-16 would also fail.
      - none
    * - symbol with a bad CRC-5, a reserved stype0, or an stype1 and cmd
        pair not in the table

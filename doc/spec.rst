@@ -371,16 +371,17 @@ symbol brings a count above 0.
 
 In the cycle the resend is chosen, ``tx`` withdraws the packet flits chosen
 in the two cycles before, unless they belong to a write whose header is
-already on its way to the pins. A withdrawn flit leaves as a control flit (a
-withdrawn read header as a control flit with the header's symbols A and B in
-slots 2 and 3), so the die never sees part of a packet, and the withdrawn
-packets are sent again after the rewind. A write whose header reaches
-``phy_tx_data`` at most three cycles after the packet-retry arrived is
-completed first, because the die takes the four flits after such a header as
-data. That adds up to two cycles, so a resend takes at most 8 cycles, which
-is the bound of the Interface specification (Latencies and throughput). A
-resend after a link-response is decided one stage later and takes 7 cycles
-from the flit that completes the link-response.
+already on its way to the pins. A withdrawn flit leaves as a control flit
+without a status, so the die never sees part of a packet, and the withdrawn
+packets are sent again after the rewind. A read header chosen two cycles
+before keeps its symbols A and B, in slots 2 and 3. Every other withdrawn
+flit leaves as the idle flit, and no waiting symbol is lost. A write whose
+header reaches ``phy_tx_data`` at most three cycles after the packet-retry
+arrived is completed first, because the die takes the four flits after such
+a header as data. That adds up to two cycles, so a resend takes at most 8
+cycles, which is the bound of the Interface specification (Latencies and
+throughput). A resend after a link-response is decided one stage later and
+takes 7 cycles from the flit that completes the link-response.
 
 Link layer
 ----------
