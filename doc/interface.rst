@@ -249,6 +249,8 @@ while beats of accepted AWs are owed, so a burst is taken one beat a cycle.
 The burst length is taken from ``axi_awlen``, and ``axi_wlast`` must be set
 on the last beat, which only the simulation checks. ``axi_awready`` and
 ``axi_arready`` fall when the two skid registers of their channel are full.
+The number of AWs accepted ahead of their W data is not fixed, and a master
+must not depend on it.
 
 Each burst is split into line requests, where a line request is a maximal
 run of consecutive beats that fall in one 64-byte line. A WRAP burst whose
@@ -776,7 +778,11 @@ Reset behaviour
 ---------------
 
 A reset must be held for at least four cycles of its clock, with the clock
-running, because the flops have synchronous resets.
+running, because the flops have synchronous resets. The outputs show their
+reset values by the second rising edge of their clock after the reset is
+asserted. The one exception is ``phy_tx_data`` after a link reset asserted
+in standby or sleep, which shows the idle flit by the third edge, because
+the stopped datapath clocks restart only at the second.
 
 .. list-table::
    :header-rows: 1
@@ -798,6 +804,12 @@ running, because the flops have synchronous resets.
      - Registers at their reset values, and the link captures the whole
        configuration. ``EVENTS`` and the counters read 0 until the first
        status transfer, and then read the values the link holds.
+
+A link reset shorter than about one ``apb_clk`` cycle may not show in
+``LINK_STATUS``, and ``EVENTS`` and the counters may then read their values
+from before the reset until a status transfer sent after it has arrived. An
+``EVENTS`` clear or ``COUNT_CLEAR`` whose write completes less than two
+``apb_clk`` cycles before ``apb_rst_n`` is asserted may be lost.
 
 A transfer is never accepted while the logic behind its port is in reset.
 The internal reset is released two cycles after the port. An APB access that
@@ -858,7 +870,9 @@ is ever dropped or answered with an error because a resource is full.
        or a queue is full.
    * - ``axi_rready`` or ``axi_bready`` held low
      - responses wait in the ROB and the OT, the credit falls with the free
-       ROB lines, and admission stops when the OT is full
+       ROB lines, and admission stops when the OT is full. While the ROB is
+       full the die sends no packet, so write responses not yet received
+       wait on B until R beats are taken.
    * - AW or AR in standby, in sleep or in a transition
      - accepted, and the handshake starts the return to active
    * - APB access during a link reset
