@@ -371,16 +371,17 @@ symbol brings a count above 0.
 
 In the cycle the resend is chosen, ``tx`` withdraws the packet flits chosen
 in the two cycles before, unless they belong to a write whose header is
-already on its way to the pins. A withdrawn flit leaves as a control flit (a
-withdrawn read header as a control flit with the header's symbols A and B in
-slots 2 and 3), so the die never sees part of a packet, and the withdrawn
-packets are sent again after the rewind. A write whose header reaches
-``phy_tx_data`` at most three cycles after the packet-retry arrived is
-completed first, because the die takes the four flits after such a header as
-data. That adds up to two cycles, so a resend takes at most 8 cycles, which
-is the bound of the Interface specification (Latencies and throughput). A
-resend after a link-response is decided one stage later and takes 7 cycles
-from the flit that completes the link-response.
+already on its way to the pins. A withdrawn flit leaves as a control flit
+without a status, so the die never sees part of a packet, and the withdrawn
+packets are sent again after the rewind. A read header chosen two cycles
+before keeps its symbols A and B, in slots 2 and 3. Every other withdrawn
+flit leaves as the idle flit, and no waiting symbol is lost. A write whose
+header reaches ``phy_tx_data`` at most three cycles after the packet-retry
+arrived is completed first, because the die takes the four flits after such
+a header as data. That adds up to two cycles, so a resend takes at most 8
+cycles, which is the bound of the Interface specification (Latencies and
+throughput). A resend after a link-response is decided one stage later and
+takes 7 cycles from the flit that completes the link-response.
 
 Link layer
 ----------
@@ -620,7 +621,7 @@ floorplan stage solves for the 3:2 die whose core, 1.08 um inside it, less
 the keep-out square of a fifth of the die width, is 63% full, and rounds the
 core up to whole sites and rows. That gives a core of 208.224 x 138.240 um
 and a die of 210.384 x 140.400 um (29,538 um\ :sup:`2`) with a keep-out of
-42.066 um, and these are now fixed in the flow's settings. Later RTL changes
+42.120 um, and these are now fixed in the flow's settings. Later RTL changes
 need a reason from a report, a review or a failing test, named in the commit.
 
 Port budgets
