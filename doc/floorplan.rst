@@ -46,7 +46,7 @@ with the core margin m = 1.08 um. The core is then rounded up to whole sites
 The keep-out holds no rows, so neither cells nor taps are placed there, and a
 hard placement blockage covers it as well. Routing obstructions on M1 to M5
 cover it, so signals can cross it only on M6 and M7. The power grid's M5
-straps stop at its edge, and its M6, M8 and M9 straps cross it.
+straps stop at its edge, and its M6, M7, M8 and M9 straps cross it.
 
 Macros
 ------

@@ -450,8 +450,9 @@ with their reasons, and the link model checks them.
   for a due status from 245 flits after the last one, and a resend only from
   250, so a status never delays a resend that follows ordinary traffic. At
   most 254 flits pass between status symbols. A control flit carries a
-  status whenever 192 flits have passed, and a link-response sequence, whose
-  five copies carry none, starts only below 245.
+  status whenever 192 flits have passed, except a packet flit withdrawn for
+  a resend (Retry path), and a link-response sequence, whose five copies
+  carry none, starts only below 245.
 - **Link reset.** The die keeps its state across a reset of this block, so
   after ``link_rst_n`` the link resets the die's link state with
   link-request (reset) and synchronizes the ackIDs with link-request
