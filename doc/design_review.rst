@@ -546,11 +546,12 @@ was reviewed against the whole design, with the cases below.
        and proof.
      - medium
      - The constraints take the period, and every one-period bound, from
-       the level; released scripts change only where the rebuilt base keeps
-       release 1.1's checksums of its final DEF and netlist.
-     - the checksum step of CI (``runs/release-1.1.sha256``, and
-       ``runs/release-1.2.sha256`` for the base and the grade); sign-off's
-       sdc and exceptions checks on the grade, in the release 1.2 record
+       the level; released scripts change only where the rebuilt levels keep
+       the newest release's checksums of their final DEF and netlist, or
+       where a release lays every level out again.
+     - the checksum step of CI (``runs/release-1.5.sha256`` for the three
+       levels); sign-off's sdc and exceptions checks on the grade, in the
+       release 1.2 record
 
 Bench faults
 ------------

@@ -233,17 +233,15 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of both revisions and of the speed grade
-from their final databases, those of ``smlc`` into
-``build/smlc_fix/handoff/``, those of ``smlc_eco`` into
-``build/smlc_eco/handoff/`` and those of ``smlc_1500`` into
-``build/smlc_1500_fix/handoff/``; ``build/smlc`` and ``build/smlc_1500``
-hold the frozen layouts that the fix starts from. ``make handoff-smlc``,
+from their final databases, those of ``smlc`` into ``build/smlc/handoff/``,
+those of ``smlc_eco`` into ``build/smlc_eco/handoff/`` and those of
+``smlc_1500`` into ``build/smlc_1500/handoff/``. ``make handoff-smlc``,
 ``make handoff-smlc_eco`` and ``make handoff-smlc_1500`` build one. The
 grade's views are written at its period, its SDC files carry that period,
 and its views are compared with the base's: the LEF size, signal pins,
 supply pins and pin order must be equal, and the ``link_clk`` clock tree
 path tables of its four timing models within 5 ps of the base's
-(``compare_check.txt`` in ``build/smlc_1500_fix/handoff_work/``). A revision whose final database
+(``compare_check.txt`` in ``build/smlc_1500/handoff_work/``). A revision whose final database
 does not exist yet makes the target fail. Each view is rebuilt when the
 content of what it is made from changes, and the views are never committed.
 The run records are delivered with the views.

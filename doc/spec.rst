@@ -894,16 +894,11 @@ same limits. Sign-off compares its netlist with the base revision's
 reference netlist carrying the same patch, which the equivalence tool
 proves equal to the changed RTL.
 
-The link logic was fixed after netlist freeze, in release 1.4, for four
-cases in which two link events meet in one cycle (Design review, section
-Link event review): a refusal right after the die's link-response, in
-recovery and in initialisation, a link-response in the last cycle of the
-wait, and a refusal of the flit after the die's link-request. The RTL of
-record carries the fix. The layouts of releases 1.1 and 1.2 are built from
-the RTL at netlist freeze, and the fix is carried into them as a functional
-ECO with the same scripts as the second revision, so macros, power grid,
-clock tree and every cell outside the fix's cone stay where they are. The
-second revision is laid out on the fixed base.
+Every level is laid out from the RTL of record, and the second revision's
+ECO runs on the base revision's routed database. The layouts of earlier
+releases, and the functional ECO that carried the link fix of release 1.4
+into the layouts of release 1.2 (``eco/fix.mk``, ``eco/fix/``), are rebuilt
+at their release commits.
 
 A speed grade of the base revision, ``smlc_1500``, runs the same RTL with
 ``link_clk`` at 0.6667 ns (1.5 GHz) under the same limits otherwise, and is
