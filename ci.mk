@@ -103,6 +103,8 @@ ci-eco-flow: ci-flow
 # every level rebuilt from clean to GDS, the second revision on the base, then the whole sign-off run and the own
 # checks of each; every step runs, and the last line names those that failed
 SIGNOFF_ECO = signoff run signoff/smlc_eco.toml
+# --release here judges every level by the release bars in the same run, which let no item stay open
+SIGNOFF_FLAGS ?=
 # --record here writes the grade's figures from the clean build, after a change of the grade's layout
 GRADE_SIGNOFF_FLAGS ?=
 GRADE_OWN_CHECKS = $(GRADE_MAKE) own-checks CHECKS_DIR=$(GRADE_DIR)/checks
@@ -114,11 +116,11 @@ signoff:
 	$(MAKE) eco-final eco-image
 	$(GRADE_MAKE) final image
 	@failed=""; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/$(LEVEL) || failed="$$failed $(LEVEL)"; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(LEVEL) || failed="$$failed $(LEVEL)"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(SIGNOFF_ECO) --out $(SIGNOFF_OUT)/smlc_eco || failed="$$failed smlc_eco"; \
+	$(SIGNOFF_ECO) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/smlc_eco || failed="$$failed smlc_eco"; \
 	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
-	signoff run signoff/$(GRADE).toml $(GRADE_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(GRADE) || failed="$$failed $(GRADE)"; \
+	signoff run signoff/$(GRADE).toml $(SIGNOFF_FLAGS) $(GRADE_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(GRADE) || failed="$$failed $(GRADE)"; \
 	$(GRADE_OWN_CHECKS) || failed="$$failed $(GRADE)-own-checks"; \
 	$(GRADE_MAKE) drop-in || failed="$$failed $(GRADE)-drop-in"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
