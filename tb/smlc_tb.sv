@@ -941,6 +941,7 @@ module smlc_tb;
     u_axi.wait_idle(20000, "traffic after a reset with a corrupted reset copy");
 
     directed_refusal_after_init();
+    directed_one_buffer();
   endtask
 
   task automatic test_apb_reset();
@@ -1169,6 +1170,7 @@ module smlc_tb;
 
     directed_status_spacing();
     directed_refusal_after_response();
+    directed_largest_timeout();
   endtask
 
   // A run of 150 forced packet-not-accepted flits that starts 110 flits into the die's status interval,
@@ -1398,6 +1400,82 @@ module smlc_tb;
     wake_up();
   endtask
 
+  // A die with one receive buffer from initialisation on, so its link-response and its statuses carry
+  // buffer count 1. Rule 3 lets one packet go while none is unacknowledged, so a one-beat read and then
+  // four line reads must complete, one packet at a time; the die fails the run when a packet arrives
+  // while its buffer is taken.
+  task automatic directed_one_buffer();
+    int round_trip_min;
+    int round_trip_max;
+    int reads;
+    longint unsigned start;
+    write_config(REG_STANDBY_IDLE, 32'h0);
+    round_trip_min = die_round_trip_min;
+    round_trip_max = die_round_trip_max;
+    die_round_trip_min = 16;
+    die_round_trip_max = 48;
+    die_buffers = 1;
+    link_reset_pulse(6);
+    wait_link_up(6000);
+    reads = die_read_requests;
+    start = cycle;
+    single(0, 8'h4a, 40'h00_0075_0000, 0, 4, 2'b01, 4'h0);
+    u_axi.wait_idle(1000, "one-beat read with one die buffer");
+    if (u_axi.last_response > start) $display("one die buffer: one-beat read done %0d cycles after its AR", u_axi.last_response - start);
+    for (int k = 0; k < 4; k++) single(0, 8'(8'h4b + k), 40'h00_0075_1000 + 40'(64 * k), 3, 4, 2'b01, 4'h0);
+    u_axi.wait_idle(2000, "line reads with one die buffer");
+    $display("one die buffer: %0d read requests at the die", die_read_requests - reads);
+    if (die_read_requests - reads != 5)
+      fail($sformatf("one die buffer: %0d read requests reached the die, not 5", die_read_requests - reads));
+    die_buffers = 31;
+    u_axi.wait_idle(2000, "reads after the die's buffers returned");
+    die_round_trip_min = round_trip_min;
+    die_round_trip_max = round_trip_max;
+  endtask
+
+  // TIMEOUT at its largest value with the die's acceptances withheld, while its statuses go on. Rule 9
+  // has the smlc send link-request (input-status) once the read request is older than 65,535 cycles; the
+  // part fails unless the fifth copy reaches the die within 32 cycles after that, and TIMEOUTS counts
+  // exactly one timeout.
+  task automatic directed_largest_timeout();
+    logic [31:0] saved_timeout;
+    int timeouts_before;
+    int timeouts_after;
+    int requests;
+    int reads;
+    int gap;
+    longint unsigned start;
+    write_config(REG_STANDBY_IDLE, 32'h0);
+    u_apb.read(REG_TIMEOUT, saved_timeout);
+    write_config(REG_TIMEOUT, 32'h0000ffff);
+    repeat (20) @(posedge apb_clk);
+    wake_up();
+    read_counter(REG_TIMEOUTS, timeouts_before);
+    requests = die_link_requests_received;
+    reads = die_read_requests;
+    hold_acks_until = '1;
+    start = cycle;
+    single(0, 8'h4f, 40'h00_0076_0000, 3, 4, 2'b01, 4'h0);
+    while (die_read_requests == reads && cycle < start + 2000) @(posedge link_clk);
+    start = cycle;
+    while (die_link_requests_received == requests && cycle < start + 65535 + 200) @(posedge link_clk);
+    hold_acks_until = 0;
+    gap = int'(cycle - start);
+    if (die_link_requests_received == requests)
+      fail($sformatf("TIMEOUT 0xFFFF: no link-request from the smlc within %0d cycles of the read request", gap));
+    else if (gap <= 65535 || gap > 65535 + 32)
+      fail($sformatf("TIMEOUT 0xFFFF: link-request from the smlc %0d cycles after the read request, not 65,536 to 65,567", gap));
+    else $display("TIMEOUT 0xFFFF: fifth link-request copy %0d cycles after the read request", gap);
+    u_axi.wait_idle(2000, "read across a timeout at 0xFFFF");
+    repeat (20) @(posedge apb_clk);
+    read_counter(REG_TIMEOUTS, timeouts_after);
+    if (timeouts_after - timeouts_before != 1)
+      fail($sformatf("TIMEOUT 0xFFFF: TIMEOUTS up by %0d, not 1", timeouts_after - timeouts_before));
+    write_config(REG_TIMEOUT, saved_timeout);
+    repeat (20) @(posedge apb_clk);
+    wake_up();
+  endtask
+
   // packet-retry for single reads on an idle link, one at a time, so that each resend is measured
   // without contention
   task automatic directed_retries(int count);
@@ -1516,8 +1594,10 @@ module smlc_tb;
       // the directed parts of registers alone
       "status_spacing": directed_status_spacing();
       "refusal_after_response": directed_refusal_after_response();
+      "largest_timeout": directed_largest_timeout();
       // the directed parts of link_reset and link_errors alone
       "refusal_after_init": directed_refusal_after_init();
+      "one_buffer": directed_one_buffer();
       "response_at_expiry": directed_response_at_expiry();
       "error_after_request": directed_error_after_request();
       default: fail($sformatf("unknown test %s", test));
