@@ -319,15 +319,23 @@ registers the pick, so a head picked in one cycle is on ``cmd_valid`` in the
 next. The pick goes to the highest class whose head can go (a write needs
 both of its entries at the head), while ``pick_allow`` and ``packer_ready``
 are both 1. ``pick_allow`` is registered and is 1 only when the link is up,
-the power state is active, no symbol is due, and the packets held in the
-replay window or in the packer, the command of this cycle and two more fit
-within the die's newest buffer count. That count is at most 31, so the same
-test keeps the window within 31 packets. The margin of two covers the picks
-that may be in flight while the gate updates. ``packer_ready`` in one cycle
-allows a pick in that cycle, and ``packer`` keeps a queue of two commands
-for the one that can follow a write unseen. The second revision adds a
-starvation guard to this pick, which gives a lower class a slot after a
-run of class 3 grants (Interface specification, Second revision).
+the power state is active, no symbol is due, and the die's newest buffer
+count covers the packets held in the replay window or in the packer, the
+command on ``cmd_valid``, the pick that ``pick_allow`` may let through in
+the current cycle and the pick it allows next. The pick of the current cycle
+is counted only while ``pick_allow`` is 1, because none can be made while
+it is 0. ``packer_ready`` in one cycle allows a pick in that cycle, and
+``packer`` keeps a queue of two commands for the one that can follow a write
+unseen. The second revision adds a starvation guard to this pick, which
+gives a lower class a slot after a run of class 3 grants (Interface
+specification, Second revision).
+
+A buffer count of 0 stops the pick. A count of n, from 1 to 31, lets at most
+n packets be picked and not yet acknowledged, and the credit rule (Interface
+specification, Link rules, rule 3) lets all n of them be sent. A die with
+one buffer therefore receives one packet at a time, and the next is picked
+only once the last is acknowledged. The count is at most 31, so the gate
+also keeps the window within 31 packets.
 
 Retry path
 ~~~~~~~~~~

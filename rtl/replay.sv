@@ -289,12 +289,15 @@ module replay
 
   assign window_empty = oldest == next_pack && in_packer == 3'd0 && !mid_write;
 
-  // pick gate: room for this cycle's command and two more
+  // pick gate
+  // The count covers the packets held, the command on cmd_valid, a pick the open gate may be
+  // making now (not yet on cmd_valid) and the pick it allows next. The pick now is counted only
+  // while the gate is open, which lets a buffer count of 1 through.
   logic [4:0] packed_count;
   logic [5:0] demand;
 
   assign packed_count = next_pack - oldest;
-  assign demand = 6'(packed_count) + 6'(in_packer) + 6'(cmd_valid) + 6'd2;
+  assign demand = 6'(packed_count) + 6'(in_packer) + 6'(cmd_valid) + 6'(pick_allow) + 6'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -450,6 +453,16 @@ module replay
 `ifndef SYNTHESIS
   window_limit: assert property (@(posedge clk) disable iff (!rst_n)
     6'(packed_count) + 6'(in_packer) <= 6'(WINDOW_MAX));
+
+  // link rule 3, from the newest count and the window pointers
+  logic [4:0] newest_buffers;
+  logic [4:0] unacknowledged;
+
+  assign newest_buffers = response_take ? rx_link_response_buffers : buffers_value;
+  assign unacknowledged = rewind ? 5'd0 : next_send - oldest;
+
+  credit_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    issue_header |-> newest_buffers > unacknowledged);
 
   sent_count_matches: assert property (@(posedge clk) disable iff (!rst_n)
     sent_count == next_send - oldest);
