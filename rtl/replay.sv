@@ -424,7 +424,9 @@ module replay
 
   // timeout of the oldest packet, over three cycles
   // A stamp is written the cycle after its header is chosen, so the oldest slot is
-  // watched only while no write to its stamp is pending.
+  // watched only while no write to its stamp is pending. The age is held one short and
+  // compared with >=, so a packet times out once older than TIMEOUT even at 0xFFFF,
+  // which a 16-bit age never exceeds.
   logic        watch_ready;
   logic [1:0]  watch_valid;
   logic [4:0]  watch_slot;
@@ -440,14 +442,14 @@ module replay
     end else begin
       watch_valid[0] <= watch_ready;
       watch_valid[1] <= watch_valid[0] & watch_ready & watch_slot == oldest;
-      timeout <= watch_valid[1] & watch_ready & watch_slot == oldest & watch_age > cfg_timeout;
+      timeout <= watch_valid[1] & watch_ready & watch_slot == oldest & watch_age >= cfg_timeout;
     end
   end
 
   always_ff @(posedge clk) begin
     watch_slot <= oldest;
     watch_stamp <= stamp[oldest];
-    watch_age <= cycle_count - watch_stamp;
+    watch_age <= cycle_count - watch_stamp - 16'd1;
   end
 
 `ifndef SYNTHESIS
