@@ -290,20 +290,24 @@ module replay
   assign window_empty = oldest == next_pack && in_packer == 3'd0 && !mid_write;
 
   // pick gate
-  // The count covers the packets held, the command on cmd_valid, a pick the open gate may be
-  // making now (not yet on cmd_valid) and the pick it allows next. The pick now is counted only
-  // while the gate is open, which lets a buffer count of 1 through.
+  // A pick the open gate may be making now is not yet on cmd_valid, so it is counted, with the
+  // pick it allows next, only while pick_allow is 1. That lets a buffer count of 1 through.
+  // pick_allow selects between two compares rather than entering the adder.
   logic [4:0] packed_count;
-  logic [5:0] demand;
+  logic [5:0] held;
+  logic       room_for_two;
+  logic       room_for_one;
 
   assign packed_count = next_pack - oldest;
-  assign demand = 6'(packed_count) + 6'(in_packer) + 6'(cmd_valid) + 6'(pick_allow) + 6'd1;
+  assign held = 6'(packed_count) + 6'(in_packer) + 6'(cmd_valid);
+  assign room_for_two = held + 6'd2 <= 6'(buffers);
+  assign room_for_one = held + 6'd1 <= 6'(buffers);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_allow <= 1'b0;
     end else begin
-      pick_allow <= link_up & pwr_active & ~symbol_due & (demand <= 6'(buffers));
+      pick_allow <= link_up & pwr_active & ~symbol_due & (pick_allow ? room_for_two : room_for_one);
     end
   end
 
