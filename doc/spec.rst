@@ -823,7 +823,10 @@ against ``link_clk`` (0 by default).
        at 1, ``LINK_STATUS`` during the reset, an access in the first cycle
        after it that reuses tag 0; then a packet-not-accepted in the flit
        after the fifth copy of the die's link-response during
-       initialisation, answered within 32 cycles (``refusal_after_init``)
+       initialisation, answered within 32 cycles (``refusal_after_init``),
+       and a die with one receive buffer from initialisation on, which must
+       receive and answer a one-beat read and four line reads
+       (``one_buffer``)
    * - ``apb_reset``
      - APB resets in mid-traffic with the toggles at 0 and at 1, an access
        in the first cycle after each, an APB reset during a link reset
@@ -835,8 +838,12 @@ against ``link_clk`` (0 by default).
        packet-not-accepted flits from 110 flits into the die's status
        interval, and a packet-not-accepted in the flit after the fifth copy
        of the die's link-response, which ``smlc`` must answer with a
-       link-request within 32 cycles, exactly once (``status_spacing`` and
-       ``refusal_after_response`` run these two parts alone)
+       link-request within 32 cycles, exactly once, and ``TIMEOUT`` at
+       0xFFFF with the die's acceptances withheld, whose link-request must
+       reach the die within 32 cycles after the read request has waited
+       65,535 cycles, counted once in ``TIMEOUTS`` (``status_spacing``,
+       ``refusal_after_response`` and ``largest_timeout`` run these three
+       parts alone)
 
 Design review findings are mapped to these runs in the Design review, which
 also gives their results. Sign-off covers timing in both modes, the port
