@@ -461,14 +461,9 @@ module replay
     6'(packed_count) + 6'(in_packer) <= 6'(WINDOW_MAX));
 
   // link rule 3, from the newest count and the window pointers
-  logic [4:0] newest_buffers;
-  logic [4:0] unacknowledged;
-
-  assign newest_buffers = response_take ? rx_link_response_buffers : buffers_value;
-  assign unacknowledged = rewind ? 5'd0 : next_send - oldest;
-
   credit_kept: assert property (@(posedge clk) disable iff (!rst_n)
-    issue_header |-> newest_buffers > unacknowledged);
+    issue_header |-> (response_take ? rx_link_response_buffers : buffers_value)
+                     > (rewind ? 5'd0 : 5'(next_send - oldest)));
 
   sent_count_matches: assert property (@(posedge clk) disable iff (!rst_n)
     sent_count == next_send - oldest);
