@@ -319,15 +319,23 @@ registers the pick, so a head picked in one cycle is on ``cmd_valid`` in the
 next. The pick goes to the highest class whose head can go (a write needs
 both of its entries at the head), while ``pick_allow`` and ``packer_ready``
 are both 1. ``pick_allow`` is registered and is 1 only when the link is up,
-the power state is active, no symbol is due, and the packets held in the
-replay window or in the packer, the command of this cycle and two more fit
-within the die's newest buffer count. That count is at most 31, so the same
-test keeps the window within 31 packets. The margin of two covers the picks
-that may be in flight while the gate updates. ``packer_ready`` in one cycle
-allows a pick in that cycle, and ``packer`` keeps a queue of two commands
-for the one that can follow a write unseen. The second revision adds a
-starvation guard to this pick, which gives a lower class a slot after a
-run of class 3 grants (Interface specification, Second revision).
+the power state is active, no symbol is due, and the die's newest buffer
+count covers the packets held in the replay window or in the packer, the
+command on ``cmd_valid``, the pick that ``pick_allow`` may let through in
+the current cycle and the pick it allows next. The pick of the current cycle
+is counted only while ``pick_allow`` is 1, because none can be made while
+it is 0. ``packer_ready`` in one cycle allows a pick in that cycle, and
+``packer`` keeps a queue of two commands for the one that can follow a write
+unseen. The second revision adds a starvation guard to this pick, which
+gives a lower class a slot after a run of class 3 grants (Interface
+specification, Second revision).
+
+A buffer count of 0 stops the pick. A count of n, from 1 to 31, lets at most
+n packets be picked and not yet acknowledged, and the credit rule (Interface
+specification, Link rules, rule 3) lets all n of them be sent. A die with
+one buffer therefore receives one packet at a time, and the next is picked
+only once the last is acknowledged. The count is at most 31, so the gate
+also keeps the window within 31 packets.
 
 Retry path
 ~~~~~~~~~~
@@ -817,7 +825,10 @@ against ``link_clk`` (0 by default).
        at 1, ``LINK_STATUS`` during the reset, an access in the first cycle
        after it that reuses tag 0; then a packet-not-accepted in the flit
        after the fifth copy of the die's link-response during
-       initialisation, answered within 32 cycles (``refusal_after_init``)
+       initialisation, answered within 32 cycles (``refusal_after_init``),
+       and a die with one receive buffer from initialisation on, which must
+       receive and answer a one-beat read and four line reads
+       (``one_buffer``)
    * - ``apb_reset``
      - APB resets in mid-traffic with the toggles at 0 and at 1, an access
        in the first cycle after each, an APB reset during a link reset
@@ -829,8 +840,12 @@ against ``link_clk`` (0 by default).
        packet-not-accepted flits from 110 flits into the die's status
        interval, and a packet-not-accepted in the flit after the fifth copy
        of the die's link-response, which ``smlc`` must answer with a
-       link-request within 32 cycles, exactly once (``status_spacing`` and
-       ``refusal_after_response`` run these two parts alone)
+       link-request within 32 cycles, exactly once, and ``TIMEOUT`` at
+       0xFFFF with the die's acceptances withheld, whose link-request must
+       reach the die within 32 cycles after the read request has waited
+       65,535 cycles, counted once in ``TIMEOUTS`` (``status_spacing``,
+       ``refusal_after_response`` and ``largest_timeout`` run these three
+       parts alone)
 
 Design review findings are mapped to these runs in the Design review, which
 also gives their results. Sign-off covers timing in both modes, the port

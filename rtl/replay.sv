@@ -289,18 +289,25 @@ module replay
 
   assign window_empty = oldest == next_pack && in_packer == 3'd0 && !mid_write;
 
-  // pick gate: room for this cycle's command and two more
+  // pick gate
+  // A pick the open gate may be making now is not yet on cmd_valid, so it is counted, with the
+  // pick it allows next, only while pick_allow is 1. That lets a buffer count of 1 through.
+  // pick_allow selects between two compares rather than entering the adder.
   logic [4:0] packed_count;
-  logic [5:0] demand;
+  logic [5:0] held;
+  logic       room_for_two;
+  logic       room_for_one;
 
   assign packed_count = next_pack - oldest;
-  assign demand = 6'(packed_count) + 6'(in_packer) + 6'(cmd_valid) + 6'd2;
+  assign held = 6'(packed_count) + 6'(in_packer) + 6'(cmd_valid);
+  assign room_for_two = held + 6'd2 <= 6'(buffers);
+  assign room_for_one = held + 6'd1 <= 6'(buffers);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_allow <= 1'b0;
     end else begin
-      pick_allow <= link_up & pwr_active & ~symbol_due & (demand <= 6'(buffers));
+      pick_allow <= link_up & pwr_active & ~symbol_due & (pick_allow ? room_for_two : room_for_one);
     end
   end
 
@@ -421,7 +428,9 @@ module replay
 
   // timeout of the oldest packet, over three cycles
   // A stamp is written the cycle after its header is chosen, so the oldest slot is
-  // watched only while no write to its stamp is pending.
+  // watched only while no write to its stamp is pending. The age is held one short and
+  // compared with >=, so a packet times out once older than TIMEOUT even at 0xFFFF,
+  // which a 16-bit age never exceeds.
   logic        watch_ready;
   logic [1:0]  watch_valid;
   logic [4:0]  watch_slot;
@@ -437,19 +446,24 @@ module replay
     end else begin
       watch_valid[0] <= watch_ready;
       watch_valid[1] <= watch_valid[0] & watch_ready & watch_slot == oldest;
-      timeout <= watch_valid[1] & watch_ready & watch_slot == oldest & watch_age > cfg_timeout;
+      timeout <= watch_valid[1] & watch_ready & watch_slot == oldest & watch_age >= cfg_timeout;
     end
   end
 
   always_ff @(posedge clk) begin
     watch_slot <= oldest;
     watch_stamp <= stamp[oldest];
-    watch_age <= cycle_count - watch_stamp;
+    watch_age <= cycle_count - watch_stamp - 16'd1;
   end
 
 `ifndef SYNTHESIS
   window_limit: assert property (@(posedge clk) disable iff (!rst_n)
     6'(packed_count) + 6'(in_packer) <= 6'(WINDOW_MAX));
+
+  // link rule 3, from the newest count and the window pointers
+  credit_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    issue_header |-> (response_take ? rx_link_response_buffers : buffers_value)
+                     > (rewind ? 5'd0 : 5'(next_send - oldest)));
 
   sent_count_matches: assert property (@(posedge clk) disable iff (!rst_n)
     sent_count == next_send - oldest);
