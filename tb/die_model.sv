@@ -101,6 +101,12 @@ module die_model
   bit echo_owed = 1;
   int reset_copies_seen = 0;
 
+  // link-requests of the smlc by the cycle of their fifth copy, and those the die leaves unanswered
+  longint unsigned smlc_request_fifth [$];
+  logic [2:0] smlc_request_command [$];
+  int ignore_reset_requests = 0;
+  int ignore_status_requests = 0;
+
   // the packet-not-accepted that the smlc repeats while its receiver is error-stopped
   bit smlc_refusing = 0;
   logic [23:0] smlc_refusal = '0;
@@ -430,7 +436,11 @@ module die_model
   function automatic void five_copies(logic [23:0] symbol);
     if (!symbol_ok(symbol)) return;
     if (trace && (is_link_request(symbol) || symbol[23:21] == S0_LINK_RESPONSE)) $display("%0d die rx five copies of %06h (stype0 %0d p0 %0d cmd %0d)", cycle, symbol, symbol[23:21], symbol[20:16], symbol[7:5]);
-    if (symbol[10:8] == S1_LINK_REQUEST && symbol[7:5] == CMD_RESET) begin
+    if (symbol[10:8] == S1_LINK_REQUEST && symbol[7:5] == CMD_RESET && ignore_reset_requests > 0) begin
+      ignore_reset_requests--;
+    end else if (symbol[10:8] == S1_LINK_REQUEST && symbol[7:5] == CMD_INPUT_STATUS && ignore_status_requests > 0) begin
+      ignore_status_requests--;
+    end else if (symbol[10:8] == S1_LINK_REQUEST && symbol[7:5] == CMD_RESET) begin
       link_reset();
       want_reset_echo = 1;
     end else if (symbol[10:8] == S1_LINK_REQUEST && symbol[7:5] == CMD_INPUT_STATUS) begin
@@ -871,6 +881,10 @@ module die_model
     if (!is_header && !is_data && flit[127:126] == 2'b01 && control_good(flit) && symbol_ok(flit[111:88])
         && (is_link_request(flit[111:88]) || flit[111:109] == S0_LINK_RESPONSE)) begin
       copy_run_length++;
+      if (copy_run_length % 5 == 0 && is_link_request(flit[111:88])) begin
+        smlc_request_fifth.push_back(cycle);
+        smlc_request_command.push_back(flit[95:93]);
+      end
       if (copy_run_length % 5 == 0 && flit[111:109] == S0_LINK_RESPONSE) smlc_refusing = 0;
       if (copy_run_length % 5 == 0 && flit[111:109] == S0_LINK_RESPONSE && directed_corrupt_at != 0
           && cycle > directed_corrupt_at && corrupt_response_at == 0)

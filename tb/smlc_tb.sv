@@ -941,6 +941,7 @@ module smlc_tb;
     u_axi.wait_idle(20000, "traffic after a reset with a corrupted reset copy");
 
     directed_refusal_after_init();
+    directed_init_timeout();
   endtask
 
   task automatic test_apb_reset();
@@ -1255,6 +1256,54 @@ module smlc_tb;
     u_axi.wait_idle(20000, "traffic after a refusal at link initialisation");
   endtask
 
+  // TIMEOUT at 200 across a link reset of 8 cycles, and the die leaves the first link-request (input-status)
+  // or the first link-request (reset) after it unanswered. smlc must send link-request (reset) again
+  // TIMEOUT cycles after the fifth copy of the unanswered sequence, plus the few cycles of its own
+  // pipeline, as it does for every wait once the configuration is captured.
+  task automatic directed_init_timeout();
+    logic [31:0] saved_timeout;
+    u_apb.read(REG_TIMEOUT, saved_timeout);
+    write_config(REG_STANDBY_IDLE, 32'h0);
+    write_config(REG_TIMEOUT, 32'd200);
+    repeat (20) @(posedge apb_clk);
+    wake_up();
+    unanswered_init(CMD_INPUT_STATUS, 200);
+    unanswered_init(CMD_RESET, 200);
+    write_config(REG_TIMEOUT, saved_timeout);
+    repeat (20) @(posedge apb_clk);
+    wake_up();
+  endtask
+
+  task automatic unanswered_init(logic [2:0] command, int timeout);
+    string what;
+    int first;
+    int next;
+    int gap;
+    what = command == CMD_RESET ? "unanswered link-request (reset)" : "unanswered link-request (input-status)";
+    u_die.smlc_request_fifth.delete();
+    u_die.smlc_request_command.delete();
+    if (command == CMD_RESET) u_die.ignore_reset_requests = 1;
+    else u_die.ignore_status_requests = 1;
+    link_reset_pulse(8);
+    wait_link_up(6000);
+
+    first = -1;
+    next = -1;
+    foreach (u_die.smlc_request_command[k]) begin
+      if (first < 0 && u_die.smlc_request_command[k] == command) first = k;
+      else if (first >= 0 && next < 0 && u_die.smlc_request_command[k] == CMD_RESET) next = k;
+    end
+    if (first < 0 || next < 0) begin
+      fail($sformatf("%s: no link-request (reset) after it", what));
+      return;
+    end
+    gap = int'(u_die.smlc_request_fifth[next] - u_die.smlc_request_fifth[first]);
+    $display("%s: link-request (reset) again %0d cycles after its fifth copy, TIMEOUT %0d", what, gap, timeout);
+    if (gap < timeout || gap > timeout + 16)
+      fail($sformatf("%s: link-request (reset) again %0d cycles after its fifth copy, not within 16 cycles after TIMEOUT (%0d)",
+                     what, gap, timeout));
+  endtask
+
   // One recovery: twelve single-line reads, a packet-not-accepted from the die once the first has been
   // accepted, so that the die discards packets the smlc has sent, and the die's link-response held
   // until its fifth copy leaves offset cycles after the fifth copy of the smlc's link-request.
@@ -1518,6 +1567,7 @@ module smlc_tb;
       "refusal_after_response": directed_refusal_after_response();
       // the directed parts of link_reset and link_errors alone
       "refusal_after_init": directed_refusal_after_init();
+      "init_timeout": directed_init_timeout();
       "response_at_expiry": directed_response_at_expiry();
       "error_after_request": directed_error_after_request();
       default: fail($sformatf("unknown test %s", test));
