@@ -657,10 +657,11 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
     copies leave the count running, so the packet-not-accepted is repeated
     at least every 254 flits.
 11. **Link reset.** While ``link_rst_n`` is asserted ``smlc`` sends idle
-    flits. After it, once the PHY reports active, ``smlc`` sends
-    link-request (reset) five times. The die then drops its replay buffer
-    and its responses in flight, sets both its ackIDs to 0, and answers
-    with five link-request (reset) copies of its own. Once these have
+    flits. After it, once the PHY reports active and the configuration has
+    been captured again (Reset behaviour), ``smlc`` sends link-request
+    (reset) five times. The die then drops its replay buffer and its
+    responses in flight, sets both its ackIDs to 0, and answers with five
+    link-request (reset) copies of its own. Once these have
     arrived, ``smlc`` sends link-request (input-status) five times and waits
     for link-response (0, buffer count). When it arrives the link is up, and
     both directions start at ackID 0. Until then ``smlc`` discards every
@@ -778,7 +779,8 @@ running, because the flops have synchronous resets.
        ``EVENTS`` and the counters read 0.
      - AXI readies and valids stay 0 until the link is up (rule 11), then
        ``EVENTS`` [4] is set. The configuration registers are captured
-       again.
+       again, and initialisation waits for that capture, so the link stays
+       in initialisation while ``apb_rst_n`` is held.
    * - ``apb_rst_n``
      - ``apb_pready`` 0, ``irq`` 0. AXI and the link keep running with the
        configuration last captured.

@@ -848,10 +848,10 @@ The design as built has the weaknesses below.
 - AR and AW are each admitted in order, so a burst waiting for an OT entry,
   a write buffer line or queue room holds up the bursts behind it on its
   channel.
-- The first wait for the die's reset copies after a link reset starts
-  before the configuration has been captured again, so it lasts the reset
-  value of ``TIMEOUT`` (2048 cycles) whatever was programmed. A die that
-  missed the reset copies therefore delays the link by that much.
+- Initialisation after a link reset waits for the configuration to be
+  captured again, which needs ``apb_clk`` running and ``apb_rst_n``
+  released. While the APB domain is held in reset the link does not come
+  up.
 - ``CRC_ERRORS`` counts entries into error-stopped, not corrupted flits, so
   a burst of errors counts once.
 - A single packet-accepted can wait until the next status falls due (about

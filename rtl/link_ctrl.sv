@@ -4,6 +4,7 @@ module link_ctrl
   input  logic        clk,
   input  logic        rst_n,
   input  logic [15:0] cfg_timeout,
+  input  logic        cfg_valid,
   input  logic        pwr_active,
   input  logic        pwr_resume,
 
@@ -112,7 +113,8 @@ module link_ctrl
     endcase
   end
 
-  // the first sequence waits for the phy to report active
+  // The first sequence waits for the phy to report active and for the configuration to be captured
+  // again, so that every wait of initialisation is loaded from the programmed TIMEOUT.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_INIT_RESET;
@@ -140,7 +142,7 @@ module link_ctrl
       await_response <= (state_next == STATE_INIT_ECHO || state_next == STATE_INIT_WAIT
                          || state_next == STATE_RECOVER_WAIT)
                         && !(state_next == state && wait_left == 16'd1);
-      sequence_request <= (state_next == STATE_INIT_RESET && pwr_active)
+      sequence_request <= (state_next == STATE_INIT_RESET && pwr_active && cfg_valid)
                         || state_next == STATE_INIT_STATUS
                         || state_next == STATE_RECOVER_REQUEST;
       sequence_reset <= state_next == STATE_INIT_RESET;

@@ -703,6 +703,7 @@ module smlc #(
     .clk                   (link_clk),
     .rst_n                 (link_rst_sync_n),
     .cfg_timeout           (cfg_timeout),
+    .cfg_valid             (cfg_valid),
     .pwr_active            (pwr_active),
     .pwr_resume            (pwr_resume),
     .not_accepted_received (not_accepted_received),
