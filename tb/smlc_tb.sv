@@ -153,10 +153,30 @@ module smlc_tb;
     .rready(axi_rready)
   );
 
+  // PHY latency in each direction, 0 joins the ports directly. It is changed only while link_rst_n
+  // has been held longer than the latency, since the lines still carry older flits.
+  int phy_latency = 0;
+  logic [127:0] tx_line [32];
+  logic [127:0] rx_line [32];
+  wire [127:0] die_tx_data;
+  wire [127:0] die_rx_data;
+
+  always @(posedge link_clk) begin
+    tx_line[0] <= phy_tx_data;
+    rx_line[0] <= die_rx_data;
+    for (int k = 1; k < 32; k++) begin
+      tx_line[k] <= tx_line[k - 1];
+      rx_line[k] <= rx_line[k - 1];
+    end
+  end
+
+  assign die_tx_data = phy_latency == 0 ? phy_tx_data : tx_line[phy_latency - 1];
+  assign phy_rx_data = phy_latency == 0 ? die_rx_data : rx_line[phy_latency - 1];
+
   die_model u_die (
     .clk(link_clk),
-    .tx_flit(phy_tx_data),
-    .rx_flit(phy_rx_data),
+    .tx_flit(die_tx_data),
+    .rx_flit(die_rx_data),
     .power_request(phy_pwr_req),
     .power_acknowledge(phy_pwr_ack)
   );
@@ -789,6 +809,7 @@ module smlc_tb;
 
     directed_response_at_expiry();
     directed_error_after_request();
+    directed_late_response();
   endtask
 
   task automatic test_power();
@@ -1406,6 +1427,79 @@ module smlc_tb;
     wake_up();
   endtask
 
+  // a link reset long enough to empty the PHY lines, with the latency changed inside it
+  task automatic set_phy_latency(int latency);
+    fork
+      link_reset_pulse(40);
+      begin
+        repeat (36) @(posedge link_clk);
+        phy_latency = latency;
+      end
+    join
+  endtask
+
+  // The PHY delays each direction by 29 cycles and TIMEOUT is 64, so the die's answers to the reset
+  // copies and to each link-request reach smlc just after its wait has expired. A read whose acceptance
+  // the die withholds must be recovered by the first link-response: only a link-request whose copies had
+  // started when it arrived is repeated, and a second read completes. A link reset must then end in
+  // initialisation. The link first comes up with TIMEOUT at 200, which the round trip never reaches.
+  task automatic directed_late_response();
+    logic [31:0] saved_timeout;
+    int resets;
+    int requests;
+    int waited;
+    int timeouts_before;
+    int timeouts_after;
+    u_apb.read(REG_TIMEOUT, saved_timeout);
+    write_config(REG_STANDBY_IDLE, 32'h0);
+    write_config(REG_TIMEOUT, 32'd200);
+    repeat (20) @(posedge apb_clk);
+    wake_up();
+    set_phy_latency(29);
+    wait_link_up(2000);
+    expect_link_status(32'h00000003, 32'h00000001, 40);
+    write_config(REG_TIMEOUT, 32'(TIMEOUT_MIN));
+    repeat (20) @(posedge apb_clk);
+
+    // recovery
+    read_counter(REG_TIMEOUTS, timeouts_before);
+    requests = die_link_requests_received;
+    hold_acks_until = '1;
+    single(0, 8'h31, 40'h00_0075_0000, 3, 4, 2'b01, 4'h0);
+    waited = 0;
+    while (die_link_requests_received == requests && waited < 1000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    hold_acks_until = 0;
+    if (waited == 1000) fail("late answers: no link-request from the smlc while the die withheld its acceptance");
+    repeat (600) @(posedge link_clk);
+    requests = die_link_requests_received - requests;
+    read_counter(REG_TIMEOUTS, timeouts_after);
+    $display("late answers: %0d link-requests in the recovery, TIMEOUTS up by %0d", requests, timeouts_after - timeouts_before);
+    if (requests > 2)
+      fail($sformatf("late answers: %0d link-requests in 600 cycles, so the first link-response was not taken", requests));
+    if (timeouts_after - timeouts_before != requests)
+      fail($sformatf("late answers: TIMEOUTS up by %0d for %0d link-requests", timeouts_after - timeouts_before, requests));
+    u_axi.wait_idle(1000, "late answers: read whose acceptance was withheld");
+    single(0, 8'h32, 40'h00_0075_1000, 3, 4, 2'b01, 4'h0);
+    u_axi.wait_idle(1000, "late answers: read after the recovery");
+    expect_link_status(32'h00000003, 32'h00000001, 4);
+
+    // initialisation, the die's state read through LINK_STATUS since flits of the last link still arrive
+    resets = die_link_resets;
+    set_phy_latency(29);
+    wait_link_up(2000);
+    expect_link_status(32'h00000003, 32'h00000001, 40);
+    $display("late answers: %0d link-request (reset) sequences after a link reset", die_link_resets - resets);
+
+    set_phy_latency(0);
+    wait_link_up(6000);
+    write_config(REG_TIMEOUT, saved_timeout);
+    repeat (20) @(posedge apb_clk);
+    wake_up();
+  endtask
+
   // A control flit that fails its CRC-16 right after the fifth copy of the die's link-request
   // (input-status), which itself answers a first corrupted flit. The smlc answers the link-request and
   // leaves error-stopped, and the second flit stops it again, so its packet-not-accepted must follow its
@@ -1570,6 +1664,7 @@ module smlc_tb;
       "init_timeout": directed_init_timeout();
       "response_at_expiry": directed_response_at_expiry();
       "error_after_request": directed_error_after_request();
+      "late_response": directed_late_response();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (20) @(posedge link_clk);
