@@ -157,9 +157,13 @@ module die_model
   int recovery_timeout = 64;
   bit smlc_waiting = 0;
   longint unsigned smlc_request_at = 0;
-  bit response_open = 0;
-  bit response_open_delayed = 0;
+  longint unsigned recovery_start = 0;
+  longint unsigned first_response_end = 0;
+  logic [4:0] first_response_ackid = '0;
   longint unsigned response_end = 0;
+  bit held_open = 0;
+  longint unsigned held_end = 0;
+  bit repeated_after_held = 0;
   int held_offset = 0;
   int recovery_outcome = OUTCOME_NONE;
   longint unsigned resumed_at = 0;
@@ -392,43 +396,50 @@ module die_model
   endfunction
 
   // Rules 5 and 9 after a link-request (input-status) from the smlc: it sends no packet until it takes
-  // a link-response, and then resends from that link-response's ackID. A new link-request with no packet
-  // before it is a wait that expired; after a resend it needs a refusal from the die or a packet older
-  // than TIMEOUT.
+  // a link-response, which may answer any link-request of the recovery, and then resends from that
+  // link-response's ackID. A new link-request with no packet before it is a wait that expired; after a
+  // resend it needs a refusal from the die or a packet older than TIMEOUT.
   function automatic void recovery_request();
     if (!judge_recovery) return;
     if (smlc_waiting) begin
       requests_repeated++;
       request_gap = int'(cycle - smlc_request_at);
+    end else begin
+      recovery_start = cycle;
     end
-    if (response_open) begin
-      response_open = 0;
-      if (response_open_delayed) recovery_outcome = OUTCOME_EXPIRED;
-    end
+    if (held_open) repeated_after_held = 1;
     if (resumed_at != 0 && die_not_accepted_sent == refusals_at_resume && cycle <= resumed_at + recovery_timeout + 4 && checking())
       fail($sformatf("die: link-request from the smlc %0d cycles after it resent from link-response(%0d), with no refusal or timeout since",
-                     cycle - resumed_at, response_ackid));
+                     cycle - resumed_at, first_response_ackid));
     resumed_at = 0;
     smlc_waiting = 1;
     smlc_request_at = cycle;
   endfunction
 
-  // the smlc sees the fifth link-response copy one cycle after the die sends it
+  // The smlc sees the fifth link-response copy one cycle after the die sends it, and its resend reaches
+  // the die 8 cycles after that copy at the earliest. A header that late behind a later link-response
+  // shows that the held one was dropped.
+  localparam int RESEND_AFTER_RESPONSE = 8;
+
   function automatic void recovery_header(logic [4:0] ackid);
-    if (!judge_recovery) return;
-    if (smlc_waiting && !(response_end > smlc_request_at && cycle > response_end + 1)) begin
+    if (!judge_recovery || !smlc_waiting) return;
+    smlc_waiting = 0;
+    if (!(first_response_end > recovery_start && cycle > first_response_end + 1)) begin
       if (checking())
-        fail($sformatf("die: packet (ackID %0d) from the smlc %0d cycles after its link-request, before the link-response",
+        fail($sformatf("die: packet (ackID %0d) from the smlc %0d cycles after its link-request, before any link-response",
                        ackid, cycle - smlc_request_at));
-      smlc_waiting = 0;
       return;
     end
-    smlc_waiting = 0;
-    if (!response_open) return;
-    response_open = 0;
-    if (response_open_delayed) recovery_outcome = OUTCOME_TAKEN;
-    if (ackid != response_ackid && checking())
-      fail($sformatf("die: first packet from the smlc after link-response(%0d) has ackID %0d", response_ackid, ackid));
+    if (ackid != first_response_ackid && checking())
+      fail($sformatf("die: first packet from the smlc after link-response(%0d) has ackID %0d", first_response_ackid, ackid));
+    if (trace) $display("%0d die: resend %0d cycles after the last link-response", cycle, cycle - response_end);
+    if (held_open) begin
+      if (response_end > held_end && cycle >= response_end + RESEND_AFTER_RESPONSE) recovery_outcome = OUTCOME_DROPPED;
+      else if (repeated_after_held) recovery_outcome = OUTCOME_REPEATED;
+      else recovery_outcome = OUTCOME_TAKEN;
+    end
+    held_open = 0;
+    repeated_after_held = 0;
     resumed_at = cycle;
     refusals_at_resume = die_not_accepted_sent;
   endfunction
@@ -1155,10 +1166,16 @@ module die_model
         die_link_response_end = cycle;
         if (!link_in_reset) die_smlc_ready = 1;
         if (judge_recovery) begin
-          response_open = 1;
-          response_open_delayed = response_sent_delayed;
           response_end = cycle;
-          if (response_sent_delayed) held_offset = int'(cycle - smlc_request_at);
+          if (first_response_end <= recovery_start) begin
+            first_response_end = cycle;
+            first_response_ackid = response_ackid;
+          end
+          if (response_sent_delayed) begin
+            held_open = 1;
+            held_end = cycle;
+            held_offset = int'(cycle - smlc_request_at);
+          end
         end
         if (refuse_after_response) begin
           refuse_after_response = 0;

@@ -1354,8 +1354,9 @@ module smlc_tb;
   // TIMEOUT at its minimum of 64. A first recovery holds the link-response past the wait, which gives
   // the gap between the fifth copies of the smlc's two link-requests. The sweep then moves the fifth
   // link-response copy by one cycle per recovery over the 20 cycles that end 7 cycles before that gap,
-  // so that it never meets the second link-request's wait. Either outcome passes; the die's checks judge
-  // each, the sweep must see both, and TIMEOUTS must count exactly the repeated link-requests.
+  // so that it never meets the second link-request's wait. Every held link-response must be taken, before
+  // the wait expires or after it, behind the link-request copies already started. The die's checks judge
+  // each, the sweep must see both outcomes, and TIMEOUTS must count exactly the repeated link-requests.
   task automatic directed_response_at_expiry();
     logic [31:0] saved_timeout;
     int saved_stall;
@@ -1364,7 +1365,7 @@ module smlc_tb;
     int repeated;
     int gap;
     int taken;
-    int expired;
+    int taken_late;
     string outcomes;
     saved_stall = valid_stall;
     valid_stall = 0;
@@ -1386,7 +1387,7 @@ module smlc_tb;
     $display("link-response held past the wait: the smlc's next fifth link-request copy %0d cycles after the last", gap);
 
     taken = 0;
-    expired = 0;
+    taken_late = 0;
     outcomes = "";
     if (gap > 30) begin
       for (int offset = gap - 26; offset <= gap - 7; offset++) begin
@@ -1399,19 +1400,23 @@ module smlc_tb;
             taken++;
             outcomes = {outcomes, $sformatf(" %0d:taken", offset)};
           end
-          OUTCOME_EXPIRED: begin
-            expired++;
-            outcomes = {outcomes, $sformatf(" %0d:expired", offset)};
+          OUTCOME_REPEATED: begin
+            taken_late++;
+            outcomes = {outcomes, $sformatf(" %0d:repeated", offset)};
           end
-          default: fail($sformatf("link-response at offset %0d: neither a resend nor a new link-request followed it", offset));
+          OUTCOME_DROPPED: begin
+            outcomes = {outcomes, $sformatf(" %0d:dropped", offset)};
+            fail($sformatf("link-response at offset %0d: dropped, and the resend followed a later link-response", offset));
+          end
+          default: fail($sformatf("link-response at offset %0d: no resend followed it", offset));
         endcase
       end
     end
     u_die.judge_recovery = 0;
     $display("link-response around the end of the wait:%s", outcomes);
-    if (taken == 0 || expired == 0)
-      fail($sformatf("link-response around the end of the wait: %0d taken and %0d expired, so the sweep missed the last cycle of the wait",
-                     taken, expired));
+    if (taken == 0 || taken_late == 0)
+      fail($sformatf("link-response around the end of the wait: %0d taken before and %0d after the wait expired, so the sweep missed the last cycle of the wait",
+                     taken, taken_late));
 
     repeat (20) @(posedge apb_clk);
     read_counter(REG_TIMEOUTS, timeouts_after);

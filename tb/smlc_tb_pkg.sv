@@ -17,10 +17,12 @@ package smlc_tb_pkg;
   localparam logic [4:0] CAUSE_ACKID = 5'd2;
   localparam logic [4:0] CAUSE_FRAMING = 5'd3;
 
-  // what the smlc did after a held link-response
+  // what the smlc did after a held link-response: took it before or after a link-request had started
+  // again, or dropped it and resent after a later one
   localparam int OUTCOME_NONE = 0;
   localparam int OUTCOME_TAKEN = 1;
-  localparam int OUTCOME_EXPIRED = 2;
+  localparam int OUTCOME_DROPPED = 2;
+  localparam int OUTCOME_REPEATED = 3;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
