@@ -13,6 +13,7 @@ module link_ctrl
   input  logic        resync_done,
   output logic        send_enable,
   output logic        await_response,
+  output logic        response_resend,
 
   output logic        sequence_request,
   output logic        sequence_reset,
@@ -46,15 +47,25 @@ module link_ctrl
   logic [15:0] wait_left;
   logic        wait_expired;
   logic        timed_out;
+  logic        restart;
+  logic        restarted;
+  logic        response_expired;
 
   assign wait_expired = wait_left == 16'd0;
+  assign restart = state_next == STATE_INIT_RESET && state != STATE_INIT_RESET;
 
   always_comb begin
     state_next = state;
     timed_out = 1'b0;
     unique case (state)
+      // An answer that arrives after its wait has expired is still taken, because with a round trip
+      // just above TIMEOUT every later answer would miss its wait in the same way.
       STATE_INIT_RESET: begin
-        if (sequence_done) begin
+        if (resync_done && response_expired && !not_accepted_received) begin
+          state_next = STATE_UP;
+        end else if (resync_done) begin
+          state_next = STATE_INIT_STATUS;
+        end else if (sequence_done) begin
           state_next = STATE_INIT_ECHO;
         end
       end
@@ -93,7 +104,9 @@ module link_ctrl
         end
       end
       STATE_RECOVER_REQUEST: begin
-        if (sequence_done) begin
+        if (resync_done && !not_accepted_received) begin
+          state_next = STATE_UP;
+        end else if (sequence_done && !resync_done) begin
           state_next = STATE_RECOVER_WAIT;
         end
       end
@@ -119,9 +132,12 @@ module link_ctrl
     if (!rst_n) begin
       state <= STATE_INIT_RESET;
       wait_left <= 16'd0;
+      restarted <= 1'b0;
+      response_expired <= 1'b0;
       link_up <= 1'b0;
       send_enable <= 1'b0;
       await_response <= 1'b0;
+      response_resend <= 1'b0;
       sequence_request <= 1'b0;
       sequence_reset <= 1'b0;
       ev_timeout <= 1'b0;
@@ -133,21 +149,26 @@ module link_ctrl
       end else if (!wait_expired) begin
         wait_left <= wait_left - 16'd1;
       end
+      if (restart) begin
+        restarted <= 1'b1;
+        response_expired <= state == STATE_INIT_WAIT;
+      end
       if (state_next == STATE_UP) begin
         link_up <= 1'b1;
       end
       send_enable <= state_next == STATE_UP;
-      // replay takes no response in the last cycle of the wait, since the wait expires
-      // there before resync_done could end it
-      await_response <= (state_next == STATE_INIT_ECHO || state_next == STATE_INIT_WAIT
-                         || state_next == STATE_RECOVER_WAIT)
-                        && !(state_next == state && wait_left == 16'd1);
+      await_response <= state_next == STATE_INIT_ECHO || state_next == STATE_INIT_WAIT
+                        || (state_next == STATE_INIT_RESET && (restarted || restart))
+                        || state_next == STATE_RECOVER_REQUEST || state_next == STATE_RECOVER_WAIT;
+      // The resend leaves with the link-response only while no link-request can start, so never in
+      // the last cycle of the wait. Otherwise it waits for send_enable, behind any copies started.
+      response_resend <= state_next == STATE_RECOVER_WAIT && !(state_next == state && wait_left == 16'd1);
       sequence_request <= (state_next == STATE_INIT_RESET && pwr_active && cfg_valid)
                         || state_next == STATE_INIT_STATUS
                         || state_next == STATE_RECOVER_REQUEST;
       sequence_reset <= state_next == STATE_INIT_RESET;
       ev_timeout <= timed_out;
-      ev_link_init <= state == STATE_INIT_WAIT && state_next == STATE_UP;
+      ev_link_init <= (state == STATE_INIT_WAIT || state == STATE_INIT_RESET) && state_next == STATE_UP;
     end
   end
 

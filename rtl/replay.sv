@@ -25,6 +25,7 @@ module replay
 
   input  logic         send_enable,
   input  logic         await_response,
+  input  logic         response_resend,
   output logic         resync_done,
   output logic         timeout,
   output logic         window_empty,
@@ -191,7 +192,7 @@ module replay
   assign write_out = write_left == 3'd1 | write_left == 3'd2;
   assign can_move = pwr_active & ~sequence_hold;
   assign retry_go = retry_ready & can_move & send_enable;
-  assign response_go = response_ready & can_move;
+  assign response_go = response_ready & can_move & response_resend;
   assign resend_now = retry_take ? retry_go : response_take & response_go;
   assign withdraw_write = resend_now & write_left >= 3'd3;
   assign busy = mid_write & ~withdraw_write;

@@ -317,6 +317,7 @@ module smlc #(
   // link control
   logic send_enable;
   logic await_response;
+  logic response_resend;
   logic resync_done;
   logic packet_timeout;
   logic window_empty;
@@ -611,6 +612,7 @@ module smlc #(
     .rx_link_response_buffers (link_response_buffers),
     .send_enable              (send_enable),
     .await_response           (await_response),
+    .response_resend          (response_resend),
     .resync_done              (resync_done),
     .timeout                  (packet_timeout),
     .window_empty             (window_empty),
@@ -711,6 +713,7 @@ module smlc #(
     .resync_done           (resync_done),
     .send_enable           (send_enable),
     .await_response        (await_response),
+    .response_resend       (response_resend),
     .sequence_request      (sequence_request),
     .sequence_reset        (sequence_reset),
     .sequence_done         (sequence_done),

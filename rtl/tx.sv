@@ -62,6 +62,7 @@ module tx
   logic        sequence_active;
   logic [23:0] sequence_symbol;
   logic        sequence_is_request;
+  logic        sequence_is_reset;
   logic [7:0]  since_status;
   logic [7:0]  since_status_next;
   logic        status_owed;
@@ -120,6 +121,7 @@ module tx
     if (!rst_n) begin
       sequence_left <= 3'd0;
       sequence_is_request <= 1'b0;
+      sequence_is_reset <= 1'b0;
       sequence_done <= 1'b0;
       stopped <= 1'b0;
       response_pending <= 1'b0;
@@ -130,10 +132,12 @@ module tx
       if (start_response || start_request) begin
         sequence_left <= 3'd5;
         sequence_is_request <= start_request;
+        sequence_is_reset <= sequence_reset;
       end else if (copy_now) begin
         sequence_left <= sequence_left - 3'd1;
       end
-      sequence_done <= copy_now & sequence_left == 3'd1 & sequence_is_request;
+      // a link-request of the other kind, left over from a state that has ended, does not count
+      sequence_done <= copy_now & sequence_left == 3'd1 & sequence_is_request & sequence_is_reset == sequence_reset;
 
       if (send_not_accepted) begin
         stopped <= 1'b1;
