@@ -609,16 +609,22 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
    (input-status), and on link-response(n) frees the slots before n and
    resends from n. While it waits for the link-response it sends no packet,
    acts on packet-accepted, and ignores packet-retry and
-   packet-not-accepted. ``smlc`` takes a link-response only while it waits
-   for one, and only when n lies between its oldest unacknowledged packet
-   and its next packet to send. Otherwise the wait expires and the
-   link-request is sent again (rule 9). A link-response whose fifth copy
-   arrives in the last cycle of the wait is not taken, since the wait
-   expires in that cycle. The wait ends with the fifth copy, so a
-   packet-not-accepted in any later flit is answered with a new
-   link-request, in initialisation too. A packet-not-accepted or
-   packet-retry that ``smlc`` raises after it has answered a link-request
-   leaves after the copies of its link-response, where the die acts on it.
+   packet-not-accepted. ``smlc`` waits from its first link-request until it
+   takes a link-response, also after a wait has expired and while the
+   link-request is sent again (rule 9). It takes the first link-response
+   whose n lies between its oldest unacknowledged packet and its next
+   packet to send, whichever of its link-requests it answers, and ignores
+   one outside that range. Once the link is up it ignores every
+   link-response, so the answer to a link-request sent again after an
+   earlier one was answered has no effect. Link-request copies that have
+   started when the link-response is taken are all sent before the resend,
+   so the resend takes the 7 cycles of Latencies and throughput only for a
+   link-response taken before the last cycle of the wait. The wait ends
+   with the fifth copy, so a packet-not-accepted in any later flit is
+   answered with a new link-request, in initialisation too. A
+   packet-not-accepted or packet-retry that ``smlc`` raises after it has
+   answered a link-request leaves after the copies of its link-response,
+   where the die acts on it.
 6. **Five copies.** link-request and link-response are each sent in five
    consecutive identical control flits, in symbol slot 0 with the other
    slots empty. The copies of a burst are identical even when the sender's
@@ -638,7 +644,8 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
 9. **Timeout.** Each packet has a send time. When the oldest unacknowledged
    packet is older than ``TIMEOUT`` cycles, the sender sends link-request
    (input-status) and continues as in rule 5. If no link-response arrives
-   within ``TIMEOUT`` cycles, it sends link-request again. Each timeout,
+   within ``TIMEOUT`` cycles, it sends link-request again, and still takes
+   a link-response that arrives later (rule 5). Each timeout,
    and each wait for a link-response or for the die's reset copies (rule
    11) that expires, is counted.
 10. **Status.** Each side sends a status symbol at least every 256 flits.
@@ -661,16 +668,19 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
     been captured again (Reset behaviour), ``smlc`` sends link-request
     (reset) five times. The die then drops its replay buffer and its
     responses in flight, sets both its ackIDs to 0, and answers with five
-    link-request (reset) copies of its own. Once these have
-    arrived, ``smlc`` sends link-request (input-status) five times and waits
-    for link-response (0, buffer count). When it arrives the link is up, and
+    link-request (reset) copies of its own. Once these have arrived,
+    ``smlc`` sends link-request (input-status) five times and waits for
+    link-response (0, buffer count). When it arrives the link is up, and
     both directions start at ackID 0. Until then ``smlc`` discards every
     packet it receives and raises no error. It ignores a link-response that
     arrives before the die's reset copies, and link-request (reset) once the
     link is up. If the die's reset copies or the link-response do not
     arrive within ``TIMEOUT`` cycles, ``smlc`` starts again with
-    link-request (reset) and counts a timeout. The die never starts a link
-    reset of its own.
+    link-request (reset) and counts a timeout. It still takes the copies or
+    the link-response that it waited for when they arrive after that, and
+    then sends link-request (input-status) or brings the link up, after any
+    link-request (reset) copies that have started. The die never starts a
+    link reset of its own.
 12. **Die.** The die performs writes to one line in the order it accepts
     them. It resolves the predecessor tag of a chained read when the request
     arrives. If a request with that tag is outstanding at the die, the read

@@ -867,11 +867,10 @@ The design as built has the weaknesses below.
 - A refusal and a packet timeout one cycle apart give one link-request, and
   the timeout that comes second is not counted in ``TIMEOUTS``. In the same
   cycle both are counted.
-- ``rx`` keeps the record that the die's reset copies arrived until the next
-  link reset. If initialisation restarts after a wait expires, a
-  link-response that arrives before the die's new reset copies is taken
-  (rule 11 has it ignored). This needs a die that answers later than
-  ``TIMEOUT`` cycles, and no run reaches it.
+- With ``TIMEOUT`` below the round trip of the PHY and the die, every
+  packet times out before its acceptance arrives. The late link-response is
+  taken, so the link keeps moving, but each such packet costs a recovery
+  with a repeated link-request, and ``TIMEOUTS`` counts two timeouts.
 - In the second revision the guard changes the order only while the gates
   slow the pick. At the full pick rate class 3 cannot refill the head of its
   queue fast enough for more than about three grants in a row, so lower
