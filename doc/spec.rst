@@ -865,10 +865,10 @@ The design as built has the weaknesses below.
 - AR and AW are each admitted in order, so a burst waiting for an OT entry,
   a write buffer line or queue room holds up the bursts behind it on its
   channel.
-- The first wait for the die's reset copies after a link reset starts
-  before the configuration has been captured again, so it lasts the reset
-  value of ``TIMEOUT`` (2048 cycles) whatever was programmed. A die that
-  missed the reset copies therefore delays the link by that much.
+- Initialisation after a link reset waits for the configuration to be
+  captured again, which needs ``apb_clk`` running and ``apb_rst_n``
+  released. While the APB domain is held in reset the link does not come
+  up.
 - ``CRC_ERRORS`` counts entries into error-stopped, not corrupted flits, so
   a burst of errors counts once.
 - A single packet-accepted can wait until the next status falls due (about
@@ -884,11 +884,10 @@ The design as built has the weaknesses below.
 - A refusal and a packet timeout one cycle apart give one link-request, and
   the timeout that comes second is not counted in ``TIMEOUTS``. In the same
   cycle both are counted.
-- ``rx`` keeps the record that the die's reset copies arrived until the next
-  link reset. If initialisation restarts after a wait expires, a
-  link-response that arrives before the die's new reset copies is taken
-  (rule 11 has it ignored). This needs a die that answers later than
-  ``TIMEOUT`` cycles, and no run reaches it.
+- With ``TIMEOUT`` below the round trip of the PHY and the die, every
+  packet times out before its acceptance arrives. The late link-response is
+  taken, so the link keeps moving, but each such packet costs a recovery
+  with a repeated link-request, and ``TIMEOUTS`` counts two timeouts.
 - In the second revision the guard changes the order only while the gates
   slow the pick. At the full pick rate class 3 cannot refill the head of its
   queue fast enough for more than about three grants in a row, so lower

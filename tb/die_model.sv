@@ -101,6 +101,12 @@ module die_model
   bit echo_owed = 1;
   int reset_copies_seen = 0;
 
+  // link-requests of the smlc by the cycle of their fifth copy, and those the die leaves unanswered
+  longint unsigned smlc_request_fifth [$];
+  logic [2:0] smlc_request_command [$];
+  int ignore_reset_requests = 0;
+  int ignore_status_requests = 0;
+
   // the packet-not-accepted that the smlc repeats while its receiver is error-stopped
   bit smlc_refusing = 0;
   logic [23:0] smlc_refusal = '0;
@@ -151,9 +157,13 @@ module die_model
   int recovery_timeout = 64;
   bit smlc_waiting = 0;
   longint unsigned smlc_request_at = 0;
-  bit response_open = 0;
-  bit response_open_delayed = 0;
+  longint unsigned recovery_start = 0;
+  longint unsigned first_response_end = 0;
+  logic [4:0] first_response_ackid = '0;
   longint unsigned response_end = 0;
+  bit held_open = 0;
+  longint unsigned held_end = 0;
+  bit repeated_after_held = 0;
   int held_offset = 0;
   int recovery_outcome = OUTCOME_NONE;
   longint unsigned resumed_at = 0;
@@ -386,43 +396,50 @@ module die_model
   endfunction
 
   // Rules 5 and 9 after a link-request (input-status) from the smlc: it sends no packet until it takes
-  // a link-response, and then resends from that link-response's ackID. A new link-request with no packet
-  // before it is a wait that expired; after a resend it needs a refusal from the die or a packet older
-  // than TIMEOUT.
+  // a link-response, which may answer any link-request of the recovery, and then resends from that
+  // link-response's ackID. A new link-request with no packet before it is a wait that expired; after a
+  // resend it needs a refusal from the die or a packet older than TIMEOUT.
   function automatic void recovery_request();
     if (!judge_recovery) return;
     if (smlc_waiting) begin
       requests_repeated++;
       request_gap = int'(cycle - smlc_request_at);
+    end else begin
+      recovery_start = cycle;
     end
-    if (response_open) begin
-      response_open = 0;
-      if (response_open_delayed) recovery_outcome = OUTCOME_EXPIRED;
-    end
+    if (held_open) repeated_after_held = 1;
     if (resumed_at != 0 && die_not_accepted_sent == refusals_at_resume && cycle <= resumed_at + recovery_timeout + 4 && checking())
       fail($sformatf("die: link-request from the smlc %0d cycles after it resent from link-response(%0d), with no refusal or timeout since",
-                     cycle - resumed_at, response_ackid));
+                     cycle - resumed_at, first_response_ackid));
     resumed_at = 0;
     smlc_waiting = 1;
     smlc_request_at = cycle;
   endfunction
 
-  // the smlc sees the fifth link-response copy one cycle after the die sends it
+  // The smlc sees the fifth link-response copy one cycle after the die sends it, and its resend reaches
+  // the die 8 cycles after that copy at the earliest. A header that late behind a later link-response
+  // shows that the held one was dropped.
+  localparam int RESEND_AFTER_RESPONSE = 8;
+
   function automatic void recovery_header(logic [4:0] ackid);
-    if (!judge_recovery) return;
-    if (smlc_waiting && !(response_end > smlc_request_at && cycle > response_end + 1)) begin
+    if (!judge_recovery || !smlc_waiting) return;
+    smlc_waiting = 0;
+    if (!(first_response_end > recovery_start && cycle > first_response_end + 1)) begin
       if (checking())
-        fail($sformatf("die: packet (ackID %0d) from the smlc %0d cycles after its link-request, before the link-response",
+        fail($sformatf("die: packet (ackID %0d) from the smlc %0d cycles after its link-request, before any link-response",
                        ackid, cycle - smlc_request_at));
-      smlc_waiting = 0;
       return;
     end
-    smlc_waiting = 0;
-    if (!response_open) return;
-    response_open = 0;
-    if (response_open_delayed) recovery_outcome = OUTCOME_TAKEN;
-    if (ackid != response_ackid && checking())
-      fail($sformatf("die: first packet from the smlc after link-response(%0d) has ackID %0d", response_ackid, ackid));
+    if (ackid != first_response_ackid && checking())
+      fail($sformatf("die: first packet from the smlc after link-response(%0d) has ackID %0d", first_response_ackid, ackid));
+    if (trace) $display("%0d die: resend %0d cycles after the last link-response", cycle, cycle - response_end);
+    if (held_open) begin
+      if (response_end > held_end && cycle >= response_end + RESEND_AFTER_RESPONSE) recovery_outcome = OUTCOME_DROPPED;
+      else if (repeated_after_held) recovery_outcome = OUTCOME_REPEATED;
+      else recovery_outcome = OUTCOME_TAKEN;
+    end
+    held_open = 0;
+    repeated_after_held = 0;
     resumed_at = cycle;
     refusals_at_resume = die_not_accepted_sent;
   endfunction
@@ -430,7 +447,11 @@ module die_model
   function automatic void five_copies(logic [23:0] symbol);
     if (!symbol_ok(symbol)) return;
     if (trace && (is_link_request(symbol) || symbol[23:21] == S0_LINK_RESPONSE)) $display("%0d die rx five copies of %06h (stype0 %0d p0 %0d cmd %0d)", cycle, symbol, symbol[23:21], symbol[20:16], symbol[7:5]);
-    if (symbol[10:8] == S1_LINK_REQUEST && symbol[7:5] == CMD_RESET) begin
+    if (symbol[10:8] == S1_LINK_REQUEST && symbol[7:5] == CMD_RESET && ignore_reset_requests > 0) begin
+      ignore_reset_requests--;
+    end else if (symbol[10:8] == S1_LINK_REQUEST && symbol[7:5] == CMD_INPUT_STATUS && ignore_status_requests > 0) begin
+      ignore_status_requests--;
+    end else if (symbol[10:8] == S1_LINK_REQUEST && symbol[7:5] == CMD_RESET) begin
       link_reset();
       want_reset_echo = 1;
     end else if (symbol[10:8] == S1_LINK_REQUEST && symbol[7:5] == CMD_INPUT_STATUS) begin
@@ -871,6 +892,10 @@ module die_model
     if (!is_header && !is_data && flit[127:126] == 2'b01 && control_good(flit) && symbol_ok(flit[111:88])
         && (is_link_request(flit[111:88]) || flit[111:109] == S0_LINK_RESPONSE)) begin
       copy_run_length++;
+      if (copy_run_length % 5 == 0 && is_link_request(flit[111:88])) begin
+        smlc_request_fifth.push_back(cycle);
+        smlc_request_command.push_back(flit[95:93]);
+      end
       if (copy_run_length % 5 == 0 && flit[111:109] == S0_LINK_RESPONSE) smlc_refusing = 0;
       if (copy_run_length % 5 == 0 && flit[111:109] == S0_LINK_RESPONSE && directed_corrupt_at != 0
           && cycle > directed_corrupt_at && corrupt_response_at == 0)
@@ -1141,10 +1166,16 @@ module die_model
         die_link_response_end = cycle;
         if (!link_in_reset) die_smlc_ready = 1;
         if (judge_recovery) begin
-          response_open = 1;
-          response_open_delayed = response_sent_delayed;
           response_end = cycle;
-          if (response_sent_delayed) held_offset = int'(cycle - smlc_request_at);
+          if (first_response_end <= recovery_start) begin
+            first_response_end = cycle;
+            first_response_ackid = response_ackid;
+          end
+          if (response_sent_delayed) begin
+            held_open = 1;
+            held_end = cycle;
+            held_offset = int'(cycle - smlc_request_at);
+          end
         end
         if (refuse_after_response) begin
           refuse_after_response = 0;

@@ -153,10 +153,30 @@ module smlc_tb;
     .rready(axi_rready)
   );
 
+  // PHY latency in each direction, 0 joins the ports directly. It is changed only while link_rst_n
+  // has been held longer than the latency, since the lines still carry older flits.
+  int phy_latency = 0;
+  logic [127:0] tx_line [32];
+  logic [127:0] rx_line [32];
+  wire [127:0] die_tx_data;
+  wire [127:0] die_rx_data;
+
+  always @(posedge link_clk) begin
+    tx_line[0] <= phy_tx_data;
+    rx_line[0] <= die_rx_data;
+    for (int k = 1; k < 32; k++) begin
+      tx_line[k] <= tx_line[k - 1];
+      rx_line[k] <= rx_line[k - 1];
+    end
+  end
+
+  assign die_tx_data = phy_latency == 0 ? phy_tx_data : tx_line[phy_latency - 1];
+  assign phy_rx_data = phy_latency == 0 ? die_rx_data : rx_line[phy_latency - 1];
+
   die_model u_die (
     .clk(link_clk),
-    .tx_flit(phy_tx_data),
-    .rx_flit(phy_rx_data),
+    .tx_flit(die_tx_data),
+    .rx_flit(die_rx_data),
     .power_request(phy_pwr_req),
     .power_acknowledge(phy_pwr_ack)
   );
@@ -789,6 +809,7 @@ module smlc_tb;
 
     directed_response_at_expiry();
     directed_error_after_request();
+    directed_late_response();
   endtask
 
   task automatic test_power();
@@ -941,6 +962,7 @@ module smlc_tb;
     u_axi.wait_idle(20000, "traffic after a reset with a corrupted reset copy");
 
     directed_refusal_after_init();
+    directed_init_timeout();
     directed_one_buffer();
   endtask
 
@@ -1257,6 +1279,54 @@ module smlc_tb;
     u_axi.wait_idle(20000, "traffic after a refusal at link initialisation");
   endtask
 
+  // TIMEOUT at 200 across a link reset of 8 cycles, and the die leaves the first link-request (input-status)
+  // or the first link-request (reset) after it unanswered. smlc must send link-request (reset) again
+  // TIMEOUT cycles after the fifth copy of the unanswered sequence, plus the few cycles of its own
+  // pipeline, as it does for every wait once the configuration is captured.
+  task automatic directed_init_timeout();
+    logic [31:0] saved_timeout;
+    u_apb.read(REG_TIMEOUT, saved_timeout);
+    write_config(REG_STANDBY_IDLE, 32'h0);
+    write_config(REG_TIMEOUT, 32'd200);
+    repeat (20) @(posedge apb_clk);
+    wake_up();
+    unanswered_init(CMD_INPUT_STATUS, 200);
+    unanswered_init(CMD_RESET, 200);
+    write_config(REG_TIMEOUT, saved_timeout);
+    repeat (20) @(posedge apb_clk);
+    wake_up();
+  endtask
+
+  task automatic unanswered_init(logic [2:0] command, int timeout);
+    string what;
+    int first;
+    int next;
+    int gap;
+    what = command == CMD_RESET ? "unanswered link-request (reset)" : "unanswered link-request (input-status)";
+    u_die.smlc_request_fifth.delete();
+    u_die.smlc_request_command.delete();
+    if (command == CMD_RESET) u_die.ignore_reset_requests = 1;
+    else u_die.ignore_status_requests = 1;
+    link_reset_pulse(8);
+    wait_link_up(6000);
+
+    first = -1;
+    next = -1;
+    foreach (u_die.smlc_request_command[k]) begin
+      if (first < 0 && u_die.smlc_request_command[k] == command) first = k;
+      else if (first >= 0 && next < 0 && u_die.smlc_request_command[k] == CMD_RESET) next = k;
+    end
+    if (first < 0 || next < 0) begin
+      fail($sformatf("%s: no link-request (reset) after it", what));
+      return;
+    end
+    gap = int'(u_die.smlc_request_fifth[next] - u_die.smlc_request_fifth[first]);
+    $display("%s: link-request (reset) again %0d cycles after its fifth copy, TIMEOUT %0d", what, gap, timeout);
+    if (gap < timeout || gap > timeout + 16)
+      fail($sformatf("%s: link-request (reset) again %0d cycles after its fifth copy, not within 16 cycles after TIMEOUT (%0d)",
+                     what, gap, timeout));
+  endtask
+
   // One recovery: twelve single-line reads, a packet-not-accepted from the die once the first has been
   // accepted, so that the die discards packets the smlc has sent, and the die's link-response held
   // until its fifth copy leaves offset cycles after the fifth copy of the smlc's link-request.
@@ -1286,8 +1356,9 @@ module smlc_tb;
   // TIMEOUT at its minimum of 64. A first recovery holds the link-response past the wait, which gives
   // the gap between the fifth copies of the smlc's two link-requests. The sweep then moves the fifth
   // link-response copy by one cycle per recovery over the 20 cycles that end 7 cycles before that gap,
-  // so that it never meets the second link-request's wait. Either outcome passes; the die's checks judge
-  // each, the sweep must see both, and TIMEOUTS must count exactly the repeated link-requests.
+  // so that it never meets the second link-request's wait. Every held link-response must be taken, before
+  // the wait expires or after it, behind the link-request copies already started. The die's checks judge
+  // each, the sweep must see both outcomes, and TIMEOUTS must count exactly the repeated link-requests.
   task automatic directed_response_at_expiry();
     logic [31:0] saved_timeout;
     int saved_stall;
@@ -1296,7 +1367,7 @@ module smlc_tb;
     int repeated;
     int gap;
     int taken;
-    int expired;
+    int taken_late;
     string outcomes;
     saved_stall = valid_stall;
     valid_stall = 0;
@@ -1318,7 +1389,7 @@ module smlc_tb;
     $display("link-response held past the wait: the smlc's next fifth link-request copy %0d cycles after the last", gap);
 
     taken = 0;
-    expired = 0;
+    taken_late = 0;
     outcomes = "";
     if (gap > 30) begin
       for (int offset = gap - 26; offset <= gap - 7; offset++) begin
@@ -1331,19 +1402,23 @@ module smlc_tb;
             taken++;
             outcomes = {outcomes, $sformatf(" %0d:taken", offset)};
           end
-          OUTCOME_EXPIRED: begin
-            expired++;
-            outcomes = {outcomes, $sformatf(" %0d:expired", offset)};
+          OUTCOME_REPEATED: begin
+            taken_late++;
+            outcomes = {outcomes, $sformatf(" %0d:repeated", offset)};
           end
-          default: fail($sformatf("link-response at offset %0d: neither a resend nor a new link-request followed it", offset));
+          OUTCOME_DROPPED: begin
+            outcomes = {outcomes, $sformatf(" %0d:dropped", offset)};
+            fail($sformatf("link-response at offset %0d: dropped, and the resend followed a later link-response", offset));
+          end
+          default: fail($sformatf("link-response at offset %0d: no resend followed it", offset));
         endcase
       end
     end
     u_die.judge_recovery = 0;
     $display("link-response around the end of the wait:%s", outcomes);
-    if (taken == 0 || expired == 0)
-      fail($sformatf("link-response around the end of the wait: %0d taken and %0d expired, so the sweep missed the last cycle of the wait",
-                     taken, expired));
+    if (taken == 0 || taken_late == 0)
+      fail($sformatf("link-response around the end of the wait: %0d taken before and %0d after the wait expired, so the sweep missed the last cycle of the wait",
+                     taken, taken_late));
 
     repeat (20) @(posedge apb_clk);
     read_counter(REG_TIMEOUTS, timeouts_after);
@@ -1356,6 +1431,79 @@ module smlc_tb;
     write_config(REG_TIMEOUT, saved_timeout);
     repeat (20) @(posedge apb_clk);
     valid_stall = saved_stall;
+    wake_up();
+  endtask
+
+  // a link reset long enough to empty the PHY lines, with the latency changed inside it
+  task automatic set_phy_latency(int latency);
+    fork
+      link_reset_pulse(40);
+      begin
+        repeat (36) @(posedge link_clk);
+        phy_latency = latency;
+      end
+    join
+  endtask
+
+  // The PHY delays each direction by 29 cycles and TIMEOUT is 64, so the die's answers to the reset
+  // copies and to each link-request reach smlc just after its wait has expired. A read whose acceptance
+  // the die withholds must be recovered by the first link-response: only a link-request whose copies had
+  // started when it arrived is repeated, and a second read completes. A link reset must then end in
+  // initialisation. The link first comes up with TIMEOUT at 200, which the round trip never reaches.
+  task automatic directed_late_response();
+    logic [31:0] saved_timeout;
+    int resets;
+    int requests;
+    int waited;
+    int timeouts_before;
+    int timeouts_after;
+    u_apb.read(REG_TIMEOUT, saved_timeout);
+    write_config(REG_STANDBY_IDLE, 32'h0);
+    write_config(REG_TIMEOUT, 32'd200);
+    repeat (20) @(posedge apb_clk);
+    wake_up();
+    set_phy_latency(29);
+    wait_link_up(2000);
+    expect_link_status(32'h00000003, 32'h00000001, 40);
+    write_config(REG_TIMEOUT, 32'(TIMEOUT_MIN));
+    repeat (20) @(posedge apb_clk);
+
+    // recovery
+    read_counter(REG_TIMEOUTS, timeouts_before);
+    requests = die_link_requests_received;
+    hold_acks_until = '1;
+    single(0, 8'h31, 40'h00_0075_0000, 3, 4, 2'b01, 4'h0);
+    waited = 0;
+    while (die_link_requests_received == requests && waited < 1000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    hold_acks_until = 0;
+    if (waited == 1000) fail("late answers: no link-request from the smlc while the die withheld its acceptance");
+    repeat (600) @(posedge link_clk);
+    requests = die_link_requests_received - requests;
+    read_counter(REG_TIMEOUTS, timeouts_after);
+    $display("late answers: %0d link-requests in the recovery, TIMEOUTS up by %0d", requests, timeouts_after - timeouts_before);
+    if (requests > 2)
+      fail($sformatf("late answers: %0d link-requests in 600 cycles, so the first link-response was not taken", requests));
+    if (timeouts_after - timeouts_before != requests)
+      fail($sformatf("late answers: TIMEOUTS up by %0d for %0d link-requests", timeouts_after - timeouts_before, requests));
+    u_axi.wait_idle(1000, "late answers: read whose acceptance was withheld");
+    single(0, 8'h32, 40'h00_0075_1000, 3, 4, 2'b01, 4'h0);
+    u_axi.wait_idle(1000, "late answers: read after the recovery");
+    expect_link_status(32'h00000003, 32'h00000001, 4);
+
+    // initialisation, the die's state read through LINK_STATUS since flits of the last link still arrive
+    resets = die_link_resets;
+    set_phy_latency(29);
+    wait_link_up(2000);
+    expect_link_status(32'h00000003, 32'h00000001, 40);
+    $display("late answers: %0d link-request (reset) sequences after a link reset", die_link_resets - resets);
+
+    set_phy_latency(0);
+    wait_link_up(6000);
+    write_config(REG_TIMEOUT, saved_timeout);
+    repeat (20) @(posedge apb_clk);
     wake_up();
   endtask
 
@@ -1597,9 +1745,11 @@ module smlc_tb;
       "largest_timeout": directed_largest_timeout();
       // the directed parts of link_reset and link_errors alone
       "refusal_after_init": directed_refusal_after_init();
+      "init_timeout": directed_init_timeout();
       "one_buffer": directed_one_buffer();
       "response_at_expiry": directed_response_at_expiry();
       "error_after_request": directed_error_after_request();
+      "late_response": directed_late_response();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (20) @(posedge link_clk);
