@@ -229,6 +229,16 @@ module smlc_tb;
     if (apb_since_reset > 4 && $isunknown({apb_pready, irq})) fail("unknown value on apb_pready or irq after reset");
   end
 
+  // handshake cycles that a directed part reads
+  bit handshake_watch = 0;
+  longint unsigned aw_taken [$];
+  longint unsigned w_taken [$];
+
+  always @(posedge link_clk) begin
+    if (handshake_watch && axi_awvalid && axi_awready) aw_taken.push_back(cycle);
+    if (handshake_watch && axi_wvalid && axi_wready) w_taken.push_back(cycle);
+  end
+
   // no power-down while transfers are outstanding
   int power_busy = 0;
   always @(posedge link_clk) begin
@@ -553,6 +563,7 @@ module smlc_tb;
     join
     u_axi.wait_idle(20000, "write stream");
     $display("die: acknowledgement latency max %0d cycles", ack_latency_max);
+    directed_first_beats();
   endtask
 
   task automatic read_counter(logic [11:0] address, output int value);
@@ -1398,6 +1409,55 @@ module smlc_tb;
     wake_up();
   endtask
 
+  // Whole-line INCR bursts of 16-byte beats on an idle port with axi_wvalid high from the AW on. The first W
+  // beat must be taken in the second cycle after the first AW handshake and then one beat in every cycle until
+  // every beat is in, first for one burst of 20 beats, then for four bursts of 4 beats back to back.
+  task automatic first_beats(int bursts, int beats, string what);
+    axi_burst b;
+    int gaps;
+    int longest;
+    int late;
+    u_axi.wait_idle(20000, what);
+    repeat (20) @(posedge link_clk);
+    aw_taken.delete();
+    w_taken.delete();
+    handshake_watch = 1;
+    for (int k = 0; k < bursts; k++) begin
+      b = u_axi.make_burst(1, 8'(8'h41 + k), 40'h00_0078_0000 + 40'(64 * beats * k), beats - 1, 4, 2'b01, 4'h0);
+      u_axi.fill_data(b, 0);
+      u_axi.issue(b);
+    end
+    u_axi.wait_idle(20000, what);
+    handshake_watch = 0;
+    if (aw_taken.size() != bursts || w_taken.size() != bursts * beats) begin
+      fail($sformatf("%s: %0d AW and %0d W handshakes, expected %0d and %0d", what, aw_taken.size(), w_taken.size(),
+                     bursts, bursts * beats));
+      return;
+    end
+    gaps = 0;
+    longest = 0;
+    for (int k = 1; k < w_taken.size(); k++) begin
+      if (w_taken[k] != w_taken[k - 1] + 1) begin
+        gaps++;
+        if (int'(w_taken[k] - w_taken[k - 1]) - 1 > longest) longest = int'(w_taken[k] - w_taken[k - 1]) - 1;
+        if (gaps <= 4)
+          $display("%s: no W beat in cycles %0d to %0d after the first AW, %0d beats owed", what,
+                   w_taken[k - 1] + 1 - aw_taken[0], w_taken[k] - 1 - aw_taken[0], bursts * beats - k);
+      end
+    end
+    late = int'(w_taken[0] - aw_taken[0]);
+    $display("%s: first W beat %0d cycles after the first AW, last %0d cycles after, %0d gaps, longest %0d cycles", what,
+             late, w_taken[w_taken.size() - 1] - aw_taken[0], gaps, longest);
+    if (late != 2) fail($sformatf("%s: first W beat %0d cycles after the AW handshake, not 2", what, late));
+    if (gaps != 0) fail($sformatf("%s: axi_wready fell %0d times while beats were owed, for up to %0d cycles", what, gaps, longest));
+  endtask
+
+  task automatic directed_first_beats();
+    valid_stall = 0;
+    first_beats(1, 20, "W beats of one burst of 20");
+    first_beats(4, 4, "W beats of four bursts back to back");
+  endtask
+
   // packet-retry for single reads on an idle link, one at a time, so that each resend is measured
   // without contention
   task automatic directed_retries(int count);
@@ -1516,6 +1576,8 @@ module smlc_tb;
       // the directed parts of registers alone
       "status_spacing": directed_status_spacing();
       "refusal_after_response": directed_refusal_after_response();
+      // the directed part of writes alone
+      "first_beats": directed_first_beats();
       // the directed parts of link_reset and link_errors alone
       "refusal_after_init": directed_refusal_after_init();
       "response_at_expiry": directed_response_at_expiry();
