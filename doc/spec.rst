@@ -209,9 +209,14 @@ one less for each W handshake). It sees the AW handshake only through
 registers, because nothing but the skid load enables may follow a valid
 input, and the Interface specification (Bursts) gives the resulting timing.
 The two W skid registers cover the time the first
-line takes to allocate. ``axi_wready`` assumes a beat in every cycle it is
-high and stays high while at least two beats are owed, so a burst is taken
-at one beat a cycle.
+line takes to allocate. While its two line registers are empty, the write
+split offers the line it emits to the allocation in the same cycle, and a
+write line allocated while the fill stage is free enters that stage at
+once. On an idle port the first line of a burst is therefore allocated in
+the second cycle after the AW handshake, and the W skid drains from the
+third. ``axi_wready`` assumes a beat in every cycle it is high and stays
+high while at least two beats are owed, so a burst is taken at one beat a
+cycle.
 
 A line is allocated only while the OT has an entry for its kind, no class
 queue holds more than 44 of its 64 entries, and, for a write line, a write
@@ -793,7 +798,10 @@ against ``link_clk`` (0 by default).
        ID, back-to-back same-ID lines
    * - ``writes``
      - sustained full-line writes, with status spacing checked and the
-       acknowledgement latency held to 300 cycles
+       acknowledgement latency held to 300 cycles; then whole-line bursts
+       on an idle port, one of 20 beats and four of 4 beats back to back,
+       whose W beats must be taken in every cycle from the second after the
+       first AW handshake (``first_beats``)
    * - ``link_errors``
      - retries from the die, errors injected in every header field (the
        type bit included), in control and data flits and in data shaped
@@ -845,6 +853,10 @@ The design as built has the weaknesses below.
   the base revision class 0 waits for as long as higher classes have lines
   to pick. The starvation guard of the ECO revision bounds that wait only
   while classes 1 and 2 have no line waiting.
+- A write line leaves the fill stage at most every third cycle, because its
+  command and byte mask take two cycles to enter the class queue. Lines of
+  one or two beats in a row (short bursts back to back) therefore drop
+  ``axi_wready`` for up to four cycles while beats are owed.
 - AR and AW are each admitted in order, so a burst waiting for an OT entry,
   a write buffer line or queue room holds up the bursts behind it on its
   channel.

@@ -210,7 +210,7 @@ module axi_if (
     .idle        (read_split_idle)
   );
 
-  axi_split u_write_split (
+  axi_split #(.BYPASS(1'b1)) u_write_split (
     .clk         (clk),
     .rst_n       (rst_n),
     .burst_valid (aw_valid),
@@ -416,6 +416,8 @@ module axi_if (
   logic [63:0] fill_mask;
   logic        fill_last;
   logic        fill_load;
+  logic        fill_free;
+  logic        fill_direct;
   logic        consume;
   logic        complete;
 
@@ -442,7 +444,7 @@ module axi_if (
     if (!rst_n) begin
       slot_valid <= 1'b0;
     end else if (write_fire) begin
-      slot_valid <= 1'b1;
+      slot_valid <= ~fill_free;
     end else if (fill_load) begin
       slot_valid <= 1'b0;
     end
@@ -484,13 +486,18 @@ module axi_if (
 
   assign consume = fill_valid & w_valid & ((fill_left != 7'd1) | ~done_valid);
   assign complete = consume & (fill_left == 7'd1);
-  assign fill_load = slot_valid & (~fill_valid | complete);
+  assign fill_free = ~fill_valid | complete;
   assign w_pop = consume;
+
+  // a line allocated while the fill is free goes straight into it, so on an idle port the W skid
+  // drains from the third cycle after the AW handshake and its two registers cover the wait
+  assign fill_direct = write_fire & fill_free;
+  assign fill_load = slot_valid & fill_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid <= 1'b0;
-    end else if (fill_load) begin
+    end else if (fill_load || fill_direct) begin
       fill_valid <= 1'b1;
     end else if (complete) begin
       fill_valid <= 1'b0;
@@ -498,7 +505,16 @@ module axi_if (
   end
 
   always_ff @(posedge clk) begin
-    if (fill_load) begin
+    if (fill_direct) begin
+      fill_address <= write_line_offset;
+      fill_left <= write_line_beats;
+      fill_size <= write_line_size;
+      fill_wrap <= write_line_wrap;
+      fill_line_addr <= write_line_addr;
+      fill_wbuf_line <= wbuf_alloc_line;
+      fill_mask <= '0;
+      fill_last <= write_line_last;
+    end else if (fill_load) begin
       fill_address <= slot_offset;
       fill_left <= slot_beats;
       fill_size <= slot_size;

@@ -1,4 +1,6 @@
-module axi_split (
+module axi_split #(
+  parameter bit BYPASS = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -73,6 +75,9 @@ module axi_split (
   logic        emit;
   logic        load;
   logic        start;
+  logic        bypass;
+  logic        store;
+  logic        pop;
 
   // a legal wrap length is one less than a power of two, so the shifted length gives the container
   always_comb begin
@@ -107,6 +112,12 @@ module axi_split (
   end
 
   assign emit = active & ~&slot_full;
+
+  // with BYPASS the line being emitted is offered at once while both slots are empty, and a take
+  // in that cycle keeps it out of the slots
+  assign bypass = BYPASS & active & ~|slot_full;
+  assign store = emit & ~(bypass & line_take);
+  assign pop = line_take & ~bypass;
   assign load = ~active | (emit & last);
   assign start = load & burst_valid;
   assign burst_ready = load;
@@ -148,16 +159,16 @@ module axi_split (
       slot_read <= 1'b0;
     end else begin
       for (int i = 0; i < 2; i++) begin
-        if (emit && slot_write == i[0]) begin
+        if (store && slot_write == i[0]) begin
           slot_full[i] <= 1'b1;
-        end else if (line_take && slot_read == i[0]) begin
+        end else if (pop && slot_read == i[0]) begin
           slot_full[i] <= 1'b0;
         end
       end
-      if (emit) begin
+      if (store) begin
         slot_write <= ~slot_write;
       end
-      if (line_take) begin
+      if (pop) begin
         slot_read <= ~slot_read;
       end
     end
@@ -176,15 +187,15 @@ module axi_split (
     end
   end
 
-  assign line_valid = slot_full[slot_read];
-  assign line_id = slot_id[slot_read];
-  assign line_class = slot_class[slot_read];
-  assign line_addr = slot_addr[slot_read];
-  assign line_offset = slot_offset[slot_read];
-  assign line_size = slot_size[slot_read];
-  assign line_beats = slot_beats[slot_read];
-  assign line_wrap = slot_wrap[slot_read];
-  assign line_last = slot_last[slot_read];
+  assign line_valid = slot_full[slot_read] | bypass;
+  assign line_id = bypass ? id : slot_id[slot_read];
+  assign line_class = bypass ? class_q : slot_class[slot_read];
+  assign line_addr = bypass ? current_line : slot_addr[slot_read];
+  assign line_offset = bypass ? current_offset : slot_offset[slot_read];
+  assign line_size = bypass ? size : slot_size[slot_read];
+  assign line_beats = bypass ? beats : slot_beats[slot_read];
+  assign line_wrap = bypass ? wrap_mask : slot_wrap[slot_read];
+  assign line_last = bypass ? last : slot_last[slot_read];
   assign idle = ~active & ~|slot_full;
 
 endmodule
