@@ -1453,9 +1453,17 @@ module smlc_tb;
   endtask
 
   task automatic directed_first_beats();
+    int saved_min;
+    int saved_max;
+    saved_min = die_round_trip_min;
+    saved_max = die_round_trip_max;
+    die_round_trip_min = 16;
+    die_round_trip_max = 48;
     valid_stall = 0;
     first_beats(1, 20, "W beats of one burst of 20");
     first_beats(4, 4, "W beats of four bursts back to back");
+    die_round_trip_min = saved_min;
+    die_round_trip_max = saved_max;
   endtask
 
   // packet-retry for single reads on an idle link, one at a time, so that each resend is measured
