@@ -187,6 +187,13 @@ module die_model
   longint unsigned power_change_at = 0;
   bit power_change_due = 0;
 
+  // random data on rx_flit while the PHY reports a state other than 00, and a PHY that leaves 00 on its
+  // own for a while, with no request
+  bit noise_while_down = 0;
+  logic [1:0] excursion_state = 2'b00;
+  int excursion_cycles = 0;
+  int excursion_left = 0;
+
   bit trace = 0;
   logic [127:0] no_data [4];
   logic [127:0] last_read_header [32];
@@ -1342,6 +1349,26 @@ module die_model
       power_change_due = 0;
       power_acknowledge <= 2'b00;
       die_power_active = 1;
+      excursion_cycles = 0;
+      excursion_left = 0;
+      return;
+    end
+    if (excursion_left > 0) begin
+      excursion_left--;
+      if (excursion_left == 0) begin
+        power_acknowledge <= 2'b00;
+        die_power_active = 1;
+        watch_since_status = 0;
+        sent_since_status = die_status_interval;
+        resume_status_due = cycle + 32;
+      end
+      return;
+    end
+    if (excursion_cycles > 0 && die_power_active && !power_change_due && power_target == 2'b00) begin
+      power_acknowledge <= excursion_state;
+      die_power_active = 0;
+      excursion_left = excursion_cycles;
+      excursion_cycles = 0;
       return;
     end
     if (!$isunknown(power_request) && power_request != power_target) begin
@@ -1473,7 +1500,7 @@ module die_model
       if (sent_since_status > 256 && die_smlc_ready) fail("die: own status spacing over 256 flits");
       rx_flit <= out;
     end else begin
-      rx_flit <= idle_flit();
+      rx_flit <= noise_while_down ? random_flit() : idle_flit();
     end
   end
 

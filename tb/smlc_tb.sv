@@ -233,10 +233,47 @@ module smlc_tb;
   bit handshake_watch = 0;
   longint unsigned aw_taken [$];
   longint unsigned w_taken [$];
+  longint unsigned ar_taken [$];
 
   always @(posedge link_clk) begin
     if (handshake_watch && axi_awvalid && axi_awready) aw_taken.push_back(cycle);
     if (handshake_watch && axi_wvalid && axi_wready) w_taken.push_back(cycle);
+    if (handshake_watch && axi_arvalid && axi_arready) ar_taken.push_back(cycle);
+  end
+
+  // the cycle in which phy_pwr_req and phy_pwr_ack last took each value
+  logic [1:0] request_before = 2'b00;
+  logic [1:0] acknowledge_before = 2'b00;
+  longint unsigned request_at [4];
+  longint unsigned acknowledge_at [4];
+
+  // While exit_watch is set, every flit on phy_tx_data while the PHY reports a state other than 00, and the
+  // first after it reports 00 again, must be a control flit that carries a status (or the packet-not-accepted
+  // that takes its place).
+  bit exit_watch = 0;
+  int exit_flits = 0;
+
+  function automatic bit carries_status(logic [127:0] flit);
+    logic [23:0] symbol;
+    if (flit[127:126] != 2'b01 || !control_ok(flit)) return 0;
+    for (int k = 0; k < 4; k++) begin
+      symbol = flit[111 - 24 * k -: 24];
+      if (symbol != 0 && symbol_ok(symbol) && (symbol[23:21] == S0_STATUS || symbol[23:21] == S0_NOT_ACCEPTED)) return 1;
+    end
+    return 0;
+  endfunction
+
+  always @(posedge link_clk) begin
+    if (link_rst_n && exit_watch && (phy_pwr_ack !== 2'b00 || acknowledge_before !== 2'b00)) begin
+      exit_flits++;
+      if (!carries_status(phy_tx_data))
+        fail($sformatf("%s on phy_tx_data without a status while phy_pwr_ack is %b (%b the cycle before)",
+                       phy_tx_data[127:126] == 2'b01 ? "control flit" : "packet flit", phy_pwr_ack, acknowledge_before));
+    end
+    if (phy_pwr_req !== request_before && !$isunknown(phy_pwr_req)) request_at[phy_pwr_req] = cycle;
+    if (phy_pwr_ack !== acknowledge_before && !$isunknown(phy_pwr_ack)) acknowledge_at[phy_pwr_ack] = cycle;
+    request_before = phy_pwr_req;
+    acknowledge_before = phy_pwr_ack;
   end
 
   // no power-down while transfers are outstanding
@@ -852,6 +889,118 @@ module smlc_tb;
     standby_delay(delay, 600);
     if (delay >= 0) fail("standby request with STANDBY_IDLE = 0");
     expect_link_status(32'h0000000f, 32'h00000001, 4);
+
+    directed_exit_at_acknowledge();
+  endtask
+
+  // A request for state (01 or 10) withdrawn by an AR whose handshake comes offset cycles after the request.
+  // met is set when phy_pwr_req returned to 00 in the very cycle in which phy_pwr_ack took the requested state.
+  task automatic withdrawn_request(logic [1:0] state, int offset, string what, output bit met);
+    longint unsigned requested;
+    axi_burst b;
+    string acknowledged;
+    string coincidence;
+    u_axi.wait_idle(5000, what);
+    for (int k = 0; k < 4; k++) begin
+      request_at[k] = 0;
+      acknowledge_at[k] = 0;
+    end
+    while (request_before != state) begin
+      @(posedge link_clk);
+      if (cycle > u_axi.last_response + 2000) begin
+        fail($sformatf("%s: no request %b within 2000 cycles", what, state));
+        return;
+      end
+    end
+    requested = request_at[state];
+    while (cycle < requested + longint'(offset) - 1) @(negedge link_clk);
+    b = u_axi.make_burst(0, 8'h19, 40'h00_007c_0000 + 40'(64 * offset), 3, 4, 2'b01, 4'h0);
+    ar_taken.delete();
+    handshake_watch = 1;
+    u_axi.issue(b);
+    u_axi.wait_idle(5000, what);
+    handshake_watch = 0;
+    met = acknowledge_at[state] != 0 && acknowledge_at[state] == request_at[0];
+    if (acknowledge_at[state] == 0) acknowledged = "never left 00";
+    else acknowledged = $sformatf("took %b after %0d cycles and 00 after %0d", state, acknowledge_at[state] - requested,
+                                  acknowledge_at[0] - requested);
+    coincidence = "";
+    if (met) coincidence = ", in the cycle of the withdrawal";
+    $display("%s: request %b in cycle %0d, AR handshake %0d cycles later, phy_pwr_req 00 after %0d, phy_pwr_ack %s%s",
+             what, state, requested, ar_taken.size() > 0 ? int'(ar_taken[0] - requested) : -1, request_at[0] - requested,
+             acknowledged, coincidence);
+  endtask
+
+  // An exit from a standby or sleep request that meets the PHY's acknowledgement of that request. With the PHY
+  // 12 cycles behind each request and random data on phy_rx_data while it reports a state other than 00, an AR
+  // handshake 10, 11 and 12 cycles after a standby request, and 11 cycles after a sleep request, withdraws it
+  // as the PHY acts on it, and then the PHY leaves 00 on its own for 20 cycles. No flit may be taken from
+  // phy_rx_data while the PHY reports another state (no CRC error, packet-not-accepted or link-request from the
+  // smlc), every flit while it does and the first after it reports 00 must carry a status (from the eighth
+  // cycle of the excursion, since flits chosen before the smlc could see it still leave in its first cycles),
+  // and at least one withdrawal must fall in the cycle of the acknowledgement.
+  task automatic directed_exit_at_acknowledge();
+    int saved_delay;
+    int crc_before;
+    int crc_after;
+    int refusals;
+    int requests;
+    int hits;
+    bit met;
+    saved_delay = die_power_delay;
+    die_power_delay = 12;
+    die_round_trip_min = 16;
+    die_round_trip_max = 16;
+    valid_stall = 0;
+    write_config(REG_STANDBY_IDLE, 32'd0);
+    write_config(REG_SLEEP_IDLE, 32'd24);
+    wake_up();
+    u_apb.write(REG_EVENTS, 32'h1);
+    read_counter(REG_CRC_ERRORS, crc_before);
+    refusals = die_not_accepted_received;
+    requests = die_link_requests_received;
+    u_die.noise_while_down = 1;
+    exit_flits = 0;
+    exit_watch = 1;
+    write_config(REG_STANDBY_IDLE, 32'd40);
+
+    hits = 0;
+    for (int offset = 10; offset <= 12; offset++) begin
+      withdrawn_request(2'b01, offset, $sformatf("standby request withdrawn at %0d", offset), met);
+      hits += met;
+    end
+    withdrawn_request(2'b10, 11, "sleep request withdrawn at 11", met);
+    hits += met;
+
+    write_config(REG_STANDBY_IDLE, 32'd0);
+    repeat (20) @(posedge apb_clk);
+    wake_up();
+    exit_watch = 0;
+    u_die.excursion_state = 2'b01;
+    u_die.excursion_cycles = 20;
+    repeat (40) begin
+      if (acknowledge_before != 2'b00) break;
+      @(posedge link_clk);
+    end
+    if (acknowledge_before == 2'b00) fail("exit at the acknowledgement: the PHY did not leave 00 for its excursion");
+    repeat (7) @(posedge link_clk);
+    exit_watch = 1;
+    repeat (20) @(posedge link_clk);
+    exit_watch = 0;
+    u_die.noise_while_down = 0;
+    wake_up();
+
+    read_counter(REG_CRC_ERRORS, crc_after);
+    $display("exit at the acknowledgement: %0d withdrawals in the cycle of the acknowledgement, %0d flits checked for a status, CRC_ERRORS up by %0d, %0d packet-not-accepted and %0d link-requests from the smlc",
+             hits, exit_flits, crc_after - crc_before, die_not_accepted_received - refusals,
+             die_link_requests_received - requests);
+    if (hits == 0) fail("exit at the acknowledgement: no withdrawal fell in the cycle of the PHY's acknowledgement");
+    if (crc_after != crc_before) fail($sformatf("exit at the acknowledgement: CRC_ERRORS up by %0d", crc_after - crc_before));
+    if (die_not_accepted_received != refusals || die_link_requests_received != requests)
+      fail($sformatf("exit at the acknowledgement: %0d packet-not-accepted and %0d link-requests from the smlc",
+                     die_not_accepted_received - refusals, die_link_requests_received - requests));
+    u_apb.expect_read(REG_EVENTS, 32'h1, 32'h0);
+    die_power_delay = saved_delay;
   endtask
 
   // each check of the configuration is the delay to standby: 60 or the reset value 1024
@@ -1584,8 +1733,9 @@ module smlc_tb;
       // the directed parts of registers alone
       "status_spacing": directed_status_spacing();
       "refusal_after_response": directed_refusal_after_response();
-      // the directed part of writes alone
+      // the directed parts of writes and power alone
       "first_beats": directed_first_beats();
+      "exit_at_acknowledge": directed_exit_at_acknowledge();
       // the directed parts of link_reset and link_errors alone
       "refusal_after_init": directed_refusal_after_init();
       "response_at_expiry": directed_response_at_expiry();
