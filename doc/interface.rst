@@ -752,9 +752,14 @@ Power states.
 
 While the power state is not active (from a standby request until the PHY
 reports 00 again), ``phy_rx_data`` is ignored and no packet is sent. The
-PHY must follow the newest request, which can change before the previous
-one is acknowledged. The same holds after a link reset until the PHY
-reports 00, and whenever the PHY reports a state other than 00 while active.
+same holds after a link reset until the PHY reports 00. A PHY that reports
+a state other than 00 while active stops the link as well, and
+``phy_rx_data`` is ignored from the cycle in which it does, but the flits
+that ``smlc`` chose before still leave (Enkianthus-SMLC specification,
+Known weaknesses). The PHY must follow the newest request from the first
+clock edge at which it sees it, which can be before the previous one is
+acknowledged. An exit ends on ``phy_pwr_ack`` = 00 only in a cycle in which
+``phy_pwr_req`` is already 00.
 A register value of 0 disables its step. The die sends no packet while
 ``phy_pwr_ack`` is not 00. ``LINK_STATUS`` [3:2] reads 3 while the PHY has
 not yet reached the requested state.

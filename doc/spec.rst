@@ -548,9 +548,16 @@ also before the PHY has acknowledged a standby or sleep request. Allocation
 waits until the unit clocks run. The link sends a status symbol and resumes
 when the PHY reports active. In active, a PHY that reports another state
 stops the traffic until it reports active again, and after a link reset
-``pwr`` waits for the PHY to report active before the link starts. The
-register values and the PHY handshake are given in the Interface
-specification (Registers, Power interface).
+``pwr`` waits for the PHY to report active before the link starts.
+
+``pwr`` samples ``phy_pwr_ack`` in an input flop that is aligned with the
+input flops of ``phy_rx_data``. A cycle in which that flop is not 00 is
+never active, so ``rx`` frames no flit, ``replay`` starts no packet and
+``tx`` puts a status into the control flit that it chooses. An exit takes
+``phy_pwr_ack`` = 00 only from a cycle in which ``phy_pwr_req`` was already
+00, because an earlier 00 can still be followed by the PHY acting on the
+withdrawn request. The register values and the PHY handshake are given in
+the Interface specification (Registers, Power interface).
 
 Test
 ----
@@ -817,7 +824,12 @@ against ``link_clk`` (0 by default).
    * - ``power``
      - an idle count shorter than the round trip with a read outstanding,
        standby and sleep, exit on an AR in sleep and an AW in standby,
-       transitions disabled
+       transitions disabled; then, with random data on ``phy_rx_data``
+       while the PHY reports another state, standby and sleep requests
+       withdrawn as the PHY acts on them and a PHY that leaves 00 on its
+       own for 20 cycles, with no flit taken from ``phy_rx_data`` and a
+       status in every flit while the PHY is not at 00 and in the first
+       after it (``exit_at_acknowledge``)
    * - ``link_reset``
      - link resets in mid-traffic with the configuration toggles at 0 and
        at 1, ``LINK_STATUS`` during the reset, an access in the first cycle
@@ -857,6 +869,12 @@ The design as built has the weaknesses below.
   command and byte mask take two cycles to enter the class queue. Lines of
   one or two beats in a row (short bursts back to back) therefore drop
   ``axi_wready`` for up to four cycles while beats are owed.
+- A PHY that leaves 00 on its own while active is seen one cycle later.
+  The flits chosen until then still leave in the next four cycles, and so
+  does the rest of a write packet under way, so they can be packet flits,
+  or control flits without a status, while the PHY reports another state.
+  A read response under way keeps taking ``phy_rx_data`` as its data flits
+  and is refused for its CRC-16.
 - AR and AW are each admitted in order, so a burst waiting for an OT entry,
   a write buffer line or queue room holds up the bursts behind it on its
   channel.

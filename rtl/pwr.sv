@@ -35,11 +35,23 @@ module pwr
   state_t      state;
   state_t      state_next;
   logic [1:0]  ack_q;
+  logic        request_settled;
+  logic        active_q;
   logic        idle;
   logic [15:0] idle_count;
 
   always_ff @(posedge clk) begin
     ack_q <= phy_pwr_ack;
+  end
+
+  // an ack sampled while the phy still saw a standby or sleep request can be followed by its
+  // act on that request, so waking takes ack_q only after a cycle of active request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_settled <= 1'b1;
+    end else begin
+      request_settled <= phy_pwr_req == PWR_ACTIVE;
+    end
   end
 
   assign idle = ot_empty & front_idle & resp_idle & link_idle & link_up & ~axi_cmd_accept;
@@ -85,7 +97,7 @@ module pwr
         end
       end
       default: begin
-        if (ack_q == PWR_ACTIVE) begin
+        if (ack_q == PWR_ACTIVE && request_settled) begin
           state_next = ACTIVE;
         end
       end
@@ -115,11 +127,11 @@ module pwr
     if (!rst_n) begin
       phy_pwr_req <= PWR_ACTIVE;
       unit_clock_enable <= 1'b1;
-      pwr_active <= 1'b0;
+      active_q <= 1'b0;
       pwr_resume <= 1'b0;
       pwr_state <= PWR_TRANSITION;
     end else begin
-      pwr_active <= state_next == ACTIVE;
+      active_q <= state_next == ACTIVE;
       pwr_resume <= state == WAKING && state_next == ACTIVE;
       unit_clock_enable <= state_next inside {ACTIVE, TO_STANDBY, WAKING};
       case (state_next)
@@ -135,5 +147,9 @@ module pwr
       endcase
     end
   end
+
+  // ack_q is aligned with the input flops of phy_rx_data, so a cycle whose ack_q is not 00
+  // is never active
+  assign pwr_active = active_q & (ack_q == PWR_ACTIVE);
 
 endmodule
