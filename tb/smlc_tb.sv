@@ -1782,6 +1782,8 @@ module smlc_tb;
     write_config(REG_TIMEOUT, saved_timeout);
     repeat (20) @(posedge apb_clk);
     wake_up();
+  endtask
+
   // Whole-line INCR bursts of 16-byte beats on an idle port with axi_wvalid high from the AW on. The first W
   // beat must be taken in the second cycle after the first AW handshake and then one beat in every cycle until
   // every beat is in, first for one burst of 20 beats, then for four bursts of 4 beats back to back.
