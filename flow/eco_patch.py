@@ -646,6 +646,8 @@ class Patch:
         # a net that keeps its driver behind a new AND or OR gate keeps its old value
         tainted -= {net for net, form in forms.items() if form and form[0] != "take"}
         edits = []
+        # layout nets that are copies of one new net (a net and its repair buffer's output) share one new gate
+        form_outputs = {}
         for net, (new_net, inverted) in sorted(self.redrive.items()):
             if forms[net] and forms[net][0] != "take" and not inverted:
                 self.built.setdefault(new_net, ["new", self.net_name()])
@@ -662,8 +664,13 @@ class Patch:
                 if kind == "take":
                     edits.append(["merge", net, operand])
                     continue
+                if not inverted and new_net in form_outputs:
+                    edits.append(["merge", net, form_outputs[new_net]])
+                    continue
                 output = self.built[new_net] if not inverted and self.built.get(new_net, [None])[0] == "new" \
                     else ["new", self.net_name()]
+                if not inverted:
+                    form_outputs[new_net] = output
                 self.counter += 1
                 cell = f"{self.prefix}_{self.counter}"
                 self.cells.append([cell, FORM_CELLS[kind]])
