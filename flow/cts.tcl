@@ -19,17 +19,6 @@ if {$clock_trunk_levels > 0} {
   }
 }
 
-# a speed grade whose tree comes out shallower than the base's puts buffers in series between the root and the tree,
-# which delays every register alike and brings the port registers' clock arrival back to the base's
-if {$clock_root_delay_buffers > 0} {
-  source flow/port_latency.tcl
-  set root [lindex [tree_levels] 0 0]
-  for {set count 1} {$count <= $clock_root_delay_buffers} {incr count} {
-    insert_buffer -net [[$root findITerm Y] getNet] -buffer_cell $clock_trunk_buffer \
-      -buffer_name clock_delay_$count -net_name clock_delay_$count
-  }
-}
-
 # chains follow the tree's leaves
 source flow/scan_order.tcl
 

@@ -35,7 +35,6 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_trunk_levels 0
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
-set clock_root_delay_buffers 0
 
 # routing
 # share of each layer that global routing leaves to the detailed router; the platform leaves 25% everywhere, but the grid's

@@ -15,15 +15,17 @@ set setup_repair_below 10
 set hold_repair_options {-setup_margin 10}
 
 # clock tree
-# the level below the root takes the largest buffer: the grade's routed tree came out 9 to 12 ps slower at the slow
-# corner and 6 to 9 ps at the fast one than the base's at the port registers, and a threshold swap gains mostly at the
-# slow one; the root stays the base's BUFx12, or the timing models' clock latency follows the input slew otherwise
-set clock_trunk_levels 1
+# the base's tree: laid out from the RTL of release 1.5, the grade's tree builder made a tree of depth 5 to 6 where the
+# base's has 6 to 8, and with the largest buffer on the level below the root its port registers saw the clock 5 to 10
+# ps before the base's; without it they are within 3.5 ps at SS and FF
+set clock_trunk_levels 0
 
 # threshold swap after routing
-# mean clock arrival in ps at the port registers of the released base, late at the slow corner and early at the fast one,
-# as the swap stage measures them
-set port_latency_targets {phy {290.5 150.3} axi {297.1 155.8}}
+# mean clock arrival in ps at the port registers of the base, late at the slow corner and early at the fast one, as the
+# swap stage measures them (make port-latency on the base's build of release 1.5)
+set port_latency_targets {phy {293.0 154.3} axi {299.1 158.3}}
 set port_latency_tolerance 1.5
 set swap_rounds 6
+# paths within 10 ps of the period take SLVT too: the flow's extraction read the grade's worst path at +1.5 ps
+set swap_setup_margin 10
 

@@ -73,9 +73,10 @@ puts $summary "latency tree_levels_swapped $levels_swapped clock_buffers_swapped
 read_sdc $::env(SDC_FILE)
 
 # setup
-# every cell on a failing path that has an SLVT twin takes it, endpoint by endpoint, until nothing fails or nothing is left
+# every cell on a path within swap_setup_margin ps of failing that has an SLVT twin takes it, endpoint by endpoint, until
+# none is left within the margin or nothing is left to swap; the margin covers what sign-off's extraction reads worse
 for {set round 1} {$round <= $swap_rounds} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $swap_setup_margin]
   if {![llength $ends]} break
   set count 0
   foreach path_end $ends {
