@@ -117,7 +117,7 @@ reason = "reset assertion through the synchronizer's asynchronous clear: each fl
 start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V7", "M9", "V8"]
-except = ["u_sched.top_run*", "_077703_", "_077704_", "_077705_", "_092800_", "_092801_", "_092802_", "_092872_", "_100000_", "_105042_", "remap5902", "remap6092"]
+except = ["u_sched.top_run*", "_069239_", "_069344_", "_083927_", "_083929_", "_083934_", "_083936_", "_083938_", "_083940_", "_083941_", "_084511_", "_085511_", "_085521_", "_085522_", "_097107_", "_097132_", "_097141_", "_097473_", "remap5176", "remap5177", "remap5212", "remap5213"]
 reason = "u_sched.top_run[0] to [4] are the guard's new count: five new scan flops, and five new sinks of the clock leaf that clocks the pick's registers. The other names are gates of the base's pick logic that the patch leaves without loads and removes; they are the removed lines of build/smlc_eco/reports/eco_counts.txt, and must be renewed from it whenever the base layout changes"
 
 # the revision's own bound: at most 300 cells added to or moved in the base layout
