@@ -684,6 +684,83 @@ link fix). What the reading did not reach is listed there too.
        wait expire and the link-request be sent again (Known weaknesses)
      - no run; the testbench's die takes every flit
 
+Release 1.4 faults
+------------------
+
+A reading of release 1.4 against the Interface specification and the
+requirements found seven faults, each with its failing input. They were
+mended in the RTL, the flow or the hand-off script for release 1.5, and
+every level was laid out again (run record of the layout of release 1.5).
+Each RTL fault has a directed part that fails on release 1.4's RTL and
+passes on the mended one (run records of the link timeouts, the replay
+limits and the W beat and power exit faults).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RF-1
+     - After a link reset the waits of initialisation are loaded before the
+       configuration is captured again, so each lasts 2,048 cycles whatever
+       ``TIMEOUT`` holds (rules 11 and Reset behaviour).
+     - low (latency)
+     - Initialisation starts once the configuration has been captured
+       again.
+     - ``link_reset`` (``init_timeout``)
+   * - RF-2
+     - A die that advertises one receive buffer never receives a packet,
+       because the pick gate kept a margin of two (rule 3).
+     - high (hang)
+     - The margin counts a pick that the open gate may be making only while
+       the gate is open; an assertion holds rule 3 at every packet start.
+     - ``link_reset`` (``one_buffer``); assertion ``credit_kept``
+   * - RF-3
+     - ``axi_wready`` falls for two cycles after the first two beats of a
+       burst, because the skid drains only once the first line is in the
+       fill stage (Bursts).
+     - low (latency)
+     - The first line of a write burst is allocated in the second cycle
+       after the AW.
+     - ``writes`` (``first_beats``)
+   * - RF-4
+     - An exit that meets the PHY's standby acknowledgement makes the power
+       state active for one cycle while the PHY reports 01; a flit is framed
+       from noise and refused, and a control flit leaves without a status
+       (Power interface).
+     - medium (false error, recovery)
+     - No active cycle while the sampled ``phy_pwr_ack`` is not 00, and an
+       exit ignores an acknowledgement from before the withdrawal.
+     - ``power`` (``exit_at_acknowledge``)
+   * - RF-5
+     - With ``TIMEOUT`` at 0xFFFF the packet timeout never fires, since a
+       16-bit age never exceeds it (rule 9).
+     - medium (no recovery)
+     - The age is held one short and compared with >=; every other compare
+       of a 16-bit age or count with a register was checked.
+     - ``registers`` (``largest_timeout``)
+   * - RF-6
+     - A link-response that arrives after the wait expired and before the
+       next wait is dropped, so with a round trip just over ``TIMEOUT`` the
+       link never recovers (rules 5 and 9).
+     - high (livelock)
+     - ``smlc`` takes a link-response through expired waits and repeated
+       link-requests, and the resend waits behind link-request copies that
+       have started.
+     - ``link_errors`` (``late_response``, ``response_at_expiry``)
+   * - RF-7
+     - The hand-off LEF obstructs the PLL keep-out on every layer, where
+       the block leaves M1 to M5 free (Requirement 4).
+     - medium (integration)
+     - The abstract is opened over the keep-out on the layers that nothing
+       of the block crosses there, and the read-back check holds that.
+     - ``make handoff`` (``lef_check.txt``), run record of the keep-out in
+       the hand-off LEF
+
 Runs
 ----
 
@@ -745,17 +822,18 @@ shows the error it exists to show) are in Protocol models, section Runs.
      - DR-2, DR-3, SR-3, SR-4
      - pass
    * - ``writes``
-     - DR-6
+     - DR-6, RF-3
      - pass
    * - ``link_errors``
-     - DR-7, DR-12, SR-6, LE-2, LE-3, the link model's counterexamples and
-       the waiting sender's retry rule (Model counterexamples)
+     - DR-7, DR-12, SR-6, LE-2, LE-3, RF-6, the link model's
+       counterexamples and the waiting sender's retry rule (Model
+       counterexamples)
      - pass
    * - ``power``
-     - SR-2
+     - SR-2, RF-4
      - pass
    * - ``link_reset``
-     - DR-8, DR-9, SR-5, LE-1
+     - DR-8, DR-9, SR-5, LE-1, RF-1, RF-2
      - pass
    * - ``apb_reset``
      - DR-9
@@ -765,7 +843,8 @@ shows the error it exists to show) are in Protocol models, section Runs.
      - pass
    * - ``registers``
      - DR-10 (``RETRIES`` and ``NOT_ACCEPTED`` counted exactly,
-       ``CRC_ERRORS`` only required to be nonzero), M-90, M-93, BF-1, BF-3
+       ``CRC_ERRORS`` only required to be nonzero), M-90, M-93, BF-1, BF-3,
+       RF-5
      - pass on the fixed RTL (release 1.4); it failed on BF-3 from the
        mended die (BF-1) until the fix
    * - sign-off port timing
