@@ -397,6 +397,95 @@ router's violation count; area is standard-cell area in um2.
      - 12,813, 12,821 and 12,857
      - release-1.4.rst
 
+   * - 88bf375
+     - trial: release 1.4's RTL laid out again, base
+     - final
+     - 74,284
+     - +22.4 (sign-off +32.5)
+     - 0
+     - +9.3 (sign-off +8.3)
+     - 2 edges
+     - 0
+     - 12,772
+     - layout-1.5.rst
+   * - 88bf375
+     - trial: release 1.4's RTL laid out again, grade; port registers 13 to 22 ps early
+     - final
+     - 77,023
+     - +17.4 (sign-off +7.5)
+     - 0
+     - +12.2 (sign-off +11.6)
+     - 2 edges
+     - 0
+     - 12,962
+     - layout-1.5.rst
+   * - 807dfa5
+     - the mended RTL, base
+     - final
+     - 74,720
+     - +23.7
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 12,843
+     - layout-1.5.rst
+   * - 807dfa5
+     - the mended RTL, grade with the trunk level; port registers 4 to 10 ps early
+     - final
+     - 76,199
+     - +16.1
+     - 0
+     - +5.6
+     - 1 edge after the repair
+     - 0
+     - 12,955
+     - layout-1.5.rst
+   * - 807dfa5 (working tree)
+     - grade trials: one or two BUFx16f under the root, the base's tree; M4 or M2 at 15%
+     - final
+     - 76,165 to 76,536
+     - +1.5 to +15.2
+     - 0
+     - +9.2 to +11.2
+     - 1 edge
+     - 0
+     - 12,915 to 12,968
+     - layout-1.5.rst
+   * - b5f15b7
+     - second revision on the new base: 68 gates, 5 flops, 116 added, none moved
+     - final
+     - 74,815
+     - +18.1
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 12,853
+     - layout-1.5.rst
+   * - e0d6240
+     - grade with the base's tree and the swap within 10 ps: 143 cells to SLVT; drop-in pass
+     - final
+     - 76,401
+     - +8.9
+     - 0
+     - +10.1
+     - 1 edge
+     - 0
+     - 12,957
+     - layout-1.5.rst
+   * - bcfb7b9
+     - make signoff from a clean clone, base: SIGNOFF FAIL on record alone (figures of release 1.1), 28 passed; stopped
+     - sign-off
+     - 74,720
+     - +21.8 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 12,843
+     - release-1.5.rst
+
 ``layout.png`` is drawn by ``make image`` (``flow/image.tcl``) from the final
 DEF of the release 1.1 build (commit ``e5f7030``) and reduced to 600 pixels wide and 64 colours;
 ``floorplan.png`` is drawn by ``make floorplan-image`` from the same DEF.
