@@ -17,6 +17,10 @@ const
   COVERED_ACK_DROP: true;
   STALE_DROP: true;
   REPEAT_NOT_ACCEPTED: true;
+  LATE_TIMEOUTS: 0;
+  SLOW_ANSWERS: false;
+  TAKE_LATE: true;
+  RESPONSE_AT_SEND: true;
   SMLC: 0;
   DIE: 1;
 
@@ -60,6 +64,13 @@ type
     next: count_t;
     long: array [0..MOD-1] of boolean;
 
+    -- smlc's initialisation: a wait has expired since the link reset, the
+    -- last one to expire waited for the link-response, and the die's reset
+    -- copies have arrived
+    restarted: boolean;
+    response_expired: boolean;
+    echo_seen: boolean;
+
     -- transmitter
     data_left: data_t;
     copies: copies_t;
@@ -95,6 +106,7 @@ var
   errors: 0..ERRORS;
   resets: 0..RESETS;
   retries: 0..RETRIES;
+  late_timeouts: 0..LATE_TIMEOUTS;
 
   -- smlc's last flit ended its wait for a link-response, for the checks only
   wait_ended: boolean;
@@ -114,6 +126,35 @@ end;
 function copy_symbol(s: symbol_t): boolean;
 begin
   return s = LINK_REQUEST | s = LINK_RESPONSE | s = RESET_REQUEST;
+end;
+
+-- a timeout may fire while the answer is on its way, which stands for
+-- TIMEOUT below the round trip
+function late_answers(): boolean;
+begin
+  return LATE_TIMEOUTS > 0 | SLOW_ANSWERS;
+end;
+
+-- side s waits for an answer: its copies have left and none are due
+function waiting(s: side_t): boolean;
+begin
+  return (side[s].mode = WAIT | side[s].mode = RESET_SENT | side[s].mode = INIT_SENT)
+         & side[s].request_due = NONE & side[s].copies = 0;
+end;
+
+-- smlc's link-request (reset) has not yet reached the die
+function reset_on_way(): boolean;
+begin
+  if side[SMLC].request_due = RESET_REQUEST then return true; endif;
+  if side[SMLC].copies > 0 & side[SMLC].copies_symbol = RESET_REQUEST then return true; endif;
+  for i: 0..DEPTH-1 do
+    if i < channel[SMLC].count then
+      if channel[SMLC].flits[i].kind = CONTROL & channel[SMLC].flits[i].symbol = RESET_REQUEST then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
 end;
 
 -- the peer has nothing on its way that could answer side s, which
@@ -225,6 +266,18 @@ begin
   endalias;
 end;
 
+-- smlc's link comes up after a reset; reset copies that have started still leave
+procedure come_up(s: side_t);
+begin
+  alias w: side[s] do
+    w.mode := UP;
+    w.request_due := NONE;
+    w.rx_mode := NORMAL;
+    w.expected := 0;
+    w.expected_seq := 0;
+  endalias;
+end;
+
 procedure clear_run(s: side_t);
 begin
   side[s].run := 0;
@@ -232,7 +285,8 @@ begin
   undefine side[s].run_param;
 end;
 
--- side s acts on a packet-level symbol from its peer
+-- side s acts on a packet-level symbol from its peer; with late answers a
+-- symbol may name a packet already freed, which smlc ignores
 procedure act_symbol(s: side_t; sym: symbol_t; n: ackid_t);
 var d: 0..MOD-1;
 begin
@@ -240,22 +294,24 @@ begin
     d := distance(w.oldest, n);
     switch sym
     case ACCEPTED:
-      assert d < w.count "packet-accepted for a packet not in the window";
-      free_window(s, d + 1);
+      assert late_answers() | d < w.count "packet-accepted for a packet not in the window";
+      if d < w.count then free_window(s, d + 1); endif;
     case RETRY:
       if w.mode = UP then
-        assert d < w.count "packet-retry for a packet not in the window";
-        free_window(s, d);
-        w.next := 0;
+        assert late_answers() | d < w.count "packet-retry for a packet not in the window";
+        if d < w.count then
+          free_window(s, d);
+          w.next := 0;
+        endif;
       endif;
     case NOT_ACCEPTED:
-      assert d <= w.count "packet-not-accepted outside the window";
+      assert late_answers() | d <= w.count "packet-not-accepted outside the window";
       if w.mode = UP then
         w.mode := WAIT;
         w.request_due := LINK_REQUEST;
       endif;
     case STATUS:
-      assert d <= w.count "status outside the window";
+      assert late_answers() | d <= w.count "status outside the window";
     else
       error "symbol without a packet-level action";
     endswitch;
@@ -282,8 +338,19 @@ end;
 -- the fifth identical copy of a link-request or link-response
 procedure act_run(s: side_t; sym: symbol_t; n: ackid_t);
 var d: 0..MOD-1;
+    late: boolean;
 begin
   alias w: side[s] do
+    late := s = SMLC & !waiting(s);
+    cover "reset copies taken after their wait expired"
+      !late_answers() | !TAKE_LATE | (late & sym = RESET_REQUEST & w.mode = RESET_SENT & w.restarted);
+    cover "link-response taken after its wait expired"
+      !late_answers() | !TAKE_LATE | (late & sym = LINK_RESPONSE & w.mode = WAIT & distance(w.oldest, n) <= w.count);
+    cover "link-response of initialisation taken after its wait expired"
+      !late_answers() | !TAKE_LATE | RESETS = 0
+      | (late & sym = LINK_RESPONSE & w.mode = RESET_SENT & w.echo_seen & w.response_expired);
+    cover "answer ignored once up"
+      !late_answers() | !TAKE_LATE | (s = SMLC & w.mode = UP & (sym = LINK_RESPONSE | sym = RESET_REQUEST));
     switch sym
     case LINK_REQUEST:
       -- the link-response replaces any retry or not-accepted still waiting
@@ -298,37 +365,76 @@ begin
           undefine w.not_accepted_param;
         endif;
       endif;
+    -- smlc takes the die's reset copies while it waits for them and, after
+    -- a wait has expired, also late; late copies that follow an expired
+    -- wait for the link-response stand for it, as do copies while it waits.
+    -- An answer during its own copies stands for one that the die acted on
+    -- early, which takes longer than the copies in the block.
     case RESET_REQUEST:
       if s = DIE then
         die_reset();
-      elsif w.mode = RESET_SENT then
-        w.mode := INIT_SENT;
-        w.request_due := LINK_REQUEST;
       else
-        error "reset echo that no reset asked for";
-      endif;
-    case LINK_RESPONSE:
-      switch w.mode
-      case WAIT:
-        d := distance(w.oldest, n);
-        assert d <= w.count "link-response outside the window";
-        free_window(s, d);
-        w.next := 0;
-        w.mode := UP;
-        if s = SMLC then wait_ended := true; endif;
-      case INIT_SENT:
-        if n = 0 then
-          w.mode := UP;
-          w.rx_mode := NORMAL;
-          w.expected := 0;
-          w.expected_seq := 0;
-        elsif RESET_ECHO then
-          error "link-response after a reset with a nonzero ackID";
+        if w.mode = RESET_SENT | w.mode = INIT_SENT then w.echo_seen := true; endif;
+        if w.mode = RESET_SENT & (waiting(s) | w.copies > 0 | (TAKE_LATE & w.restarted)) then
+          if late & w.response_expired then
+            come_up(s);
+          else
+            w.mode := INIT_SENT;
+            w.request_due := LINK_REQUEST;
+          endif;
+        elsif w.mode = INIT_SENT & waiting(s) then
+          come_up(s);
+        elsif !late_answers() then
+          error "reset echo that no reset asked for";
         endif;
-      case RESET_SENT:
-      case UP:
-        error "link-response that no link-request asked for";
-      endswitch;
+      endif;
+
+    -- smlc takes a link-response in recovery at any time, whichever
+    -- link-request it answers, and cancels a link-request not yet started;
+    -- without TAKE_LATE it takes one only while the wait runs
+    case LINK_RESPONSE:
+      if !TAKE_LATE & late & w.mode != UP then
+        -- dropped
+      else
+        switch w.mode
+        case WAIT:
+          d := distance(w.oldest, n);
+          if d <= w.count then
+            free_window(s, d);
+            w.next := 0;
+            w.mode := UP;
+            w.request_due := NONE;
+            if s = SMLC then wait_ended := true; endif;
+          elsif !late_answers() then
+            error "link-response outside the window";
+          endif;
+        case INIT_SENT:
+          if s = SMLC & late & w.copies = 0 then
+            -- not awaited before the link-request (input-status) has left
+          elsif n = 0 then
+            come_up(s);
+          elsif RESET_ECHO then
+            error "link-response after a reset with a nonzero ackID";
+          endif;
+        case RESET_SENT:
+          if s = SMLC & w.echo_seen & (waiting(s) | w.copies > 0 | (TAKE_LATE & w.restarted)) then
+            if late & w.response_expired then
+              if n = 0 then
+                come_up(s);
+              elsif RESET_ECHO then
+                error "link-response after a reset with a nonzero ackID";
+              endif;
+            else
+              w.mode := INIT_SENT;
+              w.request_due := LINK_REQUEST;
+            endif;
+          endif;
+        case UP:
+          if !late_answers() then
+            error "link-response that no link-request asked for";
+          endif;
+        endswitch;
+      endif;
     else
       error "run of a symbol that is not sent in copies";
     endswitch;
@@ -455,6 +561,9 @@ begin
     w.expected_seq := 0;
     clear_frame(s);
     clear_run(s);
+    w.restarted := false;
+    w.response_expired := false;
+    w.echo_seen := false;
   endalias;
 end;
 
@@ -468,6 +577,7 @@ begin
   errors := 0;
   resets := 0;
   retries := 0;
+  late_timeouts := 0;
   wait_ended := false;
 end;
 
@@ -518,11 +628,11 @@ ruleset s: side_t do
       undefine f;
       f.kind := CONTROL;
       f.symbol := LINK_RESPONSE;
-      f.param := w.response_param;
+      f.param := RESPONSE_AT_SEND ? w.expected : w.response_param;
       push(s, f);
       w.copies := COPIES - 1;
       w.copies_symbol := LINK_RESPONSE;
-      w.copies_param := w.response_param;
+      w.copies_param := f.param;
       w.response_due := false;
       undefine w.response_param;
       if COVERED_ACK_DROP then
@@ -575,8 +685,8 @@ ruleset s: side_t do
     push(s, f);
   end;
 
-  -- the die sends nothing new while smlc initialises, as it has no
-  -- request then
+  -- the die sends nothing new while smlc initialises or its reset copies
+  -- are on their way, as it has no request then
   ruleset long: boolean do
     rule "send packet"
       tx_free(s) & side[s].mode = UP
@@ -585,7 +695,7 @@ ruleset s: side_t do
          ? side[s].long[side[s].next] = long
          : side[s].count < window(s)
            & (long | SHORT_PACKETS)
-           & (s = SMLC | (side[SMLC].mode != RESET_SENT & side[SMLC].mode != INIT_SENT)))
+           & (s = SMLC | (side[SMLC].mode != RESET_SENT & side[SMLC].mode != INIT_SENT & !reset_on_way())))
     ==>
     var f: flit_r;
     begin
@@ -619,15 +729,24 @@ ruleset s: side_t do
     side[s].not_accepted_param := side[s].expected;
   end;
 
+  -- A budget of smlc's timeouts may fire while the answer is on its way.
+  -- With slow answers each of its waits expires before the answer arrives.
   rule "timeout"
-    quiet(s)
+    (quiet(s)
+     | (s = SMLC & side[s].copies = 0 & side[s].data_left = 0
+        & (late_timeouts < LATE_TIMEOUTS | (SLOW_ANSWERS & side[s].mode != UP))))
     & ((side[s].mode = UP & side[s].count > 0)
        | ((side[s].mode = WAIT | side[s].mode = RESET_SENT | side[s].mode = INIT_SENT)
           & side[s].request_due = NONE))
   ==>
   begin
+    if !quiet(s) & !(SLOW_ANSWERS & side[s].mode != UP) then
+      late_timeouts := late_timeouts + 1;
+    endif;
     alias w: side[s] do
       if w.mode = RESET_SENT | w.mode = INIT_SENT then
+        w.restarted := true;
+        w.response_expired := w.mode = INIT_SENT;
         w.mode := RESET_SENT;
         w.request_due := RESET_REQUEST;
       else
@@ -752,16 +871,22 @@ begin
               & channel[1 - s].flits[0].kind = DATA);
 end;
 
+-- with slow answers nothing reaches smlc while its wait runs
+function held_back(s: side_t): boolean;
+begin
+  return SLOW_ANSWERS & s = SMLC & waiting(SMLC);
+end;
+
 ruleset s: side_t do
   rule "receive flit"
-    channel[1 - s].count > 0
+    channel[1 - s].count > 0 & !held_back(s)
   ==>
   begin
     receive(s, NONE, 0, false);
   end;
 
   rule "receive packet without a free buffer"
-    channel[1 - s].count > 0 & retries < RETRIES & checks_packet(s)
+    channel[1 - s].count > 0 & retries < RETRIES & checks_packet(s) & !held_back(s)
   ==>
   begin
     receive(s, NONE, 0, true);
@@ -771,7 +896,7 @@ endruleset;
 -- data can look like any control flit to a receiver that lost framing
 ruleset s: side_t; look: symbol_t; n: ackid_t do
   rule "receive data flit shaped as a control flit"
-    channel[1 - s].count > 0 & stopped_data(s)
+    channel[1 - s].count > 0 & stopped_data(s) & !held_back(s)
     & (copy_symbol(look) | (!STRICT_STOP & look != NONE))
     & (n = 0 | look = LINK_RESPONSE | look = ACCEPTED | look = RETRY
        | look = NOT_ACCEPTED | look = STATUS)
@@ -829,6 +954,9 @@ begin
     w.mode := RESET_SENT;
     w.epoch := (w.epoch + 1) % 2;
     w.request_due := RESET_REQUEST;
+    w.restarted := false;
+    w.response_expired := false;
+    w.echo_seen := false;
     w.rx_mode := INIT;
     w.expected := 0;
     w.expected_seq := 0;
