@@ -599,32 +599,33 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
    An unexpected ackID while the receiver waits after a retry is discarded
    without error. In error-stopped the receiver acts only on link-request
    and link-response (rule 6), and sends its packet-not-accepted again in
-   place of each status symbol (rule 10), so that a lost one is repeated.
-   It answers link-request (input-status) with link-response (expected
-   ackID, buffer count) and leaves error-stopped. A packet-accepted,
-   packet-retry or packet-not-accepted still waiting then is dropped,
-   because the link-response acknowledges every packet before its ackID,
-   and any of them sent after it would name a packet the sender has freed.
-   A sender that receives packet-not-accepted sends link-request
-   (input-status), and on link-response(n) frees the slots before n and
-   resends from n. While it waits for the link-response it sends no packet,
-   acts on packet-accepted, and ignores packet-retry and
-   packet-not-accepted. ``smlc`` waits from its first link-request until it
-   takes a link-response, also after a wait has expired and while the
-   link-request is sent again (rule 9). It takes the first link-response
-   whose n lies between its oldest unacknowledged packet and its next
-   packet to send, whichever of its link-requests it answers, and ignores
-   one outside that range. Once the link is up it ignores every
+   place of each status symbol (rule 10), so that a lost one is repeated. It
+   answers link-request (input-status) with link-response (expected ackID,
+   buffer count) and leaves error-stopped. A packet-accepted, packet-retry
+   or packet-not-accepted still waiting then is dropped, because the
+   link-response acknowledges every packet before its ackID, and any of them
+   sent after it would name a packet the sender has freed. A sender that
+   receives packet-not-accepted sends link-request (input-status), and on
+   link-response(n) frees the slots before n and resends from n. While it
+   waits for the link-response it sends no packet, acts on packet-accepted,
+   and ignores packet-retry and packet-not-accepted. ``smlc`` waits from its
+   first link-request until it takes a link-response, also after a wait has
+   expired and while the link-request is sent again (rule 9). It takes the
+   first link-response whose n lies between its oldest unacknowledged packet
+   and its next packet to send, whichever of its link-requests it answers,
+   and ignores one outside that range. Once the link is up it ignores every
    link-response, so the answer to a link-request sent again after an
-   earlier one was answered has no effect. Link-request copies that have
-   started when the link-response is taken are all sent before the resend,
-   so the resend takes the 7 cycles of Latencies and throughput only for a
-   link-response taken before the last cycle of the wait. The wait ends
-   with the fifth copy, so a packet-not-accepted in any later flit is
-   answered with a new link-request, in initialisation too. A
-   packet-not-accepted or packet-retry that ``smlc`` raises after it has
-   answered a link-request leaves after the copies of its link-response,
-   where the die acts on it.
+   earlier one was answered has no effect. Because such an answer can also
+   reach ``smlc`` in a later recovery, the die's link-response must name the
+   ackID the die expects when the response leaves, not when the link-request
+   arrived. Link-request copies that have started when the link-response is
+   taken are all sent before the resend, so the resend takes the 7 cycles of
+   Latencies and throughput only for a link-response taken before the last
+   cycle of the wait. The wait ends with the fifth copy, so a
+   packet-not-accepted in any later flit is answered with a new
+   link-request, in initialisation too. A packet-not-accepted or
+   packet-retry that ``smlc`` raises after it has answered a link-request
+   leaves after the copies of its link-response, where the die acts on it.
 6. **Five copies.** link-request and link-response are each sent in five
    consecutive identical control flits, in symbol slot 0 with the other
    slots empty. The copies of a burst are identical even when the sender's

@@ -867,6 +867,14 @@ The design as built has the weaknesses below.
 - A refusal and a packet timeout one cycle apart give one link-request, and
   the timeout that comes second is not counted in ``TIMEOUTS``. In the same
   cycle both are counted.
+- ``smlc`` cannot tell which of its link-requests a link-response answers.
+  After a wait has expired with the answer on its way, a later answer or a
+  symbol the die raised before it can reach ``smlc`` after it has moved on.
+  Its window check ignores one that names a packet already freed, but
+  after 31 further packets such an ackID would lie in the window again.
+  Safety therefore rests on these symbols arriving within a few flits, and
+  on the die naming in its link-response the ackID it expects when the
+  response leaves (Interface specification, rule 5).
 - With ``TIMEOUT`` below the round trip of the PHY and the die, every
   packet times out before its acceptance arrives. The late link-response is
   taken, so the link keeps moving, but each such packet costs a recovery
