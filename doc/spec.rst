@@ -830,7 +830,10 @@ against ``link_clk`` (0 by default).
        lands on each of 20 cycles around the end of the wait
        (``response_at_expiry``), and a corrupted flit right after the
        fifth copy of the die's link-request, whose packet-not-accepted must
-       follow the link-response (``error_after_request``)
+       follow the link-response (``error_after_request``), and a PHY
+       latency of 29 cycles each way with ``TIMEOUT`` 64, so that the die's
+       link-response arrives after the wait has expired and must still be
+       taken, in recovery and in initialisation (``late_response``)
    * - ``power``
      - an idle count shorter than the round trip with a read outstanding,
        standby and sleep, exit on an AR in sleep and an AW in standby,
@@ -846,7 +849,9 @@ against ``link_clk`` (0 by default).
        after it that reuses tag 0; then a packet-not-accepted in the flit
        after the fifth copy of the die's link-response during
        initialisation, answered within 32 cycles (``refusal_after_init``),
-       and a die with one receive buffer from initialisation on, which must
+       ``TIMEOUT`` 200 with the die ignoring the first link-request (reset)
+       or (input-status) after a link reset, which must be sent again after
+       200 cycles (``init_timeout``), and a die with one receive buffer from initialisation on, which must
        receive and answer a one-beat read and four line reads
        (``one_buffer``)
    * - ``apb_reset``
