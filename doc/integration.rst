@@ -50,10 +50,11 @@ power request. The buffer die must keep the link rules of the Interface
 specification, rule 12 included. Rule 5's repeat matters: a refusal lost in
 a corrupted flit is recovered only when the die sends it again in place of
 its next status, and a die that does not repeat its refusal while
-error-stopped holds the link until ``TIMEOUT`` expires. Releases up to 1.3
-also dropped a refusal that arrived in the flit right after the fifth copy
-of the die's link-response, which only that repeat recovered; release 1.4
-answers it (specification, Revisions).
+error-stopped holds the link until ``TIMEOUT`` expires. The die's
+link-response must name the ackID that the die expects when the response
+leaves (rule 5). ``TIMEOUT`` should exceed the link's round trip, PHY
+latency included: below it every packet times out, and its recovery repeats
+one link-request, so the link keeps moving at a lower rate.
 
 Port timing
 -----------
@@ -163,10 +164,9 @@ the command scheduler as described in the Enkianthus-SMLC specification,
 section Revisions, and its rule is given in the Interface specification,
 section Second revision. Both have the same ports, pins, outline,
 macros, power grid and keep-out, and fit the same place in the chip.
-Their netlists, parasitics and timing models differ. From release 1.4 both,
-and the speed grade, carry the fix of the link's refusal handling, made as a
-functional ECO on the layouts of release 1.2, so their pins, macros, grid
-and clock tree are those of release 1.2.
+Their netlists, parasitics and timing models differ. The second revision
+is the base's routed layout with the guard carried in as a functional ECO,
+so its pins, macros, grid and clock tree are the base's.
 
 The second revision should be chosen where class 3 traffic can keep the
 scheduler busy for long stretches, because in the base revision a lower
@@ -200,11 +200,11 @@ current, which the top's own IR share must allow for.
      - 0.7407 ns
      - 0.6667 ns
    * - workload power, sign-off estimate
-     - 244.6 mW
-     - 271.5 mW
+     - 245.3 mW
+     - 272.2 mW
    * - supply current at 0.7 V
-     - 349 mA
-     - 388 mA
+     - 350 mA
+     - 389 mA
 
 The registers keep their reset values, which count ``link_clk`` cycles and
 so mean 10% less time in the grade. These values keep the base's times.
@@ -241,7 +241,12 @@ grade's views are written at its period, its SDC files carry that period,
 and its views are compared with the base's: the LEF size, signal pins,
 supply pins and pin order must be equal, and the ``link_clk`` clock tree
 path tables of its four timing models within 5 ps of the base's
-(``compare_check.txt`` in ``build/smlc_1500/handoff_work/``). A revision whose final database
+(``compare_check.txt`` in ``build/smlc_1500/handoff_work/``). In release
+1.5 the comparison fails on two of the 16 tables: the slow models' largest
+clock tree path on the falling edge is 5.53 ps (function) and 5.39 ps (scan
+shift) shorter than the base's, while the rising edge, the smallest paths
+and every fast table lie within 2.5 ps, and the mean insertion delay at the
+port registers is within 3.2 ps (drop-in check). A revision whose final database
 does not exist yet makes the target fail. Each view is rebuilt when the
 content of what it is made from changes, and the views are never committed.
 The run records are delivered with the views.
@@ -561,20 +566,22 @@ worst hold slacks are thin:
      - Worst hold at FF
      - Path
    * - ``smlc``
-     - +6.3 ps
-     - ``phy_pwr_ack[0]`` to its first register, a port path that the
-       timing models' hold arcs carry
+     - +10.3 ps
+     - inside the block, from the W data register ``write_data_q[108]`` of
+       ``axi_if`` to a write-buffer register file's ``wdata_in`` pin, whose
+       hold need comes from the typical-only view
    * - ``smlc_eco``
-     - +5.8 ps
-     - the same port path
+     - +9.5 ps
+     - inside the block, from the guard's count ``top_run[2]`` to the scan
+       input of a class 3 queue head register
    * - ``smlc_1500``
-     - +4.9 ps
-     - inside the block, from the write packer to a replay register file's
-       ``wdata_in`` pin, whose hold need comes from the typical-only view
+     - +9.9 ps
+     - inside the block, between the two W skid entries of ``axi_if`` (bit
+       108)
 
-The figures are those of ``make signoff`` on a clean checkout of ``7efd4fe``
-(release 1.4). In release 1.2 the port path had +6.9 and +8.4 ps; the fix
-leaves its cells unchanged, and the cause of the change was not traced.
+The figures are those of the whole sign-off runs on the clean checkout of
+``bcfb7b9`` (release 1.5); the port paths have more.
+
 A top that reads the block as its timing model sees the port arcs and none of
 the paths inside. A top that times the block flat from the delivered netlist
 and SPEF reads the inside paths with its own clock arrivals and parasitic
