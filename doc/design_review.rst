@@ -789,6 +789,13 @@ final netlist from four starts each (24 of 24), coverage 98.0% of lines and
 97.4% of branches, and mutants 30 of 30 and 19 of 20 in control logic, M-95
 again the one left.
 
+With the directed parts of RF-1 to RF-6 (release 1.5), the twelve runs pass
+in the whole sign-off runs of every level on the layouts that ``make
+signoff`` of ``bcfb7b9`` rebuilt: bench 16 of 16, gate-level simulation 24
+of 24, coverage 99.1% of lines and 98.5% of branches (98.3% and 97.6% on the
+grade at its period), and mutants 30 of 30 and 19 of 20, M-95 again the one
+left.
+
 The two Murphi models are run by ``make model`` outside CI. Their last
 results (every configuration passes, and each counterexample configuration
 shows the error it exists to show) are in Protocol models, section Runs.

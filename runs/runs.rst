@@ -485,10 +485,33 @@ router's violation count; area is standard-cell area in um2.
      - 0 router, 0 deck
      - 12,843
      - release-1.5.rst
+   * - bcfb7b9
+     - whole sign-off runs with --record on the layouts of make signoff: SIGNOFF PASS on smlc, smlc_1500 and smlc_eco (28, 28 and 29 passed); own checks and drop-in pass
+     - sign-off
+     - 74,720, 76,401 and 74,815
+     - +21.8, +15.2 and +20.6 (sign-off)
+     - 0
+     - +10.3, +9.9 and +9.5 (sign-off)
+     - 0, 1 edge (grade) and 0
+     - 0 router, 0 deck
+     - 12,843, 12,957 and 12,853
+     - release-1.5.rst
+   * - bcfb7b9
+     - release bars (--release) with the recorded figures: SIGNOFF PASS on smlc, smlc_eco and smlc_1500 (29, 30 and 29 passed)
+     - sign-off
+     - the same
+     - the same
+     - 0
+     - the same
+     - the same
+     - 0 router, 0 deck
+     - the same
+     - release-1.5.rst
 
-``layout.png`` is drawn by ``make image`` (``flow/image.tcl``) from the final
-DEF of the release 1.1 build (commit ``e5f7030``) and reduced to 600 pixels wide and 64 colours;
-``floorplan.png`` is drawn by ``make floorplan-image`` from the same DEF.
-``layout-1500.png`` is drawn the same way from the final DEF of the speed
-grade's build of ``88eb01d``, the layout that ``make signoff`` of ``394a05a``
-and of ``d4aee17`` rebuilt, by the checksums of its final DEF and netlist.
+``layout.png`` and ``layout-1500.png`` are drawn by ``make image``
+(``flow/image.tcl``) from the final DEF of the base and of the grade in the
+clean ``make signoff`` build of ``bcfb7b9`` (release 1.5), and reduced to 600
+pixels wide and 64 colours; ``floorplan.png`` is drawn by ``make
+floorplan-image`` from the base's DEF of the same build. ``fix-eco-smlc.png``
+and ``fix-eco-1500.png`` are the pictures of release 1.4's fix ECO
+(``fix-eco.rst``).
