@@ -4,7 +4,8 @@ Release 1.5
 Release 1.5 mends seven faults of release 1.4 (review rows RF-1 to RF-7),
 lays every level out again from ``rtl/`` (``layout-1.5.rst``) and signs off
 the base ``smlc``, the second revision ``smlc_eco`` and the speed grade
-``smlc_1500``. ``signoff/pending`` is empty.
+``smlc_1500``. The sign-off runs left no item open; ``signoff/pending``
+holds two of the project's own misses on the grade (Not met, not run).
 
 Sign-off of bcfb7b9
 -------------------

@@ -48,7 +48,8 @@ by `make signoff` gave the base `smlc`, the second revision `smlc_eco` and
 the speed grade `smlc_1500` SIGNOFF PASS in whole sign-off runs with
 `--record` on its layouts, and the own checks and the grade's drop-in check
 passed; the release bars (`--release`) then passed on all three (29, 30 and 29 passed)
-([runs/release-1.5.rst](runs/release-1.5.rst)). `signoff/pending` is empty.
+([runs/release-1.5.rst](runs/release-1.5.rst)). `signoff/pending` lists no
+sign-off item; it holds two of the project's own misses on the grade (below).
 
 Release 1.5 mends seven faults found in release 1.4 (review rows RF-1 to
 RF-7): initialisation waits that ignored `TIMEOUT` after a link reset, a die
@@ -168,8 +169,13 @@ Each release is rebuilt from its own commit, and its record gives its runs.
 
 ## Targets
 
-Figures from the sign-off runs of `make signoff` on a clean checkout of
-`bcfb7b9` (release 1.5) unless a cell names another commit.
+Figures from the whole sign-off runs with `--record` (and the release bars
+after them) on the layouts that `make signoff` rebuilt in a clean checkout of
+`bcfb7b9` (release 1.5, [runs/release-1.5.rst](runs/release-1.5.rst)), and
+from the own checks and drop-in check of that `make signoff`, unless a cell
+names another commit. Closed: every sign-off check on every level. Open: the
+grade's one overflowing gcell edge and its hand-off comparison, both listed in
+`signoff/pending` under the project's own keys.
 
 | target | base revision | second revision | speed grade smlc_1500 |
 |---|---|---|---|
