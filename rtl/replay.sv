@@ -44,6 +44,7 @@ module replay
   logic [4:0]  oldest;
   logic [4:0]  next_send;
   logic [4:0]  next_pack;
+  logic [4:0]  sent_end;
   logic [4:0]  sent_count;
   logic [31:0] sent_mask;
   logic [31:0] slot_write;
@@ -130,6 +131,8 @@ module replay
   // rewind on packet-retry or link-response
   // After a retry the sent count is zero, so any buffer count above zero allows the
   // resend. A retried slot has been sent, so it is never the slot being packed.
+  // sent_mask holds every packet sent and not acknowledged, also those sent before a
+  // rewind, because a late link-response can rewind behind packets that still reach the die.
   logic       response_take;
   logic       rewind;
   logic [4:0] rewind_ackid;
@@ -138,7 +141,7 @@ module replay
   logic       response_ready;
 
   assign response_take = rx_link_response & await_response
-                       & (rx_link_response_ackid == next_send | sent_mask[rx_link_response_ackid]);
+                       & (rx_link_response_ackid == sent_end | sent_mask[rx_link_response_ackid]);
   assign rewind = retry_take | response_take;
   assign rewind_ackid = retry_take ? retry_ackid : rx_link_response_ackid;
   assign rewind_ackid_next = retry_take ? retry_ackid_next : rx_link_response_ackid + 5'd1;
@@ -149,12 +152,14 @@ module replay
   logic       accept_pending;
   logic [4:0] accept_pending_ackid;
   logic       accept_apply;
+  logic       accept_ahead;
   logic       oldest_wraps;
   logic [31:0] from_oldest;
   logic [31:0] to_accepted;
   logic [31:0] freed;
 
   assign accept_apply = accept_pending & sent_mask[accept_pending_ackid] & ~rewind;
+  assign accept_ahead = 5'(accept_pending_ackid - oldest) >= sent_count;
   assign oldest_wraps = accept_pending_ackid < oldest;
 
   always_comb begin
@@ -163,6 +168,38 @@ module replay
       to_accepted[i] = 5'(i) <= accept_pending_ackid;
     end
     freed = oldest_wraps ? (from_oldest | to_accepted) : (from_oldest & to_accepted);
+  end
+
+  // packets kept sent at a rewind, from n up to sent_end
+  // Each symbol slot's mask is decoded beside its retry hit and picked by and-or, as
+  // retry_mask is, so the retry path gains no compare.
+  logic [31:0] from_symbol [4];
+  logic [3:0]  symbol_wraps;
+  logic [31:0] from_response;
+  logic        response_wraps;
+  logic [31:0] retry_kept;
+  logic [31:0] response_kept;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      symbol_wraps[k] = param0[k] < oldest;
+      for (int i = 0; i < 32; i++) begin
+        from_symbol[k][i] = 5'(i) >= param0[k];
+      end
+    end
+    response_wraps = rx_link_response_ackid < oldest;
+    for (int i = 0; i < 32; i++) begin
+      from_response[i] = 5'(i) >= rx_link_response_ackid;
+    end
+
+    retry_kept = 32'd0;
+    for (int k = 0; k < 4; k++) begin
+      retry_kept = retry_kept | ({32{retry_last[k]}} & sent_mask
+                                 & (symbol_wraps[k] ? from_symbol[k] & ~from_oldest
+                                                    : from_symbol[k] | ~from_oldest));
+    end
+    response_kept = sent_mask & (response_wraps ? from_response & ~from_oldest
+                                                : from_response | ~from_oldest);
   end
 
   // slot choice for the next flit
@@ -220,6 +257,7 @@ module replay
       oldest <= 5'd0;
       next_send <= 5'd0;
       next_pack <= 5'd0;
+      sent_end <= 5'd0;
       sent_count <= 5'd0;
       sent_mask <= 32'd0;
       buffers <= 5'd0;
@@ -229,20 +267,32 @@ module replay
       accept_pending <= 1'b0;
       resync_done <= 1'b0;
     end else begin
+      // An acceptance at or beyond next_send names packets sent before a rewind that the
+      // die has taken, so the resend skips them. A header chosen in that cycle is for one
+      // of them and is not counted.
       if (rewind) begin
         next_send <= issue_header ? rewind_ackid_next : rewind_ackid;
+      end else if (accept_apply && accept_ahead) begin
+        next_send <= accept_pending_ackid + 5'd1;
       end else if (issue_header) begin
         next_send <= next_send + 5'd1;
+      end
+
+      // a retried slot lies below sent_end, so only a link-response or a new send moves it
+      if (response_take) begin
+        sent_end <= sent_end + 5'(issue_header && rx_link_response_ackid == sent_end);
+      end else if (!retry_take) begin
+        sent_end <= sent_end + 5'(issue_header && next_send == sent_end);
       end
 
       if (rewind) begin
         oldest <= rewind_ackid;
         sent_count <= 5'(issue_header);
-        sent_mask <= rewind_mask;
+        sent_mask <= (retry_take ? retry_kept : response_kept) | rewind_mask;
       end else if (accept_apply) begin
         oldest <= accept_pending_ackid + 5'd1;
-        sent_count <= next_send - accept_pending_ackid - 5'd1 + 5'(issue_header);
-        sent_mask <= (sent_mask & ~freed) | header_mask;
+        sent_count <= accept_ahead ? 5'd0 : next_send - accept_pending_ackid - 5'd1 + 5'(issue_header);
+        sent_mask <= (sent_mask | header_mask) & ~freed;
       end else begin
         sent_count <= sent_count + 5'(issue_header);
         sent_mask <= sent_mask | header_mask;
@@ -428,8 +478,9 @@ module replay
   end
 
   // timeout of the oldest packet, over three cycles
-  // A stamp is written the cycle after its header is chosen, so the oldest slot is
-  // watched only while no write to its stamp is pending. The age is held one short and
+  // Only a packet sent since the last rewind has a current stamp, and a stamp is written
+  // the cycle after its header is chosen, so the oldest slot is watched only while it lies
+  // below next_send and no write to its stamp is pending. The age is held one short and
   // compared with >=, so a packet times out once older than TIMEOUT even at 0xFFFF,
   // which a 16-bit age never exceeds.
   logic        watch_ready;
@@ -438,7 +489,7 @@ module replay
   logic [15:0] watch_stamp;
   logic [15:0] watch_age;
 
-  assign watch_ready = sent_mask[oldest] & ~(stamp_write & stamp_slot == oldest) & send_enable;
+  assign watch_ready = oldest != next_send & ~(stamp_write & stamp_slot == oldest) & send_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -468,6 +519,21 @@ module replay
 
   sent_count_matches: assert property (@(posedge clk) disable iff (!rst_n)
     sent_count == next_send - oldest);
+
+  // sent_mask is the window from oldest to sent_end, and next_send lies within it
+  logic [31:0] sent_window;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      sent_window[i] = 5'(5'(i) - oldest) < 5'(sent_end - oldest);
+    end
+  end
+
+  sent_mask_matches: assert property (@(posedge clk) disable iff (!rst_n)
+    sent_mask == sent_window);
+
+  next_send_in_window: assert property (@(posedge clk) disable iff (!rst_n)
+    5'(next_send - oldest) <= 5'(sent_end - oldest) && 5'(sent_end - oldest) <= 5'(next_pack - oldest));
 
   no_read_of_unpacked: assert property (@(posedge clk) disable iff (!rst_n)
     issue_header |-> header_slot != next_pack);
