@@ -244,8 +244,11 @@ keeps the AXI4 rules for addresses, sizes and strobes. A size code above 4
 is not checked.
 
 A W beat is taken only after the AW of its burst. ``axi_wready`` rises in
-the second cycle after the AW handshake at the earliest, and stays high
-while beats of accepted AWs are owed, so a burst is taken one beat a cycle.
+the second cycle after the AW handshake at the earliest. Each line request
+of a write (below) holds the W path for at least three cycles, so after a
+line request of one or two beats ``axi_wready`` can fall for up to four
+cycles while beats are owed. Whole-line bursts are taken at one beat a
+cycle. The sustained write rate is set by the link, not by this gap.
 The burst length is taken from ``axi_awlen``, and ``axi_wlast`` must be set
 on the last beat, which only the simulation checks. ``axi_awready`` and
 ``axi_arready`` fall when the two skid registers of their channel are full.

@@ -214,9 +214,11 @@ split offers the line it emits to the allocation in the same cycle, and a
 write line allocated while the fill stage is free enters that stage at
 once. On an idle port the first line of a burst is therefore allocated in
 the second cycle after the AW handshake, and the W skid drains from the
-third. ``axi_wready`` assumes a beat in every cycle it is high and stays
-high while at least two beats are owed, so a burst is taken at one beat a
-cycle.
+third. ``axi_wready`` assumes a beat in every cycle it is high. A write
+line leaves the fill stage at most every third cycle, because its command
+and byte mask take two cycles to enter the class queue, so after a line of
+one or two beats ``axi_wready`` can fall for up to four cycles while beats
+are owed. Lines of whole-line bursts are taken at one beat a cycle.
 
 A line is allocated only while the OT has an entry for its kind, no class
 queue holds more than 44 of its 64 entries, and, for a write line, a write
@@ -887,10 +889,6 @@ The design as built has the weaknesses below.
   the base revision class 0 waits for as long as higher classes have lines
   to pick. The starvation guard of the ECO revision bounds that wait only
   while classes 1 and 2 have no line waiting.
-- A write line leaves the fill stage at most every third cycle, because its
-  command and byte mask take two cycles to enter the class queue. Lines of
-  one or two beats in a row (short bursts back to back) therefore drop
-  ``axi_wready`` for up to four cycles while beats are owed.
 - A PHY that leaves 00 on its own while active is seen one cycle later.
   The flits chosen until then still leave in the next four cycles, and so
   does the rest of a write packet under way, so they can be packet flits,
