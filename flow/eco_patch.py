@@ -9,7 +9,9 @@ from collections import defaultdict
 from pathlib import Path
 
 SEGMENT = 1024
-SEGMENTS = 3
+SEGMENTS = 4
+NARROW = 8
+VECTOR_WIDTHS = {}
 WIDTH = SEGMENTS * SEGMENT
 MASK = (1 << WIDTH) - 1
 NOT_SINKS = ("CLK", "rclk", "wclk", "SE", "SI")
@@ -316,17 +318,39 @@ def small_values(key):
     return value
 
 
+def note_widths(netlist):
+    """Width of each vector of registers and ports, for the patterns of equal vectors."""
+    for name in list(netlist.registers()) + netlist.inputs:
+        vector = re.match(r"^(.*)\[(\d+)\]$", name)
+        if vector:
+            VECTOR_WIDTHS[vector.group(1)] = max(VECTOR_WIDTHS.get(vector.group(1), 0), int(vector.group(2)) + 1)
+
+
+def equal_values(key):
+    """Patterns in which every narrow vector of one width holds the same value, since random bits almost never
+    make two pointers or counts equal (an empty queue, say); wide vectors, such as data, and single bits stay
+    random."""
+    vector = re.match(r"^(.*)\[(\d+)\]$", key[1])
+    width = VECTOR_WIDTHS.get(vector.group(1), NARROW + 1) if vector else NARROW + 1
+    seed = ("equal", width, int(vector.group(2))) if width <= NARROW else ("equal",) + tuple(key)
+    value = random.Random(hashlib.blake2b(repr(seed).encode(), digest_size=8).digest()).getrandbits(SEGMENT)
+    if width <= NARROW and len(key) > 2 and key[2] == "QN":
+        value ^= (1 << SEGMENT) - 1
+    return value
+
+
 def leaf_value(key):
     """Values of a register, macro pin or port, the same in every netlist; a segment of bits at each of one half,
-    one eighth and seven eighths, so that wide gates see both values, and with --small-counts one of small counts."""
+    one eighth and seven eighths, so that wide gates see both values, one of equal vectors, and with --small-counts
+    one of small counts."""
     generator = random.Random(hashlib.blake2b(repr(key).encode(), digest_size=8).digest())
     draw = generator.getrandbits
     even = draw(SEGMENT)
     rare = draw(SEGMENT) & draw(SEGMENT) & draw(SEGMENT)
     common = draw(SEGMENT) | draw(SEGMENT) | draw(SEGMENT)
-    value = even | (rare << SEGMENT) | (common << 2 * SEGMENT)
-    if SEGMENTS > 3:
-        value |= small_values(key) << 3 * SEGMENT
+    value = even | (rare << SEGMENT) | (common << 2 * SEGMENT) | (equal_values(key) << 3 * SEGMENT)
+    if SEGMENTS > 4:
+        value |= small_values(key) << 4 * SEGMENT
     return value
 
 
@@ -911,12 +935,14 @@ def main():
     # the segments set every value's width, so they are fixed before any cell function is compiled
     if args.small_counts:
         global SEGMENTS, WIDTH, MASK
-        SEGMENTS = 4
+        SEGMENTS = 5
         WIDTH = SEGMENTS * SEGMENT
         MASK = (1 << WIDTH) - 1
     library = Library(args.lef, args.liberty)
     layout = Netlist(args.layout, library)
     new = Netlist(args.synth, library)
+    note_widths(layout)
+    note_widths(new)
     patch = Patch(layout, new, args.prefix)
     target = Netlist(args.apply_to, library) if args.apply_to else layout
     taken = [name for name in list(target.cells) + list(target.driver) if name.startswith(f"{args.prefix}_")]
