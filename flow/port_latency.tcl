@@ -81,3 +81,31 @@ proc report_latency {channel stage groups targets} {
       $stage $group [llength $pins] $late $late_target $early $early_target]
   }
 }
+
+# leaf buffers of the link_clk tree that clock registers of one group and none of another
+proc group_leaves {groups group} {
+  set leaves [dict create]
+  set barred [dict create]
+  foreach {name pins} $groups {
+    foreach pin $pins {
+      set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+      foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} continue
+        set leaf [$term getInst]
+        if {![string match BUF* [[$leaf getMaster] getName]]} continue
+        if {$name eq $group} {
+          dict set leaves [$leaf getName] $leaf
+        } else {
+          dict set barred [$leaf getName] $leaf
+        }
+      }
+    }
+  }
+  set found {}
+  dict for {leaf inst} $leaves {
+    if {![dict exists $barred $leaf]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}

@@ -45,6 +45,33 @@ report_latency $summary routed $groups $port_latency_targets
 set error [latency_error $groups $port_latency_targets]
 set levels_swapped 0
 set buffers_swapped 0
+
+# a group whose registers the tree clocks late against the other's first takes SLVT on its own leaf buffers, those
+# that clock none of the other group's registers; that shifts it alone, and the skew moves only between its registers
+# and their neighbours on the same leaves
+set group_leaves_swapped {}
+foreach {group pins} $groups {
+  if {$error <= $port_latency_tolerance} break
+  set changed {}
+  foreach inst [group_leaves $groups $group] {
+    set previous [$inst getMaster]
+    if {[swap $inst]} {
+      lappend changed $inst $previous
+    }
+  }
+  set now [latency_error $groups $port_latency_targets]
+  if {$now >= $error} {
+    foreach {inst previous} $changed {
+      $inst swapMaster $previous
+      dict unset swapped [$inst getName]
+    }
+    continue
+  }
+  set error $now
+  lappend group_leaves_swapped $group [expr {[llength $changed] / 2}]
+  incr buffers_swapped [expr {[llength $changed] / 2}]
+}
+
 foreach level [lrange [tree_levels] 1 end] {
   if {$error <= $port_latency_tolerance} break
   set changed {}
@@ -67,7 +94,7 @@ foreach level [lrange [tree_levels] 1 end] {
   incr buffers_swapped [expr {[llength $changed] / 2}]
 }
 report_latency $summary swapped $groups $port_latency_targets
-puts $summary "latency tree_levels_swapped $levels_swapped clock_buffers_swapped $buffers_swapped"
+puts $summary "latency group_leaves_swapped {$group_leaves_swapped} tree_levels_swapped $levels_swapped clock_buffers_swapped $buffers_swapped"
 
 # the port delays count from the mean clock arrival, which the swaps above have moved
 read_sdc $::env(SDC_FILE)
