@@ -53,8 +53,10 @@ its next status, and a die that does not repeat its refusal while
 error-stopped holds the link until ``TIMEOUT`` expires. The die's
 link-response must name the ackID that the die expects when the response
 leaves (rule 5). ``TIMEOUT`` should exceed the link's round trip, PHY
-latency included: below it every packet times out, and its recovery repeats
-one link-request, so the link keeps moving at a lower rate.
+latency included. Below it every packet times out, and a recovery can take
+the late answer to an earlier link-request and rewind ``smlc`` behind the
+die, which costs a further recovery. The link keeps moving, at a lower
+rate.
 
 Port timing
 -----------

@@ -586,11 +586,15 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
    it expects and whose CRC-16 passes, and then sends packet-accepted with
    that ackID at the first symbol slot. A sender frees every slot up to and
    including the ackID accepted. ``smlc`` ignores an acceptance that names
-   no packet it has sent and not yet seen acknowledged.
+   no packet it has sent and not yet seen acknowledged. A packet sent before
+   a rewind (rules 4 and 5) counts as sent, and an acceptance of one that
+   ``smlc`` has not yet sent again moves its resend to the packet after it.
 3. **Credit.** A sender starts a packet only while the buffer count of the
    newest symbol that carries one, less the packets sent and not
    acknowledged, is above zero. After initialisation the count comes from
-   the link-response.
+   the link-response. ``smlc`` counts the packets from its oldest
+   unacknowledged one up to its next packet to send, so after a rewind the
+   packets sent before it and not yet sent again are not counted.
 4. **Retry.** A receiver with no buffer for a packet (``smlc``: no free ROB
    line for a read response) sends packet-retry with its ackID, and then
    discards every packet until that ackID arrives again. While ``smlc``
@@ -623,8 +627,8 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
    first link-request until it takes a link-response, also after a wait has
    expired and while the link-request is sent again (rule 9). It takes the
    first link-response whose n lies between its oldest unacknowledged packet
-   and its next packet to send, whichever of its link-requests it answers,
-   and ignores one outside that range. Once the link is up it ignores every
+   and the first packet it has not yet sent, whichever of its link-requests
+   it answers, and ignores one outside that range. Once the link is up it ignores every
    link-response, so the answer to a link-request sent again after an
    earlier one was answered has no effect. Because such an answer can also
    reach ``smlc`` in a later recovery, the die's link-response must name the

@@ -924,11 +924,17 @@ The design as built has the weaknesses below.
   after 31 further packets such an ackID would lie in the window again.
   Safety therefore rests on these symbols arriving within a few flits, and
   on the die naming in its link-response the ackID it expects when the
-  response leaves (Interface specification, rule 5).
+  response leaves (Interface specification, rule 5). A late answer taken in
+  a later recovery can rewind ``smlc`` behind the die while the packets it
+  sent after the earlier answer are still on their way. The die takes them
+  and ``smlc`` frees them on their acceptances, but the first of them that
+  ``smlc`` sends again before its acceptance arrives is refused as an
+  unexpected ackID, which costs one more recovery.
 - With ``TIMEOUT`` below the round trip of the PHY and the die, every
   packet times out before its acceptance arrives. The late link-response is
   taken, so the link keeps moving, but each such packet costs a recovery
-  with a repeated link-request, and ``TIMEOUTS`` counts two timeouts.
+  with a repeated link-request, and ``TIMEOUTS`` counts two timeouts. A
+  late answer can also rewind ``smlc`` behind the die, as above.
 - In the second revision the guard changes the order only while the gates
   slow the pick. At the full pick rate class 3 cannot refill the head of its
   queue fast enough for more than about three grants in a row, so lower
