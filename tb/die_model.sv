@@ -172,6 +172,20 @@ module die_model
   int request_gap = 0;
   int headers_refused = 0;
 
+  // A late link-response can rewind the smlc behind packets the die has taken, and a resend of one of
+  // them is then refused with cause 2 like any other unexpected ackID. The header of the last packet
+  // taken with each ackID tells such a resend from a packet the smlc has skipped.
+  bit stale_resends_allowed = 0;
+  int stale_resends = 0;
+  logic [63:0] taken_header [32];
+
+  // link-requests answered with one ackID while no packet arrives; past the limit the link is stuck
+  int same_answer_limit = 0;
+  int same_answers = 0;
+  int same_answers_peak = 0;
+  logic [4:0] answer_ackid = '0;
+  bit packet_since_answer = 0;
+
   // same-ID order: the last request of each ID, and IDs whose match was ambiguous
   die_request last_read [logic [7:0]];
   int order_unsure [logic [7:0]];
@@ -215,6 +229,7 @@ module die_model
     for (int k = 0; k < 4; k++) packet_data[k] = '0;
     for (int k = 0; k < 4; k++) no_data[k] = '0;
     for (int k = 0; k < 32; k++) last_read_header[k] = '0;
+    for (int k = 0; k < 32; k++) taken_header[k] = '0;
     for (int k = 0; k < 4; k++) cause_allowed_at[k] = 0;
   end
 
@@ -365,6 +380,8 @@ module die_model
     retry_pending = 0;
     accept_pending = 0;
     last_ack_sent = 5'd31;
+    same_answers = 0;
+    packet_since_answer = 0;
     credit = 0;
     advertised = -1;
     copy_left = 0;
@@ -656,7 +673,8 @@ module die_model
       rx_state = RX_NORMAL;
     end
     if (ackid != rx_expected) begin
-      if ((injections == 0 || strict_ackid) && checking()) fail($sformatf("die: ackID %0d where %0d was expected", ackid, rx_expected));
+      if (stale_resends_allowed && header[127:64] == taken_header[ackid]) stale_resends++;
+      else if ((injections == 0 || strict_ackid) && checking()) fail($sformatf("die: ackID %0d where %0d was expected", ackid, rx_expected));
       receive_error(CAUSE_ACKID);
       return;
     end
@@ -688,6 +706,7 @@ module die_model
     if (behind == 0 && checking()) fail($sformatf("die: ackID %0d is a 32nd unacknowledged packet", ackid));
     if (behind > unacknowledged_peak && checking()) unacknowledged_peak = behind;
     rx_expected = ackid + 5'd1;
+    taken_header[ackid] = header[127:64];
     accept_pending = 1;
     accept_ackid = ackid;
     buffer_used++;
@@ -875,6 +894,7 @@ module die_model
     end
 
     if (is_header) begin
+      packet_since_answer = 1;
       if (rx_state == RX_ERROR) headers_refused++;
       recovery_header(ackid);
     end
@@ -1221,6 +1241,14 @@ module die_model
       // link-request and the answer does not outlast it
       rx_state = RX_NORMAL;
       copy_flit = control_flit(make_symbol(S0_LINK_RESPONSE, rx_expected, 5'(buffer_status())), 24'b0, 24'b0, 24'b0);
+      if (rx_expected == answer_ackid && !packet_since_answer) same_answers++;
+      else same_answers = 1;
+      answer_ackid = rx_expected;
+      packet_since_answer = 0;
+      if (same_answers > same_answers_peak) same_answers_peak = same_answers;
+      if (same_answer_limit > 0 && same_answers == same_answer_limit + 1 && checking())
+        fail($sformatf("die: link-response(%0d) to %0d link-requests in a row with no packet from the smlc between them",
+                       rx_expected, same_answers));
       copy_left = 4;
       copy_is_response = 1;
       copy_is_echo = 0;

@@ -153,9 +153,10 @@ module smlc_tb;
     .rready(axi_rready)
   );
 
-  // PHY latency in each direction, 0 joins the ports directly. It is changed only while link_rst_n
+  // PHY latency of each direction, 0 joins the ports directly. It is changed only while link_rst_n
   // has been held longer than the latency, since the lines still carry older flits.
-  int phy_latency = 0;
+  int phy_tx_latency = 0;
+  int phy_rx_latency = 0;
   logic [127:0] tx_line [32];
   logic [127:0] rx_line [32];
   wire [127:0] die_tx_data;
@@ -170,8 +171,8 @@ module smlc_tb;
     end
   end
 
-  assign die_tx_data = phy_latency == 0 ? phy_tx_data : tx_line[phy_latency - 1];
-  assign phy_rx_data = phy_latency == 0 ? die_rx_data : rx_line[phy_latency - 1];
+  assign die_tx_data = phy_tx_latency == 0 ? phy_tx_data : tx_line[phy_tx_latency - 1];
+  assign phy_rx_data = phy_rx_latency == 0 ? die_rx_data : rx_line[phy_rx_latency - 1];
 
   die_model u_die (
     .clk(link_clk),
@@ -259,6 +260,100 @@ module smlc_tb;
     if (handshake_watch && axi_awvalid && axi_awready) aw_taken.push_back(cycle);
     if (handshake_watch && axi_wvalid && axi_wready) w_taken.push_back(cycle);
     if (handshake_watch && axi_arvalid && axi_arready) ar_taken.push_back(cycle);
+  end
+
+  // Acceptances from the die against the packets that start at smlc's pins, while acceptance_watch is
+  // set. Packets are numbered in the order of their first send, which tells a resend from a new packet
+  // across the wrap of the ackID. An acceptance takes effect in the third cycle after it is on
+  // phy_rx_data, and a header chosen in that cycle is on phy_tx_data 4 cycles later.
+  localparam int ACCEPT_ALLOWANCE = 7;
+  bit acceptance_watch = 0;
+  int tx_data_left = 0;
+  int rx_data_left = 0;
+  longint sent_end = -1;
+  longint resend_next = 0;
+  longint covered = -1;
+  logic [4:0] covered_ackid = '0;
+  longint unsigned covered_at = 0;
+  longint accepted_number [$];
+  longint unsigned accepted_at [$];
+  int acceptances_ahead = 0;
+  int resends_seen = 0;
+  int late_starts = 0;
+  int start_margin_max = -1;
+
+  function automatic longint packet_number(logic [4:0] ackid);
+    return sent_end - longint'(5'(sent_end[4:0] - ackid));
+  endfunction
+
+  function automatic void acceptance_seen(logic [23:0] symbol);
+    longint number;
+    if (symbol == 24'b0 || !symbol_ok(symbol) || symbol[23:21] != S0_ACCEPTED || sent_end < 0) return;
+    if (5'(sent_end[4:0] - symbol[20:16]) == 5'd0) return;
+    number = packet_number(symbol[20:16]);
+    if (number >= resend_next && resend_next < sent_end) acceptances_ahead++;
+    accepted_number.push_back(number);
+    accepted_at.push_back(cycle);
+  endfunction
+
+  function automatic void header_seen(logic [4:0] ackid);
+    longint number;
+    // the watch starts with every packet acknowledged, so the first header is a new packet
+    if (sent_end < 0) sent_end = 64 + longint'(ackid);
+    if (ackid == sent_end[4:0]) begin
+      number = sent_end;
+      sent_end++;
+      resend_next = sent_end;
+    end else begin
+      number = packet_number(ackid);
+      resends_seen++;
+      resend_next = number + 1;
+    end
+    foreach (accepted_number[k]) if (accepted_number[k] >= number) begin
+      if (int'(cycle - accepted_at[k]) > start_margin_max) start_margin_max = int'(cycle - accepted_at[k]);
+      break;
+    end
+    if (number <= covered) begin
+      late_starts++;
+      if (late_starts == 1)
+        fail($sformatf("packet-accepted(%0d) reached smlc's pins in cycle %0d, and packet %0d started again %0d cycles later",
+                       covered_ackid, covered_at, ackid, cycle - covered_at));
+    end
+  endfunction
+
+  always @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      tx_data_left = 0;
+      rx_data_left = 0;
+    end else begin
+      if (rx_data_left > 0) rx_data_left--;
+      else if (phy_rx_data[127:126] == 2'b01) begin
+        if (acceptance_watch && control_ok(phy_rx_data))
+          for (int k = 0; k < 4; k++) acceptance_seen(phy_rx_data[111 - 24 * k -: 24]);
+      end else if (phy_rx_data[127:126] != 2'b11) begin
+        if (acceptance_watch) begin
+          acceptance_seen(phy_rx_data[63:40]);
+          acceptance_seen(phy_rx_data[39:16]);
+        end
+        if (phy_rx_data[127:126] == 2'b00) rx_data_left = 4;
+      end
+
+      while (accepted_at.size() > 0 && cycle > accepted_at[0] + ACCEPT_ALLOWANCE) begin
+        if (accepted_number[0] > covered) begin
+          covered = accepted_number[0];
+          covered_ackid = 5'(covered);
+          covered_at = accepted_at[0];
+        end
+        void'(accepted_at.pop_front());
+        void'(accepted_number.pop_front());
+      end
+
+      if (tx_data_left > 0) tx_data_left--;
+      else if (phy_tx_data[127:126] != 2'b01) begin
+        if (acceptance_watch) header_seen(phy_tx_data[127] ? phy_tx_data[126:122] : phy_tx_data[125:121]);
+        if (phy_tx_data[127]) tx_data_left = 4;
+      end
+    end
   end
 
   // the cycle in which phy_pwr_req and phy_pwr_ack last took each value
@@ -858,6 +953,7 @@ module smlc_tb;
     directed_response_at_expiry();
     directed_error_after_request();
     directed_late_response();
+    directed_late_rewind();
   endtask
 
   task automatic test_power();
@@ -1594,13 +1690,14 @@ module smlc_tb;
     wake_up();
   endtask
 
-  // a link reset long enough to empty the PHY lines, with the latency changed inside it
-  task automatic set_phy_latency(int latency);
+  // a link reset long enough to empty the PHY lines, with the latencies changed inside it
+  task automatic set_phy_latency(int tx_latency, int rx_latency);
     fork
       link_reset_pulse(40);
       begin
         repeat (36) @(posedge link_clk);
-        phy_latency = latency;
+        phy_tx_latency = tx_latency;
+        phy_rx_latency = rx_latency;
       end
     join
   endtask
@@ -1622,7 +1719,7 @@ module smlc_tb;
     write_config(REG_TIMEOUT, 32'd200);
     repeat (20) @(posedge apb_clk);
     wake_up();
-    set_phy_latency(29);
+    set_phy_latency(29, 29);
     wait_link_up(2000);
     expect_link_status(32'h00000003, 32'h00000001, 40);
     write_config(REG_TIMEOUT, 32'(TIMEOUT_MIN));
@@ -1655,12 +1752,119 @@ module smlc_tb;
 
     // initialisation, the die's state read through LINK_STATUS since flits of the last link still arrive
     resets = die_link_resets;
-    set_phy_latency(29);
+    set_phy_latency(29, 29);
     wait_link_up(2000);
     expect_link_status(32'h00000003, 32'h00000001, 40);
     $display("late answers: %0d link-request (reset) sequences after a link reset", die_link_resets - resets);
 
-    set_phy_latency(0);
+    set_phy_latency(0, 0);
+    wait_link_up(6000);
+    write_config(REG_TIMEOUT, saved_timeout);
+    repeat (20) @(posedge apb_clk);
+    wake_up();
+  endtask
+
+  // The PHY delays flits by 30 cycles to the die and 32 back and TIMEOUT is 64, so the first packet
+  // after each resend times out before its acceptance returns. The die's answer to link-request copies
+  // that had started when the last link-response was taken then arrives in the next recovery, and
+  // rewinds smlc to a packet that is on its way to the die again. A stream of 24 two-line bursts must
+  // end within 2000 cycles with correct data. The die fails the run at a fourth link-request in a row
+  // answered with one ackID while no packet arrives, and no packet may start at smlc's pins once an
+  // acceptance of it or of a later packet has been on phy_rx_data for ACCEPT_ALLOWANCE cycles. The die
+  // refuses with cause 2 each resend of a packet it has taken, and the part needs at least one, and an
+  // acceptance that arrives ahead of a resend, to show that smlc was rewound behind the die.
+  task automatic directed_late_rewind();
+    logic [31:0] saved_timeout;
+    int saved_valid_stall;
+    int saved_ready_stall;
+    int saved_shuffle;
+    int saved_die_timeout;
+    int round_trip_min;
+    int round_trip_max;
+    int timeouts_before;
+    int timeouts_after;
+    int requests;
+    int issued;
+    longint unsigned start;
+    longint unsigned deadline;
+    axi_burst b;
+    u_apb.read(REG_TIMEOUT, saved_timeout);
+    write_config(REG_STANDBY_IDLE, 32'h0);
+    write_config(REG_TIMEOUT, 32'd200);
+    repeat (20) @(posedge apb_clk);
+    wake_up();
+    set_phy_latency(30, 32);
+    wait_link_up(2000);
+    expect_link_status(32'h00000003, 32'h00000001, 40);
+    write_config(REG_TIMEOUT, 32'(TIMEOUT_MIN));
+    repeat (20) @(posedge apb_clk);
+
+    // a fixed answer time and no stalls, so the stream runs alike from every seed
+    saved_valid_stall = valid_stall;
+    saved_ready_stall = ready_stall;
+    saved_shuffle = die_shuffle;
+    saved_die_timeout = die_timeout;
+    round_trip_min = die_round_trip_min;
+    round_trip_max = die_round_trip_max;
+    valid_stall = 0;
+    ready_stall = 0;
+    die_shuffle = 0;
+    die_timeout = 400;
+    die_round_trip_min = 10;
+    die_round_trip_max = 10;
+    read_counter(REG_TIMEOUTS, timeouts_before);
+    requests = die_link_requests_received;
+    u_die.stale_resends = 0;
+    u_die.stale_resends_allowed = 1;
+    u_die.same_answers_peak = 0;
+    u_die.same_answer_limit = 3;
+    sent_end = -1;
+    covered = -1;
+    accepted_number.delete();
+    accepted_at.delete();
+    acceptances_ahead = 0;
+    resends_seen = 0;
+    late_starts = 0;
+    start_margin_max = -1;
+    acceptance_watch = 1;
+
+    // two-line bursts over 256 lines and 8 IDs, one in five a read, at most 8 outstanding
+    start = cycle;
+    deadline = start + 2000;
+    for (issued = 0; issued < 24; issued++) begin
+      b = u_axi.make_burst(issued % 5 != 4, 8'(8'h20 + issued % 8), 40'h00_0077_0000 + 40'(128 * ((issued * 37) % 128)), 7,
+                           4, 2'b01, 4'h0);
+      while ((u_axi.outstanding() >= 8 || burst_conflicts(b)) && cycle < deadline) @(posedge link_clk);
+      if (cycle >= deadline) break;
+      if (b.write) u_axi.fill_data(b, 0);
+      u_axi.issue(b);
+    end
+    if (issued < 24) fail($sformatf("rewind behind the die: %0d of 24 bursts issued in 2000 cycles", issued));
+    else u_axi.wait_idle(int'(deadline - cycle) + 1, "rewind behind the die: stream of 24 bursts");
+    repeat (200) @(posedge link_clk);
+    acceptance_watch = 0;
+    u_die.same_answer_limit = 0;
+    u_die.stale_resends_allowed = 0;
+
+    read_counter(REG_TIMEOUTS, timeouts_after);
+    requests = die_link_requests_received - requests;
+    $display("rewind behind the die: stream from cycle %0d, last response %0d cycles later, %0d link-requests, TIMEOUTS up by %0d",
+             start, u_axi.last_response - start, requests, timeouts_after - timeouts_before);
+    $display("rewind behind the die: %0d resends, %0d refused as taken before, %0d acceptances ahead of the resend, at most %0d link-responses alike in a row",
+             resends_seen, u_die.stale_resends, acceptances_ahead, u_die.same_answers_peak);
+    $display("rewind behind the die: latest start of a packet after an acceptance of it reached the pins %0d cycles (allowance %0d), %0d starts later",
+             start_margin_max, ACCEPT_ALLOWANCE, late_starts);
+    if (u_die.stale_resends == 0 || acceptances_ahead == 0)
+      fail($sformatf("rewind behind the die: %0d resends refused as taken before and %0d acceptances ahead of the resend, so smlc was never rewound behind the die",
+                     u_die.stale_resends, acceptances_ahead));
+
+    valid_stall = saved_valid_stall;
+    ready_stall = saved_ready_stall;
+    die_shuffle = saved_shuffle;
+    die_timeout = saved_die_timeout;
+    die_round_trip_min = round_trip_min;
+    die_round_trip_max = round_trip_max;
+    set_phy_latency(0, 0);
     wait_link_up(6000);
     write_config(REG_TIMEOUT, saved_timeout);
     repeat (20) @(posedge apb_clk);
@@ -1970,6 +2174,7 @@ module smlc_tb;
       "response_at_expiry": directed_response_at_expiry();
       "error_after_request": directed_error_after_request();
       "late_response": directed_late_response();
+      "late_rewind": directed_late_rewind();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (20) @(posedge link_clk);
