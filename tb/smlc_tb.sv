@@ -1809,11 +1809,15 @@ module smlc_tb;
     valid_stall = 0;
     ready_stall = 0;
     die_shuffle = 0;
-    die_timeout = 400;
     die_round_trip_min = 10;
     die_round_trip_max = 10;
     read_counter(REG_TIMEOUTS, timeouts_before);
     requests = die_link_requests_received;
+
+    // A refused resend leaves the die error-stopped, and it drops smlc's acceptances meanwhile, so its
+    // window of packets can fill and wait for its own timeout. That timeout is cut to 400 to keep the
+    // part short.
+    die_timeout = 400;
     u_die.stale_resends = 0;
     u_die.stale_resends_allowed = 1;
     u_die.same_answers_peak = 0;
