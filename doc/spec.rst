@@ -833,7 +833,14 @@ against ``link_clk`` (0 by default).
        follow the link-response (``error_after_request``), and a PHY
        latency of 29 cycles each way with ``TIMEOUT`` 64, so that the die's
        link-response arrives after the wait has expired and must still be
-       taken, in recovery and in initialisation (``late_response``)
+       taken, in recovery and in initialisation (``late_response``), and a
+       PHY latency of 30 cycles to the die and 32 back with ``TIMEOUT`` 64
+       under 24 two-line bursts, so that late link-responses rewind
+       ``smlc`` behind packets the die has taken. The bursts must end
+       within 2000 cycles, the die must not answer four link-requests in a
+       row with one ackID while no packet arrives, and no packet may start
+       at ``smlc``'s pins more than 7 cycles after the die's acceptance of
+       it or of a later packet reached them (``late_rewind``)
    * - ``power``
      - an idle count shorter than the round trip with a read outstanding,
        standby and sleep, exit on an AR in sleep and an AW in standby,
