@@ -761,6 +761,35 @@ limits and the W beat and power exit faults).
      - ``make handoff`` (``lef_check.txt``), run record of the keep-out in
        the hand-off LEF
 
+Release 1.5 faults
+------------------
+
+A fault of release 1.5 with its failing input, mended in the RTL for
+release 1.6, after which every level was laid out again (run record of the
+layout of release 1.6). Its directed part fails on release 1.5's RTL and
+passes on the mended one (run record of the rewind behind the die).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RF-8
+     - With ``TIMEOUT`` 64 and the PHY 30 and 32 cycles each way, a late
+       link-response rewinds ``smlc`` behind packets that still reach the
+       die. ``smlc`` drops their acceptances and refuses for ever the die's
+       link-response naming the first packet it had not sent, so the port
+       hangs (rules 2 and 5).
+     - high (hang)
+     - Packets sent before a rewind stay in the sent set; a link-response
+       is taken up to the first packet not yet sent, and an acceptance
+       ahead of the resend moves it on.
+     - ``link_errors`` (``late_rewind``)
+
 Runs
 ----
 
