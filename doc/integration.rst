@@ -202,11 +202,11 @@ current, which the top's own IR share must allow for.
      - 0.7407 ns
      - 0.6667 ns
    * - workload power, sign-off estimate
-     - 245.3 mW
-     - 272.2 mW
+     - 244.1 mW
+     - 271.9 mW
    * - supply current at 0.7 V
-     - 350 mA
-     - 389 mA
+     - 349 mA
+     - 388 mA
 
 The registers keep their reset values, which count ``link_clk`` cycles and
 so mean 10% less time in the grade. These values keep the base's times.
@@ -244,11 +244,13 @@ and its views are compared with the base's: the LEF size, signal pins,
 supply pins and pin order must be equal, and the ``link_clk`` clock tree
 path tables of its four timing models within 5 ps of the base's
 (``compare_check.txt`` in ``build/smlc_1500/handoff_work/``). In release
-1.5 the comparison fails on two of the 16 tables: the slow models' largest
-clock tree path on the falling edge is 5.53 ps (function) and 5.39 ps (scan
-shift) shorter than the base's, while the rising edge, the smallest paths
-and every fast table lie within 2.5 ps, and the mean insertion delay at the
-port registers is within 3.2 ps (drop-in check). A revision whose final database
+1.6 the comparison fails on 10 of the 16 tables: the largest clock tree path
+is 8.0 to 8.3 ps longer than the base's at the slow corner and 10.2 to 13.1
+ps longer at the fast one, and the smallest falling path is 5.2 ps shorter
+at the slow corner, while the mean insertion delay at the port registers is
+within 5 ps (drop-in check). A top that takes the grade should therefore
+time its paths into the block with the grade's own timing models, not the
+base's. A revision whose final database
 does not exist yet makes the target fail. Each view is rebuilt when the
 content of what it is made from changes, and the views are never committed.
 The run records are delivered with the views.
@@ -568,21 +570,20 @@ worst hold slacks are thin:
      - Worst hold at FF
      - Path
    * - ``smlc``
-     - +10.3 ps
-     - inside the block, from the W data register ``write_data_q[108]`` of
-       ``axi_if`` to a write-buffer register file's ``wdata_in`` pin, whose
-       hold need comes from the typical-only view
+     - +7.6 ps
+     - inside the block, from the packer's replay write data register
+       ``pack_write_data[76]`` to a replay register file's ``wdata_in`` pin,
+       whose hold need comes from the typical-only view
    * - ``smlc_eco``
-     - +9.5 ps
-     - inside the block, from the guard's count ``top_run[2]`` to the scan
-       input of a class 3 queue head register
+     - +7.6 ps
+     - the same path as the base's
    * - ``smlc_1500``
-     - +9.9 ps
-     - inside the block, between the two W skid entries of ``axi_if`` (bit
-       108)
+     - +7.5 ps
+     - inside the block, from a write buffer free-map register to the scan
+       input of an OT entry register
 
 The figures are those of the whole sign-off runs on the clean checkout of
-``bcfb7b9`` (release 1.5); the port paths have more.
+``8c0398e`` (release 1.6); the port paths have more.
 
 A top that reads the block as its timing model sees the port arcs and none of
 the paths inside. A top that times the block flat from the delivered netlist

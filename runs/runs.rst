@@ -507,11 +507,89 @@ router's violation count; area is standard-cell area in um2.
      - 0 router, 0 deck
      - the same
      - release-1.5.rst
+   * - 8c007b3
+     - the replay mend laid out again, base
+     - final
+     - 74,092
+     - +7.8 (sign-off ``--only`` +6.0)
+     - 0
+     - +9.1 (sign-off +7.6)
+     - 0
+     - 0
+     - 12,820
+     - layout-1.6.rst
+   * - 8c007b3
+     - second revision on the new base: reference netlist not proved (inconclusive, the patch dropped a queue bypass); stopped
+     - ECO patch
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - layout-1.6.rst
+   * - 8c007b3
+     - grade on the new base, whole-level swap: drop-in fails (AXI 7.7 ps early at SS)
+     - final
+     - 77,325
+     - +20.8
+     - 0
+     - +5.7
+     - 1 edge
+     - 0
+     - 13,013
+     - layout-1.6.rst
+   * - 771829a
+     - second revision with the patch finder's equal-vector patterns: 80 gates, 5 flops, 118 added, none moved; reference and final proved
+     - final
+     - 74,184
+     - +13.6 (sign-off ``--only`` +13.2)
+     - 0
+     - +9.1 (sign-off +7.6)
+     - 0
+     - 0
+     - 12,829
+     - layout-1.6.rst
+   * - bf9d735
+     - grade with the PHY group's own leaves to SLVT: drop-in pass (fast PHY +4.95 ps)
+     - final
+     - 77,325
+     - +19.9
+     - 0
+     - +5.8
+     - 1 edge
+     - 0
+     - 13,013
+     - layout-1.6.rst
+   * - 8c0398e
+     - make signoff from a clean clone with --record: SIGNOFF PASS on smlc, smlc_eco and smlc_1500 (28, 29 and 28 passed); own checks and drop-in pass
+     - sign-off
+     - 74,092, 74,184 and 77,325
+     - +6.0, +13.2 and +18.3 (sign-off)
+     - 0
+     - +7.6, +7.6 and +7.5 (sign-off)
+     - 0, 0 and 1 edge (grade)
+     - 0 router, 0 deck
+     - 12,819, 12,828 and 13,013
+     - release-1.6.rst
+   * - 8c0398e
+     - release bars (--release) with the recorded figures: SIGNOFF PASS on smlc, smlc_eco and smlc_1500 (29, 30 and 29 passed)
+     - sign-off
+     - the same
+     - the same
+     - 0
+     - the same
+     - the same
+     - 0 router, 0 deck
+     - the same
+     - release-1.6.rst
 
 ``layout.png`` and ``layout-1500.png`` are drawn by ``make image``
 (``flow/image.tcl``) from the final DEF of the base and of the grade in the
-clean ``make signoff`` build of ``bcfb7b9`` (release 1.5), and reduced to 600
+clean ``make signoff`` build of ``8c0398e`` (release 1.6), and reduced to 600
 pixels wide and 64 colours; ``floorplan.png`` is drawn by ``make
-floorplan-image`` from the base's DEF of the same build. ``fix-eco-smlc.png``
+floorplan-image`` from the base's final DEF in the working build, which has
+the release's checksum. ``fix-eco-smlc.png``
 and ``fix-eco-1500.png`` are the pictures of release 1.4's fix ECO
 (``fix-eco.rst``).
