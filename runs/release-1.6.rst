@@ -116,7 +116,8 @@ round.
 ``.ci/run`` from a fresh clone of ``35554cc`` (``8c0398e`` with the record,
 the checksums and the pictures) with an empty ``HOME`` passed in 1,525 s,
 beside the release runs; its ``released`` step matched the six sums of
-``release-1.6.sha256``.
+``release-1.6.sha256``. A second clean run, of ``e969077`` (the records on
+top), passed alone in 997 s.
 
 Not met, not run
 ----------------

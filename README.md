@@ -235,9 +235,10 @@ project's sign-off. Only its verdict SIGNOFF PASS counts as signed off. Rumur
 | `make floorplan-image` | the floorplan picture |
 
 `build/` should be a link to a folder outside the checkout; CI starts with
-none. A clean CI run of `35554cc`, whose flow and checks are those of
-`8c0398e` with the checksums of release 1.6, took 1,525 s with `THREADS=4`,
-three steps at a time, beside two sign-off runs, and every step passed. The constrained check of the extracted layout runs only in
+none. A clean CI run of `e969077`, whose flow and checks are those of
+`8c0398e` with the checksums of release 1.6, took 997 s with `THREADS=4`,
+three steps at a time, and every step passed (1,525 s for `35554cc` beside
+two sign-off runs). The constrained check of the extracted layout runs only in
 `make signoff`. Each stage of the flow reruns only when the content of its
 inputs changes. The runs that decided something are recorded in
 [runs/](runs/), with their table in [runs/runs.rst](runs/runs.rst).
