@@ -46,52 +46,45 @@ set error [latency_error $groups $port_latency_targets]
 set levels_swapped 0
 set buffers_swapped 0
 
+# a set of tree buffers to SLVT, kept only if the largest miss shrinks; gives the number kept
+proc try_faster {insts} {
+  set changed {}
+  foreach inst $insts {
+    set previous [$inst getMaster]
+    if {[swap $inst]} {
+      lappend changed $inst $previous
+    }
+  }
+  set now [latency_error $::groups $::port_latency_targets]
+  if {$now >= $::error} {
+    foreach {inst previous} $changed {
+      $inst swapMaster $previous
+      dict unset ::swapped [$inst getName]
+    }
+    return 0
+  }
+  set ::error $now
+  return [expr {[llength $changed] / 2}]
+}
+
 # a group whose registers the tree clocks late against the other's first takes SLVT on its own leaf buffers, those
 # that clock none of the other group's registers; that shifts it alone, and the skew moves only between its registers
 # and their neighbours on the same leaves
 set group_leaves_swapped {}
 foreach {group pins} $groups {
   if {$error <= $port_latency_tolerance} break
-  set changed {}
-  foreach inst [group_leaves $groups $group] {
-    set previous [$inst getMaster]
-    if {[swap $inst]} {
-      lappend changed $inst $previous
-    }
-  }
-  set now [latency_error $groups $port_latency_targets]
-  if {$now >= $error} {
-    foreach {inst previous} $changed {
-      $inst swapMaster $previous
-      dict unset swapped [$inst getName]
-    }
-    continue
-  }
-  set error $now
-  lappend group_leaves_swapped $group [expr {[llength $changed] / 2}]
-  incr buffers_swapped [expr {[llength $changed] / 2}]
+  set kept [try_faster [group_leaves $groups $group]]
+  if {$kept == 0} continue
+  lappend group_leaves_swapped $group $kept
+  incr buffers_swapped $kept
 }
 
 foreach level [lrange [tree_levels] 1 end] {
   if {$error <= $port_latency_tolerance} break
-  set changed {}
-  foreach inst $level {
-    set previous [$inst getMaster]
-    if {[swap $inst]} {
-      lappend changed $inst $previous
-    }
-  }
-  set now [latency_error $groups $port_latency_targets]
-  if {$now >= $error} {
-    foreach {inst previous} $changed {
-      $inst swapMaster $previous
-      dict unset swapped [$inst getName]
-    }
-    continue
-  }
-  set error $now
+  set kept [try_faster $level]
+  if {$kept == 0} continue
   incr levels_swapped
-  incr buffers_swapped [expr {[llength $changed] / 2}]
+  incr buffers_swapped $kept
 }
 report_latency $summary swapped $groups $port_latency_targets
 puts $summary "latency group_leaves_swapped {$group_leaves_swapped} tree_levels_swapped $levels_swapped clock_buffers_swapped $buffers_swapped"
