@@ -1702,6 +1702,29 @@ module smlc_tb;
     join
   endtask
 
+  // The link comes up through a long PHY with TIMEOUT at 200, which its round trip never reaches, and
+  // TIMEOUT then drops to its least value. The value it had is given back for slow_link_end.
+  task automatic slow_link_start(int tx_latency, int rx_latency, output logic [31:0] saved_timeout);
+    u_apb.read(REG_TIMEOUT, saved_timeout);
+    write_config(REG_STANDBY_IDLE, 32'h0);
+    write_config(REG_TIMEOUT, 32'd200);
+    repeat (20) @(posedge apb_clk);
+    wake_up();
+    set_phy_latency(tx_latency, rx_latency);
+    wait_link_up(2000);
+    expect_link_status(32'h00000003, 32'h00000001, 40);
+    write_config(REG_TIMEOUT, 32'(TIMEOUT_MIN));
+    repeat (20) @(posedge apb_clk);
+  endtask
+
+  task automatic slow_link_end(logic [31:0] saved_timeout);
+    set_phy_latency(0, 0);
+    wait_link_up(6000);
+    write_config(REG_TIMEOUT, saved_timeout);
+    repeat (20) @(posedge apb_clk);
+    wake_up();
+  endtask
+
   // The PHY delays each direction by 29 cycles and TIMEOUT is 64, so the die's answers to the reset
   // copies and to each link-request reach smlc just after its wait has expired. A read whose acceptance
   // the die withholds must be recovered by the first link-response: only a link-request whose copies had
@@ -1714,16 +1737,7 @@ module smlc_tb;
     int waited;
     int timeouts_before;
     int timeouts_after;
-    u_apb.read(REG_TIMEOUT, saved_timeout);
-    write_config(REG_STANDBY_IDLE, 32'h0);
-    write_config(REG_TIMEOUT, 32'd200);
-    repeat (20) @(posedge apb_clk);
-    wake_up();
-    set_phy_latency(29, 29);
-    wait_link_up(2000);
-    expect_link_status(32'h00000003, 32'h00000001, 40);
-    write_config(REG_TIMEOUT, 32'(TIMEOUT_MIN));
-    repeat (20) @(posedge apb_clk);
+    slow_link_start(29, 29, saved_timeout);
 
     // recovery
     read_counter(REG_TIMEOUTS, timeouts_before);
@@ -1757,11 +1771,7 @@ module smlc_tb;
     expect_link_status(32'h00000003, 32'h00000001, 40);
     $display("late answers: %0d link-request (reset) sequences after a link reset", die_link_resets - resets);
 
-    set_phy_latency(0, 0);
-    wait_link_up(6000);
-    write_config(REG_TIMEOUT, saved_timeout);
-    repeat (20) @(posedge apb_clk);
-    wake_up();
+    slow_link_end(saved_timeout);
   endtask
 
   // The PHY delays flits by 30 cycles to the die and 32 back and TIMEOUT is 64, so the first packet
@@ -1788,16 +1798,7 @@ module smlc_tb;
     longint unsigned start;
     longint unsigned deadline;
     axi_burst b;
-    u_apb.read(REG_TIMEOUT, saved_timeout);
-    write_config(REG_STANDBY_IDLE, 32'h0);
-    write_config(REG_TIMEOUT, 32'd200);
-    repeat (20) @(posedge apb_clk);
-    wake_up();
-    set_phy_latency(30, 32);
-    wait_link_up(2000);
-    expect_link_status(32'h00000003, 32'h00000001, 40);
-    write_config(REG_TIMEOUT, 32'(TIMEOUT_MIN));
-    repeat (20) @(posedge apb_clk);
+    slow_link_start(30, 32, saved_timeout);
 
     // a fixed answer time and no stalls, so the stream runs alike from every seed
     saved_valid_stall = valid_stall;
@@ -1868,11 +1869,7 @@ module smlc_tb;
     die_timeout = saved_die_timeout;
     die_round_trip_min = round_trip_min;
     die_round_trip_max = round_trip_max;
-    set_phy_latency(0, 0);
-    wait_link_up(6000);
-    write_config(REG_TIMEOUT, saved_timeout);
-    repeat (20) @(posedge apb_clk);
-    wake_up();
+    slow_link_end(saved_timeout);
   endtask
 
   // A control flit that fails its CRC-16 right after the fifth copy of the die's link-request
