@@ -119,6 +119,18 @@ beside the release runs; its ``released`` step matched the six sums of
 ``release-1.6.sha256``. A second clean run, of ``e969077`` (the records on
 top), passed alone in 997 s.
 
+After the release
+-----------------
+
+Two later commits take a repeated loop into one piece each, without a change
+of behaviour: the grade's swap stage tries its group leaves and its tree
+levels through one proc (``522d6f5``; the stage wrote the same database, and
+the six release checksums still match), and the bench's ``late_response`` and
+``late_rewind`` share the tasks that bring the link up through a long PHY and
+back (``e8495bf``; ``late_rewind`` and ``link_errors`` write the same logs as
+before at both periods, and ``late_rewind`` passes in the four-state
+simulator). The sign-off runs above were not repeated on them.
+
 Not met, not run
 ----------------
 
