@@ -24,6 +24,7 @@ module link_ctrl
   input  logic        window_empty,
   input  logic        tx_idle,
   input  logic        rx_idle,
+  input  logic        rx_stopped,
 
   output logic        link_up,
   output logic [1:0]  link_state,
@@ -95,12 +96,17 @@ module link_ctrl
           timed_out = 1'b1;
         end
       end
+      // A die that is error-stopped too ignores the receiver's refusal, and with no packet
+      // outstanding nothing times out, so a receiver stopped for TIMEOUT cycles asks itself.
       STATE_UP: begin
         if (packet_timeout) begin
           state_next = STATE_RECOVER_REQUEST;
           timed_out = 1'b1;
         end else if (not_accepted_received) begin
           state_next = STATE_RECOVER_REQUEST;
+        end else if (rx_stopped && wait_expired) begin
+          state_next = STATE_RECOVER_REQUEST;
+          timed_out = 1'b1;
         end
       end
       STATE_RECOVER_REQUEST: begin
@@ -144,7 +150,7 @@ module link_ctrl
       ev_link_init <= 1'b0;
     end else begin
       state <= state_next;
-      if (state_next != state) begin
+      if (state_next != state || (state == STATE_UP && !rx_stopped)) begin
         wait_left <= cfg_timeout;
       end else if (!wait_expired) begin
         wait_left <= wait_left - 16'd1;
@@ -181,11 +187,12 @@ module link_ctrl
     endcase
   end
 
-  // status after the return to active
+  // status after the return to active, and after a link-response taken while rx is still
+  // error-stopped, where the packet-not-accepted takes the status slot and makes the die ask
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_request <= 1'b0;
-    end else if (pwr_resume) begin
+    end else if (pwr_resume || (resync_done && rx_stopped)) begin
       status_request <= 1'b1;
     end else if (status_sent) begin
       status_request <= 1'b0;

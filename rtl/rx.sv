@@ -42,6 +42,7 @@ module rx
   output logic [4:0]          send_link_response_ackid,
   output logic [4:0]          expected_ackid,
   output logic                rx_idle,
+  output logic                rx_stopped,
 
   output logic                ev_crc_error,
   output logic                ev_retry,
@@ -400,6 +401,7 @@ module rx
   end
 
   assign rx_idle = mode == MODE_NORMAL && data_left == 3'd0 && !s1_data && !taking;
+  assign rx_stopped = error_stopped;
 
 `ifndef SYNTHESIS
   one_packet_outcome: assert property (@(posedge clk) disable iff (!rst_n)

@@ -328,6 +328,7 @@ module smlc #(
   logic status_sent;
   logic tx_idle;
   logic rx_idle;
+  logic rx_stopped;
 
   // front end
   axi_if u_axi_if (
@@ -696,6 +697,7 @@ module smlc #(
     .send_link_response_ackid (send_link_response_ackid),
     .expected_ackid           (expected_ackid),
     .rx_idle                  (rx_idle),
+    .rx_stopped               (rx_stopped),
     .ev_crc_error             (ev_crc_error),
     .ev_retry                 (ev_retry),
     .ev_not_accepted          (ev_not_accepted)
@@ -722,6 +724,7 @@ module smlc #(
     .window_empty          (window_empty),
     .tx_idle               (tx_idle),
     .rx_idle               (rx_idle),
+    .rx_stopped            (rx_stopped),
     .link_up               (link_up),
     .link_state            (link_state),
     .link_idle             (link_idle),

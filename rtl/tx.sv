@@ -410,36 +410,47 @@ module tx
   // Retry bound: the resend is chosen at rx stage 2 (edge 2 after the capture, one stage
   // later for a link-response) and is on phy_tx_data four cycles later, or up to two more
   // behind a write whose header has left. No other header goes out in between, so the pin
-  // to pin figure of a packet-retry is 6 cycles, and 8 at most behind such a write.
+  // to pin figure of a packet-retry is 6 cycles, and 8 at most behind such a write. A
+  // link-response or link-request sequence that starts while the resend waits goes first,
+  // which adds its five copies.
   logic       resend_watch;
-  logic [2:0] resend_age;
+  logic [3:0] resend_age;
   logic [4:0] resend_ackid;
+  logic       resend_behind_copies;
+  logic       sequence_start;
+
+  assign sequence_start = start_response | start_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resend_watch <= 1'b0;
-      resend_age <= 3'd0;
+      resend_age <= 4'd0;
       resend_ackid <= 5'd0;
+      resend_behind_copies <= 1'b0;
     end else if (retry_fast) begin
       resend_watch <= 1'b1;
-      resend_age <= 3'd1;
+      resend_age <= 4'd1;
       resend_ackid <= retry_fast_ackid;
+      resend_behind_copies <= sequence_start;
     end else if (resend_watch) begin
-      resend_age <= resend_age + 3'd1;
-      if (pin_header && resend_age >= 3'd4) begin
+      if (resend_age != 4'd15) begin
+        resend_age <= resend_age + 4'd1;
+      end
+      resend_behind_copies <= resend_behind_copies | sequence_start;
+      if (pin_header && resend_age >= 4'd4) begin
         resend_watch <= 1'b0;
       end
     end
   end
 
   resend_no_header_between: assert property (@(posedge clk) disable iff (!rst_n)
-    resend_watch && (resend_age == 3'd2 || resend_age == 3'd3) |-> !pin_header);
+    resend_watch && (resend_age == 4'd2 || resend_age == 4'd3) |-> !pin_header);
 
   resend_first_header: assert property (@(posedge clk) disable iff (!rst_n)
-    resend_watch && resend_age >= 3'd4 && pin_header |-> pin_ackid == resend_ackid);
+    resend_watch && resend_age >= 4'd4 && pin_header |-> pin_ackid == resend_ackid);
 
   resend_bound: assert property (@(posedge clk) disable iff (!rst_n)
-    resend_watch |-> resend_age <= 3'd6);
+    resend_watch |-> resend_age <= (resend_behind_copies ? 4'd11 : 4'd6));
 
   // a status symbol at least every 256 flits
   status_spacing: assert property (@(posedge clk) disable iff (!rst_n)
