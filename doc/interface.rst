@@ -397,7 +397,8 @@ ignore writes.
      - ``TIMEOUTS``
      - RO
      - 0
-     - [15:0] packet timeouts and link-response waits that expired,
+     - [15:0] packet timeouts, waits in error-stopped and link-response
+       waits that expired (link rule 9),
        saturating
    * - 0x040
      - ``COUNT_CLEAR``
@@ -616,7 +617,13 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
    and link-response (rule 6), and sends its packet-not-accepted again in
    place of each status symbol (rule 10), so that a lost one is repeated. It
    answers link-request (input-status) with link-response (expected ackID,
-   buffer count) and leaves error-stopped. A packet-accepted, packet-retry
+   buffer count) and leaves error-stopped. A die that is error-stopped too
+   ignores that repeat, so when the receiver of ``smlc`` has stayed in
+   error-stopped for ``TIMEOUT`` cycles without the die's link-request,
+   ``smlc`` sends link-request (input-status) as after a timeout (rule 9).
+   When it takes the link-response while its receiver is still
+   error-stopped, its next control flit carries the packet-not-accepted in
+   place of the status, and the die answers that with its own link-request. A packet-accepted, packet-retry
    or packet-not-accepted still waiting then is dropped, because the
    link-response acknowledges every packet before its ackID, and any of them
    sent after it would name a packet the sender has freed. A sender that
@@ -664,9 +671,10 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
    packet is older than ``TIMEOUT`` cycles, the sender sends link-request
    (input-status) and continues as in rule 5. If no link-response arrives
    within ``TIMEOUT`` cycles, it sends link-request again, and still takes
-   a link-response that arrives later (rule 5). Each timeout,
-   and each wait for a link-response or for the die's reset copies (rule
-   11) that expires, is counted.
+   a link-response that arrives later (rule 5). Each timeout, each
+   ``TIMEOUT`` spent in error-stopped without the die's link-request (rule
+   5), and each wait for a link-response or for the die's reset copies
+   (rule 11) that expires, is counted.
 10. **Status.** Each side sends a status symbol at least every 256 flits.
     ``smlc`` puts a control flit between packets when 245 flits have passed
     since the last status, when a packet-not-accepted, packet-retry or
@@ -922,9 +930,11 @@ answering, transactions stay outstanding until a link reset.
      - Counted in
    * - inbound CRC-16 failure or type-11 flit
      - packet-not-accepted (cause 1 or 3), repeated in place of each status
-       symbol, error-stopped until the die's link-request
+       symbol, error-stopped until the die's link-request. After ``TIMEOUT``
+       cycles without one, link-request (input-status) (rule 5).
      - ``CRC_ERRORS`` (once for each entry into error-stopped),
-       ``EVENTS`` [0]
+       ``EVENTS`` [0]. The expiry after ``TIMEOUT`` cycles in
+       ``TIMEOUTS``, ``EVENTS`` [3].
    * - inbound unexpected ackID
      - packet-not-accepted (cause 2), error-stopped. The ackID of a read
        response is checked when its header arrives, so this holds even when
