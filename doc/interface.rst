@@ -702,7 +702,8 @@ Both sides keep rules 1 to 11. Rule 12 applies to the die and rule 13 to
     ``smlc`` sends link-request (input-status) five times and waits for
     link-response (0, buffer count). When it arrives the link is up, and
     both directions start at ackID 0. Until then ``smlc`` discards every
-    packet it receives and raises no error. It ignores a link-response that
+    packet it receives and raises no error, and the two flits that follow
+    the fifth link-response copy are still discarded without error. It ignores a link-response that
     arrives before the die's reset copies, and link-request (reset) once the
     link is up. If the die's reset copies or the link-response do not
     arrive within ``TIMEOUT`` cycles, ``smlc`` starts again with
@@ -736,7 +737,9 @@ Latencies and throughput
      - Cycles of ``link_clk``
    * - flit with packet-retry on ``phy_rx_data`` to the first resent flit
        on ``phy_tx_data``
-     - 6, or at most 8 behind a write packet whose header has left
+     - 6, or at most 8 behind a write packet whose header has left. A
+       link-response sequence that starts while the resend waits behind
+       that write goes first, for at most 13.
    * - flit completing a link-response on ``phy_rx_data`` to the first
        resent flit on ``phy_tx_data``
      - 7 with no write packet in progress

@@ -380,7 +380,9 @@ If the flit carrying packet-retry is on ``phy_rx_data`` in cycle 0, the
 resent header is on ``phy_tx_data`` in cycle 6, as measured by the
 testbench. The resend goes ahead of every symbol that the symbol-due gate
 waits for. Only a link-request or link-response sequence in progress, or a
-status that has waited 250 flits, holds it back. A packet-retry whose
+status that has waited 250 flits, holds it back. A link-response sequence
+that starts while the resend waits behind a write (below) therefore goes
+first, and its five copies take the resend to at most 13 cycles. A packet-retry whose
 buffer count is 0 rewinds the window at once, but nothing is resent until a
 symbol brings a count above 0.
 
