@@ -22,8 +22,8 @@ set clock_trunk_levels 0
 
 # threshold swap after routing
 # mean clock arrival in ps at the port registers of the base, late at the slow corner and early at the fast one, as the
-# swap stage measures them (make port-latency on the base's build of release 1.6)
-set port_latency_targets {phy {293.4 152.6} axi {297.2 156.9}}
+# swap stage measures them (make port-latency on the base's build of release 1.7)
+set port_latency_targets {phy {297.0 153.8} axi {295.2 154.6}}
 set port_latency_tolerance 1.5
 set swap_rounds 6
 # paths within 10 ps of the period take SLVT too: the flow's extraction read the grade's worst path at +1.5 ps

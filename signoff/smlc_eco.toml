@@ -117,7 +117,7 @@ reason = "reset assertion through the synchronizer's asynchronous clear: each fl
 start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V7", "M9", "V8"]
-except = ["u_sched.top_run*", "_098227_", "_098228_", "_098230_", "_103287_", "_103635_", "_104089_", "_106571_", "_106646_", "_106973_", "_107402_", "_108691_", "_108965_", "_108972_", "_109110_", "_110039_", "remap5234", "remap5235", "remap5245", "remap5246", "remap5642", "remap5643", "remap5662", "remap5675", "remap6262", "remap6309", "remap9948"]
+except = ["u_sched.top_run*", "_087561_", "_087564_", "_087569_", "_087570_", "_096443_", "_096446_", "_096823_", "_099390_", "_099394_", "_099395_", "_099433_", "_102765_", "_102766_", "_103192_", "_103383_", "_103863_", "_108792_", "remap5172", "remap5227", "remap5237", "remap5546", "remap5547", "remap5590", "remap5591", "remap6099", "remap6100", "remap6101"]
 reason = "u_sched.top_run[0] to [4] are the guard's new count: five new scan flops, and five new sinks of the clock leaf that clocks the pick's registers. The other names are gates of the base's pick logic that the patch leaves without loads and removes; they are the removed lines of build/smlc_eco/reports/eco_counts.txt, and must be renewed from it whenever the base layout changes"
 
 # the revision's own bound: at most 300 cells added to or moved in the base layout
