@@ -306,7 +306,9 @@ def trace_loads(design, net, masters):
         direction = masters[master]["pins"].get(pin)
         if direction != "INPUT":
             continue
-        if master.startswith(("BUF", "HB", "INV")):
+        # buffers and inverters of any family, the clock inverters that repair also uses on data nets too
+        directions = sorted(direction for direction in masters[master]["pins"].values() if direction != "INOUT")
+        if directions == ["INPUT", "OUTPUT"]:
             output = output_net(design, instance, masters)
             if output:
                 loads.extend(trace_loads(design, output, masters))
