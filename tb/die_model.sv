@@ -91,6 +91,8 @@ module die_model
   string watch_retry_log = "";
   longint unsigned watch_retry_allowed = 0;
   bit watch_retry_symbol_slot = 0;
+  longint unsigned watch_retry_write_end = 0;
+  bit watch_retry_behind_response = 0;
   longint unsigned resume_status_due = 0;
   logic [127:0] copy_run_flit = '0;
   int copy_run_length = 0;
@@ -178,6 +180,25 @@ module die_model
   bit stale_resends_allowed = 0;
   int stale_resends = 0;
   logic [63:0] taken_header [32];
+
+  // Directed hits, in cycles at the smlc's pins with no PHY latency: the smlc's flit that reaches the
+  // die in cycle hit_smlc_at, and the die's own flit that reaches the smlc in cycle hit_die_at, or
+  // hit_after_write cycles after the next write header of the smlc reaches the die. 0 (-1) is none.
+  longint unsigned hit_smlc_at = 0;
+  longint unsigned hit_die_at = 0;
+  int hit_after_write = -1;
+  bit hit_smlc_control = 0;
+  bit hit_die_control = 0;
+
+  // a packet-retry for the first packet of the smlc that arrives after the flit with its next
+  // packet-not-accepted
+  bit retry_after_refusal = 0;
+  longint unsigned retry_armed_at = 0;
+
+  // the smlc's first packet-not-accepted since it last answered a link-request, and its link-responses
+  longint unsigned smlc_refusal_at = 0;
+  int smlc_link_responses = 0;
+  longint unsigned smlc_response_end = 0;
 
   // link-requests answered with one ackID while no packet arrives; past the limit the link is stuck
   int same_answer_limit = 0;
@@ -347,6 +368,10 @@ module die_model
       S0_NOT_ACCEPTED: begin
         die_not_accepted_received++;
         if (!awaiting_response) want_link_request = 1;
+        if (retry_after_refusal) begin
+          retry_after_refusal = 0;
+          retry_armed_at = cycle;
+        end
       end
       S0_STATUS: credit = symbol[15:11];
       S0_LINK_RESPONSE: ;
@@ -393,6 +418,7 @@ module die_model
     quiet_after_response = 0;
     repeat_wanted = 0;
     spoil_packet_end = 0;
+    retry_armed_at = 0;
     discard_epochs_before(epoch);
   endfunction
 
@@ -416,6 +442,7 @@ module die_model
     end
     smlc_refusing = 1;
     smlc_refusal = symbol;
+    smlc_refusal_at = cycle;
     if (checking()) check_cause(symbol[20:16], symbol[15:11]);
   endfunction
 
@@ -444,6 +471,9 @@ module die_model
   // the die 8 cycles after that copy at the earliest. A header that late behind a later link-response
   // shows that the held one was dropped.
   localparam int RESEND_AFTER_RESPONSE = 8;
+
+  // packet-retry on the smlc's pins to its resend when a link-response goes first
+  localparam int RESEND_BEHIND_RESPONSE = 13;
 
   function automatic void recovery_header(logic [4:0] ackid);
     if (!judge_recovery || !smlc_waiting) return;
@@ -684,6 +714,10 @@ module die_model
       receive_error(CAUSE_CRC);
       return;
     end
+    if (retry_armed_at != 0 && cycle > retry_armed_at) begin
+      retry_armed_at = 0;
+      retry_next++;
+    end
     if (buffer_used >= die_buffers || chance(inject_retry) || hold_next_retry || retry_next > 0) begin
       if (retry_next > 0) retry_next--;
       if (buffer_used >= die_buffers && checking()) fail($sformatf("die: packet %0d arrived with no credit", ackid));
@@ -836,6 +870,17 @@ module die_model
     return value;
   endfunction
 
+  function automatic logic [127:0] hit_own(logic [127:0] flit, bit data);
+    logic [127:0] value;
+    value = flit;
+    value[100] = ~value[100];
+    note_fault(flit, value, data);
+    injections++;
+    last_injection = cycle;
+    last_inbound_fault = cycle;
+    return value;
+  endfunction
+
   function automatic bit shaped(die_packet p);
     if (p.ndata != 4) return 0;
     for (int k = 0; k < 4; k++) if (p.data[k][127:126] != 2'b01 || !control_ok(p.data[k])) return 0;
@@ -893,6 +938,11 @@ module die_model
       end
     end
 
+    if (is_header && flit[127] && hit_after_write >= 0) begin
+      hit_die_at = cycle + 1 + hit_after_write;
+      hit_after_write = -1;
+    end
+
     if (is_header) begin
       packet_since_answer = 1;
       if (rx_state == RX_ERROR) headers_refused++;
@@ -923,7 +973,11 @@ module die_model
         smlc_request_fifth.push_back(cycle);
         smlc_request_command.push_back(flit[95:93]);
       end
-      if (copy_run_length % 5 == 0 && flit[111:109] == S0_LINK_RESPONSE) smlc_refusing = 0;
+      if (copy_run_length % 5 == 0 && flit[111:109] == S0_LINK_RESPONSE) begin
+        smlc_refusing = 0;
+        smlc_link_responses++;
+        smlc_response_end = cycle;
+      end
       if (copy_run_length % 5 == 0 && flit[111:109] == S0_LINK_RESPONSE && directed_corrupt_at != 0
           && cycle > directed_corrupt_at && corrupt_response_at == 0)
         corrupt_response_at = cycle;
@@ -959,6 +1013,7 @@ module die_model
       if (!watch_retry_spoiled && last_injection < watch_retry_capture - 1) begin
         retry_latency_count++;
         if (latency > retry_latency_max) retry_latency_max = latency;
+        if (watch_retry_behind_response) retry_latency_behind_response++;
         if (watch_retry_allowed > watch_retry_capture + 8) retry_latency_behind_write++;
         else begin
           retry_latency_clear_count++;
@@ -972,9 +1027,20 @@ module die_model
       if (is_header) watch_retry_log = {watch_retry_log, $sformatf(" %0d:%s header %0d", cycle, flit[127] ? "write" : "read", ackid)};
       // a write whose header left before the retry could reach the tx is finished first, and one control flit
       // with symbols in the slot where the resend was due delays it by one
-      if (is_header && flit[127] && cycle <= watch_retry_capture + 5 && cycle + 5 > watch_retry_allowed)
-        watch_retry_allowed = cycle + 5;
-      if (!is_header && !is_data && flit[127:126] == 2'b01 && flit[111:16] != 0 && cycle == watch_retry_allowed
+      if (is_header && flit[127] && cycle <= watch_retry_capture + 5) begin
+        if (cycle + 5 > watch_retry_allowed) watch_retry_allowed = cycle + 5;
+        watch_retry_write_end = cycle + 5;
+      end
+      // a link-response sequence that starts at the end of a write that holds the resend back goes first
+      if (watch_retry_write_end >= watch_retry_capture + 6 && cycle == watch_retry_write_end && !watch_retry_behind_response
+          && !is_header && !is_data && flit[127:126] == 2'b01 && control_good(flit) && symbol_ok(flit[111:88])
+          && flit[111:109] == S0_LINK_RESPONSE && copy_run_length == 1) begin
+        watch_retry_allowed = watch_retry_capture + RESEND_BEHIND_RESPONSE;
+        watch_retry_behind_response = 1;
+        watch_retry_symbol_slot = 1;
+        watch_retry_log = {watch_retry_log, $sformatf(" %0d:link-response", cycle)};
+      end
+      else if (!is_header && !is_data && flit[127:126] == 2'b01 && flit[111:16] != 0 && cycle == watch_retry_allowed
           && !watch_retry_symbol_slot) begin
         watch_retry_allowed = cycle + 1;
         watch_retry_symbol_slot = 1;
@@ -994,6 +1060,15 @@ module die_model
     int flip;
     value = flit;
     injected = 0;
+    if (hit_smlc_at != 0 && cycle == hit_smlc_at) begin
+      hit_smlc_at = 0;
+      hit_smlc_control = watch_data_left == 0 && flit[127:126] == 2'b01;
+      value[100] = ~value[100];
+      injected = 1;
+      injections++;
+      last_injection = cycle;
+      return value;
+    end
     if (drop_left > 0) begin
       drop_left--;
       injected = 1;
@@ -1546,6 +1621,12 @@ module die_model
       starting_shaped = 0;
       if (data && out[127:126] == 2'b01 && control_ok(out)) shaped_data_flits++;
       out = inject_in(out, data, injected);
+      if (hit_die_at != 0 && cycle + 1 == hit_die_at) begin
+        hit_die_at = 0;
+        hit_die_control = !data && out[127:126] == 2'b01;
+        out = hit_own(out, data);
+        injected = 1;
+      end
       if (flit_has_retry) begin
         watch_retry = !injected;
         watch_retry_ackid = retry_ackid;
@@ -1554,6 +1635,8 @@ module die_model
         watch_retry_log = "";
         watch_retry_allowed = cycle + 9;
         watch_retry_symbol_slot = 0;
+        watch_retry_write_end = 0;
+        watch_retry_behind_response = 0;
       end
       sent_since_status++;
       if (sent_since_status > 256 && die_smlc_ready) fail("die: own status spacing over 256 flits");

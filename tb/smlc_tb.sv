@@ -954,6 +954,8 @@ module smlc_tb;
     directed_error_after_request();
     directed_late_response();
     directed_late_rewind();
+    directed_both_stopped();
+    directed_response_behind_write();
   endtask
 
   task automatic test_power();
@@ -1872,6 +1874,318 @@ module smlc_tb;
     slow_link_end(saved_timeout);
   endtask
 
+  // Both receivers error-stopped with nothing outstanding either way. A control flit of smlc is hit
+  // on its way to the die, which refuses it and stops, and a flit of the die is hit offset cycles
+  // later at smlc's pins (1 is the die's refusal itself), so that smlc stops as well. Where each
+  // refusal reaches a receiver that has already stopped, only smlc's wait in error-stopped ends it.
+  // From the flit that stops smlc come TIMEOUT, three turns through smlc from a flit at phy_rx_data
+  // to its answer at phy_tx_data (at most 12 cycles each, the first with the start of the wait), one
+  // through the die and four runs of five copies, so both sides must be out within TIMEOUT + 64.
+  // The port must then ask for standby after STANDBY_IDLE cycles, and a read must complete with no
+  // link-request.
+  localparam int STOPPED_ALLOWANCE = 64;
+
+  function automatic bit stopped_recovered(int responses);
+    return u_die.smlc_link_responses > responses && !u_die.smlc_refusing && u_die.rx_state == u_die.RX_NORMAL
+           && !u_die.awaiting_response && !u_die.want_link_request && !u_die.want_link_response && u_die.copy_left == 0;
+  endfunction
+
+  task automatic stopped_pair(int offset, int timeout, int standby, string what);
+    int timeouts_before;
+    int timeouts_after;
+    int requests;
+    int responses;
+    int link_requests;
+    int settle;
+    longint hit_at;
+    longint stopped_at;
+    longint recovered_at;
+    longint standby_at;
+    longint request_end;
+    longint read_start;
+    bit left_active;
+    bit expired;
+    string cause;
+    string die_state;
+    read_counter(REG_TIMEOUTS, timeouts_before);
+    wake_up();
+    settle = 0;
+    while ((u_die.window.size() != 0 || u_die.accept_pending || u_die.copy_left != 0) && settle < 200) begin
+      @(negedge link_clk);
+      settle++;
+    end
+    if (settle == 200) fail($sformatf("%s: the die still holds packets or symbols 200 cycles after the read", what));
+    requests = u_die.smlc_request_fifth.size();
+    responses = u_die.smlc_link_responses;
+    hit_at = longint'(cycle) + 6;
+    stopped_at = hit_at + offset;
+    u_die.hit_smlc_control = 0;
+    u_die.hit_die_control = 0;
+    u_die.hit_smlc_at = hit_at;
+    u_die.hit_die_at = stopped_at;
+    while (longint'(cycle) <= hit_at + 1 || longint'(cycle) <= stopped_at + 1) @(negedge link_clk);
+    if (!u_die.hit_smlc_control || !u_die.hit_die_control)
+      fail($sformatf("%s: a hit fell on a packet flit (smlc %0d, die %0d), not on a control flit", what,
+                     u_die.hit_smlc_control, u_die.hit_die_control));
+
+    recovered_at = -1;
+    left_active = 0;
+    while (longint'(cycle) <= stopped_at + timeout + STOPPED_ALLOWANCE + 1) begin
+      @(negedge link_clk);
+      if (phy_pwr_req != 2'b00) left_active = 1;
+      if (stopped_recovered(responses)) begin
+        recovered_at = longint'(cycle) - 1;
+        break;
+      end
+    end
+    if (left_active) fail($sformatf("%s: phy_pwr_req left 00 before both sides had left error-stopped", what));
+    if (recovered_at < 0) begin
+      die_state = u_die.rx_state == u_die.RX_ERROR ? "error-stopped" : "not stopped";
+      fail($sformatf("%s: no recovery within %0d cycles (TIMEOUT %0d + %0d) of the flit that stopped smlc: %0d link-requests and %0d link-responses from smlc, the die %s, phy_pwr_req %b",
+                     what, timeout + STOPPED_ALLOWANCE, timeout, STOPPED_ALLOWANCE, u_die.smlc_request_fifth.size() - requests,
+                     u_die.smlc_link_responses - responses, die_state, phy_pwr_req));
+      // the die asks, so that the parts after this one find the link up
+      u_die.want_link_request = 1;
+      settle = 0;
+      while (!stopped_recovered(responses) && settle < 1000) begin
+        @(negedge link_clk);
+        settle++;
+      end
+      if (settle == 1000) begin
+        fail($sformatf("%s: still error-stopped 1000 cycles after a link-request from the die", what));
+        finish_test();
+      end
+      $display("%s: recovered %0d cycles after a link-request from the die", what, settle);
+      return;
+    end
+
+    link_requests = u_die.smlc_request_fifth.size() - requests;
+    expired = 0;
+    request_end = -1;
+    if (link_requests != 1) fail($sformatf("%s: %0d link-requests from smlc in the recovery, not 1", what, link_requests));
+    else begin
+      request_end = longint'(u_die.smlc_request_fifth[requests]);
+      expired = request_end >= stopped_at + timeout;
+    end
+
+    standby_at = -1;
+    while (longint'(cycle) <= recovered_at + standby + 32) begin
+      @(negedge link_clk);
+      if (phy_pwr_req == 2'b01) begin
+        standby_at = longint'(cycle) - 1;
+        break;
+      end
+    end
+    if (standby_at < 0) fail($sformatf("%s: no standby request within STANDBY_IDLE (%0d) + 32 cycles of the recovery", what, standby));
+    else if (standby_at < recovered_at + standby)
+      fail($sformatf("%s: standby request %0d cycles after the recovery, STANDBY_IDLE is %0d", what, standby_at - recovered_at, standby));
+
+    repeat (20) @(posedge apb_clk);
+    read_counter(REG_TIMEOUTS, timeouts_after);
+    if (timeouts_after - timeouts_before != int'(expired))
+      fail($sformatf("%s: TIMEOUTS up by %0d, but %0d link-requests of smlc followed an expired wait", what,
+                     timeouts_after - timeouts_before, expired));
+
+    requests = u_die.smlc_request_fifth.size();
+    read_start = longint'(cycle);
+    wake_up();
+    if (u_die.smlc_request_fifth.size() != requests) fail($sformatf("%s: the read after standby waited for a link-request", what));
+    cause = expired ? "its wait expired" : "a refusal";
+    $display("%s: recovered %0d cycles after the flit that stopped smlc, its link-request %0d cycles after it (%s), standby %0d cycles after the recovery, TIMEOUTS up by %0d, read done in %0d cycles",
+             what, recovered_at - stopped_at, request_end - stopped_at, cause, standby_at - recovered_at,
+             timeouts_after - timeouts_before, longint'(u_axi.last_response) - read_start);
+  endtask
+
+  task automatic directed_both_stopped();
+    logic [31:0] saved_timeout;
+    logic [31:0] saved_standby;
+    int saved_valid_stall;
+    int saved_ready_stall;
+    int round_trip_min;
+    int round_trip_max;
+    int offsets [4] = '{-2, 0, 2, 3};
+    u_apb.read(REG_TIMEOUT, saved_timeout);
+    u_apb.read(REG_STANDBY_IDLE, saved_standby);
+    saved_valid_stall = valid_stall;
+    saved_ready_stall = ready_stall;
+    round_trip_min = die_round_trip_min;
+    round_trip_max = die_round_trip_max;
+    valid_stall = 0;
+    ready_stall = 0;
+    die_round_trip_min = 20;
+    die_round_trip_max = 20;
+    write_config(REG_STANDBY_IDLE, 32'd128);
+    write_config(REG_TIMEOUT, 32'd302);
+    repeat (20) @(posedge apb_clk);
+    stopped_pair(1, 302, 128, "both stopped, the die's refusal hit");
+
+    write_config(REG_TIMEOUT, 32'(TIMEOUT_MIN));
+    repeat (20) @(posedge apb_clk);
+    foreach (offsets[k])
+      stopped_pair(offsets[k], TIMEOUT_MIN, 128, $sformatf("both stopped, the die's flit hit %0d cycles after smlc's", offsets[k]));
+
+    write_config(REG_TIMEOUT, saved_timeout);
+    write_config(REG_STANDBY_IDLE, saved_standby);
+    repeat (20) @(posedge apb_clk);
+    valid_stall = saved_valid_stall;
+    ready_stall = saved_ready_stall;
+    die_round_trip_min = round_trip_min;
+    die_round_trip_max = round_trip_max;
+    wake_up();
+  endtask
+
+  // While order_watch is set: the first link-request copy and the first packet-retry on phy_rx_data,
+  // and after that retry the first write header, the first link-response copy and the resend on
+  // phy_tx_data, with the kind of the last header of each ackID.
+  bit order_watch = 0;
+  int order_rx_left = 0;
+  int order_tx_left = 0;
+  longint unsigned order_request_at = 0;
+  longint unsigned order_retry_at = 0;
+  logic [4:0] order_retry_ackid = '0;
+  bit order_retried_write = 0;
+  longint unsigned order_write_at = 0;
+  longint unsigned order_response_at = 0;
+  longint unsigned order_resend_at = 0;
+  string order_log = "";
+  bit header_was_write [32];
+
+  always @(posedge link_clk) begin
+    logic [23:0] symbol;
+    logic [4:0] ackid;
+    if (!link_rst_n || !order_watch) begin
+      order_rx_left = 0;
+      order_tx_left = 0;
+    end else begin
+      if (order_rx_left > 0) order_rx_left--;
+      else if (phy_rx_data[127:126] == 2'b01) begin
+        if (control_ok(phy_rx_data)) for (int k = 0; k < 4; k++) begin
+          symbol = phy_rx_data[111 - 24 * k -: 24];
+          if (symbol != 0 && symbol_ok(symbol)) begin
+            if (k == 0 && is_link_request(symbol) && symbol[7:5] == CMD_INPUT_STATUS && order_request_at == 0)
+              order_request_at = cycle;
+            if (symbol[23:21] == S0_RETRY && order_retry_at == 0) begin
+              order_retry_at = cycle;
+              order_retry_ackid = symbol[20:16];
+              order_retried_write = header_was_write[symbol[20:16]];
+            end
+          end
+        end
+      end else if (phy_rx_data[127:126] == 2'b00) order_rx_left = 4;
+
+      if (order_tx_left > 0) order_tx_left--;
+      else if (phy_tx_data[127:126] == 2'b01) begin
+        symbol = phy_tx_data[111:88];
+        if (order_retry_at != 0 && order_resend_at == 0 && control_ok(phy_tx_data) && symbol_ok(symbol)
+            && symbol[23:21] == S0_LINK_RESPONSE) begin
+          if (order_response_at == 0) order_response_at = cycle;
+          order_log = {order_log, $sformatf(" %0d:link-response", cycle)};
+        end
+      end else begin
+        ackid = phy_tx_data[127] ? phy_tx_data[126:122] : phy_tx_data[125:121];
+        if (phy_tx_data[127]) order_tx_left = 4;
+        if (order_retry_at != 0 && order_resend_at == 0) begin
+          order_log = {order_log, $sformatf(" %0d:%s %0d", cycle, phy_tx_data[127] ? "write" : "read", ackid)};
+          if (ackid == order_retry_ackid && cycle > order_retry_at) order_resend_at = cycle;
+          else if (phy_tx_data[127] && order_write_at == 0) order_write_at = cycle;
+        end
+        header_was_write[ackid] = phy_tx_data[127];
+      end
+    end
+  end
+
+  // Eight write lines and 24 read lines issued at once, so that smlc sends a write packet about every
+  // eight flits with read headers and idle flits between, and a control flit of the die hit two
+  // cycles after the first write header reaches the die. smlc's packet-not-accepted then leaves in
+  // the idle flit right before the next write packet. The die answers it at once with link-request
+  // (input-status), and in the flit after the fifth copy sends packet-retry for that write, whose
+  // last data flit arrived during the copies. smlc leaves error-stopped with the fifth copy and owes
+  // a link-response, and two read headers later the next write header reaches phy_tx_data three
+  // cycles after the retry reached phy_rx_data. The resend waits behind that write, the link-response
+  // copies go first, and the resent header must be on phy_tx_data at most 13 cycles after the retry.
+  // The part needs this order to have occurred, and the die checks the data and order of every
+  // packet.
+  localparam int HIT_AFTER_WRITE = 2;
+
+  task automatic directed_response_behind_write();
+    int saved_valid_stall;
+    int saved_ready_stall;
+    int saved_shuffle;
+    int round_trip_min;
+    int round_trip_max;
+    int behind_response;
+    longint unsigned refusal_at;
+    saved_valid_stall = valid_stall;
+    saved_ready_stall = ready_stall;
+    saved_shuffle = die_shuffle;
+    round_trip_min = die_round_trip_min;
+    round_trip_max = die_round_trip_max;
+    valid_stall = 0;
+    ready_stall = 0;
+    die_shuffle = 0;
+    die_round_trip_min = 150;
+    die_round_trip_max = 150;
+    write_config(REG_STANDBY_IDLE, 32'h0);
+    wake_up();
+    repeat (20) @(posedge link_clk);
+
+    order_request_at = 0;
+    order_retry_at = 0;
+    order_write_at = 0;
+    order_response_at = 0;
+    order_resend_at = 0;
+    order_log = "";
+    order_watch = 1;
+    u_die.smlc_refusal_at = 0;
+    u_die.hit_die_control = 0;
+    u_die.retry_after_refusal = 1;
+    behind_response = retry_latency_behind_response;
+    u_die.hit_after_write = HIT_AFTER_WRITE;
+    for (int g = 0; g < 8; g++) begin
+      single(1, 8'(8'h50 + g), 40'h00_0079_0000 + 40'(64 * g), 3, 4, 2'b01, 4'h0);
+      @(posedge link_clk);
+      for (int k = 0; k < 3; k++) single(0, 8'(8'h58 + k), 40'h00_0079_8000 + 40'(256 * g + 64 * k), 3, 4, 2'b01, 4'h0);
+      @(posedge link_clk);
+    end
+    u_axi.wait_idle(3000, "resend behind a write and a link-response");
+    repeat (50) @(posedge link_clk);
+    order_watch = 0;
+    u_die.retry_after_refusal = 0;
+    u_die.hit_after_write = -1;
+    refusal_at = u_die.smlc_refusal_at;
+
+    $display("resend behind a write and a link-response: refusal %0d, link-request %0d, packet-retry(%0d) of a %s %0d, then%s",
+             refusal_at, order_request_at, order_retry_ackid, order_retried_write ? "write" : "read", order_retry_at, order_log);
+    if (!u_die.hit_die_control) fail("resend behind a write and a link-response: the hit fell on a packet flit of the die");
+    if (refusal_at == 0 || order_request_at != refusal_at + 1)
+      fail($sformatf("resend behind a write and a link-response: the die's link-request in cycle %0d does not follow the refusal in cycle %0d",
+                     order_request_at, refusal_at));
+    if (order_retry_at == 0 || order_retry_at != order_request_at + 5 || !order_retried_write)
+      fail($sformatf("resend behind a write and a link-response: packet-retry in cycle %0d for a %s, not for a write in the flit after the fifth link-request copy",
+                     order_retry_at, order_retried_write ? "write" : "read"));
+    else if (order_resend_at == 0) fail("resend behind a write and a link-response: no resend");
+    else begin
+      if (order_write_at == 0 || order_write_at > order_retry_at + 3 || order_write_at > order_resend_at)
+        fail($sformatf("resend behind a write and a link-response: no write header within 3 cycles after the packet-retry (first %0d cycles after it)",
+                       order_write_at == 0 ? -1 : int'(order_write_at - order_retry_at)));
+      if (order_response_at == 0 || order_response_at > order_resend_at)
+        fail("resend behind a write and a link-response: no link-response copy between the packet-retry and the resend");
+      if (order_resend_at > order_retry_at + 13)
+        fail($sformatf("resend behind a write and a link-response: resend %0d cycles after the packet-retry, over 13",
+                       order_resend_at - order_retry_at));
+      $display("resend behind a write and a link-response: write header %0d, link-response %0d and resend %0d cycles after the packet-retry",
+               order_write_at - order_retry_at, order_response_at - order_retry_at, order_resend_at - order_retry_at);
+    end
+    if (retry_latency_behind_response == behind_response)
+      fail("resend behind a write and a link-response: the die's bound did not count a resend behind a link-response");
+
+    valid_stall = saved_valid_stall;
+    ready_stall = saved_ready_stall;
+    die_shuffle = saved_shuffle;
+    die_round_trip_min = round_trip_min;
+    die_round_trip_max = round_trip_max;
+  endtask
+
   // A control flit that fails its CRC-16 right after the fifth copy of the die's link-request
   // (input-status), which itself answers a first corrupted flit. The smlc answers the link-request and
   // leaves error-stopped, and the second flit stops it again, so its packet-not-accepted must follow its
@@ -2176,6 +2490,8 @@ module smlc_tb;
       "error_after_request": directed_error_after_request();
       "late_response": directed_late_response();
       "late_rewind": directed_late_rewind();
+      "both_stopped": directed_both_stopped();
+      "response_behind_write": directed_response_behind_write();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (20) @(posedge link_clk);

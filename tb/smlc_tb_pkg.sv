@@ -110,6 +110,7 @@ package smlc_tb_pkg;
   int retry_latency_count = 0;
   int retry_latency_clear_max = 0;
   int retry_latency_behind_write = 0;
+  int retry_latency_behind_response = 0;
   int retry_latency_clear_count = 0;
   int ack_latency_max = 0;
   int status_gap_max = 0;
