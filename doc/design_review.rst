@@ -790,6 +790,46 @@ passes on the mended one (run record of the rewind behind the die).
        ahead of the resend moves it on.
      - ``link_errors`` (``late_rewind``)
 
+Release 1.6 faults
+------------------
+
+Two faults of release 1.6 with their failing inputs, mended in the RTL.
+Each directed part fails on release 1.6's RTL and passes on the mended one
+(run record of the recovery with both receivers stopped).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RF-9
+     - A flit of ``smlc`` hit on its way to the die, and the die's refusal
+       of it hit on its way back, stop both receivers while no packet is
+       outstanding, as does a hit on a die flit that reaches ``smlc`` up to
+       2 cycles before the other reaches the die. Each side ignores the
+       other's repeated refusal, nothing times out, and no link-request is
+       sent, so the port never reaches standby and the next access waits
+       for a packet timeout (rules 5 and 9).
+     - medium (no recovery, power)
+     - A receiver stopped for ``TIMEOUT`` cycles makes ``smlc`` send
+       link-request (input-status), counted as a timeout, and a
+       link-response taken while it is still stopped is followed by its
+       refusal in the next control flit.
+     - ``link_errors`` (``both_stopped``)
+   * - RF-10
+     - A link-response sequence that starts while a resend waits behind a
+       write packet goes first, so the resend leaves 13 cycles after the
+       packet-retry. The retry assertions of ``tx`` stop the simulation on
+       this legal order, and the 3-bit age wraps.
+     - low (false assertion, no netlist change)
+     - The assertions allow the five copies of a sequence that starts
+       while the resend waits, and the age no longer wraps.
+     - ``link_errors`` (``response_behind_write``)
+
 Runs
 ----
 
@@ -867,7 +907,7 @@ shows the error it exists to show) are in Protocol models, section Runs.
      - DR-6, RF-3
      - pass
    * - ``link_errors``
-     - DR-7, DR-12, SR-6, LE-2, LE-3, RF-6, the link model's
+     - DR-7, DR-12, SR-6, LE-2, LE-3, RF-6, RF-9, RF-10, the link model's
        counterexamples and the waiting sender's retry rule (Model
        counterexamples)
      - pass

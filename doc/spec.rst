@@ -828,8 +828,9 @@ against ``link_clk`` (0 by default).
        type bit included), in control and data flits and in data shaped
        like control flits, lost symbols and packets, acknowledgements held
        past ``TIMEOUT``, resent headers with new symbols, and the retry
-       latency checked against 8 cycles, at least five times without
-       contention (six of them from retries of single reads on an idle
+       latency checked against 8 cycles (13 when a link-response starts at
+       the end of a write that holds the resend back), at least five times
+       without contention (six of them from retries of single reads on an idle
        link); then the die's link-response held so that its fifth copy
        lands on each of 20 cycles around the end of the wait
        (``response_at_expiry``), and a corrupted flit right after the
@@ -844,7 +845,21 @@ against ``link_clk`` (0 by default).
        within 2000 cycles, the die must not answer four link-requests in a
        row with one ackID while no packet arrives, and no packet may start
        at ``smlc``'s pins more than 7 cycles after the die's acceptance of
-       it or of a later packet reached them (``late_rewind``)
+       it or of a later packet reached them (``late_rewind``). Then both
+       receivers are stopped with nothing outstanding: a flit of ``smlc`` is
+       hit on its way to the die, and a flit of the die is hit at
+       ``smlc``'s pins 2 cycles before it, in the same cycle, or 1 (the
+       die's refusal), 2 or 3 cycles after it, with ``TIMEOUT`` 302 for the
+       refusal and 64 for the others. Both sides must leave error-stopped
+       within ``TIMEOUT`` + 64 cycles of the flit that stopped ``smlc``,
+       with one link-request from ``smlc``, counted in ``TIMEOUTS`` only
+       after an expired wait, and the port must ask for standby after
+       ``STANDBY_IDLE`` cycles and complete a read with no link-request
+       (``both_stopped``). Last, the die answers a refusal with link-request
+       (input-status) and then a packet-retry for a write packet, while the
+       next write header leaves 3 cycles after the retry, so that the
+       link-response copies go ahead of the resend, which must leave at most
+       13 cycles after the retry (``response_behind_write``)
    * - ``power``
      - an idle count shorter than the round trip with a read outstanding,
        standby and sleep, exit on an AR in sleep and an AW in standby,
