@@ -21,6 +21,7 @@ const
   SLOW_ANSWERS: false;
   TAKE_LATE: true;
   RESPONSE_AT_SEND: true;
+  STOPPED_REQUEST: true;
   SMLC: 0;
   DIE: 1;
 
@@ -121,6 +122,11 @@ end;
 function window(s: side_t): count_t;
 begin
   return s = SMLC ? SMLC_WINDOW : DIE_WINDOW;
+end;
+
+function no_packets(): boolean;
+begin
+  return SMLC_WINDOW + DIE_WINDOW = 0;
 end;
 
 function copy_symbol(s: symbol_t): boolean;
@@ -405,6 +411,11 @@ begin
             w.mode := UP;
             w.request_due := NONE;
             if s = SMLC then wait_ended := true; endif;
+            -- the die runs again, so it can act on the refusal now
+            if s = SMLC & STOPPED_REQUEST & w.rx_mode = ERROR_STOPPED then
+              w.not_accepted_due := true;
+              w.not_accepted_param := w.expected;
+            endif;
           elsif !late_answers() then
             error "link-response outside the window";
           endif;
@@ -451,9 +462,7 @@ begin
       w.run_symbol := sym;
       w.run_param := n;
     endif;
-    if !genuine then
-      cover "data flit counted in a run" true;
-    endif;
+    cover "data flit counted in a run" no_packets() | !genuine;
     if w.run = COPIES then
       assert genuine "data flit completed a run of copies";
       clear_run(s);
@@ -758,6 +767,19 @@ ruleset s: side_t do
 
 endruleset;
 
+-- smlc sends link-request when its receiver stays error-stopped and the die
+-- sends none, as two stopped receivers with nothing outstanding only refuse
+-- each other
+rule "link-request from a stopped receiver"
+  STOPPED_REQUEST & quiet(SMLC)
+  & side[SMLC].rx_mode = ERROR_STOPPED
+  & side[SMLC].mode = UP & side[SMLC].request_due = NONE
+==>
+begin
+  side[SMLC].mode := WAIT;
+  side[SMLC].request_due := LINK_REQUEST;
+end;
+
 -- receive rules
 
 procedure receive(s: side_t; look: symbol_t; n: ackid_t; full: boolean);
@@ -984,14 +1006,19 @@ liveness "link drains"
   endforall;
 
 cover "window full"
-  exists s: side_t do window(s) > 0 & side[s].count = window(s) endexists;
+  no_packets() | exists s: side_t do window(s) > 0 & side[s].count = window(s) endexists;
 
 cover "receiver stopped with a packet in flight"
-  ERRORS = 0
+  ERRORS = 0 | no_packets()
   | exists s: side_t do
       side[s].rx_mode = ERROR_STOPPED & side[1 - s].count > 0
     endexists;
 
+cover "both receivers stopped with nothing outstanding"
+  ERRORS < 2
+  | forall s: side_t do
+      side[s].rx_mode = ERROR_STOPPED & side[s].mode = UP & side[s].count = 0
+    endforall;
 
 cover "receiver retry-stopped"
   RETRIES = 0 | side[DIE].rx_mode = RETRY_STOPPED | side[SMLC].rx_mode = RETRY_STOPPED;
