@@ -21,6 +21,7 @@ model-link:
 	$(MODEL_RUN) link_duplex model/link.m "SMLC_WINDOW=1 DIE_WINDOW=1 RETRIES=0 RESETS=0 DEPTH=1"
 	$(MODEL_RUN) link_status model/link.m "SEND_STATUS=true SHORT_PACKETS=true RESETS=0 RETRIES=0"
 	$(MODEL_RUN) link_late model/link.m "LATE_TIMEOUTS=1 RETRIES=0 DEPTH=1"
+	$(MODEL_RUN) link_idle model/link.m "SMLC_WINDOW=0 DIE_WINDOW=0 SEND_STATUS=true ERRORS=3 RETRIES=0"
 	$(MODEL_RUN) link_window32 model/link.m "SMLC_WINDOW=4" "packet delivered twice or out of order"
 	$(MODEL_RUN) link_four_copies model/link.m "COPIES=4" "data flit completed a run of copies"
 	$(MODEL_RUN) link_plan_stop model/link.m "STRICT_STOP=false" "data flit acted on as a control flit"
@@ -28,8 +29,9 @@ model-link:
 	$(MODEL_RUN) link_phy_drop model/link.m "PHY_DROP=true" "data flit taken at a packet boundary"
 	$(MODEL_RUN) link_ack_order model/link.m "COVERED_ACK_DROP=false" "packet-accepted for a packet not in the window"
 	$(MODEL_RUN) link_stale_retry model/link.m "STALE_DROP=false" "packet-retry for a packet not in the window"
-	$(MODEL_RUN) link_no_repeat model/link.m "REPEAT_NOT_ACCEPTED=false ERRORS=2 RETRIES=0 RESETS=0 DEPTH=1" "link drains"
+	$(MODEL_RUN) link_no_repeat model/link.m "REPEAT_NOT_ACCEPTED=false STOPPED_REQUEST=false ERRORS=2 RETRIES=0 RESETS=0 DEPTH=1" "link drains"
 	$(MODEL_RUN) link_late_latched model/link.m "LATE_TIMEOUTS=1 RETRIES=0 DEPTH=1 RESPONSE_AT_SEND=false" "freed a packet that was never delivered"
+	$(MODEL_RUN) link_no_stopped_request model/link.m "SMLC_WINDOW=0 DIE_WINDOW=0 SEND_STATUS=true ERRORS=2 RETRIES=0 RESETS=0 STOPPED_REQUEST=false" "link drains"
 	$(MODEL_RUN) link_slow_dropped model/link.m "SLOW_ANSWERS=true TAKE_LATE=false RESETS=0 RETRIES=0 DEPTH=1" "link drains"
 
 model-ot:
