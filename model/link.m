@@ -769,10 +769,10 @@ endruleset;
 
 -- smlc sends link-request when its receiver stays error-stopped and the die
 -- sends none, as two stopped receivers with nothing outstanding only refuse
--- each other
+-- each other. It waits until its refusal has left.
 rule "link-request from a stopped receiver"
   STOPPED_REQUEST & quiet(SMLC)
-  & side[SMLC].rx_mode = ERROR_STOPPED
+  & side[SMLC].rx_mode = ERROR_STOPPED & !side[SMLC].not_accepted_due
   & side[SMLC].mode = UP & side[SMLC].request_due = NONE
 ==>
 begin
