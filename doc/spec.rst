@@ -509,6 +509,14 @@ The RTL follows them except where noted.
        each status symbol.
      - followed. ``tx`` puts it in the status slot, and its link-request
        copies do not restart the status count meanwhile.
+   * - A receiver of ``smlc`` that has stayed in error-stopped for
+       ``TIMEOUT`` cycles without the die's link-request makes ``smlc`` send
+       link-request (input-status), and a link-response taken while it is
+       still stopped is followed by its packet-not-accepted. With nothing
+       outstanding either way, two corrupted flits otherwise stop both
+       receivers for good.
+     - followed. ``link_ctrl`` counts the wait while ``rx`` is
+       error-stopped and raises a status request with the link-response.
    * - The die answers link-request (reset) with five copies of its own,
        and ``smlc`` waits for them before link-request (input-status).
      - followed. ``rx`` passes the die's copies to ``replay`` as a
