@@ -411,12 +411,13 @@ module tx
   // later for a link-response) and is on phy_tx_data four cycles later, or up to two more
   // behind a write whose header has left. No other header goes out in between, so the pin
   // to pin figure of a packet-retry is 6 cycles, and 8 at most behind such a write. A
-  // link-response or link-request sequence that starts while the resend waits goes first,
-  // which adds its five copies.
+  // link-response or link-request sequence that starts while the resend waits behind that
+  // write goes first, which adds its five copies.
   logic       resend_watch;
   logic [3:0] resend_age;
   logic [4:0] resend_ackid;
   logic       resend_behind_copies;
+  logic       resend_behind_write;
   logic       sequence_start;
 
   assign sequence_start = start_response | start_request;
@@ -427,16 +428,19 @@ module tx
       resend_age <= 4'd0;
       resend_ackid <= 5'd0;
       resend_behind_copies <= 1'b0;
+      resend_behind_write <= 1'b0;
     end else if (retry_fast) begin
       resend_watch <= 1'b1;
       resend_age <= 4'd1;
       resend_ackid <= retry_fast_ackid;
       resend_behind_copies <= sequence_start;
+      resend_behind_write <= pin_left != 3'd0;
     end else if (resend_watch) begin
       if (resend_age != 4'd15) begin
         resend_age <= resend_age + 4'd1;
       end
       resend_behind_copies <= resend_behind_copies | sequence_start;
+      resend_behind_write <= resend_behind_write | pin_left != 3'd0;
       if (pin_header && resend_age >= 4'd4) begin
         resend_watch <= 1'b0;
       end
@@ -450,7 +454,7 @@ module tx
     resend_watch && resend_age >= 4'd4 && pin_header |-> pin_ackid == resend_ackid);
 
   resend_bound: assert property (@(posedge clk) disable iff (!rst_n)
-    resend_watch |-> resend_age <= (resend_behind_copies ? 4'd11 : 4'd6));
+    resend_watch |-> resend_age <= (resend_behind_copies && resend_behind_write ? 4'd11 : 4'd6));
 
   // a status symbol at least every 256 flits
   status_spacing: assert property (@(posedge clk) disable iff (!rst_n)

@@ -40,8 +40,9 @@ age (8 at the pins), and the 3-bit ``resend_age`` wrapped, so
 ``resend_no_header_between`` took the resend for a header between and
 ``resend_first_header`` then took a later header for the resend. The mend
 makes the age 4 bits wide and saturating, and ``resend_bound`` allows 11
-(13 at the pins) once a sequence has started during the watch. The netlist
-does not change.
+(13 at the pins) once a sequence has started during the watch while data
+flits of a write were on ``phy_tx_data``, and 6 (8 at the pins) otherwise.
+The netlist does not change.
 
 Bench
 -----
@@ -198,12 +199,11 @@ Failed or not run
   instantiates ``smlc`` with its default, and no bench target sets the
   parameter.
 - Synthesis, gate-level runs, coverage and mutants, layout and sign-off
-  were not run.
+  were not run for these runs. They are in the record of release 1.7's
+  layout round.
 - ``response_behind_write`` depends on the timing of ``smlc``'s stream. A
   change that moves the refusal or the write headers makes the part fail
   on its order checks, and the hit must then be set again.
-- ``resend_bound`` allows 13 cycles at the pins once any link-request or
-  link-response sequence has started during the watch, with or without a
-  write ahead of the resend. The die's check holds the narrower bound of
-  the Interface specification, so the two differ for a sequence that starts
-  while no write holds the resend back.
+- The die's retry check accepts a write header up to 5 cycles after the
+  packet-retry as one that holds the resend back, where the Interface
+  specification says 3. It was left as it was.
