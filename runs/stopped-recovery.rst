@@ -107,6 +107,11 @@ names 13)::
   ERROR cycle 431: die: first resent flit (ackID 4) came 13 cycles after packet-retry captured at cycle 418; meanwhile:  418: read header 5 419: read header 6 421:write header 7 426:link-response 427:control 428:control 429:control 430:control
   ERROR cycle 770: resend behind a write and a link-response: resend 13 cycles after the packet-retry, over 13
 
+A probe copy of the RTL with ``resend_bound``'s 11 at 10 (12 cycles at the
+pins) stops ``response_behind_write`` on the mend::
+
+  [319000] %Error: tx.sv:456: Assertion failed in smlc_tb.dut.u_tx.resend_bound: 'assert' failed.
+
 The order checks failed during the set-up of the hit. With the die flit hit
 0 or 1 cycles after the write header the retry came later than the flit
 after the fifth copy, and with 3 or 4 cycles it named a read.
