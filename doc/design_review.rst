@@ -871,6 +871,12 @@ bench 16 of 16, gate-level simulation 24 of 24, coverage 99.1% of lines and
 98.5% of branches (98.3% and 97.6% on the grade at its period), and mutants 30 of
 30 and 19 of 20, M-95 again the one left.
 
+With the directed parts of RF-9 and RF-10 (release 1.7), the twelve runs
+pass in the whole sign-off run of every level of ``make signoff`` at commit
+``a3a8a4c``: bench 16 of 16, gate-level simulation 24 of 24, coverage 99.2%
+of lines and 98.4% of branches (98.4% and 97.5% on the grade at its period),
+and mutants 30 of 30 and 19 of 20, M-95 again the one left.
+
 The two Murphi models are run by ``make model`` outside CI. Their last
 results (every configuration passes, and each counterexample configuration
 shows the error it exists to show) are in Protocol models, section Runs.

@@ -202,11 +202,11 @@ current, which the top's own IR share must allow for.
      - 0.7407 ns
      - 0.6667 ns
    * - workload power, sign-off estimate
-     - 244.1 mW
-     - 271.9 mW
+     - 245.2 mW
+     - 272.8 mW
    * - supply current at 0.7 V
-     - 349 mA
-     - 388 mA
+     - 350 mA
+     - 390 mA
 
 The registers keep their reset values, which count ``link_clk`` cycles and
 so mean 10% less time in the grade. These values keep the base's times.
@@ -244,11 +244,10 @@ and its views are compared with the base's: the LEF size, signal pins,
 supply pins and pin order must be equal, and the ``link_clk`` clock tree
 path tables of its four timing models within 5 ps of the base's
 (``compare_check.txt`` in ``build/smlc_1500/handoff_work/``). In release
-1.6 the comparison fails on 10 of the 16 tables: the largest clock tree path
-is 8.0 to 8.3 ps longer than the base's at the slow corner and 10.2 to 13.1
-ps longer at the fast one, and the smallest falling path is 5.2 ps shorter
-at the slow corner, while the mean insertion delay at the port registers is
-within 5 ps (drop-in check). A top that takes the grade should therefore
+1.7 the comparison fails on 6 of the 16 tables: at the fast corner the
+largest clock tree path is 7.9 to 11.7 ps shorter than the base's, and at
+the slow corner the smallest falling path is 5.8 ps longer, while the mean
+insertion delay at the port registers is within 5 ps (drop-in check). A top that takes the grade should therefore
 time its paths into the block with the grade's own timing models, not the
 base's. A revision whose final database
 does not exist yet makes the target fail. Each view is rebuilt when the
@@ -570,20 +569,20 @@ worst hold slacks are thin:
      - Worst hold at FF
      - Path
    * - ``smlc``
-     - +7.6 ps
+     - +6.9 ps
      - inside the block, from the packer's replay write data register
-       ``pack_write_data[76]`` to a replay register file's ``wdata_in`` pin,
+       ``pack_write_data[74]`` to a replay register file's ``wdata_in`` pin,
        whose hold need comes from the typical-only view
    * - ``smlc_eco``
-     - +7.6 ps
+     - +6.9 ps
      - the same path as the base's
    * - ``smlc_1500``
-     - +7.5 ps
-     - inside the block, from a write buffer free-map register to the scan
-       input of an OT entry register
+     - +10.0 ps
+     - inside the block, from ``pack_write_data[9]`` to the ``wdata_in``
+       pin of another replay register file
 
 The figures are those of the whole sign-off runs on the clean checkout of
-``8c0398e`` (release 1.6); the port paths have more.
+``a3a8a4c`` (release 1.7); the port paths have more.
 
 A top that reads the block as its timing model sees the port arcs and none of
 the paths inside. A top that times the block flat from the delivered netlist

@@ -966,7 +966,11 @@ The design as built has the weaknesses below.
   packet times out before its acceptance arrives. The late link-response is
   taken, so the link keeps moving, but each such packet costs a recovery
   with a repeated link-request, and ``TIMEOUTS`` counts two timeouts. A
-  late answer can also rewind ``smlc`` behind the die, as above.
+  late answer can also rewind ``smlc`` behind the die, as above. A receiver
+  of ``smlc`` that stops also sends its own link-request before the die's
+  can arrive, which costs another recovery and another count. The link model
+  lets that link-request go only with no answer on its way, so it does not
+  cover this case.
 - In the second revision the guard changes the order only while the gates
   slow the pick. At the full pick rate class 3 cannot refill the head of its
   queue fast enough for more than about three grants in a row, so lower
