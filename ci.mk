@@ -61,7 +61,7 @@ ci-own: ci-flow
 
 # the released levels rebuild byte for byte: the final layouts and netlists of the base, the second revision and the
 # speed grade against the sums of the newest release
-RELEASED_SUMS = runs/release-1.6.sha256
+RELEASED_SUMS = runs/release-1.7.sha256
 ci-released: ci-flow ci-grade-flow ci-eco-flow
 	$(call ci_timed,released) sha256sum --check --strict $(RELEASED_SUMS)
 

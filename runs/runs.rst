@@ -584,10 +584,43 @@ router's violation count; area is standard-cell area in um2.
      - 0 router, 0 deck
      - the same
      - release-1.6.rst
+   * - a3a8a4c
+     - every level laid out again from the recovery mend: working build, flow figures
+     - final
+     - 75,831, 75,905 and 76,802
+     - +25.4, +25.4 and +20.4
+     - 0
+     - +8.1, +8.1 and +11.2
+     - 0, 0 and 0
+     - 0
+     - 12,953, 12,960 and 12,989
+     - layout-1.7.rst
+   * - a3a8a4c
+     - make signoff from a clean clone with --record: SIGNOFF PASS on smlc, smlc_eco and smlc_1500 (28, 29 and 28 passed); own checks and drop-in pass
+     - sign-off
+     - 75,831, 75,905 and 76,802
+     - +35.5, +35.5 and +25.9 (sign-off)
+     - 0
+     - +6.9, +6.9 and +10.0 (sign-off)
+     - 0, 0 and 0
+     - 0 router, 0 deck
+     - 12,953, 12,960 and 12,989
+     - release-1.7.rst
+   * - a3a8a4c
+     - release bars (--release) with the recorded figures: SIGNOFF PASS on smlc, smlc_eco and smlc_1500 (29, 30 and 29 passed)
+     - sign-off
+     - the same
+     - the same
+     - 0
+     - the same
+     - the same
+     - 0 router, 0 deck
+     - the same
+     - release-1.7.rst
 
 ``layout.png`` and ``layout-1500.png`` are drawn by ``make image``
 (``flow/image.tcl``) from the final DEF of the base and of the grade in the
-clean ``make signoff`` build of ``8c0398e`` (release 1.6), and reduced to 600
+clean ``make signoff`` build of ``a3a8a4c`` (release 1.7), and reduced to 600
 pixels wide and 64 colours; ``floorplan.png`` is drawn by ``make
 floorplan-image`` from the base's final DEF in the working build, which has
 the release's checksum. ``fix-eco-smlc.png``
