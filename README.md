@@ -14,8 +14,8 @@ The floorplan: register-file pairs (pin edge dark) in the north and south
 bands with their channels (hatched), the keep-out in the southeast,
 standard-cell density in green and the pins of each edge. `make
 floorplan-image` draws it from the final DEF; `runs/floorplan.png` is that
-picture from a build of release 1.6 with the release's checksums. The routed
-layouts of the clean build of `make signoff` of commit `8c0398e` are in [runs/layout.png](runs/layout.png)
+picture from a build of release 1.7 with the release's checksums. The routed
+layouts of the clean build of `make signoff` of commit `a3a8a4c` are in [runs/layout.png](runs/layout.png)
 and [runs/layout-1500.png](runs/layout-1500.png).
 
 The block is delivered in two revisions. The base revision picks the next
@@ -43,44 +43,42 @@ were model-checked before their RTL; the models and what they found are in
 
 ## Status
 
-**Release 1.6 signs off all three levels.** `make signoff` of `8c0398e` in a
+**Release 1.7 signs off all three levels.** `make signoff` of `a3a8a4c` in a
 clean clone, with `SIGNOFF_FLAGS=--record`, rebuilt the base `smlc`, the
 second revision `smlc_eco` and the speed grade `smlc_1500` and gave each
 SIGNOFF PASS in one run, with the own checks and the grade's drop-in check
 passing; the release bars (`--release`) then passed on all three (29, 30 and 29 passed)
-([runs/release-1.6.rst](runs/release-1.6.rst)). `signoff/pending` lists no
-sign-off item; it holds two of the project's own misses on the grade (below).
+([runs/release-1.7.rst](runs/release-1.7.rst)). `signoff/pending` lists no
+sign-off item; it holds one of the project's own misses on the grade (below).
 
-Release 1.6 mends one fault of release 1.5 (review row RF-8): with
-`TIMEOUT` below the link's round trip, a late link-response could rewind
-`smlc` behind packets that still reached the die, after which it dropped
-their acceptances and refused the die's link-response for ever, so the port
-hung. The replay window now keeps every packet sent and not acknowledged
-across a rewind. The directed part `late_rewind` fails on release 1.5's RTL
-and passes on the mend ([runs/late-rewind.rst](runs/late-rewind.rst)).
+Release 1.7 mends two faults of release 1.6 (review rows RF-9 and RF-10).
+When a corrupted flit each way stopped both receivers while no packet was
+outstanding, each side ignored the other's refusal and nothing could time
+out, so the link stayed stopped and the port never reached standby. `smlc`
+now sends link-request after `TIMEOUT` cycles in error-stopped, and the
+link recovers by itself. The simulation assertions on the resend stopped the
+bench when a link-response went ahead of a resend that waited behind a
+write, an order that the requirement allows; they now bound that order at
+13 cycles, which the documents give. The directed parts `both_stopped` and
+`response_behind_write` fail on release 1.6's RTL and pass on the mend
+([runs/stopped-recovery.rst](runs/stopped-recovery.rst)), and the link
+model has the new rule with a configuration that shows the fault without it
+([model/README.rst](model/README.rst)).
 
-Every level is laid out again from `rtl/` ([runs/layout-1.6.rst](runs/layout-1.6.rst)),
-and the second revision's ECO runs on the new base. On the way the ECO's
-patch finder was mended (its patterns never made two queue pointers equal,
-so its patch for the new base dropped a queue bypass, which the proof
-caught), and the grade's swap stage
-now moves a group of port registers alone where only that group is late.
-The functional ECO that carried release 1.4's link fix into the layouts of
+Every level is laid out again from `rtl/` ([runs/layout-1.7.rst](runs/layout-1.7.rst)),
+and the second revision's ECO runs on the new base. The grade's global
+routing now ends without overflow, and the floorplan check's scan trace was
+mended to follow the clock inverters that repair put on a chain. The
+functional ECO that carried release 1.4's link fix into the layouts of
 release 1.2 (`eco/fix.mk`, `eco/fix/`) stays in the tree outside the build
 and runs at release 1.4 (`001522c`).
 
 What is not met, and the known weaknesses:
 
-- Global routing of the speed grade ends with one gcell edge one track over
-  its capacity, at the foot of the north band's write-buffer macro
-  `u_wbuf.u_ram_b2_lo`, outside the macros' pin channels; the detailed
-  router leaves no violation there. The floorplan document asks for no
-  overflow, so this target is unmet on the grade. The base and the second
-  revision have none.
-- The grade's hand-off views differ from the base's in 10 of 16 clock tree
-  tables by more than 5 ps (the largest clock tree path by up to 13.1 ps at
-  FF). The mean arrival at the port registers, which the drop-in check holds
-  to 5 ps, passes, with the fast PHY figure at 4.95 ps.
+- The grade's hand-off views differ from the base's in 6 of 16 clock tree
+  tables by more than 5 ps (the largest clock tree path up to 11.7 ps
+  shorter at FF). The mean arrival at the port registers, which the drop-in
+  check holds to 5 ps, passes (+0.3, +2.9, -1.0 and +0.1 ps).
 - One mutant (M-95 in the review table) changes no output and survives on
   every level.
 - The testbench's die checks same-ID read order by tags, and where two IDs
@@ -95,34 +93,39 @@ What is not met, and the known weaknesses:
 - After a late rewind `smlc` can still send a packet again before the die's
   acceptance of it arrives; the die refuses it, which costs one more
   recovery (specification, Known weaknesses).
-- The base's setup margin fell from +21.8 to +6.0 ps with the new layout; its
-  worst paths are the AXI valid inputs into their skid registers, not the
-  mended logic.
+- The directed part `response_behind_write` depends on the timing of the
+  outbound stream; a change there makes it fail on its order checks, and its
+  hit must then be set again. The die's retry check takes a write header up
+  to 5 cycles after the packet-retry as one that holds the resend back,
+  where the Interface specification says 3.
+- A stage of the flow writes its stamp before its script runs, so a stage
+  stopped part way leaves a stamp over an older database; a build that runs
+  to its end is not affected ([runs/layout-1.7.rst](runs/layout-1.7.rst)).
 - Known weaknesses of the design are listed in the specification (section
   Known weaknesses) and in the review table; the link review's LE-4
   (sequences sent while the power state is not active) breaks no rule and is
   listed, not changed. Sign-off takes the reset assertion path of the
   crossings (an entry of kind `other`) on its written reason without
   verifying it. Power and drop rest on the register files' typical-only
-  Liberty and are estimates. The worst hold margins are +7.6, +7.6 and
-  +7.5 ps at FF; the integration notes (section Hold margins) say where
-  they lie.
+  Liberty and are estimates. The worst hold margins are +6.9, +6.9 and +10.0 ps at FF;
+  the integration notes (section Hold margins) say where they lie.
 
-What sign-off's checks leave out, as its notes in the run of `8c0398e` state
-([runs/excerpts/make-signoff-8c0398e.txt](runs/excerpts/make-signoff-8c0398e.txt)):
+What sign-off's checks leave out, as its notes in the run of `a3a8a4c` state
+([runs/excerpts/make-signoff-a3a8a4c.txt](runs/excerpts/make-signoff-a3a8a4c.txt)):
 
 - DRC runs the deck on 66 of the die's 330 windows in a run, drawn by the
-  sign-off command, and does not judge the markers of the 17 rules that the
-  kit's stock blocks break too; a zero covers those windows only.
+  sign-off command, and does not judge the markers of the 14 rules (16 on
+  the grade) that the kit's stock blocks break too; a zero covers those
+  windows only.
 - The kit has no LVS deck: the check traces the GDS's metal and vias to the
   cells' pins and extracts no device, and the register files are black boxes
   taken as their LEF pins.
 - The equivalence checks compare the function with `scan_en` at 0 and leave
   the scan outputs out; the scan path is run instead by the own scan-shift
-  simulation through every chain. Sign-off's rtl check rests 105 of 60,486
-  (104 of 60,501 on the second revision) compare points on 20,000 random
-  cycles rather than a proof; the own equivalence check passes only when the
-  equivalence tool ends with a proof.
+  simulation through every chain. Sign-off's rtl check rests 107 of 60,486
+  compare points (107 of 60,501 on the second revision, 102 of 60,486 on the
+  grade) on 20,000 random cycles rather than a proof; the own equivalence
+  check passes only when the equivalence tool ends with a proof.
 - The crossings check looks at structure only; Gray coding, pulse widths
   and the data's stability across a crossing are left to the testbench.
 - The routing check holds nets with a non-default rule (the clock tree's
@@ -134,29 +137,33 @@ What sign-off's checks leave out, as its notes in the run of `8c0398e` state
   `set_max_delay` alone, with no port budget, and neither the Liberty nor
   the constraints limit fanout.
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 is the commit that adds these records on top of `8c0398e`: the
-replay mend, every level laid out again, and **all three levels signed
-off**. Its checksums are in `runs/release-1.6.sha256`, which CI holds the
-rebuilt levels to.
+Release 1.7 is the commit that adds these records on top of `a3a8a4c`: the
+recovery and assertion mends, every level laid out again, and **all three
+levels signed off**. Its checksums are in `runs/release-1.7.sha256`, which CI
+holds the rebuilt levels to.
 
 | level | `make signoff` with `--record` | release bars (`--release`) | own checks in `make signoff` |
 |---|---|---|---|
-| base `smlc` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | PASS (direct proof of the final netlist, 13 s) |
-| second revision `smlc_eco` | SIGNOFF PASS, 29 passed; 118 added, 0 moved | SIGNOFF PASS, 30 passed | PASS |
-| speed grade `smlc_1500` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | PASS; drop-in PASS (fast PHY at 4.95 ps against 5) |
+| base `smlc` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | PASS (direct proof of the final netlist, 19 s) |
+| second revision `smlc_eco` | SIGNOFF PASS, 29 passed; 101 added, 0 moved | SIGNOFF PASS, 30 passed | PASS |
+| speed grade `smlc_1500` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | PASS; drop-in PASS |
 
 `make handoff` built the views of the three levels on layouts with the
 release's checksums: the LEF read-back passed on each, and the timing models
 agreed with the flat block within 1 ps on 80 arcs each. The grade's
-comparison with the base failed on 10 of its 16 clock tree tables
+comparison with the base failed on 6 of its 16 clock tree tables
 (integration notes, Hand-off views;
-[runs/excerpts/handoff-8c0398e.txt](runs/excerpts/handoff-8c0398e.txt)).
+[runs/excerpts/handoff-a3a8a4c.txt](runs/excerpts/handoff-a3a8a4c.txt)).
 
 ## Earlier releases
 
 Each release is rebuilt from its own commit, and its record gives its runs.
+
+- Release 1.6 (`8c0398e`, [runs/release-1.6.rst](runs/release-1.6.rst)):
+  the replay mend of RF-8, every level laid out again from the RTL; SIGNOFF
+  PASS on all three levels.
 
 - Release 1.5 (`bcfb7b9`, [runs/release-1.5.rst](runs/release-1.5.rst)):
   seven faults of release 1.4 mended, every level laid out again from the
@@ -179,33 +186,33 @@ Each release is rebuilt from its own commit, and its record gives its runs.
 ## Targets
 
 Figures from the whole sign-off runs with `--record` of `make signoff` in a
-clean checkout of `8c0398e` (release 1.6,
-[runs/release-1.6.rst](runs/release-1.6.rst)), and from the own checks and
-drop-in check of that `make signoff`, unless a cell names another commit. Closed: every sign-off check on every level. Open: the
-grade's one overflowing gcell edge and its hand-off comparison, both listed in
-`signoff/pending` under the project's own keys.
+clean checkout of `a3a8a4c` (release 1.7,
+[runs/release-1.7.rst](runs/release-1.7.rst)), and from the own checks and
+drop-in check of that `make signoff`, unless a cell names another commit.
+Closed: every sign-off check on every level. Open: the grade's hand-off
+comparison, listed in `signoff/pending` under a key of the project's own.
 
 | target | base revision | second revision | speed grade smlc_1500 |
 |---|---|---|---|
-| link_clk 1.35 GHz (the speed grade 1.5 GHz) at SS, 0.63 V, 100 C with 5% OCV, 22 ps setup uncertainty | setup +6.0 ps (func, SS); +102 to +587 ps in the other modes and corners | setup +13.2 ps (func, SS); +110 to +587 ps in the other modes and corners | 1.5 GHz: setup +18.3 ps (func, SS); +81 to +516 ps in the other modes and corners |
-| hold at FF (and SS, TT), 8 ps uncertainty | +7.6 ps worst, func and shift at FF | +7.6 ps worst, func and shift at FF | +7.5 ps worst, func and shift at FF |
+| link_clk 1.35 GHz (the speed grade 1.5 GHz) at SS, 0.63 V, 100 C with 5% OCV, 22 ps setup uncertainty | setup +35.5 ps (func, SS); +129 to +586 ps in the other modes and corners | setup +35.5 ps (func, SS); +129 to +586 ps in the other modes and corners | 1.5 GHz: setup +25.9 ps (func, SS); +86 to +515 ps in the other modes and corners |
+| hold at FF (and SS, TT), 8 ps uncertainty | +6.9 ps worst, func and shift at FF | +6.9 ps worst, func and shift at FF | +10.0 ps worst, func and shift at FF |
 | apb_clk 100 MHz, asynchronous; scan shift 100 MHz | met in both modes at every corner | met in both modes at every corner | met in both modes at every corner |
-| modes func and shift, full scan, clock gating | 19,066 scan flops on 8 chains, shift through every chain passes | 19,071 scan flops on 8 chains (the guard's five in chain 2), shift passes | 19,066 scan flops on 8 chains, shift passes |
-| PHY 260 ps, AXI 370 ps, APB 4 ns from the mean clock arrival | met; port skew 11.4 ps | met; port skew 11.4 ps | met; port skew 17.7 ps; insertion delay at the port registers within 5 ps of the base's (+0.4, +1.8, +4.95 and +2.9 ps at the PHY and AXI registers, SS and FF) |
-| SLVT at most 28% of cells | 1.1% of 74,092 cells | 1.2% of 74,184 cells | 7.2% of 77,325 cells |
-| static IR drop at most 3% per rail, 3 mW per macro (the speed grade 3.33 mW) | 2.95% (20.7 mV) at 244.1 mW, estimate | 2.95% (20.7 mV) at 244.1 mW, estimate | 2.34% (16.4 mV) at 271.9 mW, estimate |
-| 3:2 outline from 63% of the core less the keep-out, fixed at RTL freeze | die 210.384 x 140.400 um (29,538 um2, goal 29,530 to 29,545); 64.1% placed | the base's outline, frozen | the base's outline; drop-in check |
+| modes func and shift, full scan, clock gating | 19,066 scan flops on 8 chains, shift through every chain passes | 19,071 scan flops on 8 chains (the guard's five in chain 3), shift passes | 19,066 scan flops on 8 chains, shift passes |
+| PHY 260 ps, AXI 370 ps, APB 4 ns from the mean clock arrival | met; port skew 11.4 ps | met; port skew 11.4 ps | met; port skew 10.6 ps; insertion delay at the port registers within 5 ps of the base's (+0.3 and +2.9 ps at the PHY and AXI registers at SS, -1.0 and +0.1 ps at FF) |
+| SLVT at most 28% of cells | 3.6% of 75,831 cells | 3.7% of 75,905 cells | 7.4% of 76,802 cells |
+| static IR drop at most 3% per rail, 3 mW per macro (the speed grade 3.33 mW) | 2.95% (20.6 mV) at 245.2 mW, estimate | 2.95% (20.6 mV) at 245.2 mW, estimate | 2.34% (16.4 mV) at 272.8 mW, estimate |
+| 3:2 outline from 63% of the core less the keep-out, fixed at RTL freeze | die 210.384 x 140.400 um (29,538 um2, goal 29,530 to 29,545); 64.5% placed | the base's outline, frozen | the base's outline; drop-in check |
 | PHY south (west four fifths), AXI north, APB and sideband west; SE keep-out a fifth of the width, no cells, signals on M6 and M7 only | keep-out 42.120 um; floorplan check passes (`make check`) | the base's pins and keep-out, frozen | the base's pins, keep-out and M9 straps, compared item by item (1,794 items) |
 | signals on M1 to M7, M8 and M9 power only | met; no signal wire on M1 | met; no signal wire on M1 | met; no signal wire on M1 |
-| no global-route overflow in any macro channel; every SRAM pin connected, no violation at macro edges | no overflow; router violations 0; no opens | the base's routes; router violations 0; no opens | **one gcell edge one track over, at the foot of a write-buffer macro, outside the pin channels (unmet)**; router violations 0; no opens |
+| no global-route overflow in any macro channel; every SRAM pin connected, no violation at macro edges | no overflow; router violations 0; no opens | the base's routes; router violations 0; no opens | no overflow; router violations 0; no opens |
 | DRC and LVS | both pass, 0 markers beyond stock blocks, the deck on 66 of 330 windows a run; LVS traces metal to the cells' pins, no device extraction | both pass, 0 markers beyond stock blocks | both pass, 0 markers beyond stock blocks |
 | pick in one cycle | assertion in sched holds in every bench run | assertion in sched, with the guard's two assertions, holds in every bench run | same RTL |
-| retry symbol to first replayed flit at most 8 cycles without contention | bench link_errors measures the latencies without contention; gate-level runs from four starts pass | the same | the same at 0.6667 ns |
+| retry symbol to first replayed flit at most 8 cycles without contention | bench link_errors measures the latencies without contention, and 13 cycles where a link-response sequence goes first (`response_behind_write`); gate-level runs from four starts pass | the same | the same at 0.6667 ns |
 | read_line_cycles at most 5.0 | 5.00 | 5.00 | 5.00 at 0.6667 ns |
-| OT entries 48 to 160 | 160 (64,761 cells in synthesis) | 160 | 160 |
-| coverage 90% of lines and branches; mutants | 99.1% lines, 98.5% branches (the grade, at its period: 98.3% and 97.6%); mutants 30 of 30 and 19 of 20 in control logic (M-95 survives) | 99.2% and 98.5%; the same mutants | the same |
-| equivalence of the final netlist with the RTL | sign-off equiv and rtl pass (105 of 60,486 points on random cycles, not proved); the own check proves the final netlist equal to the RTL | sign-off equiv against the reference netlist and rtl pass (104 of 60,501 points on random cycles); reference proved equal to the patched RTL, final proved equal to the reference | as the base; rtl 105 of 60,486 points on random cycles |
-| ECO: at most 300 cells added or moved; macros, grid and clock tree frozen; new flops on existing clock leaves and scan chains | | the guard: 80 gates and 5 flops, 118 cells added, 0 moved, 0 resized, 26 removed; frozen check passes (ports, pins, pin order, outline, placement, clock tree, M8 and M9) | |
+| OT entries 48 to 160 | 160 (65,092 cells in synthesis) | 160 | 160 |
+| coverage 90% of lines and branches; mutants | 99.2% lines, 98.4% branches (the grade, at its period: 98.4% and 97.5%); mutants 30 of 30 and 19 of 20 in control logic (M-95 survives) | 99.2% and 98.4%; the same mutants | the same |
+| equivalence of the final netlist with the RTL | sign-off equiv and rtl pass (107 of 60,486 points on random cycles, not proved); the own check proves the final netlist equal to the RTL | sign-off equiv against the reference netlist and rtl pass (107 of 60,501 points on random cycles); reference proved equal to the patched RTL, final proved equal to the reference | as the base; rtl 102 of 60,486 points on random cycles |
+| ECO: at most 300 cells added or moved; macros, grid and clock tree frozen; new flops on existing clock leaves and scan chains | | the guard: 73 gates and 5 flops, 101 cells added, 0 moved, 0 resized, 27 removed; frozen check passes (ports, pins, pin order, outline, placement, clock tree, M8 and M9) | |
 
 ## Building and testing
 
@@ -218,7 +225,7 @@ project's sign-off. Only its verdict SIGNOFF PASS counts as signed off. Rumur
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`, three steps at a time (`CI_JOBS`), each on `THREADS` cores: reference-model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow at full size to GDS for the base, the speed grade and the second revision, sign-off's placement, macro, grid, routing and slack checks on the final DEF of the base and the grade, its early check on their placed and routed DEFs, the floorplan check, the own checks, the grade's drop-in and equivalence checks, and the final DEF and netlist of the three levels against the checksums of release 1.6 (`runs/release-1.6.sha256`); step times in `build/signoff/ci_times.txt` |
+| `make ci` | the test command, run by `.ci/run`, three steps at a time (`CI_JOBS`), each on `THREADS` cores: reference-model tests, sign-off's lock, design, bench, coverage and mutant checks, the flow at full size to GDS for the base, the speed grade and the second revision, sign-off's placement, macro, grid, routing and slack checks on the final DEF of the base and the grade, its early check on their placed and routed DEFs, the floorplan check, the own checks, the grade's drop-in and equivalence checks, and the final DEF and netlist of the three levels against the checksums of release 1.7 (`runs/release-1.7.sha256`); step times in `build/signoff/ci_times.txt` |
 | `make` | the flow from the RTL to the routed database in `build/smlc/` |
 | `make final image` | fill, the final database, netlist, DEF, SPEF, GDS and the layout picture |
 | `make final LEVEL=smlc_1500` | the same for the speed grade, in `build/smlc_1500/`, with the threshold swap stage after fill |
@@ -235,10 +242,7 @@ project's sign-off. Only its verdict SIGNOFF PASS counts as signed off. Rumur
 | `make floorplan-image` | the floorplan picture |
 
 `build/` should be a link to a folder outside the checkout; CI starts with
-none. A clean CI run of `e969077`, whose flow and checks are those of
-`8c0398e` with the checksums of release 1.6, took 997 s with `THREADS=4`,
-three steps at a time, and every step passed (1,525 s for `35554cc` beside
-two sign-off runs). The constrained check of the extracted layout runs only in
+none. CI of release 1.7 from a clean clone is not yet recorded here. The constrained check of the extracted layout runs only in
 `make signoff`. Each stage of the flow reruns only when the content of its
 inputs changes. The runs that decided something are recorded in
 [runs/](runs/), with their table in [runs/runs.rst](runs/runs.rst).
