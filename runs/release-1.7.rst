@@ -119,8 +119,14 @@ grade's largest paths at FF are shorter. The swap stage holds only the
 ports' mean arrival, not the tree's largest and smallest paths, and no
 change was tried for it in this round.
 
-``.ci/run`` from a fresh clone had not been run on this release when this
-record was written.
+``.ci/run`` from a fresh clone of ``f72c5bf`` (``a3a8a4c`` with the records,
+the checksums and the pictures) with an empty ``HOME`` passed in 1,137 s; its
+``released`` step matched the six sums of ``release-1.7.sha256``. A first
+attempt of the same clone failed because two runs of ``.ci/run`` had been
+started in one folder by mistake and met in sign-off's output folders
+(``another run is using build/signoff/ci_function``); it was discarded. On
+the same RTL ``link_errors`` passes in the four-state simulator at
+0.7407 ns.
 
 Not met, not run
 ----------------
