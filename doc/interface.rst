@@ -758,7 +758,8 @@ Latencies and throughput
 A write packet whose header has reached ``phy_tx_data`` within three cycles
 after the packet-retry arrived is completed before the resend (Enkianthus-SMLC
 specification, Retry path). The packet-retry figures were measured by the
-testbench, which checks the bounds of 8, 3 and 32 cycles. Figures marked
+testbench, which checks the bounds of 8 (13 behind a link-response that goes
+first), 3 and 32 cycles. Figures marked
 not given were not measured, and a testbench must not depend on them.
 
 Power interface
