@@ -859,15 +859,8 @@ module die_model
 
   // the last flit of a packet, corrupted on purpose in the die's own stream
   function automatic logic [127:0] spoil_end(logic [127:0] flit, bit data);
-    logic [127:0] value;
-    value = flit;
-    value[100] = ~value[100];
     spoil_packet_end = 0;
-    note_fault(flit, value, data);
-    injections++;
-    last_injection = cycle;
-    last_inbound_fault = cycle;
-    return value;
+    return hit_own(flit, data);
   endfunction
 
   function automatic logic [127:0] hit_own(logic [127:0] flit, bit data);

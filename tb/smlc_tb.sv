@@ -1787,12 +1787,8 @@ module smlc_tb;
   // acceptance that arrives ahead of a resend, to show that smlc was rewound behind the die.
   task automatic directed_late_rewind();
     logic [31:0] saved_timeout;
-    int saved_valid_stall;
-    int saved_ready_stall;
-    int saved_shuffle;
+    pacing_t saved_pacing;
     int saved_die_timeout;
-    int round_trip_min;
-    int round_trip_max;
     int timeouts_before;
     int timeouts_after;
     int requests;
@@ -1803,12 +1799,8 @@ module smlc_tb;
     slow_link_start(30, 32, saved_timeout);
 
     // a fixed answer time and no stalls, so the stream runs alike from every seed
-    saved_valid_stall = valid_stall;
-    saved_ready_stall = ready_stall;
-    saved_shuffle = die_shuffle;
+    saved_pacing = pacing_now();
     saved_die_timeout = die_timeout;
-    round_trip_min = die_round_trip_min;
-    round_trip_max = die_round_trip_max;
     valid_stall = 0;
     ready_stall = 0;
     die_shuffle = 0;
@@ -1865,12 +1857,8 @@ module smlc_tb;
       fail($sformatf("rewind behind the die: %0d resends refused as taken before and %0d acceptances ahead of the resend, so smlc was never rewound behind the die",
                      u_die.stale_resends, acceptances_ahead));
 
-    valid_stall = saved_valid_stall;
-    ready_stall = saved_ready_stall;
-    die_shuffle = saved_shuffle;
+    restore_pacing(saved_pacing);
     die_timeout = saved_die_timeout;
-    die_round_trip_min = round_trip_min;
-    die_round_trip_max = round_trip_max;
     slow_link_end(saved_timeout);
   endtask
 
@@ -1999,17 +1987,11 @@ module smlc_tb;
   task automatic directed_both_stopped();
     logic [31:0] saved_timeout;
     logic [31:0] saved_standby;
-    int saved_valid_stall;
-    int saved_ready_stall;
-    int round_trip_min;
-    int round_trip_max;
+    pacing_t saved_pacing;
     int offsets [4] = '{-2, 0, 2, 3};
     u_apb.read(REG_TIMEOUT, saved_timeout);
     u_apb.read(REG_STANDBY_IDLE, saved_standby);
-    saved_valid_stall = valid_stall;
-    saved_ready_stall = ready_stall;
-    round_trip_min = die_round_trip_min;
-    round_trip_max = die_round_trip_max;
+    saved_pacing = pacing_now();
     valid_stall = 0;
     ready_stall = 0;
     die_round_trip_min = 20;
@@ -2027,10 +2009,7 @@ module smlc_tb;
     write_config(REG_TIMEOUT, saved_timeout);
     write_config(REG_STANDBY_IDLE, saved_standby);
     repeat (20) @(posedge apb_clk);
-    valid_stall = saved_valid_stall;
-    ready_stall = saved_ready_stall;
-    die_round_trip_min = round_trip_min;
-    die_round_trip_max = round_trip_max;
+    restore_pacing(saved_pacing);
     wake_up();
   endtask
 
@@ -2108,18 +2087,10 @@ module smlc_tb;
   localparam int HIT_AFTER_WRITE = 2;
 
   task automatic directed_response_behind_write();
-    int saved_valid_stall;
-    int saved_ready_stall;
-    int saved_shuffle;
-    int round_trip_min;
-    int round_trip_max;
+    pacing_t saved_pacing;
     int behind_response;
     longint unsigned refusal_at;
-    saved_valid_stall = valid_stall;
-    saved_ready_stall = ready_stall;
-    saved_shuffle = die_shuffle;
-    round_trip_min = die_round_trip_min;
-    round_trip_max = die_round_trip_max;
+    saved_pacing = pacing_now();
     valid_stall = 0;
     ready_stall = 0;
     die_shuffle = 0;
@@ -2179,11 +2150,7 @@ module smlc_tb;
     if (retry_latency_behind_response == behind_response)
       fail("resend behind a write and a link-response: the die's bound did not count a resend behind a link-response");
 
-    valid_stall = saved_valid_stall;
-    ready_stall = saved_ready_stall;
-    die_shuffle = saved_shuffle;
-    die_round_trip_min = round_trip_min;
-    die_round_trip_max = round_trip_max;
+    restore_pacing(saved_pacing);
   endtask
 
   // A control flit that fails its CRC-16 right after the fifth copy of the die's link-request

@@ -140,6 +140,33 @@ package smlc_tb_pkg;
   logic [39:0] page_pool [$];
   int page_span = 16384;
 
+  // stalls, reordering and answer time of the die, which a directed part sets and puts back
+  typedef struct {
+    int valid_stall;
+    int ready_stall;
+    int die_shuffle;
+    int round_trip_min;
+    int round_trip_max;
+  } pacing_t;
+
+  function automatic pacing_t pacing_now();
+    pacing_t now;
+    now.valid_stall = valid_stall;
+    now.ready_stall = ready_stall;
+    now.die_shuffle = die_shuffle;
+    now.round_trip_min = die_round_trip_min;
+    now.round_trip_max = die_round_trip_max;
+    return now;
+  endfunction
+
+  function automatic void restore_pacing(pacing_t saved);
+    valid_stall = saved.valid_stall;
+    ready_stall = saved.ready_stall;
+    die_shuffle = saved.die_shuffle;
+    die_round_trip_min = saved.round_trip_min;
+    die_round_trip_max = saved.round_trip_max;
+  endfunction
+
   // own generator, so that both simulators draw the same numbers
   logic [63:0] random_state = 64'h9e3779b97f4a7c15;
 
