@@ -306,9 +306,9 @@ def trace_loads(design, net, masters):
         direction = masters[master]["pins"].get(pin)
         if direction != "INPUT":
             continue
-        # buffers and inverters of any family, the clock inverters that repair also uses on data nets too
-        directions = sorted(direction for direction in masters[master]["pins"].values() if direction != "INOUT")
-        if directions == ["INPUT", "OUTPUT"]:
+        # any buffer or inverter, the clock inverters that repair puts on data nets included
+        signal_pins = sorted(kind for kind in masters[master]["pins"].values() if kind != "INOUT")
+        if signal_pins == ["INPUT", "OUTPUT"]:
             output = output_net(design, instance, masters)
             if output:
                 loads.extend(trace_loads(design, output, masters))
